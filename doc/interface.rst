@@ -421,6 +421,10 @@ Where a rule leaves a choice, the order is free.
   PREab once every open bank allows it, REFab after ``cfg_trp``, and no command for ``cfg_trfc``.
 * Ordinary traffic. Outside a drain, the head read takes the column slot, and a page-open write
   takes it when the head read cannot. A page-open write is never sent to a closed row.
+* Closing a row for a write. During a forced drain, when the oldest write that is not page-open
+  finds its bank open on another row, the row slot sends PRE to that bank as soon as its timing
+  allows, unless the head read needs that row. No write therefore waits on a row that page hits
+  keep open.
 
 The read at the head of the queue may send PRE and ACT for its own row. A page-hit read spends
 at most four cycles in the slice, from its transfer on ``req_`` to its RD on the DFI, when no
@@ -449,8 +453,9 @@ the DRAM's state. Requests may arrive while the slice is halted or starting, and
 
 When ``pwr_sr_req`` is high and the slice is running, it drains both queues, issues PREab when
 the bank timing allows, then SRE after ``cfg_trp``, and enters self-refresh (``pwr_state`` 3).
-It then issues nothing until ``pwr_sr_req`` falls and ``pwr_run`` is high, and then starts as
-above. ``pwr_run`` low in the running state stops new commands after those already picked.
+From the cycle after the SRE, every phase has ``dfi_cs_n`` low and a NOP on ``dfi_address``,
+because a DDR5 device leaves self-refresh when CS_n rises. The slice issues nothing else until
+``pwr_sr_req`` falls and ``pwr_run`` is high, and then starts as above, which begins the exit. ``pwr_run`` low in the running state stops new commands after those already picked.
 
 Top ports
 ---------
@@ -744,8 +749,10 @@ ignored. Slice reset is never released while isolation is on.
 
 ``pwr_sr_hold`` bit K is set when slice K enters self-refresh and cleared when slice K starts
 (``pwr_state`` 1), and is set after ``ctl_rst_n``. While it is set, the PHY holds the DRAM's
-CS_n low, so that the DRAM stays in self-refresh while the clamps drive ``dfiK_cs_n`` high and
-while the slice is unpowered.
+CS_n low and its CA bus at NOP (all ones), so that the DRAM stays in self-refresh while the
+clamps drive ``dfiK_cs_n`` high and while the slice is unpowered. The bit rises a few cycles
+after the SRE, while the slice itself still drives CS_n low, and isolation comes later, so the
+DRAM never sees CS_n rise in between.
 
 Requests that meet
 ------------------

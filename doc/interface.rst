@@ -421,10 +421,14 @@ Where a rule leaves a choice, the order is free.
   PREab once every open bank allows it, REFab after ``cfg_trp``, and no command for ``cfg_trfc``.
 * Ordinary traffic. Outside a drain, the head read takes the column slot, and a page-open write
   takes it when the head read cannot. A page-open write is never sent to a closed row.
-* Closing a row for a write. During a forced drain, when the oldest write that is not page-open
-  finds its bank open on another row, the row slot sends PRE to that bank as soon as its timing
-  allows, unless the head read needs that row. No write therefore waits on a row that page hits
-  keep open.
+* Rows for a drain. During a forced drain the row slot opens rows only for writes that wait for
+  no older read. When the oldest such write that is not page-open finds its bank open on another
+  row, and no page-open write of that bank can issue, the row slot sends PRE to that bank as soon
+  as its timing allows. The drain never closes the row that its own candidate needs. During the
+  write batch of a drain, the head read gives up the column slot and its row command when its
+  bank is the one that the drain is opening, and takes them again in its read batch. No write
+  therefore waits on a row that page hits keep open, and the drain and the head read never take
+  turns opening and closing one bank.
 
 The read at the head of the queue may send PRE and ACT for its own row. A page-hit read spends
 at most four cycles in the slice, from its transfer on ``req_`` to its RD on the DFI, when no

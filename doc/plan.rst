@@ -729,3 +729,34 @@ and commands as messages with two banks, two rows and a three-entry queue.
 states, page-open bits, age order, bank table and both broadcast registers. Both check write
 order per line, reads after older writes, writes after older reads of their line, no lost write,
 an empty queue before SRE, and no deadlock. ``make model`` runs them outside CI.
+
+The models found three ways in which the plan as first written could stall. Each is now a rule of
+*Interface of kunzite-wb* (rows for a drain) and a case in the slice bench:
+
+* A write that holds a bank open, a read waiting on a write to another row of that bank, and
+  that write blocked one another for good. A drain may therefore precharge a bank open to
+  another row when none of its page-open writes can issue.
+* A steady read stream to another row kept a bank open and an aged write starved. The head read
+  now gives up the column slot in the write batch of a drain when its bank is the one the drain
+  opens.
+* The drain and the head read took turns opening and closing one bank. A drain now opens rows
+  only for writes that wait for no older read, and never closes the row its own candidate needs.
+
+Writing the models also settled these points:
+
+* A write that becomes QUEUED sees every command issued before it, from the bank table and any
+  broadcast still in flight. It can see one ACT twice, so an ACT to its own open row is harmless.
+* The column broadcast carries the bank, row, column, a write flag and the auto-precharge flag.
+  Without the flag it sets page-open on a bank and row match. With it, it clears page-open in
+  every entry of that bank. The auto-precharge decision counts QUEUED entries only.
+* A write counts the older reads of its line when beat 0 arrives, and each RD on the column
+  broadcast counts one off, also for a write that is still FILLING.
+* A read waits on the youngest older write of its line by entry number, and every read queue
+  slot watches that entry. This relies on an entry staying ISSUED for at least one cycle before
+  it is reused.
+* A credited write takes the lowest free entry of an enabled group, else any free entry.
+* The watermark is the enabled size less the margin, at least one entry.
+
+The models leave out DDR5 timing, refresh, write data, the per-entry age counter, self-refresh
+exit and the occupancy policy (shrink and grow are free inputs). ``model/murphi/cases.rst`` lists
+the sizes, state counts, run times and seeded faults.

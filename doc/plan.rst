@@ -758,5 +758,5 @@ Writing the models also settled these points:
 * The watermark is the enabled size less the margin, at least one entry.
 
 The models leave out DDR5 timing, refresh, write data, the per-entry age counter, self-refresh
-exit and the occupancy policy (shrink and grow are free inputs). ``model/murphi/cases.rst`` lists
+exit and the occupancy policy (shrink and grow are free inputs). *Murphi models of the write queue* lists
 the sizes, state counts, run times and seeded faults.

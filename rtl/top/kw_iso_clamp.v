@@ -1,0 +1,58 @@
+// Isolation clamps on every output of one slice.
+module kw_iso_clamp (
+  input  wire          isolate_request,
+  input  wire          test_mode,
+
+  // FROM SLICE
+  input  wire [55:0]   slice_dfi_address,
+  input  wire [3:0]    slice_dfi_cs_n,
+  input  wire [3:0]    slice_dfi_wrdata_en,
+  input  wire [319:0]  slice_dfi_wrdata,
+  input  wire [3:0]    slice_dfi_rddata_en,
+  input  wire          slice_rtag_valid,
+  input  wire [9:0]    slice_rtag_tag,
+  input  wire [1:0]    slice_rtag_port,
+  input  wire          slice_req_ready,
+  input  wire          slice_wr_credit,
+  input  wire [1:0]    slice_pwr_state,
+  input  wire          slice_pwr_idle,
+  input  wire [3:0]    slice_scan_out,
+
+  // CLAMPED
+  output wire [55:0]   dfi_address,
+  output wire [3:0]    dfi_cs_n,
+  output wire [3:0]    dfi_wrdata_en,
+  output wire [319:0]  dfi_wrdata,
+  output wire [3:0]    dfi_rddata_en,
+  output wire          rtag_valid,
+  output wire [9:0]    rtag_tag,
+  output wire [1:0]    rtag_port,
+  output wire          req_ready,
+  output wire          wr_credit,
+  output wire [1:0]    pwr_state,
+  output wire          pwr_idle,
+  output wire [3:0]    scan_out
+);
+
+  // Scan must reach the slices, so test mode overrides isolation.
+  wire isolate = isolate_request & ~test_mode;
+  wire pass = ~isolate;
+
+  // CHIP SELECT HELD HIGH
+  assign dfi_cs_n = slice_dfi_cs_n | {4{isolate}};
+
+  // EVERYTHING ELSE HELD LOW
+  assign dfi_address = slice_dfi_address & {56{pass}};
+  assign dfi_wrdata_en = slice_dfi_wrdata_en & {4{pass}};
+  assign dfi_wrdata = slice_dfi_wrdata & {320{pass}};
+  assign dfi_rddata_en = slice_dfi_rddata_en & {4{pass}};
+  assign rtag_valid = slice_rtag_valid & pass;
+  assign rtag_tag = slice_rtag_tag & {10{pass}};
+  assign rtag_port = slice_rtag_port & {2{pass}};
+  assign req_ready = slice_req_ready & pass;
+  assign wr_credit = slice_wr_credit & pass;
+  assign pwr_state = slice_pwr_state & {2{pass}};
+  assign pwr_idle = slice_pwr_idle & pass;
+  assign scan_out = slice_scan_out & {4{pass}};
+
+endmodule

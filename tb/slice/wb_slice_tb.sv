@@ -1,0 +1,1558 @@
+`timescale 1ns/1ps
+
+module wb_slice_tb;
+
+  // CLOCK AND RESET
+  real  period_ns;
+  logic ctl_clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever #(period_ns / 2.0) ctl_clk = ~ctl_clk;
+  end
+
+  // DUT PORTS
+  logic         req_valid = 1'b0;
+  logic         req_write = 1'b0;
+  logic         req_beat = 1'b0;
+  logic [4:0]   req_bank = '0;
+  logic [16:0]  req_row = '0;
+  logic [6:0]   req_col = '0;
+  logic [9:0]   req_tag = '0;
+  logic [1:0]   req_port = '0;
+  logic [319:0] req_data = '0;
+  logic         req_ready;
+  logic         wr_credit;
+
+  logic [5:0]   cfg_trcd;
+  logic [5:0]   cfg_trp;
+  logic [5:0]   cfg_tras;
+  logic [5:0]   cfg_trc;
+  logic [5:0]   cfg_trrd_s;
+  logic [5:0]   cfg_trrd_l;
+  logic [5:0]   cfg_tfaw;
+  logic [5:0]   cfg_trtp;
+  logic [5:0]   cfg_tccd_s;
+  logic [5:0]   cfg_tccd_l;
+  logic [5:0]   cfg_tccd_s_wr;
+  logic [5:0]   cfg_tccd_l_wr;
+  logic [5:0]   cfg_twr;
+  logic [5:0]   cfg_twtr_s;
+  logic [5:0]   cfg_twtr_l;
+  logic [5:0]   cfg_trtw;
+  logic [11:0]  cfg_trefi;
+  logic [9:0]   cfg_trfc;
+  logic [9:0]   cfg_txs;
+  logic [3:0]   cfg_wrlat;
+  logic [3:0]   cfg_rdlat;
+  logic [15:0]  cfg_thr_low;
+  logic [15:0]  cfg_thr_high;
+  logic [1:0]   cfg_size_mode;
+  logic [5:0]   cfg_wm_margin;
+  logic [7:0]   cfg_age_limit;
+  logic [5:0]   cfg_drain_batch;
+  logic [5:0]   cfg_read_batch;
+
+  logic         pwr_run = 1'b0;
+  logic         pwr_sr_req = 1'b0;
+  logic [1:0]   pwr_state;
+  logic         pwr_idle;
+
+  logic [55:0]  dfi_address;
+  logic [3:0]   dfi_cs_n;
+  logic [3:0]   dfi_wrdata_en;
+  logic [319:0] dfi_wrdata;
+  logic [3:0]   dfi_rddata_en;
+  logic         rtag_valid;
+  logic [9:0]   rtag_tag;
+  logic [1:0]   rtag_port;
+
+  logic         scan_en = 1'b0;
+  logic [3:0]   scan_in = '0;
+  logic [3:0]   scan_out;
+
+  // DDR5-6400AN register defaults
+  task automatic set_defaults();
+    cfg_trcd = 6'd11;
+    cfg_trp = 6'd12;
+    cfg_tras = 6'd26;
+    cfg_trc = 6'd38;
+    cfg_trrd_s = 6'd2;
+    cfg_trrd_l = 6'd4;
+    cfg_tfaw = 6'd8;
+    cfg_trtp = 6'd7;
+    cfg_tccd_s = 6'd2;
+    cfg_tccd_l = 6'd4;
+    cfg_tccd_s_wr = 6'd2;
+    cfg_tccd_l_wr = 6'd8;
+    cfg_twr = 6'd38;
+    cfg_twtr_s = 6'd15;
+    cfg_twtr_l = 6'd21;
+    cfg_trtw = 6'd3;
+    cfg_trefi = 12'd3120;
+    cfg_trfc = 10'd328;
+    cfg_txs = 10'd336;
+    cfg_wrlat = 4'd8;
+    cfg_rdlat = 4'd10;
+    cfg_thr_low = 16'd500;
+    cfg_thr_high = 16'd1000;
+    cfg_size_mode = 2'd0;
+    cfg_wm_margin = 6'd4;
+    cfg_age_limit = 8'd64;
+    cfg_drain_batch = 6'd8;
+    cfg_read_batch = 6'd4;
+  endtask
+
+  initial set_defaults();
+
+  wb_slice dut (
+    .ctl_clk         (ctl_clk),
+    .rst_n           (rst_n),
+    .req_valid       (req_valid),
+    .req_write       (req_write),
+    .req_beat        (req_beat),
+    .req_bank        (req_bank),
+    .req_row         (req_row),
+    .req_col         (req_col),
+    .req_tag         (req_tag),
+    .req_port        (req_port),
+    .req_data        (req_data),
+    .req_ready       (req_ready),
+    .wr_credit       (wr_credit),
+    .cfg_trcd        (cfg_trcd),
+    .cfg_trp         (cfg_trp),
+    .cfg_tras        (cfg_tras),
+    .cfg_trc         (cfg_trc),
+    .cfg_trrd_s      (cfg_trrd_s),
+    .cfg_trrd_l      (cfg_trrd_l),
+    .cfg_tfaw        (cfg_tfaw),
+    .cfg_trtp        (cfg_trtp),
+    .cfg_tccd_s      (cfg_tccd_s),
+    .cfg_tccd_l      (cfg_tccd_l),
+    .cfg_tccd_s_wr   (cfg_tccd_s_wr),
+    .cfg_tccd_l_wr   (cfg_tccd_l_wr),
+    .cfg_twr         (cfg_twr),
+    .cfg_twtr_s      (cfg_twtr_s),
+    .cfg_twtr_l      (cfg_twtr_l),
+    .cfg_trtw        (cfg_trtw),
+    .cfg_trefi       (cfg_trefi),
+    .cfg_trfc        (cfg_trfc),
+    .cfg_txs         (cfg_txs),
+    .cfg_wrlat       (cfg_wrlat),
+    .cfg_rdlat       (cfg_rdlat),
+    .cfg_thr_low     (cfg_thr_low),
+    .cfg_thr_high    (cfg_thr_high),
+    .cfg_size_mode   (cfg_size_mode),
+    .cfg_wm_margin   (cfg_wm_margin),
+    .cfg_age_limit   (cfg_age_limit),
+    .cfg_drain_batch (cfg_drain_batch),
+    .cfg_read_batch  (cfg_read_batch),
+    .pwr_run         (pwr_run),
+    .pwr_sr_req      (pwr_sr_req),
+    .pwr_state       (pwr_state),
+    .pwr_idle        (pwr_idle),
+    .dfi_address     (dfi_address),
+    .dfi_cs_n        (dfi_cs_n),
+    .dfi_wrdata_en   (dfi_wrdata_en),
+    .dfi_wrdata      (dfi_wrdata),
+    .dfi_rddata_en   (dfi_rddata_en),
+    .rtag_valid      (rtag_valid),
+    .rtag_tag        (rtag_tag),
+    .rtag_port       (rtag_port),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // PROTOCOL CHECKER
+  logic [31:0]  checker_bank_open;
+  logic [543:0] checker_bank_row;
+  logic [1:0]   checker_state;
+  logic [31:0]  checker_violations;
+
+  ddr5_checker ddr5 (
+    .clock         (ctl_clk),
+    .enable        (rst_n),
+    .dfi_address   (dfi_address),
+    .dfi_cs_n      (dfi_cs_n),
+    .dfi_wrdata_en (dfi_wrdata_en),
+    .dfi_wrdata    (dfi_wrdata),
+    .dfi_rddata_en (dfi_rddata_en),
+    .cfg_trcd      (cfg_trcd),
+    .cfg_trp       (cfg_trp),
+    .cfg_tras      (cfg_tras),
+    .cfg_trc       (cfg_trc),
+    .cfg_trrd_s    (cfg_trrd_s),
+    .cfg_trrd_l    (cfg_trrd_l),
+    .cfg_tfaw      (cfg_tfaw),
+    .cfg_trtp      (cfg_trtp),
+    .cfg_tccd_s    (cfg_tccd_s),
+    .cfg_tccd_l    (cfg_tccd_l),
+    .cfg_tccd_s_wr (cfg_tccd_s_wr),
+    .cfg_tccd_l_wr (cfg_tccd_l_wr),
+    .cfg_twr       (cfg_twr),
+    .cfg_twtr_s    (cfg_twtr_s),
+    .cfg_twtr_l    (cfg_twtr_l),
+    .cfg_trtw      (cfg_trtw),
+    .cfg_trefi     (cfg_trefi),
+    .cfg_trfc      (cfg_trfc),
+    .cfg_txs       (cfg_txs),
+    .cfg_wrlat     (cfg_wrlat),
+    .cfg_rdlat     (cfg_rdlat),
+    .bank_open     (checker_bank_open),
+    .bank_row      (checker_bank_row),
+    .dram_state    (checker_state),
+    .violations    (checker_violations)
+  );
+
+  // REQUEST TABLE
+  localparam integer MAX_REQUESTS = 8192;
+  localparam longint NONE = -1;
+
+  logic        request_write [0:MAX_REQUESTS-1];
+  logic [4:0]  request_bank [0:MAX_REQUESTS-1];
+  logic [16:0] request_row [0:MAX_REQUESTS-1];
+  logic [6:0]  request_col [0:MAX_REQUESTS-1];
+  longint      request_not_before [0:MAX_REQUESTS-1];
+  longint      request_sent [0:MAX_REQUESTS-1];      // cycle of the first transfer
+  longint      request_issued [0:MAX_REQUESTS-1];    // cycle of its RD or WR
+  logic        request_dropped [0:MAX_REQUESTS-1];   // lost to rst_n before it issued
+  logic        request_done [0:MAX_REQUESTS-1];
+  logic        request_ap [0:MAX_REQUESTS-1];
+  integer      pushed = 0;
+  integer      next_to_send = 0;
+  integer      oldest_open = 0;                       // every request below it is done or dropped
+
+  // BENCH STATE
+  longint cycle = 0;
+  longint now;
+  longint max_cycles = 100000;
+  integer bench_errors = 0;
+  string  test_name;
+  integer seed = 1;
+  logic   idle_noise = 1'b0;
+  logic   trace = 1'b0;
+
+  integer credits = 0;
+  integer writes_sent = 0;
+  integer writes_issued = 0;
+  integer writes_finished = 0;
+  integer open_requests = 0;
+  integer open_write_data = 0;
+  integer reads_sent = 0;
+  integer reads_issued = 0;
+  longint last_send = NONE;
+
+  logic   beat_one_due = 1'b0;
+  integer beat_one_id;
+
+  // write data checks, two beats per WR
+  localparam integer DATA_SLOTS = 256;
+  integer data_id [0:DATA_SLOTS-1];
+  logic   data_beat [0:DATA_SLOTS-1];
+  longint data_cycle [0:DATA_SLOTS-1];
+  integer data_head = 0;
+  integer data_tail = 0;
+
+  // occupancy policy model
+  integer model_size = 64;
+  integer size_history [0:7];
+  integer access_count = 0;
+  longint window_start = 0;
+  integer allowed_size;
+  integer needed_size;
+  integer credit_starve = 0;
+  integer idle_wait = 0;
+
+  // event logs for the measurements
+  localparam integer LOG_SIZE = 4096;
+  longint wr_log [0:LOG_SIZE-1];
+  integer wr_count = 0;
+  longint refresh_log [0:255];
+  integer refresh_count = 0;
+  longint last_act_cycle = NONE;
+  longint last_ref_cycle = NONE;
+  longint sre_cycle = NONE;
+  integer pre_with_wr = 0;
+  integer act_with_wr = 0;
+  longint bank_last_act [0:31];
+  logic [1:0] previous_state = 2'd0;
+  integer reset_cycles = 0;
+  longint release_cycle = NONE;
+
+  // DFI decode of this cycle
+  logic        row_command;
+  logic [4:0]  row_opcode;
+  logic        row_is_act, row_is_pre, row_is_preab, row_is_ref, row_is_sre, row_is_nop;
+  logic [4:0]  row_bank_of;
+  logic        column_command;
+  logic        column_write;
+  logic        column_ap;
+  logic [4:0]  column_bank;
+  logic [6:0]  column_col;
+  logic [16:0] column_row;
+
+  task automatic report_error(input string message);
+    bench_errors = bench_errors + 1;
+    $error("cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic list_open_requests();
+    integer i;
+    integer shown;
+    shown = 0;
+    for (i = oldest_open; i < next_to_send && shown < 24; i = i + 1)
+      if (!request_done[i] && !request_dropped[i]) begin
+        $display("  open %s %0d bank %0d row %0d col %0d sent %0d issued %0d", request_write[i] ? "write" : "read", i,
+                 request_bank[i], request_row[i], request_col[i], request_sent[i], request_issued[i]);
+        shown = shown + 1;
+      end
+    $display("  req_ready %b, credits %0d, pwr_state %0d, pwr_idle %b, next request %0d of %0d", req_ready, credits,
+             pwr_state, pwr_idle, next_to_send, pushed);
+  endtask
+
+  // LINE DATA
+  function automatic logic [319:0] beat_data(input integer id, input logic beat);
+    logic [31:0]  word;
+    logic [319:0] value;
+    integer       j;
+    word = {11'h5a3, beat, id[19:0]};
+    value[31:0] = word;
+    word = word ^ 32'h9e3779b9 ^ (seed * 32'h01000193);
+    for (j = 1; j < 10; j = j + 1) begin
+      word = word ^ (word << 13);
+      word = word ^ (word >> 17);
+      word = word ^ (word << 5);
+      value[32*j +: 32] = word;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [9:0] tag_of(input integer id);
+    return id[9:0] ^ 10'h2a5;
+  endfunction
+
+  function automatic logic [1:0] port_of(input integer id);
+    return id[3:2] ^ id[1:0];
+  endfunction
+
+  function automatic logic same_line(input integer a, input integer b);
+    return request_bank[a] == request_bank[b] && request_row[a] == request_row[b] && request_col[a] == request_col[b];
+  endfunction
+
+  // REQUEST QUEUE
+  task automatic push_request(input logic write, input logic [4:0] bank, input logic [16:0] row,
+                              input logic [6:0] col, input longint not_before);
+    if (pushed >= MAX_REQUESTS) begin
+      report_error("request table full");
+      return;
+    end
+    request_write[pushed] = write;
+    request_bank[pushed] = bank;
+    request_row[pushed] = row;
+    request_col[pushed] = col;
+    request_not_before[pushed] = not_before;
+    request_sent[pushed] = NONE;
+    request_issued[pushed] = NONE;
+    request_dropped[pushed] = 1'b0;
+    request_done[pushed] = 1'b0;
+    request_ap[pushed] = 1'b0;
+    pushed = pushed + 1;
+  endtask
+
+  task automatic push_read(input logic [4:0] bank, input logic [16:0] row, input logic [6:0] col);
+    push_request(1'b0, bank, row, col, 0);
+  endtask
+
+  task automatic push_write(input logic [4:0] bank, input logic [16:0] row, input logic [6:0] col);
+    push_request(1'b1, bank, row, col, 0);
+  endtask
+
+  // peak workload order: bank group first, each write to a new row
+  function automatic logic [4:0] rotating_bank(input integer index);
+    return {index[2:0], index[4:3]};
+  endfunction
+
+  // SCOREBOARD
+  task automatic issue_write(input longint at);
+    integer i;
+    integer found;
+    integer others;
+    found = -1;
+    others = 0;
+    for (i = oldest_open; i < next_to_send; i = i + 1)
+      if (request_write[i] && !request_dropped[i] && request_issued[i] == NONE && request_sent[i] != NONE &&
+          request_bank[i] == column_bank && request_row[i] == column_row) begin
+        if (found < 0 && request_col[i] == column_col)
+          found = i;
+        else if (request_sent[i] <= at - 8)
+          others = others + 1;
+      end
+    if (found < 0) begin
+      report_error($sformatf("WR to bank %0d row %0d col %0d matches no queued write", column_bank, column_row, column_col));
+      return;
+    end
+
+    for (i = oldest_open; i < found; i = i + 1)
+      if (!request_write[i] && !request_dropped[i] && request_issued[i] == NONE && same_line(i, found))
+        report_error($sformatf("WR of write %0d before the RD of older read %0d to its line", found, i));
+
+    if (column_ap && others > 0)
+      report_error($sformatf("WR of write %0d with auto-precharge while %0d more writes to its row are queued", found, others));
+    if (!column_ap) begin
+      others = 0;
+      for (i = oldest_open; i < next_to_send; i = i + 1)
+        if (i != found && request_write[i] && !request_dropped[i] && request_issued[i] == NONE && request_sent[i] != NONE &&
+            request_sent[i] < at && request_bank[i] == column_bank && request_row[i] == column_row)
+          others = others + 1;
+      if (others == 0)
+        report_error($sformatf("WR of write %0d without auto-precharge and no other write to its row", found));
+    end
+
+    if (trace)
+      $display("cycle %0d: WR of write %0d", at, found);
+    request_issued[found] = at;
+    request_ap[found] = column_ap;
+    writes_issued = writes_issued + 1;
+    open_requests = open_requests - 1;
+    open_write_data = open_write_data + 1;
+
+    if (data_tail - data_head > DATA_SLOTS - 2)
+      report_error("write data check list overflow");
+    data_id[data_tail % DATA_SLOTS] = found;
+    data_beat[data_tail % DATA_SLOTS] = 1'b0;
+    data_cycle[data_tail % DATA_SLOTS] = at + cfg_wrlat;
+    data_tail = data_tail + 1;
+    data_id[data_tail % DATA_SLOTS] = found;
+    data_beat[data_tail % DATA_SLOTS] = 1'b1;
+    data_cycle[data_tail % DATA_SLOTS] = at + cfg_wrlat + 1;
+    data_tail = data_tail + 1;
+  endtask
+
+  task automatic issue_read(input longint at);
+    integer i;
+    integer found;
+    found = -1;
+    for (i = oldest_open; i < next_to_send && found < 0; i = i + 1)
+      if (!request_write[i] && !request_dropped[i] && request_issued[i] == NONE && request_sent[i] != NONE)
+        found = i;
+    if (found < 0) begin
+      report_error($sformatf("RD to bank %0d col %0d with no read queued", column_bank, column_col));
+      return;
+    end
+    if (request_bank[found] != column_bank || request_row[found] != column_row || request_col[found] != column_col)
+      report_error($sformatf("RD to bank %0d row %0d col %0d, but the oldest read %0d is bank %0d row %0d col %0d",
+                             column_bank, column_row, column_col, found, request_bank[found], request_row[found],
+                             request_col[found]));
+    if (!rtag_valid || rtag_tag != tag_of(found) || rtag_port != port_of(found))
+      report_error($sformatf("read issue record %b %h %0d with the RD of read %0d, expected tag %h port %0d",
+                             rtag_valid, rtag_tag, rtag_port, found, tag_of(found), port_of(found)));
+    for (i = oldest_open; i < found; i = i + 1)
+      if (request_write[i] && !request_dropped[i] && request_issued[i] == NONE && same_line(i, found))
+        report_error($sformatf("RD of read %0d before the WR of older write %0d to its line", found, i));
+    if (trace)
+      $display("cycle %0d: RD of read %0d", at, found);
+    request_issued[found] = at;
+    request_done[found] = 1'b1;
+    reads_issued = reads_issued + 1;
+    open_requests = open_requests - 1;
+  endtask
+
+  task automatic check_write_data(input longint at);
+    integer       id;
+    logic [319:0] expected;
+    while (data_head < data_tail && data_cycle[data_head % DATA_SLOTS] < at) begin
+      report_error("write data check passed over");
+      data_head = data_head + 1;
+    end
+    if (data_head < data_tail && data_cycle[data_head % DATA_SLOTS] == at) begin
+      id = data_id[data_head % DATA_SLOTS];
+      expected = beat_data(id, data_beat[data_head % DATA_SLOTS]);
+      if (dfi_wrdata !== expected) begin
+        if (dfi_wrdata[31:21] == 11'h5a3)
+          report_error($sformatf("beat %0d on the DFI belongs to write %0d (beat %0d), expected write %0d",
+                                 data_beat[data_head % DATA_SLOTS], dfi_wrdata[19:0], dfi_wrdata[20], id));
+        else
+          report_error($sformatf("beat %0d of write %0d corrupted on the DFI", data_beat[data_head % DATA_SLOTS], id));
+      end
+      if (data_beat[data_head % DATA_SLOTS]) begin
+        request_done[id] = 1'b1;
+        writes_finished = writes_finished + 1;
+        open_write_data = open_write_data - 1;
+      end
+      data_head = data_head + 1;
+    end
+  endtask
+
+  task automatic decode_dfi();
+    row_command = !dfi_cs_n[0];
+    row_opcode = dfi_address[4:0];
+    row_bank_of = {dfi_address[10:8], dfi_address[7:6]};
+    row_is_nop = row_command && dfi_address[13:0] == 14'h3fff;
+    row_is_act = row_command && !row_is_nop && dfi_address[1:0] == 2'b00;
+    row_is_pre = row_command && !row_is_nop && row_opcode == 5'b11011;
+    row_is_preab = row_command && !row_is_nop && row_opcode == 5'b01011;
+    row_is_ref = row_command && !row_is_nop && row_opcode == 5'b10011;
+    row_is_sre = row_command && !row_is_nop && row_opcode == 5'b10111;
+    column_command = !dfi_cs_n[2] && (dfi_address[32:28] == 5'b01101 || dfi_address[32:28] == 5'b11101);
+    column_write = dfi_address[32:28] == 5'b01101;
+    column_bank = {dfi_address[38:36], dfi_address[35:34]};
+    column_col = dfi_address[50:44];
+    column_ap = !dfi_address[52];
+    column_row = checker_bank_row[17*column_bank +: 17];
+  endtask
+
+  // OCCUPANCY POLICY MODEL
+  function automatic integer fixed_size(input logic [1:0] mode);
+    case (mode)
+      2'd1: return 16;
+      2'd2: return 32;
+      default: return 64;
+    endcase
+  endfunction
+
+  task automatic count_access(input longint at);
+    longint length;
+    access_count = access_count + 1;
+    if (access_count == 10) begin
+      length = at - window_start;
+      window_start = at;
+      access_count = 0;
+      if (cfg_size_mode == 2'd0)
+        model_size = (length < cfg_thr_low) ? 64 : (length < cfg_thr_high) ? 32 : 16;
+    end
+    if (cfg_size_mode != 2'd0)
+      model_size = fixed_size(cfg_size_mode);
+  endtask
+
+  task automatic restart_model(input longint at);
+    integer i;
+    model_size = (cfg_size_mode == 2'd0) ? 64 : fixed_size(cfg_size_mode);
+    for (i = 0; i < 8; i = i + 1)
+      size_history[i] = model_size;
+    access_count = 0;
+    window_start = at;
+  endtask
+
+  // MONITOR AND DRIVER
+  task automatic monitor_cycle();
+    integer i;
+    decode_dfi();
+    check_write_data(now);
+
+    if (trace && (row_command || column_command))
+      $display("cycle %0d: %s%s bank %0d, %s bank %0d row %0d col %0d ap %b, state %0d", now,
+               row_is_act ? "ACT" : row_is_pre ? "PRE" : row_is_preab ? "PREab" : row_is_ref ? "REFab" :
+               row_is_sre ? "SRE" : row_is_nop ? "NOP" : "-", "", row_bank_of,
+               column_command ? (column_write ? "WR" : "RD") : "-", column_bank, column_row, column_col, column_ap,
+               pwr_state);
+
+    // ordering and data
+    if (row_is_act) begin
+      last_act_cycle = now;
+      bank_last_act[row_bank_of] = now;
+      if (column_command && column_write && column_bank != row_bank_of)
+        act_with_wr = act_with_wr + 1;
+    end
+    if ((row_is_pre || row_is_preab) && column_command && column_write)
+      pre_with_wr = pre_with_wr + 1;
+    if (row_is_ref)
+      last_ref_cycle = now;
+    if (row_is_preab && refresh_count < 256) begin
+      refresh_log[refresh_count] = now;
+      refresh_count = refresh_count + 1;
+    end
+    if (row_is_sre) begin
+      sre_cycle = now;
+      if (open_requests != 0 || open_write_data != 0 || beat_one_due)
+        report_error($sformatf("SRE with %0d requests and %0d write bursts open", open_requests, open_write_data));
+    end
+    if (column_command) begin
+      count_access(now);
+      if (column_write) begin
+        if (wr_count < LOG_SIZE) begin
+          wr_log[wr_count] = now;
+          wr_count = wr_count + 1;
+        end
+        issue_write(now);
+      end else begin
+        issue_read(now);
+      end
+    end
+    if (!(column_command && !column_write) && (rtag_valid || rtag_tag != 0 || rtag_port != 0))
+      report_error($sformatf("read issue record %b %h %0d without a RD", rtag_valid, rtag_tag, rtag_port));
+
+    // commands against the power state
+    if (dfi_cs_n != 4'hf) begin
+      if (pwr_state == 2'd0 && previous_state == 2'd0)
+        report_error("DFI command while halted");
+      if (pwr_state == 2'd3 && previous_state == 2'd3)
+        report_error("DFI command in self-refresh");
+      if ((row_is_act || row_is_pre || row_is_ref || column_command) && pwr_state != 2'd2 && previous_state != 2'd2)
+        report_error("ACT, PRE, REFab, RD or WR while not running");
+    end
+    if (pwr_state != previous_state &&
+        !(previous_state == 2'd0 && pwr_state == 2'd1) &&
+        !(previous_state == 2'd1 && pwr_state == 2'd2) &&
+        !(previous_state == 2'd2 && pwr_state == 2'd3) &&
+        !(previous_state == 2'd3 && pwr_state == 2'd1))
+      report_error($sformatf("pwr_state went from %0d to %0d", previous_state, pwr_state));
+    if (pwr_state == 2'd1 && previous_state == 2'd0 && !pwr_run)
+      report_error("slice started without pwr_run");
+    previous_state = pwr_state;
+
+    // pwr_idle
+    if (pwr_idle) begin
+      for (i = oldest_open; i < next_to_send; i = i + 1)
+        if (!request_dropped[i] && !request_done[i] && request_sent[i] != NONE &&
+            ((request_issued[i] == NONE && request_sent[i] <= now - 4) ||
+             (request_issued[i] != NONE && request_issued[i] + cfg_wrlat > now + 1))) begin
+          report_error($sformatf("pwr_idle high while request %0d is open", i));
+          i = next_to_send;
+        end
+    end
+    if (!pwr_idle && open_requests == 0 && open_write_data == 0 && !beat_one_due &&
+        (last_send == NONE || last_send < now - 8))
+      idle_wait = idle_wait + 1;
+    else
+      idle_wait = 0;
+    if (idle_wait == 16)
+      report_error("pwr_idle low with both queues empty");
+
+    while (oldest_open < next_to_send && (request_done[oldest_open] || request_dropped[oldest_open]))
+      oldest_open = oldest_open + 1;
+  endtask
+
+  task automatic credit_cycle();
+    integer i;
+    for (i = 7; i > 0; i = i - 1)
+      size_history[i] = size_history[i-1];
+    size_history[0] = model_size;
+    allowed_size = 0;
+    needed_size = 64;
+    for (i = 0; i < 8; i = i + 1) begin
+      if (size_history[i] > allowed_size)
+        allowed_size = size_history[i];
+      if (size_history[i] < needed_size)
+        needed_size = size_history[i];
+    end
+
+    if (wr_credit) begin
+      credits = credits + 1;
+      if (credits + writes_sent - writes_issued > allowed_size)
+        report_error($sformatf("credit handed out with %0d credits and at least %0d entries occupied, size %0d",
+                               credits, writes_sent - writes_issued, allowed_size));
+    end
+    if (!wr_credit && credits + writes_sent - writes_finished < needed_size)
+      credit_starve = credit_starve + 1;
+    else
+      credit_starve = 0;
+    if (credit_starve == 16)
+      report_error($sformatf("no credit for 16 cycles with %0d credits and at most %0d entries occupied, size %0d",
+                             credits, writes_sent - writes_finished, needed_size));
+  endtask
+
+  task automatic drive_cycle();
+    integer id;
+    req_valid <= 1'b0;
+    req_write <= 1'b0;
+    req_beat <= 1'b0;
+    if (idle_noise) begin
+      req_write <= $urandom;
+      req_beat <= $urandom;
+      req_bank <= $urandom;
+      req_row <= $urandom;
+      req_col <= $urandom;
+      req_tag <= $urandom;
+      req_port <= $urandom;
+      req_data <= {10{$urandom}};
+    end else begin
+      req_bank <= '0;
+      req_row <= '0;
+      req_col <= '0;
+      req_tag <= '0;
+      req_port <= '0;
+      req_data <= '0;
+    end
+
+    if (beat_one_due) begin
+      id = beat_one_id;
+      req_valid <= 1'b1;
+      req_write <= 1'b1;
+      req_beat <= 1'b1;
+      req_bank <= request_bank[id];
+      req_row <= request_row[id];
+      req_col <= request_col[id];
+      req_tag <= tag_of(id);
+      req_port <= port_of(id);
+      req_data <= beat_data(id, 1'b1);
+      beat_one_due = 1'b0;
+      return;
+    end
+
+    if (next_to_send >= pushed)
+      return;
+    id = next_to_send;
+    if (request_not_before[id] > now + 1)
+      return;
+    if (request_write[id] && credits == 0)
+      return;
+    // a read may only follow a cycle with req_ready high
+    if (!request_write[id] && !req_ready)
+      return;
+
+    req_valid <= 1'b1;
+    req_write <= request_write[id];
+    req_beat <= 1'b0;
+    req_bank <= request_bank[id];
+    req_row <= request_row[id];
+    req_col <= request_col[id];
+    req_tag <= tag_of(id);
+    req_port <= port_of(id);
+    req_data <= request_write[id] ? beat_data(id, 1'b0) : '0;
+    request_sent[id] = now + 1;
+    last_send = now + 1;
+    open_requests = open_requests + 1;
+    next_to_send = next_to_send + 1;
+    if (request_write[id]) begin
+      credits = credits - 1;
+      writes_sent = writes_sent + 1;
+      beat_one_due = 1'b1;
+      beat_one_id = id;
+    end else begin
+      reads_sent = reads_sent + 1;
+    end
+  endtask
+
+  // rst_n passes an input register, so outputs are checked from the third cycle of reset
+  task automatic reset_cycle();
+    integer i;
+    reset_cycles = reset_cycles + 1;
+    if (reset_cycles >= 3) begin
+      if (req_ready || wr_credit)
+        report_error("req_ready or wr_credit high in reset");
+      if (pwr_state != 2'd0)
+        report_error("pwr_state not halted in reset");
+      if (dfi_cs_n != 4'hf || dfi_address != 0 || dfi_wrdata_en != 0 || dfi_rddata_en != 0 || dfi_wrdata != 0 ||
+          rtag_valid || rtag_tag != 0 || rtag_port != 0)
+        report_error("DFI or read issue record not idle in reset");
+    end
+
+    // every open request is lost
+    for (i = oldest_open; i < pushed; i = i + 1)
+      if (!request_done[i])
+        request_dropped[i] = 1'b1;
+    next_to_send = pushed;
+    data_head = data_tail;
+    open_requests = 0;
+    open_write_data = 0;
+    beat_one_due = 1'b0;
+    credits = 0;
+    writes_sent = 0;
+    writes_issued = 0;
+    writes_finished = 0;
+    previous_state = 2'd0;
+    credit_starve = 0;
+    idle_wait = 0;
+    restart_model(now + 1);
+    req_valid <= 1'b0;
+    req_write <= 1'b0;
+  endtask
+
+  always @(posedge ctl_clk) begin
+    now = cycle;
+    cycle <= cycle + 1;
+    if (now > max_cycles) begin
+      report_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, max_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    if (!rst_n) begin
+      reset_cycle();
+    end else begin
+      reset_cycles = 0;
+      monitor_cycle();
+      credit_cycle();
+      drive_cycle();
+    end
+  end
+
+  // TEST HELPERS
+  task automatic wait_cycles(input integer count);
+    repeat (count) @(posedge ctl_clk);
+  endtask
+
+  task automatic wait_sent(input integer limit);
+    integer waited;
+    waited = 0;
+    while ((next_to_send < pushed || beat_one_due) && waited < limit) begin
+      @(posedge ctl_clk);
+      waited = waited + 1;
+    end
+    if (waited >= limit) begin
+      report_error($sformatf("requests not sent after %0d cycles (%0d of %0d, %0d credits)", limit, next_to_send, pushed, credits));
+      list_open_requests();
+    end
+  endtask
+
+  task automatic wait_quiet(input integer limit);
+    integer waited;
+    waited = 0;
+    while ((next_to_send < pushed || beat_one_due || open_requests != 0 || open_write_data != 0) && waited < limit) begin
+      @(posedge ctl_clk);
+      waited = waited + 1;
+    end
+    if (waited >= limit) begin
+      report_error($sformatf("%0d requests and %0d write bursts still open after %0d cycles", open_requests,
+                             open_write_data, limit));
+      list_open_requests();
+    end
+  endtask
+
+  task automatic wait_issued(input integer id, input integer limit);
+    integer waited;
+    waited = 0;
+    while (request_issued[id] == NONE && waited < limit) begin
+      @(posedge ctl_clk);
+      waited = waited + 1;
+    end
+    if (waited >= limit)
+      report_error($sformatf("request %0d not issued after %0d cycles", id, limit));
+  endtask
+
+  task automatic wait_state(input logic [1:0] state, input integer limit);
+    integer waited;
+    waited = 0;
+    while (pwr_state != state && waited < limit) begin
+      @(posedge ctl_clk);
+      waited = waited + 1;
+    end
+    if (waited >= limit)
+      report_error($sformatf("pwr_state %0d not reached after %0d cycles", state, limit));
+  endtask
+
+  task automatic wait_credits(input integer expected, input integer limit);
+    integer waited;
+    integer steady;
+    waited = 0;
+    steady = 0;
+    while (steady < 24 && waited < limit) begin
+      @(posedge ctl_clk);
+      waited = waited + 1;
+      if (credits == expected && open_requests == 0 && open_write_data == 0)
+        steady = steady + 1;
+      else
+        steady = 0;
+    end
+    if (steady < 24)
+      report_error($sformatf("%0d credits held with an empty queue, expected %0d", credits, expected));
+    else
+      $display("cycle %0d: %0d credits held with an empty queue", cycle, credits);
+  endtask
+
+  task automatic wait_event_act(input integer limit);
+    integer waited;
+    waited = 0;
+    while (last_act_cycle == NONE && waited < limit) begin
+      @(posedge ctl_clk);
+      waited = waited + 1;
+    end
+    if (waited >= limit)
+      report_error("no ACT seen");
+  endtask
+
+  task automatic wait_event_ref(input integer limit);
+    integer waited;
+    waited = 0;
+    while (last_ref_cycle == NONE && waited < limit) begin
+      @(posedge ctl_clk);
+      waited = waited + 1;
+    end
+    if (waited >= limit)
+      report_error("no REFab seen");
+  endtask
+
+  task automatic apply_reset(input integer length);
+    @(posedge ctl_clk);
+    rst_n <= 1'b0;
+    pwr_run <= 1'b0;
+    pwr_sr_req <= 1'b0;
+    repeat (length) @(posedge ctl_clk);
+    rst_n <= 1'b1;
+    release_cycle = cycle + 1;
+    @(posedge ctl_clk);
+  endtask
+
+  // start sequence: 16 idle, NOP, tXS, PREab, tRP
+  task automatic start_slice();
+    @(posedge ctl_clk);
+    pwr_run <= 1'b1;
+    wait_state(2'd2, 16 + 1 + cfg_txs + cfg_trp + 64);
+  endtask
+
+  task automatic finish_test();
+    wait_quiet(40000);
+    wait_cycles(32);
+    if (next_to_send != pushed)
+      report_error($sformatf("%0d requests never sent", pushed - next_to_send));
+    $display("requests %0d, reads issued %0d, WR commands %0d, checker violations %0d, bench errors %0d",
+             pushed, reads_issued, wr_count, checker_violations, bench_errors);
+    $display("row and column command in one cycle: ACT with WR %0d, PRE or PREab with WR %0d", act_with_wr,
+             pre_with_wr);
+    if (bench_errors == 0 && checker_violations == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic real gbps(input integer bursts, input longint cycles);
+    return 64.0 * bursts / (cycles * period_ns);
+  endfunction
+
+  // longest run of WRs in [from, to) with no refresh PREab inside, in wr_log indices
+  task automatic best_window(input longint from, input longint to, output integer first, output integer last);
+    integer i;
+    integer start;
+    integer r;
+    first = -1;
+    last = -1;
+    start = -1;
+    r = 0;
+    for (i = 0; i < wr_count; i = i + 1) begin
+      if (wr_log[i] < from || wr_log[i] >= to)
+        continue;
+      while (r < refresh_count && refresh_log[r] < wr_log[i]) begin
+        if (start >= 0 && refresh_log[r] > wr_log[start])
+          start = -1;
+        r = r + 1;
+      end
+      if (start < 0)
+        start = i;
+      if (first < 0 || i - start > last - first) begin
+        first = start;
+        last = i;
+      end
+    end
+  endtask
+
+  // TEST SETTINGS
+  task automatic configure_test();
+    if (test_name == "broadcast" || test_name == "ordering" || test_name == "shrink" || test_name == "starvation")
+      cfg_age_limit = 8'd8;
+
+    // an even tRCD puts drain ACTs and WRs on the same cycle parity, so PRE can meet WR
+    if (test_name == "broadcast")
+      cfg_trcd = 6'd12;
+    if (test_name == "reset")
+      cfg_trefi = 12'd700;
+    // lone writes close their row, so the age drain paces them
+    if (test_name == "policy") begin
+      cfg_thr_low = 16'd30;
+      cfg_thr_high = 16'd110;
+      cfg_age_limit = 8'd1;
+    end
+    if (test_name == "random") begin
+      idle_noise = 1'b1;
+      cfg_size_mode = 2'($urandom_range(3, 0));
+      cfg_wm_margin = 6'($urandom_range(8, 2));
+      cfg_age_limit = 8'($urandom_range(12, 2));
+      cfg_drain_batch = 6'($urandom_range(8, 1));
+      cfg_read_batch = 6'($urandom_range(4, 1));
+      cfg_thr_low = 16'($urandom_range(60, 20));
+      cfg_thr_high = cfg_thr_low + 16'($urandom_range(60, 10));
+      cfg_trefi = 12'd1200;
+    end
+
+    // every window after the first one selects 16 entries
+    if (test_name == "shrink") begin
+      cfg_thr_low = 16'd1;
+      cfg_thr_high = 16'd1;
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    integer i;
+    integer first;
+    integer last;
+    longint input_end;
+    real    rate;
+    start_slice();
+    for (i = 0; i < 800; i = i + 1)
+      push_write(rotating_bank(i), 17'd4096 + i, i[6:0]);
+    wait_sent(4000);
+    input_end = cycle;
+    wait_quiet(3000);
+
+    // window starts once the drain is under way
+    if (wr_count < 200) begin
+      report_error($sformatf("only %0d WR commands", wr_count));
+    end else begin
+      best_window(wr_log[16], input_end, first, last);
+      rate = gbps(last - first, wr_log[last] - wr_log[first]);
+      $display("window: WR %0d to %0d, cycles %0d to %0d, %0d refreshes in the run", first, last, wr_log[first],
+               wr_log[last], refresh_count);
+      $display("FIGURE drain_gbps %0.2f", rate);
+      if (last - first < 200)
+        report_error($sformatf("refresh-free window holds only %0d WR commands", last - first + 1));
+      if (rate < 25.6)
+        report_error($sformatf("drain rate %0.2f GB/s below 25.6", rate));
+    end
+    finish_test();
+  endtask
+
+  task automatic test_latency();
+    integer i;
+    integer id;
+    integer samples;
+    longint latency;
+    longint worst;
+    logic [4:0] bank;
+    start_slice();
+    samples = 0;
+    worst = 0;
+    for (i = 0; i < 8; i = i + 1) begin
+      bank = {i[2:0], i[1:0]};
+      push_read(bank, 17'd300 + i, 7'd0);
+      wait_quiet(400);
+      wait_cycles(24);
+
+      // page hit, nothing ahead of it
+      id = pushed;
+      push_read(bank, 17'd300 + i, 7'd1 + i);
+      wait_issued(id, 400);
+      if (checker_bank_open[bank] && bank_last_act[bank] < request_sent[id]) begin
+        latency = request_issued[id] - request_sent[id];
+        $display("page-hit read %0d to bank %0d: %0d cycles from req_ to RD", id, bank, latency);
+        samples = samples + 1;
+        if (latency > worst)
+          worst = latency;
+        if (latency > 4)
+          report_error($sformatf("page-hit read %0d took %0d cycles from req_ to RD", id, latency));
+      end
+      wait_cycles(12);
+    end
+
+    $display("page-hit read latency: %0d samples, worst %0d cycles", samples, worst);
+
+    // back to back hits in two bank groups, one RD every tCCD_S
+    for (i = 0; i < 16; i = i + 1)
+      push_read(i[0] ? 5'd5 : 5'd0, i[0] ? 17'd301 : 17'd300, 7'd64 + i);
+    wait_quiet(400);
+    for (i = pushed - 15; i < pushed; i = i + 1)
+      if (request_issued[i] - request_issued[i - 1] > cfg_tccd_s)
+        report_error($sformatf("back to back page-hit reads %0d and %0d issued %0d cycles apart", i - 1, i,
+                               request_issued[i] - request_issued[i - 1]));
+    if (samples < 6)
+      report_error($sformatf("only %0d page-hit samples", samples));
+    finish_test();
+  endtask
+
+  task automatic test_two_groups();
+    integer i;
+    integer first;
+    integer last;
+    integer steps;
+    longint input_end;
+    real    rate;
+    real    expected;
+    start_slice();
+    push_read(5'd0, 17'd10, 7'd0);
+    push_read(5'd4, 17'd10, 7'd0);
+    wait_quiet(400);
+    wr_count = 0;
+    for (i = 0; i < 240; i = i + 1)
+      push_write(i[0] ? 5'd4 : 5'd0, 17'd10, i[7:1]);
+    wait_sent(3000);
+    input_end = cycle;
+    wait_quiet(3000);
+    if (wr_count < 16) begin
+      report_error($sformatf("only %0d WR commands", wr_count));
+      finish_test();
+    end
+    best_window(wr_log[8], input_end, first, last);
+    steps = last - first;
+    rate = gbps(steps, wr_log[last] - wr_log[first]);
+    expected = 2.0 * 64.0 / (cfg_tccd_l_wr * period_ns);
+    $display("two bank groups: %0.2f GB/s over %0d WR commands, expected %0.2f GB/s", rate, steps + 1, expected);
+    if (steps < 60)
+      report_error($sformatf("window holds only %0d WR commands", steps + 1));
+    if (rate < 0.9 * expected)
+      report_error($sformatf("two bank groups drain at %0.2f GB/s, below 90%% of %0.2f", rate, expected));
+    finish_test();
+  endtask
+
+  function automatic integer read_wait_bound();
+    return cfg_drain_batch * cfg_tccd_l_wr + cfg_twr + cfg_trp + cfg_trcd + cfg_twtr_l + 16;
+  endfunction
+
+  // a refresh inside a wait adds its precharge, tRP and tRFC
+  function automatic integer refresh_allowance(input longint from, input longint to);
+    integer r;
+    for (r = 0; r < refresh_count; r = r + 1)
+      if (refresh_log[r] >= from && refresh_log[r] <= to)
+        return cfg_twr + cfg_trp + cfg_trfc;
+    return 0;
+  endfunction
+
+  task automatic test_read_wait();
+    integer i;
+    integer round;
+    integer id;
+    longint wait_time;
+    longint worst;
+    integer bound;
+    start_slice();
+    worst = 0;
+    for (round = 0; round < 3; round = round + 1) begin
+      for (i = 0; i < 64; i = i + 1)
+        push_write(rotating_bank(i), 17'd8192 + 64 * round + i, i[6:0]);
+      wait_sent(800);
+
+      // round 1 reads a line that a queued write holds
+      id = pushed;
+      if (round == 1)
+        push_read(rotating_bank(40), 17'd8192 + 64 + 40, 7'd40);
+      else
+        push_read(5'd3 + 8 * round, 17'd20000 + round, 7'd9);
+      wait_issued(id, 2000);
+      wait_time = request_issued[id] - request_sent[id];
+      bound = read_wait_bound() + refresh_allowance(request_sent[id], request_issued[id]);
+      $display("read %0d behind a full queue waited %0d cycles (bound %0d)", id, wait_time, bound);
+      if (wait_time > worst)
+        worst = wait_time;
+      if (wait_time > bound)
+        report_error($sformatf("read %0d waited %0d cycles behind the queue, bound %0d", id, wait_time, bound));
+      wait_quiet(3000);
+    end
+    $display("worst read wait %0d cycles", worst);
+    finish_test();
+  endtask
+
+  task automatic test_broadcast();
+    integer i;
+    integer round;
+    integer id;
+    integer first_write;
+    longint latency;
+    start_slice();
+
+    // row command in the cycle of a WR: the write that needs a PRE ages out while the drain's WRs flow
+    for (round = 0; round < 4; round = round + 1) begin
+      for (i = 0; i < 40; i = i + 1) begin
+        if (i == 24 + 2 * round)
+          push_write(5'd6, 17'd100 + round, 7'd1);
+        push_write(rotating_bank(i + 4 * round) == 5'd6 ? 5'd7 : rotating_bank(i + 4 * round), 17'd600 + 64 * round + i,
+                   i[6:0]);
+      end
+      push_read(5'd6, 17'd300 + round, 7'd0);
+      wait_quiet(3000);
+    end
+    if (pre_with_wr + act_with_wr == 0)
+      report_error("no row command issued in the cycle of a WR");
+
+    // a write after the last command to its open row
+    for (round = 0; round < 3; round = round + 1) begin
+      push_read(5'd9 + round, 17'd400, 7'd0);
+      wait_quiet(400);
+      wait_cycles(60);
+      id = pushed;
+      push_write(5'd9 + round, 17'd400, 7'd5);
+      wait_issued(id, 2000);
+      latency = request_issued[id] - request_sent[id];
+      $display("write %0d to an open row with nothing queued issued after %0d cycles", id, latency);
+      if (latency > 32 || bank_last_act[5'd9 + round] > request_sent[id])
+        report_error($sformatf("write %0d to an open row was not taken as page-open (%0d cycles)", id, latency));
+    end
+
+    // a write arriving around a WR with auto-precharge to its row
+    for (round = 0; round < 10; round = round + 1) begin
+      push_read(rotating_bank(round), 17'd500 + round, 7'd0);
+      wait_quiet(400);
+      wait_cycles(16);
+      first_write = pushed;
+      push_write(rotating_bank(round), 17'd500 + round, 7'd1);
+      wait_sent(100);
+      wait_cycles(round);
+      push_write(rotating_bank(round), 17'd500 + round, 7'd2);
+      wait_sent(100);
+      wait_quiet(cfg_age_limit * 16 + 400);
+      $display("round %0d: first WR at %0d with auto-precharge %0d, second write sent at %0d, its WR at %0d", round,
+               request_issued[first_write], request_ap[first_write], request_sent[first_write + 1],
+               request_issued[first_write + 1]);
+    end
+    finish_test();
+  endtask
+
+  task automatic test_shrink();
+    integer i;
+    start_slice();
+    wait_credits(64, 200);
+
+    // eight writes held, 56 credits outstanding
+    for (i = 0; i < 8; i = i + 1)
+      push_write(rotating_bank(i), 17'd700 + i, 7'd3);
+    wait_sent(100);
+    for (i = 0; i < 10; i = i + 1)
+      push_read(5'd1 + 4 * (i % 8), 17'd900, i[6:0]);
+    wait_issued(pushed - 1, 800);
+    if (model_size != 16)
+      report_error($sformatf("policy model at %0d entries after a slow window", model_size));
+    wait_cycles(20);
+
+    // all credited writes back to back
+    for (i = 0; i < 56; i = i + 1)
+      push_write(rotating_bank(i), 17'd800 + (i % 28), i[6:0]);
+    wait_sent(200);
+    wait_quiet(4000);
+    wait_credits(16, 400);
+
+    // grow again
+    cfg_thr_low <= 16'd500;
+    cfg_thr_high <= 16'd1000;
+    wait_cycles(4);
+    for (i = 0; i < 20; i = i + 1)
+      push_read(5'd1 + 4 * (i % 8), 17'd900, 7'd20 + i);
+    wait_quiet(800);
+    wait_credits(64, 400);
+    for (i = 0; i < 64; i = i + 1)
+      push_write(rotating_bank(i), 17'd1000 + i, i[6:0]);
+    finish_test();
+  endtask
+
+  task automatic test_starvation();
+    integer i;
+    integer first_write;
+    integer writes;
+    longint latency;
+    longint worst;
+    integer bound;
+    start_slice();
+
+    // steady page-hit reads, writes to closed rows
+    push_read(5'd1, 17'd60, 7'd0);
+    push_read(5'd5, 17'd60, 7'd0);
+    wait_quiet(400);
+    first_write = pushed;
+    for (i = 0; i < 900; i = i + 1) begin
+      if (i % 60 == 30)
+        push_write(5'd9 + 4 * ((i / 60) % 5), 17'd1200 + i, 7'd1);
+      push_read(i[0] ? 5'd5 : 5'd1, 17'd60, i[6:0]);
+    end
+    wait_quiet(4000);
+    bound = cfg_age_limit * 16 + 16 + 64;
+    worst = 0;
+    writes = 0;
+    for (i = first_write; i < pushed; i = i + 1)
+      if (request_write[i]) begin
+        latency = request_issued[i] - request_sent[i];
+        writes = writes + 1;
+        if (latency > worst)
+          worst = latency;
+        if (latency > bound + refresh_allowance(request_sent[i], request_issued[i]))
+          report_error($sformatf("write %0d under the read stream issued after %0d cycles, bound %0d", i, latency,
+                                 bound + refresh_allowance(request_sent[i], request_issued[i])));
+      end
+    $display("%0d writes under a read stream, worst %0d cycles (bound %0d)", writes, worst, bound);
+
+    // steady page-miss writes, a few unrelated reads
+    worst = 0;
+    first_write = pushed;
+    for (i = 0; i < 500; i = i + 1) begin
+      push_write(rotating_bank(i), 17'd3000 + i, i[6:0]);
+      if (i % 100 == 80)
+        push_read(5'd3 + 8 * ((i / 100) % 4), 17'd30000 + i, 7'd7);
+    end
+    wait_quiet(4000);
+    for (i = first_write; i < pushed; i = i + 1)
+      if (!request_write[i]) begin
+        latency = request_issued[i] - request_sent[i];
+        if (latency > worst)
+          worst = latency;
+        if (latency > read_wait_bound() + refresh_allowance(request_sent[i], request_issued[i]))
+          report_error($sformatf("read %0d in a write stream waited %0d cycles, bound %0d", i, latency,
+                                 read_wait_bound() + refresh_allowance(request_sent[i], request_issued[i])));
+      end
+    $display("reads in a write stream, worst wait %0d cycles (bound %0d, more across a refresh)", worst,
+             read_wait_bound());
+    finish_test();
+  endtask
+
+  task automatic test_ordering();
+    integer i;
+    integer id;
+    logic [4:0] bank;
+    start_slice();
+
+    // read then write, write then read, two writes, to one line each
+    push_read(5'd3, 17'd30, 7'd1);
+    push_write(5'd3, 17'd30, 7'd1);
+    push_write(5'd11, 17'd31, 7'd2);
+    push_read(5'd11, 17'd31, 7'd2);
+    push_write(5'd7, 17'd40, 7'd3);
+    push_write(5'd7, 17'd40, 7'd3);
+    push_write(5'd7, 17'd40, 7'd4);
+    push_read(5'd7, 17'd40, 7'd3);
+    push_write(5'd7, 17'd40, 7'd3);
+    push_read(5'd7, 17'd40, 7'd3);
+    wait_quiet(3000);
+
+    // same again with the row open
+    push_read(5'd20, 17'd50, 7'd0);
+    wait_quiet(400);
+    push_write(5'd20, 17'd50, 7'd1);
+    push_read(5'd20, 17'd50, 7'd1);
+    push_write(5'd20, 17'd50, 7'd1);
+    push_write(5'd20, 17'd50, 7'd1);
+    push_read(5'd20, 17'd50, 7'd1);
+    wait_quiet(3000);
+
+    // random mix over few lines, mostly in one row per bank
+    for (i = 0; i < 400; i = i + 1) begin
+      bank = {$urandom_range(1, 0) == 1 ? 3'd5 : 3'd2, 2'($urandom_range(1, 0))};
+      push_request($urandom_range(99, 0) < 55, bank, $urandom_range(9, 0) < 8 ? 17'd60 : 17'd61,
+                   7'($urandom_range(3, 0)), 0);
+    end
+    wait_quiet(12000);
+    finish_test();
+  endtask
+
+  task automatic reset_and_restart(input integer hold_cycles);
+    integer read_id;
+    apply_reset(6);
+
+    // first access allowed after release: a read on req_ready, a write on the first credit
+    read_id = pushed;
+    push_read(5'd2, 17'd77, 7'd5);
+    push_write(5'd2, 17'd77, 7'd5);
+    wait_cycles(hold_cycles);
+    if (pwr_state != 2'd0)
+      report_error("slice not halted after rst_n");
+    if (request_sent[read_id] == NONE || request_sent[read_id + 1] == NONE)
+      report_error("requests not accepted while halted");
+    else
+      $display("first cycle out of reset %0d: read sent in cycle %0d, write in cycle %0d", release_cycle,
+               request_sent[read_id], request_sent[read_id + 1]);
+    start_slice();
+    wait_quiet(3000);
+  endtask
+
+  task automatic test_reset();
+    integer i;
+    start_slice();
+    wait_credits(64, 200);
+
+    // rst_n ten cycles after an ACT
+    for (i = 0; i < 200; i = i + 1)
+      push_request($urandom_range(1, 0), rotating_bank($urandom_range(31, 0)), 17'd90 + $urandom_range(3, 0),
+                   7'($urandom_range(3, 0)), 0);
+    wait_cycles(100);
+    last_act_cycle = NONE;
+    wait_event_act(400);
+    wait_cycles(10);
+    $display("cycle %0d: rst_n after an ACT", cycle);
+    reset_and_restart(40);
+    wait_credits(64, 200);
+
+    // rst_n five cycles after a REFab, traffic queued
+    for (i = 0; i < 200; i = i + 1)
+      push_request($urandom_range(1, 0), rotating_bank($urandom_range(31, 0)), 17'd95 + $urandom_range(3, 0),
+                   7'($urandom_range(3, 0)), 0);
+    last_ref_cycle = NONE;
+    wait_event_ref(1500);
+    wait_cycles(5);
+    $display("cycle %0d: rst_n after a REFab", cycle);
+    reset_and_restart(20);
+
+    // rst_n while writes arrive
+    for (i = 0; i < 8; i = i + 1)
+      push_write(rotating_bank(i), 17'd120 + i, 7'd0);
+    apply_reset(3);
+    wait_cycles(2);
+    for (i = 0; i < 40; i = i + 1)
+      push_request(i[0], rotating_bank(i), 17'd130 + i, 7'd0, 0);
+    start_slice();
+    finish_test();
+  endtask
+
+  task automatic test_self_refresh();
+    integer i;
+    integer late;
+    start_slice();
+
+    // traffic queued at the request
+    for (i = 0; i < 48; i = i + 1) begin
+      push_write(rotating_bank(i), 17'd1500 + i, i[6:0]);
+      if (i % 6 == 2)
+        push_read(rotating_bank(i + 7), 17'd1600 + i, 7'd2);
+    end
+    wait_sent(400);
+    pwr_sr_req <= 1'b1;
+    wait_state(2'd3, 3000);
+    wait_cycles(2);
+    if (sre_cycle == NONE)
+      report_error("self-refresh state without SRE");
+    if (!pwr_idle)
+      report_error("pwr_idle low in self-refresh with no request sent");
+
+    // requests during self-refresh wait for the exit
+    wait_cycles(60);
+    late = pushed;
+    push_read(5'd17, 17'd1700, 7'd3);
+    push_write(5'd17, 17'd1700, 7'd3);
+    push_read(5'd17, 17'd1700, 7'd3);
+    wait_cycles(200);
+    for (i = late; i < pushed; i = i + 1)
+      if (request_issued[i] != NONE)
+        report_error($sformatf("request %0d issued in self-refresh", i));
+    if (pwr_idle && request_sent[late] != NONE)
+      report_error("pwr_idle high with requests held in self-refresh");
+    pwr_sr_req <= 1'b0;
+    wait_state(2'd1, 64);
+    wait_state(2'd2, 16 + 1 + cfg_txs + cfg_trp + 64);
+    wait_quiet(2000);
+
+    // idle entry and exit, then traffic again
+    sre_cycle = NONE;
+    pwr_sr_req <= 1'b1;
+    wait_state(2'd3, 400);
+    wait_cycles(40);
+    pwr_sr_req <= 1'b0;
+    wait_state(2'd2, 16 + 1 + cfg_txs + cfg_trp + 100);
+    for (i = 0; i < 64; i = i + 1)
+      push_request(i % 3 == 0, rotating_bank(i), 17'd1800 + i % 4, 7'd4, 0);
+    finish_test();
+  endtask
+
+  task automatic test_policy();
+    integer i;
+    start_slice();
+    wait_credits(64, 200);
+    push_read(5'd0, 17'd50, 7'd0);
+    push_read(5'd4, 17'd50, 7'd0);
+    wait_quiet(400);
+
+    // slow windows: 16 entries
+    for (i = 0; i < 60; i = i + 1)
+      push_request(1'b1, rotating_bank(i), 17'd2000 + i, i[6:0], cycle + 20 * i + 20);
+    wait_quiet(2000);
+    if (model_size != 16)
+      report_error($sformatf("policy model at %0d entries, expected 16", model_size));
+    wait_credits(16, 200);
+
+    // medium windows: 32 entries
+    for (i = 0; i < 30; i = i + 1)
+      push_request(1'b1, rotating_bank(i), 17'd2100 + i, i[6:0], cycle + 7 * i + 7);
+    wait_quiet(1000);
+    if (model_size != 32)
+      report_error($sformatf("policy model at %0d entries, expected 32", model_size));
+    wait_credits(32, 200);
+
+    // fast windows: 64 entries
+    for (i = 0; i < 20; i = i + 1)
+      push_read(i[0] ? 5'd4 : 5'd0, 17'd50, 7'd96 + i);
+    wait_quiet(400);
+    if (model_size != 64)
+      report_error($sformatf("policy model at %0d entries, expected 64", model_size));
+    wait_credits(64, 200);
+
+    finish_test();
+  endtask
+
+  task automatic test_random();
+    integer i;
+    integer count;
+    integer gap;
+    logic [4:0] banks [0:7];
+    longint at;
+    $display("size_mode %0d wm_margin %0d age_limit %0d drain_batch %0d read_batch %0d thr %0d %0d", cfg_size_mode,
+             cfg_wm_margin, cfg_age_limit, cfg_drain_batch, cfg_read_batch, cfg_thr_low, cfg_thr_high);
+    for (i = 0; i < 8; i = i + 1)
+      banks[i] = 5'($urandom_range(31, 0));
+    for (i = 0; i < 40; i = i + 1)
+      push_request(i[0], banks[i % 8], 17'($urandom_range(3, 0)), 7'($urandom_range(3, 0)), 0);
+    start_slice();
+
+    count = 1500;
+    at = 0;
+    for (i = 0; i < count; i = i + 1) begin
+      gap = $urandom_range(99, 0);
+      if (gap < 60)
+        gap = 0;
+      else if (gap < 90)
+        gap = $urandom_range(3, 1);
+      else
+        gap = $urandom_range(40, 4);
+      at = at + gap;
+      push_request($urandom_range(99, 0) < 55, banks[$urandom_range(7, 0)],
+                   $urandom_range(3, 0) == 0 ? 17'($urandom_range(3, 1)) : 17'd0, 7'($urandom_range(7, 0)),
+                   gap == 0 ? 0 : cycle + at);
+
+      // one self-refresh round in the middle
+      if (i == count / 2) begin
+        wait_sent(40000);
+        at = 0;
+        pwr_sr_req <= 1'b1;
+        wait_state(2'd3, 4000);
+        wait_cycles(30);
+        pwr_sr_req <= 1'b0;
+        wait_state(2'd2, 16 + 1 + cfg_txs + cfg_trp + 100);
+      end
+    end
+    finish_test();
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    for (int b = 0; b < 32; b = b + 1)
+      bank_last_act[b] = NONE;
+    configure_test();
+    restart_model(0);
+
+    repeat (8) @(posedge ctl_clk);
+    rst_n <= 1'b1;
+    restart_model(cycle);
+    repeat (2) @(posedge ctl_clk);
+    $display("test %s, period %0.3f ns", test_name, period_ns);
+
+    if (test_name == "workload")
+      test_workload();
+    else if (test_name == "latency")
+      test_latency();
+    else if (test_name == "two_groups")
+      test_two_groups();
+    else if (test_name == "read_wait")
+      test_read_wait();
+    else if (test_name == "broadcast")
+      test_broadcast();
+    else if (test_name == "shrink")
+      test_shrink();
+    else if (test_name == "starvation")
+      test_starvation();
+    else if (test_name == "ordering")
+      test_ordering();
+    else if (test_name == "reset")
+      test_reset();
+    else if (test_name == "self_refresh")
+      test_self_refresh();
+    else if (test_name == "policy")
+      test_policy();
+    else if (test_name == "random")
+      test_random();
+    else begin
+      report_error($sformatf("unknown test %s", test_name));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+endmodule

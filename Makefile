@@ -1,0 +1,22 @@
+# Build and check targets of kunzite-wb. The flow targets of each level are in flow/*.mk.
+SHELL := /bin/bash
+
+.PHONY: all ci model model-faults signoff signoff-slice signoff-top clean
+
+all: slice-detail top-detail-place
+
+include flow/slice.mk
+include flow/top.mk
+include scripts/scripts.mk
+
+ci:
+	scripts/ci.sh
+
+model:
+	$(MAKE) -C model model
+
+model-faults:
+	$(MAKE) -C model model-faults
+
+clean:
+	rm -rf build/slice build/top build/signoff build/ci

@@ -1,0 +1,72 @@
+SLICE_BUILD   ?= build/slice
+SLICE_THREADS ?= 8
+SLICE_RESULTS := $(SLICE_BUILD)/orfs/results/asap7/wb_slice/base
+SLICE_REPORTS := $(SLICE_BUILD)/orfs/reports/asap7/wb_slice/base
+SLICE_RTL      = $(wildcard rtl/slice/*.v) rtl/lib/kw_clock_gate.v rtl/lib/wb_sram_64x64.v
+SLICE_COMMON   = flow/slice/settings.tcl flow/common/platform.tcl
+
+# DFFHQx4 is barred on the command line because the platform sets DONT_USE_CELLS after our config.
+SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
+	WORK_HOME=$(CURDIR)/$(SLICE_BUILD)/orfs FLOW_VARIANT=base NUM_CORES=8 \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*"
+
+# Each stage reads the previous database and writes its own, with its log and run time.
+define slice_stage
+	mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
+	SLICE_BUILD=$(SLICE_BUILD) $(2) /usr/bin/time -f "$(1): %e s, %M kB" -a -o $(SLICE_BUILD)/logs/runtime.txt \
+		openroad -no_init -no_splash -threads $(SLICE_THREADS) -exit flow/slice/$(1).tcl > $(SLICE_BUILD)/logs/$(1).log 2>&1 \
+		|| (tail -20 $(SLICE_BUILD)/logs/$(1).log; exit 1)
+endef
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-detail slice-views slice-check slice-image
+
+slice-synth: $(SLICE_BUILD)/1_synth.v
+$(SLICE_BUILD)/1_synth.v: $(SLICE_RTL) flow/slice/config.mk
+	mkdir -p $(SLICE_BUILD)/reports
+	$(SLICE_ORFS) clean_synth
+	$(SLICE_ORFS) synth > $(SLICE_BUILD)/synth.log 2>&1 || (tail -30 $(SLICE_BUILD)/synth.log; exit 1)
+	cp $(SLICE_REPORTS)/synth_stat.txt $(SLICE_BUILD)/reports/synth_stat.txt
+	cp $(SLICE_RESULTS)/1_2_yosys.v $@
+
+slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/1_synth.v flow/slice/floorplan.tcl $(SLICE_COMMON)
+	$(call slice_stage,floorplan)
+
+slice-pdn: $(SLICE_BUILD)/3_pdn.odb
+$(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/2_floorplan.odb flow/slice/pdn.tcl $(SLICE_COMMON)
+	$(call slice_stage,pdn)
+
+slice-scan: $(SLICE_BUILD)/4_scan.odb
+$(SLICE_BUILD)/4_scan.odb: $(SLICE_BUILD)/3_pdn.odb flow/slice/scan.tcl flow/common/scan.tcl $(SLICE_COMMON)
+	$(call slice_stage,scan)
+
+slice-place: $(SLICE_BUILD)/5_global_place.odb
+$(SLICE_BUILD)/5_global_place.odb: $(SLICE_BUILD)/4_scan.odb flow/slice/global_place.tcl flow/slice/func.sdc $(SLICE_COMMON)
+	$(call slice_stage,global_place)
+
+slice-detail: $(SLICE_BUILD)/6_detail_place.odb
+$(SLICE_BUILD)/6_detail_place.odb: $(SLICE_BUILD)/5_global_place.odb flow/slice/detail_place.tcl flow/slice/func.sdc $(SLICE_COMMON)
+	$(call slice_stage,detail_place)
+
+# One session a corner, so that no view takes another corner's clock-to-output.
+SLICE_CORNERS = SS TT FF
+slice-views: $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/views/wb_slice_$(corner).lib) $(SLICE_BUILD)/views/wb_slice.lef
+$(SLICE_BUILD)/views/wb_slice_%.lib: $(SLICE_BUILD)/6_detail_place.odb flow/slice/views.tcl flow/slice/func.sdc $(SLICE_COMMON)
+	mkdir -p $(SLICE_BUILD)/views
+	$(call slice_stage,views,SLICE_CORNER=$*)
+	mv $(SLICE_BUILD)/logs/views.log $(SLICE_BUILD)/logs/views_$*.log
+$(SLICE_BUILD)/views/wb_slice.lef: $(SLICE_BUILD)/views/wb_slice_SS.lib
+
+slice-check: $(SLICE_BUILD)/6_detail_place.odb
+	SLICE_BUILD=$(SLICE_BUILD) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+SLICE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeregfile_64x64.lef)
+slice-image: $(SLICE_BUILD)/images/placed.png
+$(SLICE_BUILD)/images/placed.png: $(SLICE_BUILD)/6_detail_place.odb flow/slice/image.tcl flow/common/layout_image.py
+	mkdir -p $(SLICE_BUILD)/images
+	$(call slice_stage,image)
+	klayout -zz -r flow/common/layout_image.py -rd def_file=$(SLICE_BUILD)/6_detail_place.def \
+		-rd "lefs_list=$(SLICE_LEFS)" -rd image_file=$@ -rd width=500 -rd height=1000

@@ -1,0 +1,31 @@
+source flow/slice/settings.tcl
+source flow/common/platform.tcl
+read_db $build/2_floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# The M6 straps are the slice's supply pins; the top joins them from M7.
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# MACRO GRID
+# The register files bring VDD and VSS out as M4 bars, which the M5 straps cross.
+define_pdn_grid -name macros -macro -cells $macro_master -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/3_pdn.odb

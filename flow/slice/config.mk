@@ -9,7 +9,6 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(sort $(wildcard $(KW_ROOT)/rtl/slice/*.v)) \
                         $(KW_ROOT)/rtl/lib/kw_clock_gate.v \
                         $(KW_ROOT)/rtl/lib/wb_sram_64x64.v
-export VERILOG_TOP_PARAMS = WQ_DEPTH 64
 export SDC_FILE        = $(KW_ROOT)/flow/slice/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export CORNER          = WC

@@ -38,7 +38,7 @@ First review
      - The pick is bank-group aware. The rate is claimed only while page-open writes span
        enough bank groups, the peak workload rotates through all 32 banks, and the drain is
        measured without refresh.
-     - ``slice test=bankgroups``, protocol checker
+     - ``slice test=two_groups``, protocol checker
    * - R3
      - A forced drain that opened only the row of the oldest write drains page misses at about
        4.3 GB/s, because each needs PRE, ACT and WR over about 23 cycles. A read behind a full
@@ -48,7 +48,7 @@ First review
        page-open and whose bank is idle, blocking writes first. A WR goes with auto-precharge
        when no other queued write matches its row. The plan shows the peak schedule legal at
        DDR5-6400 values.
-     - ``slice test=workload``, ``slice test=missqueue``
+     - ``slice test=workload``, ``slice test=read_wait``
    * - R4
      - A PRE to bank 6 and a WR to bank 2 issue in one cycle. With one broadcast register the
        PRE is lost, the old row of bank 6 stays page-open, and a later WR goes to a closed row.
@@ -105,7 +105,7 @@ First review
      - medium
      - During a forced drain, page-open writes take the column slot ahead of reads until the
        drain ends or the blocking write has issued.
-     - ``slice test=starve``, ``model/murphi/wb_pipe.m``
+     - ``slice test=starvation``, ``model/murphi/wb_pipe.m``
    * - R11
      - At about 2.6 W/mm2 in the slices, the first IR split (0.6% slice and 1.8% top at 1.25
        times the peak) left the top too little for the path from the bumps to the slice pins.
@@ -160,7 +160,7 @@ Second review
      - high
      - ``pwr_sr_hold``, an always-on output for each subchannel, makes the PHY hold the DRAM
        CS_n low from self-refresh entry until the restarted slice starts.
-     - ``top test=power``, ``slice test=selfrefresh``
+     - ``top test=power``, ``slice test=self_refresh``
    * - S2
      - A WR with auto-precharge to bank 3 row 9 issues in the cycle that a new write to bank 3
        row 9 becomes QUEUED. The new write takes page-open from the column broadcast and is
@@ -175,7 +175,7 @@ Second review
      - high
      - Arriving writes are compared with queued reads, and a write stays ineligible until the
        older reads of its line have issued.
-     - ``slice test=order``, ``model/murphi/wb_queue.m``
+     - ``slice test=ordering``, ``model/murphi/wb_queue.m``
    * - S4
      - Slice reset ends while isolation is still on. The slice hands out its first credits
        into the clamp, which holds ``wr_credit`` low, so the top never sees them and the slice
@@ -191,7 +191,7 @@ Second review
      - medium
      - While a read waits, a watermark or age drain issues at most ``cfg_drain_batch`` WRs
        before up to ``cfg_read_batch`` reads are served.
-     - ``slice test=starve``, ``model/murphi/wb_pipe.m``
+     - ``slice test=starvation``, ``model/murphi/wb_pipe.m``
    * - S6
      - POWER_DOWN arrives after a port has taken a write command and its beat 0. The port stops
        taking beats, beat 1 never arrives, the write never leaves, and DRAIN waits for ever.

@@ -411,14 +411,19 @@ Where a rule leaves a choice, the order is free.
   its row is not taken as page-open.
 * Forced drain. A drain starts when the occupied entries reach the watermark (enabled size less
   ``cfg_wm_margin``), when the read at the head of the read queue waits on a write, when a queued
-  write is older than ``cfg_age_limit`` times 16 cycles, or while self-refresh is requested.
+  write has aged past its limit, or while self-refresh is requested. The age is counted in steps
+  of ``4 x cfg_age_limit`` cycles, and a write is over age after five steps, so between 16 and 20
+  times ``cfg_age_limit`` cycles after it was queued.
   A watermark drain ends when the occupancy falls to half the enabled size, an age drain when no
   write is over age, and a read-wait drain when the blocking writes have issued.
 * Reads under a drain. While a read waits and the drain is a watermark or age drain, at most
   ``cfg_drain_batch`` WR commands issue before up to ``cfg_read_batch`` reads are served, with
   their own row commands. Reads therefore make progress under a steady write stream.
-* Refresh. A REFab is due every ``cfg_trefi`` cycles. The slice then stops opening rows, issues
-  PREab once every open bank allows it, REFab after ``cfg_trp``, and no command for ``cfg_trfc``.
+* Refresh. A REFab is due every ``cfg_trefi`` cycles from the start of the running state, and a
+  second one that falls due while the first is pending merges with it. While a refresh is pending
+  the slice sends no ACT and no column command. It issues PREab once every open bank allows it,
+  REFab once every bank is idle, and no command for ``cfg_trfc``. No refresh falls due while the
+  slice is halted or starting.
 * Ordinary traffic. Outside a drain, the head read takes the column slot, and a page-open write
   takes it when the head read cannot. A page-open write is never sent to a closed row.
 * Rows for a drain. During a forced drain the row slot opens rows only for writes that wait for
@@ -429,6 +434,10 @@ Where a rule leaves a choice, the order is free.
   bank is the one that the drain is opening, and takes them again in its read batch. No write
   therefore waits on a row that page hits keep open, and the drain and the head read never take
   turns opening and closing one bank.
+
+* Slots. A PRE never shares a cycle with a column command, and never follows a column command to
+  its bank in the next cycle. A timing field below 2 acts as 2.
+* Allocation. A new write takes the lowest free entry of an enabled group, else any free entry.
 
 The read at the head of the queue may send PRE and ACT for its own row. A page-hit read spends
 at most four cycles in the slice, from its transfer on ``req_`` to its RD on the DFI, when no

@@ -379,9 +379,21 @@ module ddr5_checker (
     end else if ((^{dfi_address, dfi_cs_n, dfi_wrdata_en, dfi_rddata_en}) === 1'bx) begin
       violation("unknown value on the DFI");
       idle_run = 0;
+    end else if (state == SELF_REF && dfi_cs_n == 4'h0 && dfi_address == '1 && dfi_wrdata_en == 0 &&
+                 dfi_rddata_en == 0 && dfi_wrdata == 0 && wr_due == 0 && rd_due == 0) begin
+      idle_run = 0;
     end else begin
       if (cfg_wrlat < 2 || cfg_rdlat < 2)
         violation("WRLAT and RDLAT must be 2 to 15");
+
+      // The DRAM leaves self-refresh when CS_n rises, so the first idle cycle is the exit and
+      // the start sequence must follow. Anything else breaks the hold.
+      if (state == SELF_REF) begin
+        if (dfi_cs_n != 4'hf)
+          violation($sformatf("self-refresh: CS_n %b and CA %h, expected CS_n low and NOP on every phase",
+                              dfi_cs_n, dfi_address));
+        state = UNKNOWN;
+      end
 
       // data enables of earlier commands
       due_wr = wr_due[0];

@@ -257,6 +257,8 @@ module wb_slice_tb;
   integer data_tail = 0;
 
   // occupancy policy model
+  integer full_size = 64;                            // learnt from the credits after reset
+  logic   learning = 1'b1;
   integer model_size = 64;
   integer size_history [0:7];
   integer access_count = 0;
@@ -275,6 +277,14 @@ module wb_slice_tb;
   longint last_act_cycle = NONE;
   longint last_ref_cycle = NONE;
   longint sre_cycle = NONE;
+  longint last_preab_cycle = NONE;
+  logic   sr_hold_due = 1'b0;                        // from the cycle after SRE until the start begins
+  longint sr_release = NONE;                         // first cycle with pwr_run high and pwr_sr_req low
+  longint sr_exit_cycle = NONE;
+  integer sr_state_unheld = 0;
+  integer act_with_rd = 0;
+  logic   bank_unused [0:31];                        // opened and not yet used by RD or WR
+  integer bank_wasted [0:31];                        // ACTs in a row closed by PRE unused
   integer pre_with_wr = 0;
   integer act_with_wr = 0;
   longint bank_last_act [0:31];
@@ -509,7 +519,7 @@ module wb_slice_tb;
     case (mode)
       2'd1: return 16;
       2'd2: return 32;
-      default: return 64;
+      default: return full_size;
     endcase
   endfunction
 
@@ -521,15 +531,13 @@ module wb_slice_tb;
       window_start = at;
       access_count = 0;
       if (cfg_size_mode == 2'd0)
-        model_size = (length < cfg_thr_low) ? 64 : (length < cfg_thr_high) ? 32 : 16;
+        model_size = (length < cfg_thr_low) ? full_size : (length < cfg_thr_high) ? 32 : 16;
     end
-    if (cfg_size_mode != 2'd0)
-      model_size = fixed_size(cfg_size_mode);
   endtask
 
   task automatic restart_model(input longint at);
     integer i;
-    model_size = (cfg_size_mode == 2'd0) ? 64 : fixed_size(cfg_size_mode);
+    model_size = (cfg_size_mode == 2'd0) ? full_size : fixed_size(cfg_size_mode);
     for (i = 0; i < 8; i = i + 1)
       size_history[i] = model_size;
     access_count = 0;
@@ -542,20 +550,60 @@ module wb_slice_tb;
     decode_dfi();
     check_write_data(now);
 
-    if (trace && (row_command || column_command))
+    if (trace && (row_command || column_command) && !sr_hold_due)
       $display("cycle %0d: %s%s bank %0d, %s bank %0d row %0d col %0d ap %b, state %0d", now,
                row_is_act ? "ACT" : row_is_pre ? "PRE" : row_is_preab ? "PREab" : row_is_ref ? "REFab" :
                row_is_sre ? "SRE" : row_is_nop ? "NOP" : "-", "", row_bank_of,
                column_command ? (column_write ? "WR" : "RD") : "-", column_bank, column_row, column_col, column_ap,
                pwr_state);
 
-    // ordering and data
+    // self-refresh hold and exit
+    if (sr_hold_due && !(dfi_cs_n == 4'h0 && dfi_address == '1)) begin
+      if (sr_release == NONE || now <= sr_release)
+        report_error($sformatf("self-refresh left (CS_n %b, CA %h) before pwr_sr_req fell with pwr_run high",
+                               dfi_cs_n, dfi_address));
+      sr_hold_due = 1'b0;
+      sr_exit_cycle = now;
+    end
+    if (sr_hold_due && sr_release == NONE && pwr_run && !pwr_sr_req)
+      sr_release = now;
+    if (sr_exit_cycle != NONE && row_command) begin
+      if (!row_is_nop || now - sr_exit_cycle != 16)
+        report_error($sformatf("self-refresh exit at cycle %0d not followed by 16 idle cycles and a NOP", sr_exit_cycle));
+      sr_exit_cycle = NONE;
+    end
+    if (pwr_state == 2'd3 && previous_state == 2'd3 && !sr_hold_due)
+      sr_state_unheld = sr_state_unheld + 1;
+    else
+      sr_state_unheld = 0;
+    if (sr_state_unheld == 2)
+      report_error("pwr_state in self-refresh while the DFI does not hold CS_n low with NOP");
+
+    // row use, to catch a bank opened and closed in turn without a column command
     if (row_is_act) begin
       last_act_cycle = now;
       bank_last_act[row_bank_of] = now;
       if (column_command && column_write && column_bank != row_bank_of)
         act_with_wr = act_with_wr + 1;
+      if (column_command && !column_write && column_bank != row_bank_of)
+        act_with_rd = act_with_rd + 1;
+      bank_unused[row_bank_of] = 1'b1;
     end
+    if (row_is_pre && bank_unused[row_bank_of]) begin
+      bank_wasted[row_bank_of] = bank_wasted[row_bank_of] + 1;
+      if (bank_wasted[row_bank_of] == 2)
+        report_error($sformatf("bank %0d opened and closed twice in a row without a RD or WR", row_bank_of));
+    end
+    if (row_is_pre || row_is_preab || row_is_ref)
+      for (i = 0; i < 32; i = i + 1)
+        if (row_is_pre ? i == row_bank_of : 1'b1)
+          bank_unused[i] = 1'b0;
+    if (column_command) begin
+      bank_unused[column_bank] = 1'b0;
+      bank_wasted[column_bank] = 0;
+    end
+
+    // ordering and data
     if ((row_is_pre || row_is_preab) && column_command && column_write)
       pre_with_wr = pre_with_wr + 1;
     if (row_is_ref)
@@ -564,10 +612,18 @@ module wb_slice_tb;
       refresh_log[refresh_count] = now;
       refresh_count = refresh_count + 1;
     end
+    if (row_is_preab)
+      last_preab_cycle = now;
+    if (row_is_act || row_is_ref)
+      last_preab_cycle = NONE;
     if (row_is_sre) begin
       sre_cycle = now;
+      sr_hold_due = 1'b1;
+      sr_release = NONE;
       if (open_requests != 0 || open_write_data != 0 || beat_one_due)
         report_error($sformatf("SRE with %0d requests and %0d write bursts open", open_requests, open_write_data));
+      if (last_preab_cycle == NONE || now - last_preab_cycle < cfg_trp)
+        report_error("SRE without a PREab at least tRP before it");
     end
     if (column_command) begin
       count_access(now);
@@ -588,7 +644,7 @@ module wb_slice_tb;
     if (dfi_cs_n != 4'hf) begin
       if (pwr_state == 2'd0 && previous_state == 2'd0)
         report_error("DFI command while halted");
-      if (pwr_state == 2'd3 && previous_state == 2'd3)
+      if (pwr_state == 2'd3 && previous_state == 2'd3 && !sr_hold_due)
         report_error("DFI command in self-refresh");
       if ((row_is_act || row_is_pre || row_is_ref || column_command) && pwr_state != 2'd2 && previous_state != 2'd2)
         report_error("ACT, PRE, REFab, RD or WR while not running");
@@ -627,11 +683,13 @@ module wb_slice_tb;
 
   task automatic credit_cycle();
     integer i;
+    if (cfg_size_mode != 2'd0)
+      model_size = fixed_size(cfg_size_mode);
     for (i = 7; i > 0; i = i - 1)
       size_history[i] = size_history[i-1];
     size_history[0] = model_size;
     allowed_size = 0;
-    needed_size = 64;
+    needed_size = full_size;
     for (i = 0; i < 8; i = i + 1) begin
       if (size_history[i] > allowed_size)
         allowed_size = size_history[i];
@@ -639,6 +697,10 @@ module wb_slice_tb;
         needed_size = size_history[i];
     end
 
+    if (learning) begin
+      credits = credits + wr_credit;
+      return;
+    end
     if (wr_credit) begin
       credits = credits + 1;
       if (credits + writes_sent - writes_issued > allowed_size)
@@ -754,6 +816,12 @@ module wb_slice_tb;
     writes_issued = 0;
     writes_finished = 0;
     previous_state = 2'd0;
+    sr_hold_due = 1'b0;
+    sr_exit_cycle = NONE;
+    for (i = 0; i < 32; i = i + 1) begin
+      bank_unused[i] = 1'b0;
+      bank_wasted[i] = 0;
+    end
     credit_starve = 0;
     idle_wait = 0;
     restart_model(now + 1);
@@ -900,8 +968,8 @@ module wb_slice_tb;
       report_error($sformatf("%0d requests never sent", pushed - next_to_send));
     $display("requests %0d, reads issued %0d, WR commands %0d, checker violations %0d, bench errors %0d",
              pushed, reads_issued, wr_count, checker_violations, bench_errors);
-    $display("row and column command in one cycle: ACT with WR %0d, PRE or PREab with WR %0d", act_with_wr,
-             pre_with_wr);
+    $display("row and column command in one cycle: ACT with WR %0d, ACT with RD %0d, PRE or PREab with WR %0d",
+             act_with_wr, act_with_rd, pre_with_wr);
     if (bench_errors == 0 && checker_violations == 0)
       $display("BENCH PASS");
     else
@@ -939,6 +1007,25 @@ module wb_slice_tb;
     end
   endtask
 
+  task automatic learn_full_size();
+    integer waited;
+    integer quiet;
+    waited = 0;
+    quiet = 0;
+    while (quiet < 16 && waited < 200) begin
+      @(posedge ctl_clk);
+      waited = waited + 1;
+      quiet = (credits > 0 && !wr_credit) ? quiet + 1 : 0;
+    end
+    if (credits < 32 || credits > 64 || quiet < 16) begin
+      report_error($sformatf("%0d credits after reset with cfg_size_mode 3, expected 32 to 64", credits));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    full_size = credits;
+    learning = 1'b0;
+  endtask
+
   // TEST SETTINGS
   task automatic configure_test();
     if (test_name == "broadcast" || test_name == "ordering" || test_name == "shrink" || test_name == "starvation")
@@ -972,6 +1059,196 @@ module wb_slice_tb;
       cfg_thr_low = 16'd1;
       cfg_thr_high = 16'd1;
     end
+  endtask
+
+  task automatic wait_act_after(input logic [4:0] bank, input longint after, input integer limit);
+    integer waited;
+    waited = 0;
+    while ((bank_last_act[bank] == NONE || bank_last_act[bank] <= after) && waited < limit) begin
+      @(posedge ctl_clk);
+      waited = waited + 1;
+    end
+    if (waited >= limit)
+      report_error($sformatf("no ACT to bank %0d after cycle %0d", bank, after));
+  endtask
+
+  // MODEL CASES: ORDERING
+  task automatic read_after_autoprecharge();
+    integer offset;
+    integer read_id;
+    integer write_id;
+    integer reached;
+    reached = 0;
+    for (offset = 0; offset < 12; offset = offset + 1) begin
+      push_read(5'd1, 17'd70, 7'd100);
+      wait_quiet(400);
+
+      // the read of the open row waits behind a page miss while a lone write closes the row
+      push_read(5'd18, 17'd71 + offset, 7'd0);
+      read_id = pushed;
+      push_read(5'd1, 17'd70, 7'd1);
+      write_id = pushed;
+      push_request(1'b1, 5'd1, 17'd70, 7'd0, cycle + offset);
+      wait_quiet(600);
+      if (request_ap[write_id] && request_issued[write_id] < request_issued[read_id]) begin
+        reached = reached + 1;
+        if (bank_last_act[5'd1] < request_issued[write_id])
+          report_error($sformatf("read %0d issued after the auto-precharge of write %0d without a new ACT", read_id,
+                                 write_id));
+      end
+    end
+    $display("read after a WR with auto-precharge to its row: %0d of 12 rounds", reached);
+    if (reached == 0)
+      report_error("no round put a WR with auto-precharge ahead of a read of its row");
+  endtask
+
+  task automatic writes_behind_read(input logic [4:0] bank);
+    integer offset;
+    for (offset = 0; offset < 16; offset = offset + 4) begin
+      push_read(bank, 17'd80, 7'd9);
+      wait_quiet(400);
+      push_read(bank, 17'd81 + offset, 7'd1);
+      push_request(1'b1, bank, 17'd81 + offset, 7'd1, cycle + offset);
+      push_request(1'b1, bank, 17'd81 + offset, 7'd1, cycle + offset);
+      wait_quiet(600);
+    end
+
+    // younger writes behind a read of another row
+    push_read(bank, 17'd91, 7'd3);
+    push_read(bank, 17'd90, 7'd3);
+    push_write(bank, 17'd90, 7'd3);
+    push_write(bank, 17'd90, 7'd3);
+    wait_quiet(600);
+  endtask
+
+  // A page-open write held by an older read must not keep the row that a read-wait drain needs.
+  task automatic held_page_open_write(input logic [16:0] open_row);
+    integer first;
+    longint start;
+    push_read(5'd0, open_row, 7'd5);
+    wait_quiet(400);
+    first = pushed;
+    start = cycle;
+    push_write(5'd0, 17'd40, 7'd0);
+    push_read(5'd0, 17'd40, 7'd0);
+    push_read(5'd0, 17'd41, 7'd0);
+    push_write(5'd0, 17'd41, 7'd0);
+    wait_quiet(cfg_age_limit * 16 + 600);
+    $display("held page-open write with bank 0 on row %0d: done after %0d cycles", open_row, cycle - start);
+    if (!(request_issued[first] < request_issued[first + 1] && request_issued[first + 1] < request_issued[first + 2] &&
+          request_issued[first + 2] < request_issued[first + 3]))
+      report_error($sformatf("requests %0d to %0d issued out of order", first, first + 3));
+  endtask
+
+  // MODEL CASES: BROADCASTS
+  task automatic write_across_last_read();
+    integer offset;
+    integer read_id;
+    integer write_id;
+    integer straddled;
+    longint since;
+    longint latency;
+    straddled = 0;
+    for (offset = 0; offset < 8; offset = offset + 1) begin
+      read_id = pushed;
+      since = cycle;
+      push_read(5'd13, 17'd200 + offset, 7'd0);
+      wait_act_after(5'd13, since, 400);
+      wait_cycles(cfg_trcd - 6 + offset);
+      write_id = pushed;
+      push_write(5'd13, 17'd200 + offset, 7'd5);
+      wait_issued(write_id, 2000);
+      latency = request_issued[write_id] - request_sent[write_id];
+      if (request_sent[write_id] < request_issued[read_id] && request_issued[read_id] <= request_sent[write_id] + 1)
+        straddled = straddled + 1;
+      if (latency > 32 || bank_last_act[5'd13] > request_sent[write_id])
+        report_error($sformatf("write %0d sent at %0d around the RD at %0d was not page-open (%0d cycles)", write_id,
+                               request_sent[write_id], request_issued[read_id], latency));
+      wait_quiet(400);
+    end
+    $display("write with its beats on both sides of the last RD to its row: %0d of 8 rounds", straddled);
+    if (straddled == 0)
+      report_error("no write had its beats on both sides of the last RD to its row");
+  endtask
+
+  task automatic write_across_autoprecharge();
+    integer offset;
+    longint since;
+    for (offset = 0; offset < 10; offset = offset + 1) begin
+      push_read(5'd0, 17'd0, 7'd0);
+      since = cycle;
+      push_read(5'd10, 17'd230 + offset, 7'd1);
+      wait_act_after(5'd10, since, 400);
+      wait_cycles(cfg_trcd - 3);
+
+      // the first write waits for the RD of its line, the second lands around its auto-precharge
+      push_write(5'd10, 17'd230 + offset, 7'd1);
+      push_request(1'b1, 5'd10, 17'd230 + offset, 7'd1, cycle + 2 + offset);
+      wait_quiet(cfg_age_limit * 16 + 400);
+    end
+  endtask
+
+  task automatic row_and_read_in_one_cycle();
+    integer round;
+    integer i;
+    longint since;
+    for (round = 0; round < 6; round = round + 1) begin
+      push_read(5'd14, 17'd241, 7'd0);
+      wait_quiet(400);
+
+      // the older write needs its row, the reads keep the column slot busy
+      push_write(5'd14, 17'd240, 7'd0);
+      for (i = 0; i < 100; i = i + 1)
+        push_request(1'b0, i[0] ? 5'd8 : 5'd3, 17'd250, i[6:0], cycle + 3 * i + round);
+      since = cycle;
+      wait_act_after(5'd14, since, cfg_age_limit * 16 + 600);
+      push_write(5'd14, 17'd240, 7'd0);
+      wait_quiet(cfg_age_limit * 16 + 2000);
+    end
+  endtask
+
+  // MODEL CASES: DRAINS
+  task automatic aged_write_under_reads();
+    integer i;
+    integer write_id;
+    longint latency;
+    integer bound;
+    push_read(5'd2, 17'd51, 7'd0);
+    wait_quiet(400);
+    write_id = pushed;
+    push_write(5'd2, 17'd50, 7'd1);
+    for (i = 0; i < 300; i = i + 1)
+      push_read(5'd2, 17'd51, i[6:0]);
+    wait_issued(write_id, 4000);
+    latency = request_issued[write_id] - request_sent[write_id];
+    bound = cfg_age_limit * 16 + 16 + 64 + refresh_allowance(request_sent[write_id], request_issued[write_id]);
+    $display("aged write under reads of another row of its bank issued after %0d cycles (bound %0d)", latency, bound);
+    if (latency > bound)
+      report_error($sformatf("write %0d under reads to its bank issued after %0d cycles, bound %0d", write_id, latency,
+                             bound));
+    wait_quiet(4000);
+  endtask
+
+  // same_line: the writes hit the line of the first read, else other lines of its row
+  task automatic drain_behind_head_read(input logic [4:0] bank, input logic same_line);
+    integer i;
+    integer read_id;
+    longint latency;
+    integer bound;
+    push_read(bank, 17'd61, 7'd0);
+    read_id = pushed;
+    push_read(bank, 17'd60, 7'd0);
+    for (i = 0; i < 2 * full_size; i = i + 1)
+      push_write(bank, 17'd61, same_line ? 7'd0 : 7'(i + 1));
+    wait_issued(read_id, 4000);
+    latency = request_issued[read_id] - request_sent[read_id];
+    bound = cfg_age_limit * 16 + read_wait_bound() + refresh_allowance(request_sent[read_id], request_issued[read_id]);
+    $display("head read behind writes to the other row of bank %0d issued after %0d cycles (bound %0d)", bank, latency,
+             bound);
+    if (latency > bound)
+      report_error($sformatf("read %0d behind writes to another row issued after %0d cycles, bound %0d", read_id,
+                             latency, bound));
+    wait_quiet(4000);
   endtask
 
   // TESTS
@@ -1049,6 +1326,21 @@ module wb_slice_tb;
                                request_issued[i] - request_issued[i - 1]));
     if (samples < 6)
       report_error($sformatf("only %0d page-hit samples", samples));
+
+    // a margin above the size leaves a watermark of one entry, so a lone write drains at once
+    cfg_size_mode <= 2'd1;
+    cfg_wm_margin <= 6'd20;
+    wait_cycles(4);
+    for (i = 0; i < 4; i = i + 1) begin
+      id = pushed;
+      push_write(5'd22 + i, 17'd330 + i, 7'd0);
+      wait_issued(id, cfg_age_limit * 16);
+      latency = request_issued[id] - request_sent[id];
+      $display("lone write %0d with the watermark at one entry issued after %0d cycles", id, latency);
+      if (latency > cfg_trp + cfg_trcd + 32)
+        report_error($sformatf("lone write %0d with the watermark at one entry issued after %0d cycles", id, latency));
+      wait_quiet(400);
+    end
     finish_test();
   endtask
 
@@ -1109,14 +1401,14 @@ module wb_slice_tb;
     start_slice();
     worst = 0;
     for (round = 0; round < 3; round = round + 1) begin
-      for (i = 0; i < 64; i = i + 1)
+      for (i = 0; i < full_size; i = i + 1)
         push_write(rotating_bank(i), 17'd8192 + 64 * round + i, i[6:0]);
       wait_sent(800);
 
       // round 1 reads a line that a queued write holds
       id = pushed;
       if (round == 1)
-        push_read(rotating_bank(40), 17'd8192 + 64 + 40, 7'd40);
+        push_read(rotating_bank(full_size / 2), 17'd8192 + 64 + full_size / 2, 7'(full_size / 2));
       else
         push_read(5'd3 + 8 * round, 17'd20000 + round, 7'd9);
       wait_issued(id, 2000);
@@ -1185,28 +1477,40 @@ module wb_slice_tb;
                request_issued[first_write], request_ap[first_write], request_sent[first_write + 1],
                request_issued[first_write + 1]);
     end
+
+    write_across_last_read();
+    write_across_autoprecharge();
+    row_and_read_in_one_cycle();
+    if (act_with_rd == 0)
+      report_error("no ACT issued in the cycle of a RD");
     finish_test();
   endtask
 
   task automatic test_shrink();
     integer i;
+    integer id;
+    longint latency;
     start_slice();
-    wait_credits(64, 200);
+    wait_credits(full_size, 200);
 
-    // eight writes held, 56 credits outstanding
+    // eight writes held, the rest of the credits outstanding
     for (i = 0; i < 8; i = i + 1)
       push_write(rotating_bank(i), 17'd700 + i, 7'd3);
     wait_sent(100);
     for (i = 0; i < 10; i = i + 1)
       push_read(5'd1 + 4 * (i % 8), 17'd900, i[6:0]);
+    push_read(5'd31, 17'd950, 7'd0);
     wait_issued(pushed - 1, 800);
     if (model_size != 16)
       report_error($sformatf("policy model at %0d entries after a slow window", model_size));
     wait_cycles(20);
 
-    // all credited writes back to back
-    for (i = 0; i < 56; i = i + 1)
-      push_write(rotating_bank(i), 17'd800 + (i % 28), i[6:0]);
+    // all credited writes back to back, some to the open row of bank 31
+    for (i = 0; i < full_size - 8; i = i + 1)
+      if (i % 8 == 7)
+        push_write(5'd31, 17'd950, i[6:0]);
+      else
+        push_write(rotating_bank(i), 17'd800 + (i % 28), i[6:0]);
     wait_sent(200);
     wait_quiet(4000);
     wait_credits(16, 400);
@@ -1218,9 +1522,45 @@ module wb_slice_tb;
     for (i = 0; i < 20; i = i + 1)
       push_read(5'd1 + 4 * (i % 8), 17'd900, 7'd20 + i);
     wait_quiet(800);
-    wait_credits(64, 400);
-    for (i = 0; i < 64; i = i + 1)
+    wait_credits(full_size, 400);
+    for (i = 0; i < full_size; i = i + 1)
       push_write(rotating_bank(i), 17'd1000 + i, i[6:0]);
+    wait_quiet(4000);
+    wait_credits(full_size, 400);
+
+    // shrink to 32, one write, shrink to 16, a second write on an old credit
+    cfg_thr_low <= 16'd1;
+    cfg_thr_high <= 16'hffff;
+    for (i = 0; i < 10; i = i + 1)
+      push_read(5'd1 + 4 * (i % 8), 17'd900, 7'd40 + i);
+    wait_quiet(800);
+    if (model_size != 32)
+      report_error($sformatf("policy model at %0d entries, expected 32", model_size));
+    push_write(5'd2, 17'd1100, 7'd0);
+    wait_sent(100);
+    cfg_thr_high <= 16'd1;
+    for (i = 0; i < 10; i = i + 1)
+      push_read(5'd1 + 4 * (i % 8), 17'd900, 7'd50 + i);
+    wait_issued(pushed - 1, 800);
+    push_write(5'd3, 17'd1101, 7'd0);
+    wait_sent(100);
+    for (i = credits; i > 0; i = i - 1)
+      push_write(rotating_bank(i), 17'd1102 + i % 4, i[6:0]);
+    wait_quiet(2000);
+    wait_credits(16, 400);
+
+    // a write after the last command to its open row, small queue
+    for (i = 0; i < 3; i = i + 1) begin
+      push_read(5'd17 + i, 17'd1200, 7'd0);
+      wait_quiet(400);
+      wait_cycles(40);
+      id = pushed;
+      push_write(5'd17 + i, 17'd1200, 7'd5);
+      wait_issued(id, 2000);
+      latency = request_issued[id] - request_sent[id];
+      if (latency > 32 || bank_last_act[5'd17 + i] > request_sent[id])
+        report_error($sformatf("write %0d to an open row was not taken as page-open (%0d cycles)", id, latency));
+    end
     finish_test();
   endtask
 
@@ -1279,6 +1619,10 @@ module wb_slice_tb;
       end
     $display("reads in a write stream, worst wait %0d cycles (bound %0d, more across a refresh)", worst,
              read_wait_bound());
+
+    aged_write_under_reads();
+    drain_behind_head_read(5'd6, 1'b1);
+    drain_behind_head_read(5'd7, 1'b0);
     finish_test();
   endtask
 
@@ -1310,6 +1654,12 @@ module wb_slice_tb;
     push_write(5'd20, 17'd50, 7'd1);
     push_read(5'd20, 17'd50, 7'd1);
     wait_quiet(3000);
+
+    read_after_autoprecharge();
+    writes_behind_read(5'd25);
+    held_page_open_write(17'd41);
+    held_page_open_write(17'd40);
+    held_page_open_write(17'd42);
 
     // random mix over few lines, mostly in one row per bank
     for (i = 0; i < 400; i = i + 1) begin
@@ -1344,7 +1694,7 @@ module wb_slice_tb;
   task automatic test_reset();
     integer i;
     start_slice();
-    wait_credits(64, 200);
+    wait_credits(full_size, 200);
 
     // rst_n ten cycles after an ACT
     for (i = 0; i < 200; i = i + 1)
@@ -1356,7 +1706,7 @@ module wb_slice_tb;
     wait_cycles(10);
     $display("cycle %0d: rst_n after an ACT", cycle);
     reset_and_restart(40);
-    wait_credits(64, 200);
+    wait_credits(full_size, 200);
 
     // rst_n five cycles after a REFab, traffic queued
     for (i = 0; i < 200; i = i + 1)
@@ -1382,7 +1732,22 @@ module wb_slice_tb;
   task automatic test_self_refresh();
     integer i;
     integer late;
+    integer id;
     start_slice();
+
+    // one write still in the data path at the request
+    id = pushed;
+    push_write(5'd12, 17'd1400, 7'd1);
+    wait_sent(100);
+    pwr_sr_req <= 1'b1;
+    wait_state(2'd3, 3000);
+    if (request_issued[id] == NONE || sre_cycle < request_issued[id] + cfg_wrlat + 1)
+      report_error($sformatf("SRE at %0d before the data of write %0d (WR at %0d) left", sre_cycle, id,
+                             request_issued[id]));
+    wait_cycles(20);
+    pwr_sr_req <= 1'b0;
+    wait_state(2'd2, 16 + 1 + cfg_txs + cfg_trp + 100);
+    sre_cycle = NONE;
 
     // traffic queued at the request
     for (i = 0; i < 48; i = i + 1) begin
@@ -1431,7 +1796,7 @@ module wb_slice_tb;
   task automatic test_policy();
     integer i;
     start_slice();
-    wait_credits(64, 200);
+    wait_credits(full_size, 200);
     push_read(5'd0, 17'd50, 7'd0);
     push_read(5'd4, 17'd50, 7'd0);
     wait_quiet(400);
@@ -1452,13 +1817,13 @@ module wb_slice_tb;
       report_error($sformatf("policy model at %0d entries, expected 32", model_size));
     wait_credits(32, 200);
 
-    // fast windows: 64 entries
+    // fast windows: full size
     for (i = 0; i < 20; i = i + 1)
       push_read(i[0] ? 5'd4 : 5'd0, 17'd50, 7'd96 + i);
     wait_quiet(400);
-    if (model_size != 64)
-      report_error($sformatf("policy model at %0d entries, expected 64", model_size));
-    wait_credits(64, 200);
+    if (model_size != full_size)
+      report_error($sformatf("policy model at %0d entries, expected %0d", model_size, full_size));
+    wait_credits(full_size, 200);
 
     finish_test();
   endtask
@@ -1513,16 +1878,23 @@ module wb_slice_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     trace = $test$plusargs("trace");
-    for (int b = 0; b < 32; b = b + 1)
+    for (int b = 0; b < 32; b = b + 1) begin
       bank_last_act[b] = NONE;
-    configure_test();
+      bank_unused[b] = 1'b0;
+      bank_wasted[b] = 0;
+    end
     restart_model(0);
 
+    // full size from the credits handed out with cfg_size_mode 3
+    cfg_size_mode = 2'd3;
     repeat (8) @(posedge ctl_clk);
     rst_n <= 1'b1;
-    restart_model(cycle);
+    learn_full_size();
+    set_defaults();
+    configure_test();
+    apply_reset(4);
     repeat (2) @(posedge ctl_clk);
-    $display("test %s, period %0.3f ns", test_name, period_ns);
+    $display("test %s, period %0.3f ns, %0d entries", test_name, period_ns, full_size);
 
     if (test_name == "workload")
       test_workload();

@@ -642,6 +642,12 @@ the core at each level and the slices at their outline in the top. The planned s
 0.53 x 12,580 um2 = 6,670 um2, of which 2,340 um2 are macros, which leaves about 0.14 um2 a cell. The
 measured figures below come from the first synthesis and fix the outline.
 
+The first synthesis at ``WQ_DEPTH`` 64 counted 68,538 cells, and at 32 it counts 47,691. The
+bank table (about 19,000 cells, its 32 sets of timers) and the tag and compare logic of the
+entries make up most of it. We set ``WQ_DEPTH`` to 32, the value in the accepted range nearest
+the planned 30,000 cells, and keep the outline that this count gives. The slice is therefore
+89.5 by 177.9 um rather than 74 by 170, and the cluster about 806 um wide (8 x 89.5 + 9 x 10).
+
 .. list-table::
    :header-rows: 1
 
@@ -651,12 +657,12 @@ measured figures below come from the first synthesis and fix the outline.
      - macro area (um2)
      - core at 53% (um2)
      - outline (um)
-   * - ``wb_slice``
-     -
-     -
+   * - ``wb_slice`` (``WQ_DEPTH`` 32)
+     - 47,691
+     - 5,939
      - 2,341
-     -
-     -
+     - 15,620 (88.4 x 176.8)
+     - 89.48 x 177.93
    * - ``kunzite_wb``
      -
      -

@@ -3,8 +3,8 @@ set build $::env(SLICE_BUILD)
 
 # FLOORPLAN
 # A 2:1 outline holding the synthesized cells and macros at the target utilization
-set die_width 101.574
-set die_height 202.23
+set die_width 89.478
+set die_height 177.93
 set core_margin 0.54
 set target_utilization 53
 set macro_master fakeregfile_64x64

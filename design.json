@@ -67,13 +67,22 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stream",
+      "+test=latency",
+      "+test=power",
+      "+test=ctlreset",
+      "+test=hreset",
+      "+test=ahb",
+      "+test=crossbar",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/wb_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "wb_slice"
   ],
   "platform": "asap7",
   "flow": {

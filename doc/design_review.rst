@@ -97,7 +97,7 @@ First review
      - high
      - The AHB block uses ``hresetn`` directly. After ``ctl_rst_n`` the ``ctl_clk`` side asks
        for a full LOAD, and the fabric ports stay not ready until it is done.
-     - ``top test=hreset``, ``top test=ctlreset``, ``top test=regs``
+     - ``top test=hreset``, ``top test=ctlreset``, ``top test=ahb``
    * - R10
      - Page-hit reads every two cycles always win the column slot. A forced-drain write that
        became page-open never issues, the queue fills, and a port blocked on a write stalls

@@ -576,7 +576,10 @@ command FIFO keeps room for the commands in flight. ``fabN_cmd_ready`` stays low
 ``ctl_clk`` logic is in reset, until the configuration has been loaded after ``ctl_rst_n``,
 while the slices are not running, and from a power-down request until the slices run again.
 
-A read command goes to its slice's read queue in the order it arrived at its port. Between
+Each port serves its commands in order and moves one transfer a cycle towards the crossbar: a
+read, or one beat of a write. A port that streams writes alone therefore carries one beat a
+cycle, and a read between writes takes one cycle of that port's write data. A read command goes
+to its slice's read queue in the order it arrived at its port. Between
 ports the order is free, except that two requests to one line from one port keep their order.
 Requests to one line from different ports have no defined order between them.
 

@@ -79,15 +79,15 @@ module kw_fabric_port (
 
   // COMMAND FIFO
   wire        cmd_push = in_cmd_valid & in_cmd_ready;
-  reg  [1:0]  cmd_write_ptr;
-  reg  [1:0]  cmd_read_ptr;
-  reg  [2:0]  cmd_count;
-  reg         cmd_store_write [0:3];
-  reg  [7:0]  cmd_store_slice [0:3];
-  reg  [4:0]  cmd_store_bank [0:3];
-  reg  [16:0] cmd_store_row [0:3];
-  reg  [6:0]  cmd_store_col [0:3];
-  reg  [9:0]  cmd_store_tag [0:3];
+  reg  [2:0]  cmd_write_ptr;
+  reg  [2:0]  cmd_read_ptr;
+  reg  [3:0]  cmd_count;
+  reg         cmd_store_write [0:7];
+  reg  [7:0]  cmd_store_slice [0:7];
+  reg  [4:0]  cmd_store_bank [0:7];
+  reg  [16:0] cmd_store_row [0:7];
+  reg  [6:0]  cmd_store_col [0:7];
+  reg  [9:0]  cmd_store_tag [0:7];
 
   always @(posedge clk) begin
     if (cmd_push) begin
@@ -102,21 +102,21 @@ module kw_fabric_port (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      cmd_write_ptr <= 2'd0;
-      cmd_read_ptr <= 2'd0;
-      cmd_count <= 3'd0;
+      cmd_write_ptr <= 3'd0;
+      cmd_read_ptr <= 3'd0;
+      cmd_count <= 4'd0;
     end else begin
       if (cmd_push) begin
-        cmd_write_ptr <= cmd_write_ptr + 2'd1;
+        cmd_write_ptr <= cmd_write_ptr + 3'd1;
       end
       if (cmd_pop) begin
-        cmd_read_ptr <= cmd_read_ptr + 2'd1;
+        cmd_read_ptr <= cmd_read_ptr + 3'd1;
       end
-      cmd_count <= cmd_count + {2'd0, cmd_push} - {2'd0, cmd_pop};
+      cmd_count <= cmd_count + {3'd0, cmd_push} - {3'd0, cmd_pop};
     end
   end
 
-  assign head_valid = cmd_count != 3'd0;
+  assign head_valid = cmd_count != 4'd0;
   assign head_write = cmd_store_write[cmd_read_ptr];
   assign head_slice = cmd_store_slice[cmd_read_ptr];
   assign head_bank = cmd_store_bank[cmd_read_ptr];
@@ -127,14 +127,15 @@ module kw_fabric_port (
   // COMMAND READY
   // Pops are left out of the sum to keep the crossbar grant off this path.
   // Ready is raised only if the FIFO can also take the command now in the
-  // pin register and one more sent against the current ready.
-  wire [2:0] cmd_committed = cmd_count + {2'd0, cmd_push} + {2'd0, ready_q};
+  // pin register and one more sent against the current ready. Eight entries
+  // keep ready high while writes wait a few cycles for their beats.
+  wire [3:0] cmd_committed = cmd_count + {3'd0, cmd_push} + {3'd0, ready_q};
 
   always @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= accept_enable & (cmd_committed < 3'd4);
+      ready_q <= accept_enable & (cmd_committed < 4'd8);
     end
   end
 

@@ -27,3 +27,8 @@ reason = "scan flops are swapped in and the four chains stitched by location aft
 
 [power]
 workload = "test=workload"
+
+[[coverage.exclude]]
+module = "wb_power"
+text = ["default: state <= HALTED;"]
+reason = "the state register only takes the codes that the sequence assigns, so no input reaches the default arm"

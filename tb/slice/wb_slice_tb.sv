@@ -282,6 +282,7 @@ module wb_slice_tb;
   longint sr_release = NONE;                         // first cycle with pwr_run high and pwr_sr_req low
   longint sr_exit_cycle = NONE;
   integer sr_state_unheld = 0;
+  longint run_low_cycle = NONE;
   integer act_with_rd = 0;
   logic   bank_unused [0:31];                        // opened and not yet used by RD or WR
   integer bank_wasted [0:31];                        // ACTs in a row closed by PRE unused
@@ -650,11 +651,14 @@ module wb_slice_tb;
         report_error("ACT, PRE, REFab, RD or WR while not running");
     end
     if (pwr_state != previous_state &&
+        !(previous_state != 2'd3 && pwr_state == 2'd0 && run_low_cycle >= now - 8) &&
         !(previous_state == 2'd0 && pwr_state == 2'd1) &&
         !(previous_state == 2'd1 && pwr_state == 2'd2) &&
         !(previous_state == 2'd2 && pwr_state == 2'd3) &&
         !(previous_state == 2'd3 && pwr_state == 2'd1))
       report_error($sformatf("pwr_state went from %0d to %0d", previous_state, pwr_state));
+    if (!pwr_run)
+      run_low_cycle = now;
     if (pwr_state == 2'd1 && previous_state == 2'd0 && !pwr_run)
       report_error("slice started without pwr_run");
     previous_state = pwr_state;
@@ -1036,6 +1040,8 @@ module wb_slice_tb;
       cfg_trcd = 6'd12;
     if (test_name == "reset")
       cfg_trefi = 12'd700;
+    if (test_name == "policy")
+      max_cycles = 120000;
     // lone writes close their row, so the age drain paces them
     if (test_name == "policy") begin
       cfg_thr_low = 16'd30;
@@ -1138,6 +1144,40 @@ module wb_slice_tb;
     if (!(request_issued[first] < request_issued[first + 1] && request_issued[first + 1] < request_issued[first + 2] &&
           request_issued[first + 2] < request_issued[first + 3]))
       report_error($sformatf("requests %0d to %0d issued out of order", first, first + 3));
+  endtask
+
+  // Credited writes take the lowest free entry, so the fillers put the line's writes into
+  // entries depth - 1 and depth of an empty queue.
+  task automatic write_behind_read_at_depth(input integer depth);
+    integer i;
+    for (i = 0; i < depth - 1; i = i + 1)
+      push_write(rotating_bank(i) == 5'd30 ? 5'd29 : rotating_bank(i), 17'd2400 + depth, i[6:0]);
+    push_write(5'd30, 17'd2500 + depth, 7'd1);
+    push_read(5'd30, 17'd2500 + depth, 7'd1);
+    push_write(5'd30, 17'd2500 + depth, 7'd1);
+    wait_quiet(cfg_age_limit * 20 + 1200);
+  endtask
+
+  // The fillers drain as page hits once the reads open their rows, which leaves the write in
+  // entry depth alone. Outside a forced drain nothing may open its row, so it waits for its age.
+  task automatic lone_write_at_depth(input integer depth, inout longint worst);
+    integer i;
+    integer write_id;
+    longint latency;
+    for (i = 0; i < depth; i = i + 1)
+      push_write({i[2:0], 2'd1}, 17'd2600, i[6:0]);
+    write_id = pushed;
+    push_write(5'd2, 17'd2700 + depth, 7'd0);
+    for (i = 0; i < 8; i = i + 1)
+      push_read({i[2:0], 2'd1}, 17'd2600, 7'd127);
+    wait_issued(write_id, cfg_age_limit * 16 + 1536);
+    latency = request_issued[write_id] - request_sent[write_id];
+    if (latency > worst)
+      worst = latency;
+    if (latency < cfg_age_limit * 16)
+      report_error($sformatf("write %0d in entry %0d issued after %0d cycles, before any forced drain", write_id,
+                             depth, latency));
+    wait_quiet(2000);
   endtask
 
   // MODEL CASES: BROADCASTS
@@ -1346,6 +1386,7 @@ module wb_slice_tb;
 
   task automatic test_two_groups();
     integer i;
+    longint worst;
     integer first;
     integer last;
     integer steps;
@@ -1375,6 +1416,17 @@ module wb_slice_tb;
       report_error($sformatf("window holds only %0d WR commands", steps + 1));
     if (rate < 0.9 * expected)
       report_error($sformatf("two bank groups drain at %0.2f GB/s, below 90%% of %0.2f", rate, expected));
+
+    // an over-age write in every entry, at a fixed size with the watermark at the full size
+    cfg_size_mode <= 2'd3;
+    cfg_age_limit <= 8'd32;
+    cfg_wm_margin <= 6'd0;
+    wait_cycles(4);
+    worst = 0;
+    for (i = 0; i < full_size - 1; i = i + 1)
+      lone_write_at_depth(i, worst);
+    $display("lone writes to a closed row: latest WR %0d cycles after arrival, age limit %0d cycles", worst,
+             cfg_age_limit * 16);
     finish_test();
   endtask
 
@@ -1661,6 +1713,13 @@ module wb_slice_tb;
     held_page_open_write(17'd40);
     held_page_open_write(17'd42);
 
+    // no margin, so the watermark is the full size and every entry can hold the line's writes
+    cfg_wm_margin <= 6'd0;
+    wait_cycles(4);
+    for (i = 1; i < full_size - 1; i = i + 1)
+      write_behind_read_at_depth(i);
+    cfg_wm_margin <= 6'd4;
+
     // random mix over few lines, mostly in one row per bank
     for (i = 0; i < 400; i = i + 1) begin
       bank = {$urandom_range(1, 0) == 1 ? 3'd5 : 3'd2, 2'($urandom_range(1, 0))};
@@ -1718,6 +1777,28 @@ module wb_slice_tb;
     $display("cycle %0d: rst_n after a REFab", cycle);
     reset_and_restart(20);
 
+    // pwr_run low after an ACT and after a REFab, restarted with a short tXS
+    cfg_txs <= 10'd2;
+    for (i = 0; i < 2; i = i + 1) begin
+      for (int j = 0; j < 120; j = j + 1)
+        push_request($urandom_range(1, 0), rotating_bank($urandom_range(31, 0)), 17'd140 + $urandom_range(3, 0),
+                     7'($urandom_range(3, 0)), 0);
+      last_act_cycle = NONE;
+      last_ref_cycle = NONE;
+      if (i == 0)
+        wait_event_act(400);
+      else
+        wait_event_ref(1500);
+      pwr_run <= 1'b0;
+      wait_state(2'd0, 20);
+      if (i == 1)
+        wait_cycles(30);
+      pwr_run <= 1'b1;
+      wait_state(2'd2, 16 + 1 + cfg_txs + cfg_trp + cfg_trfc + 64);
+      wait_quiet(3000);
+    end
+    cfg_txs <= 10'd336;
+
     // rst_n while writes arrive
     for (i = 0; i < 8; i = i + 1)
       push_write(rotating_bank(i), 17'd120 + i, 7'd0);
@@ -1747,6 +1828,31 @@ module wb_slice_tb;
     wait_cycles(20);
     pwr_sr_req <= 1'b0;
     wait_state(2'd2, 16 + 1 + cfg_txs + cfg_trp + 100);
+
+    // a request withdrawn before the queues are empty
+    for (i = 0; i < 40; i = i + 1)
+      push_write(rotating_bank(i), 17'd1800 + i, i[6:0]);
+    wait_sent(200);
+    sre_cycle = NONE;
+    pwr_sr_req <= 1'b1;
+    wait_cycles(6);
+    pwr_sr_req <= 1'b0;
+    wait_quiet(2000);
+    wait_cycles(20);
+    if (sre_cycle != NONE || pwr_state != 2'd2)
+      report_error("self-refresh entered after the request was withdrawn");
+
+    // the entry PREab right after a read and a write, once for every bank
+    for (i = 0; i < 32; i = i + 1) begin
+      push_read(i[4:0], 17'd1900 + i, 7'd0);
+      push_write(i[4:0] ^ 5'd16, 17'd1950 + i, 7'd0);
+      wait_sent(100);
+      pwr_sr_req <= 1'b1;
+      wait_state(2'd3, 3000);
+      wait_cycles(4);
+      pwr_sr_req <= 1'b0;
+      wait_state(2'd2, 16 + 1 + cfg_txs + cfg_trp + 100);
+    end
     sre_cycle = NONE;
 
     // traffic queued at the request
@@ -1824,6 +1930,21 @@ module wb_slice_tb;
     if (model_size != full_size)
       report_error($sformatf("policy model at %0d entries, expected %0d", model_size, full_size));
     wait_credits(full_size, 200);
+
+    // a window longer than the cycle counter, closed by the reads after the gap
+    for (i = 0; i < 20; i = i + 1)
+      push_request(1'b0, i[0] ? 5'd4 : 5'd0, 17'd50, 7'd64 + i, i == 10 ? cycle + 66000 : 0);
+    wait_quiet(67000);
+    if (model_size != 16)
+      report_error($sformatf("policy model at %0d entries after a saturated window, expected 16", model_size));
+
+    // fixed at 32, once the credits held have been used
+    cfg_size_mode <= 2'd2;
+    wait_cycles(4);
+    for (i = credits; i > 0; i = i - 1)
+      push_write(rotating_bank(i), 17'd2200 + i, i[6:0]);
+    wait_quiet(2000);
+    wait_credits(32, 200);
 
     finish_test();
   endtask

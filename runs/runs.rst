@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the SS corner with the
+sign-off constraints, in ps; hold before a clock tree is with ideal clocks. Utilisation counts
+cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells, utilisation
+   * - slice, WQ_DEPTH 64
+     - ``wb_slice``
+     - RTL before cf26c53
+     - detailed placement
+     - -4.5
+     - -33.4
+     - +9.1
+     - 0 (trial global route)
+     - not run
+     - 68,538, 57.6%
+   * - slice, WQ_DEPTH 32
+     - ``wb_slice``
+     - e0e2d73
+     - detailed placement
+     - 0.0
+     - 0.0
+     - +9.2
+     - not run
+     - not run
+     - 46,797, 55%
+
+Records
+-------
+
+* *First synthesis of the slice and the choice of WQ_DEPTH*: the cell counts by unit at 64 and
+  32 entries, and why the slice is 89.48 by 177.93 um.

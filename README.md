@@ -1,0 +1,72 @@
+# kunzite-wb
+
+kunzite-wb is the write-buffer and scheduler cluster of a DDR5 controller, in ASAP7 at 800 MHz.
+Four fabric ports bring line requests, an address hash spreads them over eight subchannel slices,
+and each slice drives one DDR5-6400 subchannel over its own DFI 5 interface at 1:4. Writes that
+would miss the open row wait in a write queue until a command opens their row, so they drain as
+page hits, and the queue size follows the memory throughput. The cluster has two levels:
+`wb_slice`, hardened once and placed eight times with ten 64x64 register-file macros each, and
+the top `kunzite_wb`.
+
+<img src="runs/wb_slice_placed_small.png" alt="placed wb_slice" width="160">
+
+The placed slice at `WQ_DEPTH` 32 (run "slice, WQ_DEPTH 32" of runs/runs.rst, commit e0e2d73).
+
+**Status: not signed off.** Both levels are at full size. The slice is placed with its timing
+met; the top is being placed. No level has been through a whole sign-off run yet, and the open
+items are listed in signoff/pending.
+
+## Targets
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| slice drain rate, peak workload | at least 25.6 GB/s | 25.60 GB/s | slice bench `test=workload`, 2904c79 |
+| top drain rate, drain from full queues | at least 25.6 GB/s | 25.60 GB/s (at 64 entries) | top bench `test=workload`, before the slices went to 32 entries |
+| page-hit read, fabric port to DFI command | at most 8 cycles | 7 cycles | top bench `test=latency`, 2f0d38c |
+| slice cells | 30,000 planned, 60,000 locked (x1.5) | 47,691 at `WQ_DEPTH` 32 | first synthesis, cf26c53 |
+| top cells, own logic | 20,000 planned, 40,000 locked (x1.5) | 40,422 | first synthesis of the top RTL, 2f0d38c |
+| `WQ_DEPTH` | 32 to 64 | 32 | first synthesis |
+| slice utilisation | 53% at the outline | 55% placed | slice, WQ_DEPTH 32 |
+| slice placed WNS at SS | -62 ps or better | 0 ps | slice, WQ_DEPTH 32 |
+| top placed WNS at SS | -62 ps or better | not yet measured | |
+| SLVT share | at most 35% a level | slice 16.7% placed | slice, WQ_DEPTH 32 |
+| slice coverage | 90% lines and branches | 99.8% and 99.3% | slice bench, 2904c79 |
+| slice mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | slice bench, 2904c79 |
+| ctl_clk insertion, skew | 595 ps, 100 ps | not yet measured | |
+| static IR drop | 3% at 1.25 x peak | not yet measured | |
+
+## Tools
+
+The project needs these installed tools: the `signoff` command (the project's sign-off; only
+SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with
+read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and rumur for the Murphi
+models (`make model`, outside CI).
+
+## Use
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage` at
+both levels, the slice flow through global placement with the floorplan check, the early
+sign-off checks of the slice on its placed database, and the top's synthesis with its early
+checks. Other targets:
+
+| target | does |
+|---|---|
+| `make slice-detail` | slice synthesis, floorplan, power grid, scan, placement |
+| `make slice-views` | the slice's LEF and one Liberty view a corner |
+| `make top-detail-place` | the same for the top, on the slice's views |
+| `make model`, `make model-faults` | the Murphi models, and their seeded faults |
+| `make scripts` | the project's own checks: four-state reset, SLVT share, scan flush, flat timing |
+
+`build/` holds every result; it may be a link to a cache folder.
+
+## Documents
+
+- doc/plan.rst: the specification with its floorplan, clocking and budgets.
+- doc/interface.rst: ports, registers and behaviour of both levels.
+- doc/design_review.rst: the review's findings and the cases of a second review, with their tests.
+- doc/integration.rst: notes for chip integration.
+- runs/runs.rst: the runs and their records.

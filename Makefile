@@ -20,3 +20,11 @@ model-faults:
 
 clean:
 	rm -rf build/slice build/top build/signoff build/ci
+
+# FLOW CHECKS ON BAD INPUTS
+.PHONY: flow-faults
+flow-faults: build/slice/3_pdn.odb
+	mkdir -p build/faults
+	FAULT_DB=build/slice/3_pdn.odb openroad -no_init -no_splash -exit tests/cases/flow_faults.tcl
+	printf '[WARNING STA-0366] port %s not found.\n' "'bogus'" > build/faults/unmatched.log
+	! scripts/unmatched_constraints.sh build/faults/unmatched.log

@@ -29,4 +29,11 @@ report_design_area
 report_worst_slack -max
 report_tns
 
+# FLOW CHECKS
+# Cells added by scan and repair join the supplies here.
+source flow/common/flow_checks.tcl
+global_connect
+check_macros
+check_supply_pins
+
 write_db $build/5_global_place.odb

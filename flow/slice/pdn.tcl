@@ -25,7 +25,7 @@ define_pdn_grid -name macros -macro -cells $macro_master -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+source flow/common/flow_checks.tcl
+check_grid {VDD VSS}
 
 write_db $build/3_pdn.odb

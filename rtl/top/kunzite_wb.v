@@ -555,6 +555,8 @@ module kunzite_wb (
   );
 
   kw_iso_clamp u_iso_clamp0 (
+    .clk                 (ctl_clk),
+    .rst_n               (rst_n),
     .isolate_request     (isolate_request),
     .test_mode           (test_mode),
     .slice_dfi_address   (slice0_dfi_address),
@@ -668,6 +670,8 @@ module kunzite_wb (
   );
 
   kw_iso_clamp u_iso_clamp1 (
+    .clk                 (ctl_clk),
+    .rst_n               (rst_n),
     .isolate_request     (isolate_request),
     .test_mode           (test_mode),
     .slice_dfi_address   (slice1_dfi_address),
@@ -781,6 +785,8 @@ module kunzite_wb (
   );
 
   kw_iso_clamp u_iso_clamp2 (
+    .clk                 (ctl_clk),
+    .rst_n               (rst_n),
     .isolate_request     (isolate_request),
     .test_mode           (test_mode),
     .slice_dfi_address   (slice2_dfi_address),
@@ -894,6 +900,8 @@ module kunzite_wb (
   );
 
   kw_iso_clamp u_iso_clamp3 (
+    .clk                 (ctl_clk),
+    .rst_n               (rst_n),
     .isolate_request     (isolate_request),
     .test_mode           (test_mode),
     .slice_dfi_address   (slice3_dfi_address),
@@ -1007,6 +1015,8 @@ module kunzite_wb (
   );
 
   kw_iso_clamp u_iso_clamp4 (
+    .clk                 (ctl_clk),
+    .rst_n               (rst_n),
     .isolate_request     (isolate_request),
     .test_mode           (test_mode),
     .slice_dfi_address   (slice4_dfi_address),
@@ -1120,6 +1130,8 @@ module kunzite_wb (
   );
 
   kw_iso_clamp u_iso_clamp5 (
+    .clk                 (ctl_clk),
+    .rst_n               (rst_n),
     .isolate_request     (isolate_request),
     .test_mode           (test_mode),
     .slice_dfi_address   (slice5_dfi_address),
@@ -1233,6 +1245,8 @@ module kunzite_wb (
   );
 
   kw_iso_clamp u_iso_clamp6 (
+    .clk                 (ctl_clk),
+    .rst_n               (rst_n),
     .isolate_request     (isolate_request),
     .test_mode           (test_mode),
     .slice_dfi_address   (slice6_dfi_address),
@@ -1346,6 +1360,8 @@ module kunzite_wb (
   );
 
   kw_iso_clamp u_iso_clamp7 (
+    .clk                 (ctl_clk),
+    .rst_n               (rst_n),
     .isolate_request     (isolate_request),
     .test_mode           (test_mode),
     .slice_dfi_address   (slice7_dfi_address),

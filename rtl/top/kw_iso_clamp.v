@@ -1,5 +1,7 @@
 // Isolation clamps on every output of one slice.
 module kw_iso_clamp (
+  input  wire          clk,
+  input  wire          rst_n,
   input  wire          isolate_request,
   input  wire          test_mode,
 
@@ -34,8 +36,22 @@ module kw_iso_clamp (
   output wire [3:0]    scan_out
 );
 
+  // LOCAL ISOLATION REGISTER
+  // The request crosses the spine once and is registered beside this slice's clamps, so the
+  // path to the DFI pins starts in the clamp strip. Isolation therefore follows the request
+  // one cycle later, and resets to on.
+  reg isolate_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      isolate_q <= 1'b1;
+    end else begin
+      isolate_q <= isolate_request;
+    end
+  end
+
   // Scan must reach the slices, so test mode overrides isolation.
-  wire isolate = isolate_request & ~test_mode;
+  wire isolate = isolate_q & ~test_mode;
   wire pass = ~isolate;
 
   // CHIP SELECT HELD HIGH

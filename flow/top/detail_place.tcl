@@ -1,0 +1,43 @@
+source flow/top/libraries.tcl
+read_slice_corners SS
+read_db $build/5_global_place.odb
+read_sdc flow/top/func.sdc
+# Scan enable and test mode are left free in the flow, so that their nets are buffered and the shift
+# paths are repaired too.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_cell_use
+set_wire_parasitics
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# LEGALISATION
+# The legaliser keeps every other cell out of a region, and the regions are full once repair has sized
+# and buffered their members (DPL-0036 on 296 cells). Global placement has already put the members in
+# place, so the regions are dropped before legalisation.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+detailed_placement
+
+# SETUP REPAIR
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/6_detail_place.odb
+
+# REPORTS
+set reports $build/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/6_setup_paths.rpt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end > $reports/6_setup_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_electrical.rpt

@@ -1,0 +1,128 @@
+source flow/top/libraries.tcl
+read_slice_corners SS
+
+read_verilog $build/1_synth.v
+link_design kunzite_wb
+read_sdc flow/top/func.sdc
+set block [ord::get_db_block]
+
+# OUTLINE
+# Slices sit on a 1.728 by 8.64 um grid, the common pitch of the site, rows and M1 to M7 tracks, so
+# that their pins land on the top's tracks.
+set x_grid 1.728
+set y_grid 8.64
+set slice_master [[ord::get_db] findMaster wb_slice]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "wb_slice"} {
+        regexp {(\d+)$} [$inst getName] -> index
+        lappend slices [list $index $inst]
+    }
+}
+set slices [lsort -integer -index 0 $slices]
+set slice_count [llength $slices]
+
+set strip_height $y_grid
+set spine_height 110.0
+set end_margin [expr {ceil(10.0 / $x_grid) * $x_grid}]
+set slice_pitch [expr {ceil(($slice_width + 10.0) / $x_grid) * $x_grid}]
+set die_width [expr {2 * $end_margin + ($slice_count - 1) * $slice_pitch + $slice_width}]
+set die_height [expr {ceil(($strip_height + $slice_height + $spine_height) / 0.27) * 0.27}]
+set spine_bottom [expr {$strip_height + $slice_height}]
+set centre_x [expr {$die_width / 2}]
+puts [format "die %.3f x %.3f um, slice %.3f x %.3f um, channel %.3f um, spine %.3f um" \
+    $die_width $die_height $slice_width $slice_height [expr {$slice_pitch - $slice_width}] \
+    [expr {$die_height - $spine_bottom}]]
+
+# The rows stop one row short of the south and north edges, because vias to a rail on the die edge are dropped.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0.27 $die_width [expr {$die_height - 0.27}]] -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SLICES
+foreach entry $slices {
+    lassign $entry index inst
+    set x [expr {$end_margin + $index * $slice_pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $strip_height] -orientation R0 -exact
+    $inst setPlacementStatus LOCKED
+}
+
+# PINS
+source flow/top/pins.tcl
+
+# PLACEMENT REGIONS
+# The clamps on the DFI and read issue outputs of each slice, and their isolation register, stay in the
+# strip below it.
+proc add_region {name box members} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members { $group addInst $inst }
+    puts "region $name: [llength $members] instances"
+}
+
+foreach entry $slices {
+    lassign $entry index inst
+    set x0 [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+    set clamps {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![regexp {^(dfi|rtag)_} [[$iterm getMTerm] getName]]} continue
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} { lappend clamps [$load getInst] }
+        }
+    }
+    set clamps [lsort -unique $clamps]
+    set module [lindex [split [[lindex $clamps 0] getName] /] 0]
+    foreach inst [$block getInsts] {
+        if {[string match $module/isolate_q* [$inst getName]]} { lappend clamps $inst }
+    }
+    add_region strip$index [list $x0 0 [expr {$x0 + $slice_width}] $strip_height] $clamps
+}
+
+# The module behind the input registers of each fabric port is found from the cells on its pins.
+proc module_of_port {pattern} {
+    set prefixes {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set name [[$iterm getInst] getName]
+            if {[string first / $name] > 0} { lappend prefixes [lindex [split $name /] 0] }
+        }
+    }
+    return [lindex [lsort -unique $prefixes] 0]
+}
+
+proc module_cells {prefix} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {[string first $prefix/ [$inst getName]] != 0} continue
+        set inst
+    }
+}
+
+set fabric_depth 45.0
+for {set port 0} {$port < 4} {incr port} {
+    set module [module_of_port fab${port}_cmd_addr*]
+    set x0 [expr {$fabric_west + $port * $fabric_width}]
+    add_region fabric$port [list $x0 [expr {$die_height - $fabric_depth}] [expr {$x0 + $fabric_width}] $die_height] \
+        [module_cells $module]
+}
+
+# The crossbar sits at the spine centre, so that no request leg to a slice exceeds about 300 um.
+set first_slice [lindex $slices 0 1]
+set driver [[[$first_slice findITerm req_valid] getNet] getFirstOutput]
+set crossbar [lindex [split [[$driver getInst] getName] /] 0]
+set crossbar_width 260.0
+add_region crossbar [list [expr {$centre_x - $crossbar_width / 2}] [expr {$spine_bottom + 4}] \
+    [expr {$centre_x + $crossbar_width / 2}] [expr {$die_height - $fabric_depth - 4}]] [module_cells $crossbar]
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 1.0 -halo_width_y 0.0
+
+report_design_area
+write_db $build/2_floorplan.odb

@@ -1,0 +1,17 @@
+source flow/common/platform.tcl
+set build $::env(TOP_BUILD)
+set slice_views $::env(SLICE_VIEWS)
+set_thread_count $::env(TOP_THREADS)
+
+# SLICE VIEWS
+read_lef $slice_views/wb_slice.lef
+proc read_slice_corners {corners} {
+    global slice_views
+    read_corners $corners
+    foreach corner $corners {
+        set view [lindex [glob -nocomplain $slice_views/wb_slice*[string tolower $corner]*.lib \
+            $slice_views/wb_slice*[string toupper $corner]*.lib] 0]
+        if {$view eq ""} { error "no $corner Liberty view of wb_slice in $slice_views" }
+        if {[llength $corners] == 1} { read_liberty $view } else { read_liberty -corner $corner $view }
+    }
+}

@@ -1,0 +1,61 @@
+include = "signoff/kunzite_wb.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/top/1_synth.v"
+odb = "build/top/final.odb"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/top/shift.sdc"]
+
+[[mode]]
+name = "slices_off"
+sdc = ["flow/top/slices_off.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "wb_slice"
+lef = "build/slice/views/wb_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/views/wb_slice_SS.lib", typical = "build/slice/views/wb_slice_TT.lib", fast = "build/slice/views/wb_slice_FF.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+modes = ["func", "slices_off"]
+reason = "asynchronous cluster reset, released through the two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_rail_good"]
+reason = "the off-package regulator's power-good pin is asynchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.request_q", "u_config_ctl.acknowledge_q", "u_config_ctl.load_wanted_q"]
+reason = "four-phase request and acknowledge of the configuration handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.command_q*", "u_ahb_regs.timing*_q*", "u_ahb_regs.policy_q*", "u_ahb_regs.queue_q*", "u_ahb_regs.drain_q*"]
+reason = "register contents are held while the request is high and captured behind a clock gate enabled from the synchronised request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power_seq.*"]
+to = ["u_ahb_regs.g_status*"]
+reason = "status bits, each on its own synchroniser; a read during a change may mix old and new bits"
+
+[power]
+workload = "test=workload"

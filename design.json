@@ -75,7 +75,8 @@
       "+test=hreset",
       "+test=ahb",
       "+test=crossbar",
-      "+test=random"
+      "+test=random",
+      "+test=policy"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,4 +1,4 @@
-include = "signoff/kunzite_wb.limits.toml"
+include = ["signoff/kunzite_wb.limits.toml", "flow/top/bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -31,16 +31,17 @@ add_pst_state slices_off -pst cluster_states -state {ON OFF GROUND}
 
 # ISOLATION
 # The clamps are ordinary AND and OR gates in u_iso_clamp0 to u_iso_clamp7, written in the RTL and
-# supplied by VDD. These strategies describe them, so no isolation cell is to be inserted. test_mode
-# overrides isolate_request inside each clamp so that scan reaches the slices.
-set_isolation slice_outputs_low -domain PD_SLICES -applies_to outputs -clamp_value 0 \
-    -isolation_supply always_on -location parent \
-    -isolation_signal isolate_request -isolation_sense high
-set_isolation slice_chip_select_high -domain PD_SLICES -clamp_value 1 \
-    -elements {u_slice0/dfi_cs_n u_slice1/dfi_cs_n u_slice2/dfi_cs_n u_slice3/dfi_cs_n
-               u_slice4/dfi_cs_n u_slice5/dfi_cs_n u_slice6/dfi_cs_n u_slice7/dfi_cs_n} \
-    -isolation_supply always_on -location parent \
-    -isolation_signal isolate_request -isolation_sense high
+# supplied by VDD, and each clamp group takes its enable from its own register isolate_q beside it.
+# These strategies describe them, so no isolation cell is to be inserted. test_mode overrides the
+# enable inside each clamp group so that scan reaches the slices.
+foreach slice {0 1 2 3 4 5 6 7} {
+    set_isolation slice${slice}_outputs_low -domain PD_SLICES -elements u_slice$slice \
+        -applies_to outputs -clamp_value 0 -isolation_supply always_on -location parent \
+        -isolation_signal u_iso_clamp$slice/isolate_q -isolation_sense high
+    set_isolation slice${slice}_chip_select_high -domain PD_SLICES -elements u_slice$slice/dfi_cs_n \
+        -clamp_value 1 -isolation_supply always_on -location parent \
+        -isolation_signal u_iso_clamp$slice/isolate_q -isolation_sense high
+}
 
 # The slices' inputs come from VDD logic and need no isolation, and both rails share one voltage.
 set_isolation slice_inputs -domain PD_SLICES -applies_to inputs -no_isolation

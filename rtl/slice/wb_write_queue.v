@@ -203,12 +203,14 @@ module wb_write_queue #(
   // AGE TICK
   // An entry is over age after five ticks of cfg_age_limit x 4 cycles, so between 16 and 20
   // times the limit. Each entry then needs only a three-bit count.
+  // A LOAD that lowers the limit clips the step in progress, so the new limit holds at once.
   reg  [9:0] age_prescale;
+  wire [9:0] age_step = (age_limit == 8'd0) ? 10'd0 : {age_limit, 2'b00} - 10'd1;
   wire       age_tick = age_prescale == 10'd0;
 
   always @(posedge clk) begin
-    if (reset || age_tick)
-      age_prescale <= (age_limit == 8'd0) ? 10'd0 : {age_limit, 2'b00} - 10'd1;
+    if (reset || age_tick || age_prescale > age_step)
+      age_prescale <= age_step;
     else
       age_prescale <= age_prescale - 10'd1;
   end

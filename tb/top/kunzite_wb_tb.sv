@@ -288,7 +288,7 @@ module kunzite_wb_tb;
         .subchannel        (3'(k)),
         .armed             (armed),
         .rail_good         (pwr_rail_good),
-        .clamped           (!pwr_rail_good),
+        .clamped           (!pwr_rail_good || pwr_rail_req === 1'b0),
         .quiet             (expect_quiet),
         .dfi_address       (dfi_address[k]),
         .dfi_cs_n          (dfi_cs_n[k]),
@@ -337,7 +337,7 @@ module kunzite_wb_tb;
   task automatic finish_run();
     longint total;
     total = error_count;
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < slice_count; s++)
       total += phy_errors[s] + checker_violations[s];
     if (total == 0)
       $display("BENCH PASS");
@@ -396,8 +396,6 @@ module kunzite_wb_tb;
 
   logic [31:0] register_shadow [0:15];
 
-  // Pure functions carry a Verilator pragma that keeps them out of line. Inlined into every caller,
-  // they made the generated C++ too large to compile.
   function automatic logic [31:0] register_reset(input int index);
     case (index)
       0:       return 32'h4B570100;
@@ -494,44 +492,69 @@ module kunzite_wb_tb;
   endfunction
 
   function automatic logic [319:0] beat_data(input int id, input bit beat);
-    logic [319:0] data;
-    logic [31:0]  word;
+    logic [31:0] words [10];
+    logic [31:0] word;
     word = 32'(id) * 32'h9E3779B1 + (beat ? 32'h7F4A7C15 : 32'h2545F491);
+    words[0] = {beat, 3'b101, 28'(id)};
     for (int i = 1; i < 10; i++) begin
       word = word ^ (word << 13);
       word = word ^ (word >> 17);
       word = word ^ (word << 5);
-      data[32*i +: 32] = word;
+      words[i] = word;
     end
-    data[31:0] = {beat, 3'b101, 28'(id)};
-    return data;
+    return {words[9], words[8], words[7], words[6], words[5], words[4], words[3], words[2], words[1], words[0]};
   endfunction
 
+  // Loops over ports and slices take these variables as bounds, so that Verilator does not unroll them
+  // around every inlined queue_write. Unrolled, they made the generated C++ ten times larger.
+  int port_count = 4;
+  int slice_count = 8;
+
   // FABRIC DRIVERS
+  // The driver makes the address and the data as it presents them, which keeps that code out of every
+  // caller of queue_write and queue_read.
   typedef struct {
     bit          write;
+    int          slice;
+    int          bank;
+    int          row;
+    int          column;
+    bit          addressed;
     logic [39:0] address;
     logic [9:0]  tag;
     int          id;
     bit          measured;
   } command_t;
 
+  typedef struct {
+    int id;
+    bit beat;
+  } beat_t;
+
   command_t     command_queue [4][$];
-  logic [319:0] beat_queue [4][$];
+  beat_t        beat_queue [4][$];
   command_t     held_command [int];      // writes whose command is sent later than their data
   int           credits [4] = '{default: 0};
   int           command_idle_percent [4] = '{default: 0};
   int           data_idle_percent [4] = '{default: 0};
   bit           command_taken [4] = '{default: 1'b0};
   longint       beats_sent [4] = '{default: 0};
+  longint       reads_sent [4] = '{default: 0};
   int           next_id = 0;
   logic [9:0]   next_tag [4] = '{10'd0, 10'd256, 10'd512, 10'd768};
 
   always @(negedge ctl_clk) begin
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < port_count; p++) begin
       if (!fab_cmd_valid[p] || command_taken[p]) begin
         command_taken[p] = 1'b0;
         if (command_queue[p].size() != 0 && $urandom_range(99) >= command_idle_percent[p]) begin
+          if (!command_queue[p][0].addressed) begin
+            command_t head;
+            head = command_queue[p][0];
+            head.address = line_address(head.slice, head.bank, head.row, head.column);
+            head.addressed = 1'b1;
+            command_queue[p][0] = head;
+          end
           fab_cmd_valid[p] = 1'b1;
           fab_cmd_write[p] = command_queue[p][0].write;
           fab_cmd_addr[p] = command_queue[p][0].address;
@@ -543,7 +566,7 @@ module kunzite_wb_tb;
 
       if (beat_queue[p].size() != 0 && credits[p] > 0 && $urandom_range(99) >= data_idle_percent[p]) begin
         fab_wdata_valid[p] = 1'b1;
-        fab_wdata[p] = beat_queue[p][0];
+        fab_wdata[p] = beat_data(beat_queue[p][0].id, beat_queue[p][0].beat);
       end else begin
         fab_wdata_valid[p] = 1'b0;
       end
@@ -554,7 +577,12 @@ module kunzite_wb_tb;
                                      input int column, input bit with_command = 1, input int beats = 2);
     command_t command;
     command.write = 1'b1;
-    command.address = line_address(slice, bank, row, column);
+    command.slice = slice;
+    command.bank = bank;
+    command.row = row;
+    command.column = column;
+    command.addressed = 1'b0;
+    command.address = '0;
     command.tag = next_tag[port];
     command.id = next_id;
     command.measured = 1'b0;
@@ -565,12 +593,12 @@ module kunzite_wb_tb;
     else
       held_command[command.id] = command;
     for (int b = 0; b < beats; b++)
-      beat_queue[port].push_back(beat_data(command.id, b[0]));
+      beat_queue[port].push_back('{command.id, b[0]});
     return command.id;
   endfunction
 
   function automatic void queue_beat(input int port, input int id, input bit beat);
-    beat_queue[port].push_back(beat_data(id, beat));
+    beat_queue[port].push_back('{id, beat});
   endfunction
 
   function automatic void queue_held_command(input int port, input int id);
@@ -582,7 +610,12 @@ module kunzite_wb_tb;
                                             input int column, input bit measured = 0);
     command_t command;
     command.write = 1'b0;
-    command.address = line_address(slice, bank, row, column);
+    command.slice = slice;
+    command.bank = bank;
+    command.row = row;
+    command.column = column;
+    command.addressed = 1'b0;
+    command.address = '0;
     command.tag = next_tag[port];
     command.id = -1;
     command.measured = measured;
@@ -626,9 +659,11 @@ module kunzite_wb_tb;
   longint       reads_done = 0;
   longint       wr_commands = 0;
   longint       act_count [8] = '{default: 0};
+  longint       wr_count [8] = '{default: 0};
   longint       refab_count [8] = '{default: 0};
   longint       sre_count [8] = '{default: 0};
   longint       last_act [8][32] = '{default: '{default: -1}};
+  longint       last_refresh [8] = '{default: -1};
 
   // MEASUREMENT HOOKS
   bit           drain_measure = 1'b0;
@@ -638,6 +673,10 @@ module kunzite_wb_tb;
   int           fair_ports [$];
   int           latency_samples [$];
   int           latency_rejected = 0;
+  bit           miss_measure = 1'b0;     // measured reads find their bank open on another row
+  int           miss_samples [$];
+  bit           age_measure = 1'b0;
+  int           age_samples [$];
 
   function automatic bit same_line(input logic [4:0] bank_a, input logic [16:0] row_a, input logic [6:0] column_a,
                                    input logic [4:0] bank_b, input logic [16:0] row_b, input logic [6:0] column_b);
@@ -667,6 +706,7 @@ module kunzite_wb_tb;
       writes_accepted++;
     end else begin
       read_queue[request.slice][port].push_back(request);
+      reads_sent[port]++;
     end
   endtask
 
@@ -697,6 +737,7 @@ module kunzite_wb_tb;
     issue.column = column;
     pending_write[slice].push_back(issue);
     wr_commands++;
+    wr_count[slice]++;
     if (drain_measure)
       drain_cycles[slice].push_back(cycle);
   endtask
@@ -742,6 +783,8 @@ module kunzite_wb_tb;
         report_error($sformatf("write %0d to %s issued in cycle %0d, before the RD of an older read", id,
                                line_text(slice, w.bank, w.row, w.column), issue.cycle));
 
+    if (age_measure && last_refresh[slice] < w.accepted - cfg_trp - cfg_trfc)
+      age_samples.push_back(int'(issue.cycle - w.accepted));
     write_table.delete(id);
     writes_done++;
   endtask
@@ -787,7 +830,9 @@ module kunzite_wb_tb;
       report_error($sformatf("RD tag %h to %s issued before an older write to its line", tag,
                              line_text(slice, r.bank, r.row, r.column)));
 
-    if (r.measured) begin
+    if (r.measured && miss_measure) begin
+      miss_samples.push_back(int'(cycle - r.accepted));
+    end else if (r.measured) begin
       if (last_act[slice][r.bank] > r.accepted)
         latency_rejected++;
       else
@@ -815,11 +860,13 @@ module kunzite_wb_tb;
         last_act[slice][bank] = cycle;
       end
       ROW_PREAB: begin
+        last_refresh[slice] = cycle;
         if (drain_measure)
           refresh_marks[slice].push_back(cycle);
       end
       ROW_REFAB: begin
         refab_count[slice]++;
+        last_refresh[slice] = cycle;
         if (drain_measure)
           refresh_marks[slice].push_back(cycle);
       end
@@ -831,7 +878,7 @@ module kunzite_wb_tb;
   // SAMPLE EVERY CYCLE
   always @(posedge ctl_clk) begin
     if (armed) begin
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < port_count; p++) begin
         if (fab_wdata_credit[p] === 1'b1) begin
           credits[p]++;
           if (credits[p] > 8)
@@ -852,7 +899,7 @@ module kunzite_wb_tb;
           report_error($sformatf("fab%0d_wdata_credit is %b during ctl_rst_n", p, fab_wdata_credit[p]));
       end
 
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < slice_count; s++) begin
         if (row_valid[s])
           row_command(s, row_kind[s], row_bank[s]);
         if (col_valid[s]) begin
@@ -870,14 +917,14 @@ module kunzite_wb_tb;
 
   function automatic int reads_outstanding();
     int count = 0;
-    for (int s = 0; s < 8; s++)
-      for (int p = 0; p < 4; p++)
+    for (int s = 0; s < slice_count; s++)
+      for (int p = 0; p < port_count; p++)
         count += read_queue[s][p].size();
     return count;
   endfunction
 
   function automatic bit ports_empty();
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < port_count; p++)
       if (command_queue[p].size() != 0 || beat_queue[p].size() != 0 || fab_cmd_valid[p])
         return 0;
     return 1;
@@ -886,7 +933,7 @@ module kunzite_wb_tb;
   function automatic bit traffic_idle();
     if (!ports_empty() || write_table.size() != 0 || reads_outstanding() != 0)
       return 0;
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < slice_count; s++)
       if (pending_write[s].size() != 0 || beat_half[s])
         return 0;
     return 1;
@@ -925,7 +972,7 @@ module kunzite_wb_tb;
 
   // Everything in flight is lost when the ctl_clk domain is reset.
   task automatic drop_traffic();
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < port_count; p++) begin
       command_queue[p].delete();
       beat_queue[p].delete();
       fab_cmd_valid[p] = 1'b0;
@@ -934,8 +981,8 @@ module kunzite_wb_tb;
       credits[p] = 0;
     end
     write_table.delete();
-    for (int s = 0; s < 8; s++) begin
-      for (int p = 0; p < 4; p++)
+    for (int s = 0; s < slice_count; s++) begin
+      for (int p = 0; p < port_count; p++)
         read_queue[s][p].delete();
       pending_write[s].delete();
       recent_read[s].delete();
@@ -1189,7 +1236,7 @@ module kunzite_wb_tb;
     note({label, ": rail request dropped"});
     if (write_table.size() != 0)
       report_error($sformatf("%s: rail request dropped with %0d accepted writes not on the DFI", label, write_table.size()));
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < slice_count; s++)
       if (!dram_in_self_refresh[s])
         report_error($sformatf("%s: rail request dropped with subchannel %0d out of self-refresh", label, s));
     wait_rail_good(1'b0);
@@ -1221,7 +1268,7 @@ module kunzite_wb_tb;
 
   task automatic random_traffic(input int per_port, input int write_percent, input int slices, input int banks,
                                 input int rows, input int columns);
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < port_count; p++)
       for (int i = 0; i < per_port; i++) begin
         int slice = $urandom_range(slices - 1);
         int bank = $urandom_range(banks - 1) * 5 % 32;
@@ -1235,7 +1282,7 @@ module kunzite_wb_tb;
   endtask
 
   task automatic set_idle(input int command_percent, input int data_percent);
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < port_count; p++) begin
       command_idle_percent[p] = command_percent;
       data_idle_percent[p] = data_percent;
     end
@@ -1249,27 +1296,138 @@ module kunzite_wb_tb;
     register_write(QUEUE_ADDRESS, 32'h0008_0400);
   endtask
 
+  task automatic wait_refresh_quiet();
+    bit busy = 1'b1;
+    while (busy) begin
+      busy = 1'b0;
+      for (int s = 0; s < slice_count; s++)
+        if (last_refresh[s] >= 0 && cycle - last_refresh[s] < cfg_trp + cfg_trfc + 8)
+          busy = 1'b1;
+      if (busy)
+        @(posedge ctl_clk);
+    end
+  endtask
+
+  task automatic wait_wr_quiet(input int quiet, input int limit, input string label);
+    longint seen = wr_commands;
+    int     still = 0;
+    int     waited = 0;
+    while (still < quiet) begin
+      @(posedge ctl_clk);
+      still = (wr_commands == seen) ? still + 1 : 0;
+      seen = wr_commands;
+      if (++waited > limit) begin
+        report_error($sformatf("%s: WR commands still issuing after %0d cycles", label, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_credits_home(input int limit, input string label);
+    int waited = 0;
+    while (credits[0] != 8 || credits[1] != 8 || credits[2] != 8 || credits[3] != 8) begin
+      @(posedge ctl_clk);
+      if (++waited > limit) begin
+        report_error($sformatf("%s: write data still in the ports after %0d cycles", label, limit));
+        return;
+      end
+    end
+  endtask
+
   task automatic test_workload();
+    localparam int MARGIN = 1;
+    localparam int SAFE_FILL = 32 - MARGIN - 2;
+    int     sent [8];
+    int     watermark [8];
+    longint act_before [8];
     longint wr_before;
+    int     fill;
+    int     depth;
+    bit     waiting;
     real    slowest;
     longint earliest;
     longint latest;
 
+    // The depth is found at run time, so the fill does not depend on WQ_DEPTH. The age limit is the
+    // largest, because the slow part of the fill would otherwise age the first writes into a drain.
     apply_resets();
+    register_write(QUEUE_ADDRESS, {8'd0, 8'd255, 2'b0, 6'(MARGIN), 6'b0, 2'd3});
+    load_configuration();
     start_slices();
     wait_running("workload start");
 
-    // FILL EVERY QUEUE
-    for (int i = 0; i < 112; i++)
-      for (int p = 0; p < 4; p++)
-        void'(queue_write(p, 2 * p + i % 2, bank_in_group_order(i / 2), 4096 + i / 2, $urandom_range(127)));
+    // FILL BELOW ANY WATERMARK
+    for (int s = 0; s < slice_count; s++) begin
+      sent[s] = 0;
+      watermark[s] = 0;
+      act_before[s] = act_count[s];
+    end
+    for (int i = 0; i < SAFE_FILL; i++)
+      for (int s = 0; s < slice_count; s++) begin
+        void'(queue_write(s / 2, s, bank_in_group_order(sent[s]), 4096 + sent[s], $urandom_range(127)));
+        sent[s]++;
+      end
     wr_before = wr_commands;
     wait_ports_empty(2000, "workload fill");
-    wait_cycles(40);
+    wait_credits_home(200, "workload fill");
+    wait_cycles(30);
     if (wr_commands != wr_before)
-      report_error($sformatf("workload: %0d WR commands during the fill, below the watermark", wr_commands - wr_before));
-    if (write_table.size() != 448)
-      report_error($sformatf("workload: %0d writes accepted, expected 448", write_table.size()));
+      report_error($sformatf("workload: %0d WR commands with %0d writes in each slice, below any watermark",
+                             wr_commands - wr_before, SAFE_FILL));
+
+    // ONE WRITE A SLICE UNTIL ITS WATERMARK DRAIN STARTS
+    waiting = 1'b1;
+    for (int step = 0; step < 40 && waiting; step++) begin
+      for (int s = 0; s < slice_count; s++)
+        if (watermark[s] == 0) begin
+          void'(queue_write(s / 2, s, bank_in_group_order(sent[s]), 4096 + sent[s], $urandom_range(127)));
+          sent[s]++;
+        end
+      wait_ports_empty(200, "workload watermark search");
+      wait_credits_home(200, "workload watermark search");
+      wait_cycles(16);
+      wait_refresh_quiet();
+      waiting = 1'b0;
+      for (int s = 0; s < slice_count; s++) begin
+        if (watermark[s] == 0 && act_count[s] != act_before[s])
+          watermark[s] = sent[s];
+        if (watermark[s] == 0)
+          waiting = 1'b1;
+      end
+    end
+    depth = watermark[0] + MARGIN;
+    $display("workload: slice 0 starts its watermark drain at %0d writes, so %0d entries are enabled",
+             watermark[0], depth);
+    for (int s = 1; s < 8; s++)
+      if (watermark[s] != watermark[0])
+        report_error($sformatf("workload: slice %0d reached its watermark at %0d writes, slice 0 at %0d",
+                               s, watermark[s], watermark[0]));
+    if (depth < 32 || depth > 64 || depth % 16 != 0)
+      report_error($sformatf("workload: %0d enabled entries at size_mode 3, expected 32, 48 or 64", depth));
+
+    // REFILL TO ONE BELOW THE WATERMARK
+    // The watermark drain stops at half the enabled size, and the bench tops every slice up again.
+    wait_wr_quiet(40, 2000, "workload watermark drain");
+    fill = watermark[0] - 1;
+    for (int s = 0; s < slice_count; s++) begin
+      int left;
+      left = 0;
+      foreach (write_table[id])
+        if (write_table[id].slice == s)
+          left++;
+      for (int i = left; i < fill; i++) begin
+        void'(queue_write(s / 2, s, bank_in_group_order(sent[s]), 4096 + sent[s], $urandom_range(127)));
+        sent[s]++;
+      end
+    end
+    wr_before = wr_commands;
+    wait_ports_empty(2000, "workload refill");
+    wait_credits_home(200, "workload refill");
+    wait_cycles(30);
+    if (wr_commands != wr_before)
+      report_error($sformatf("workload: %0d WR commands during the refill, below the watermark", wr_commands - wr_before));
+    if (write_table.size() != 8 * fill)
+      report_error($sformatf("workload: %0d writes accepted, expected %0d", write_table.size(), 8 * fill));
 
     // DRAIN FOR SELF-REFRESH
     drain_measure = 1'b1;
@@ -1279,7 +1437,7 @@ module kunzite_wb_tb;
     slowest = 1.0e9;
     earliest = -1;
     latest = 0;
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       int     count;
       int     segment;
       int     best_count;
@@ -1308,8 +1466,8 @@ module kunzite_wb_tb;
           segment = i;
         end
       end
-      if (count != 56)
-        report_error($sformatf("workload: slice %0d issued %0d WR commands in its drain, expected 56", s, count));
+      if (count != fill)
+        report_error($sformatf("workload: slice %0d issued %0d WR commands in its drain, expected %0d", s, count, fill));
       if (best_count < 2) begin
         report_error($sformatf("workload: slice %0d has no drain to measure", s));
         slowest = 0.0;
@@ -1332,19 +1490,34 @@ module kunzite_wb_tb;
       report_error($sformatf("workload: slowest slice drains at %.2f GB/s, below 25.6", slowest));
   endtask
 
-  task automatic measure_beats(input int cycles, input string label);
-    longint first [4];
-    for (int p = 0; p < 4; p++)
-      first[p] = beats_sent[p];
+  // A port moves one transfer a cycle, a read or one beat, so reads count with the beats.
+  task automatic measure_transfers(input int cycles, input bit with_reads, input string label);
+    longint first_beats [4];
+    longint first_reads [4];
+    for (int p = 0; p < port_count; p++) begin
+      first_beats[p] = beats_sent[p];
+      first_reads[p] = reads_sent[p];
+    end
     wait_cycles(cycles);
-    for (int p = 0; p < 4; p++) begin
-      real rate;
-      rate = (beats_sent[p] - first[p]) / real'(cycles);
-      $display("stream: port %0d carries %.3f beats a cycle over %0d cycles, %s", p, rate, cycles, label);
+    for (int p = 0; p < port_count; p++) begin
+      longint beats;
+      longint reads;
+      real    beat_rate;
+      real    transfer_rate;
+      beats = beats_sent[p] - first_beats[p];
+      reads = reads_sent[p] - first_reads[p];
+      beat_rate = beats / real'(cycles);
+      transfer_rate = (beats + reads) / real'(cycles);
+      $display("stream: port %0d carries %.3f beats and %.3f transfers a cycle over %0d cycles (%0d reads), %s",
+               p, beat_rate, transfer_rate, cycles, reads, label);
       if (beat_queue[p].size() == 0)
         report_error($sformatf("stream: the bench ran out of beats on port %0d", p));
-      if (rate < 0.98)
-        report_error($sformatf("stream: port %0d below one beat a cycle, %s", p, label));
+      if (with_reads && reads == 0)
+        report_error($sformatf("stream: port %0d took no read in the window %s", p, label));
+      if (!with_reads && reads != 0)
+        report_error($sformatf("stream: port %0d took %0d reads in the window %s", p, reads, label));
+      if (transfer_rate < 0.98)
+        report_error($sformatf("stream: port %0d below one transfer a cycle, %s", p, label));
     end
   endtask
 
@@ -1357,21 +1530,21 @@ module kunzite_wb_tb;
 
     // port p writes to slice 2p, first alone and then with a read of slice 2p+1 after every eighth write
     for (int i = 0; i < 480; i++)
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < port_count; p++) begin
         void'(queue_write(p, 2 * p, bank_in_group_order(i), 8192 + i, $urandom_range(127)));
         if (i >= 280 && i % 8 == 7)
           void'(queue_read(p, 2 * p + 1, (i / 8 % 4) * 9, 600 + p, $urandom_range(127)));
       end
 
-    // The queues reach the watermark about 120 cycles in, and the ports stall for about 40 cycles while
-    // the drain starts, so the first window opens 260 cycles after the first beat.
+    // The ports stall for a while when the queues first reach the watermark and the drain starts, so the
+    // first window opens 260 cycles after the first beat. Reads start after beat 560 of each port.
     while (beats_sent[0] == 0)
       @(posedge ctl_clk);
     wait_cycles(260);
-    measure_beats(256, "writes only");
+    measure_transfers(256, 1'b0, "writes only");
     while (beats_sent[0] < 624)
       @(posedge ctl_clk);
-    measure_beats(256, "with reads");
+    measure_transfers(256, 1'b1, "with reads");
 
     wait_traffic_done(5000, "stream");
   endtask
@@ -1395,6 +1568,31 @@ module kunzite_wb_tb;
       void'(queue_read(port, slice, bank, row, 2, 1));
       wait_traffic_done(600, "latency: page-hit read");
     end
+
+    // A READ THAT FINDS ANOTHER ROW OPEN
+    // It waits for PRE, tRP, ACT and tRCD. Every bank of the list is used on two slices.
+    miss_measure = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      int slice = i % 8;
+      int port = (i * 3 + 1) % 4;
+      int bank = (8 * slice + 22 + 16 * (i / 8)) % 32;
+      int row = 6000 + $urandom_range(5000);
+      void'(queue_read(port, slice, bank, row, 5));
+      wait_traffic_done(600, "latency: read that opens the row");
+      wait_cycles(40);
+      void'(queue_read(port, slice, bank, row + 1, 6, 1));
+      wait_traffic_done(600, "latency: read to another row");
+    end
+    miss_measure = 1'b0;
+    worst = 0;
+    foreach (miss_samples[i])
+      if (miss_samples[i] > worst)
+        worst = miss_samples[i];
+    $display("latency: %0d reads to another row took up to %0d cycles", miss_samples.size(), worst);
+    if (miss_samples.size() != 16)
+      report_error($sformatf("latency: %0d reads to another row measured, expected 16", miss_samples.size()));
+    if (worst > 8 + cfg_trp + cfg_trcd + 4)
+      report_error($sformatf("latency: a read to another row took %0d cycles, more than 8 + tRP + tRCD + 4", worst));
 
     worst = 0;
     best = 1000;
@@ -1423,7 +1621,7 @@ module kunzite_wb_tb;
     wait_running("power start");
 
     // traffic still in the slices when the power-down starts
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < port_count; p++)
       for (int i = 0; i < 8; i++) begin
         void'(queue_write(p, (2 * p + i) % 8, bank_in_group_order(i + 8 * p), 3000 + i, 5 * i));
         if (i % 3 == 0)
@@ -1461,7 +1659,7 @@ module kunzite_wb_tb;
       void'(queue_write(i % 4, 5, bank_in_group_order(i), 2000 + i, i));
     wait_traffic_done(8000, "power: 64 writes after power-up");
     wait_cycles(20);
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < port_count; p++)
       if (credits[p] != 8)
         report_error($sformatf("power: port %0d holds %0d credits after the traffic, expected 8", p, credits[p]));
     status_check(status_value(STATE_RUNNING, 1, 0, 1, 16'hAAAA), STATUS_MASK, "power: STATUS at the end");
@@ -1523,7 +1721,7 @@ module kunzite_wb_tb;
 
   function automatic longint refab_total();
     longint total = 0;
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < slice_count; s++)
       total += refab_count[s];
     return total;
   endfunction
@@ -1809,7 +2007,7 @@ module kunzite_wb_tb;
     int failures;
 
     apply_resets();
-    register_write(QUEUE_ADDRESS, 32'h0008_0400);
+    register_write(QUEUE_ADDRESS, 32'h0008_0402);
     load_configuration();
     start_slices();
     wait_running("crossbar start");
@@ -1817,7 +2015,7 @@ module kunzite_wb_tb;
     // EVERY PORT TO EVERY SLICE, READS AND WRITES ON EACH PAIR
     set_idle(10, 5);
     for (int i = 0; i < 32; i++)
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < port_count; p++) begin
         int slice = (i + 3 * p) % 8;
         int bank = $urandom_range(31);
         int row = $urandom_range(131071);
@@ -1850,7 +2048,7 @@ module kunzite_wb_tb;
     fair_slice = 4;
     fair_ports.delete();
     for (int i = 0; i < 32; i++)
-      for (int p = 0; p < 4; p++)
+      for (int p = 0; p < port_count; p++)
         void'(queue_read(p, 4, (i % 8) * 4 + p, 900 + p, i));
     wait_traffic_done(3000, "crossbar: reads from every port to one slice");
     fair_slice = -1;
@@ -1906,6 +2104,73 @@ module kunzite_wb_tb;
     wait_traffic_done(6000, "random: light load");
   endtask
 
+  task automatic test_policy();
+    longint wr_before [8];
+    int     worst;
+    int     best;
+
+    // The age limit is lowered by a LOAD while the slices run, so the new limit must hold at once.
+    apply_resets();
+    register_write(POLICY_ADDRESS, {16'd190, 16'd1});
+    load_configuration();
+    start_slices();
+    wait_running("policy start");
+    register_write(QUEUE_ADDRESS, {8'd0, 8'd1, 2'b0, 6'd2, 6'b0, 2'd2});
+    load_configuration();
+
+    // AGE LIMIT OF ONE
+    // A lone write is over age 16 to 20 cycles after it is queued. The bound adds the fabric path,
+    // the ACT and tRCD. Writes that meet a refresh are left out.
+    wait_refresh_quiet();
+    age_measure = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      for (int s = 0; s < slice_count; s++)
+        void'(queue_write((s + i) % 4, s, 3 * s + 1 + i, 2500 + i, 9));
+      wait_traffic_done(400, "policy: lone writes");
+      wait_cycles(10);
+    end
+    age_measure = 1'b0;
+    worst = 0;
+    best = 1000;
+    foreach (age_samples[i]) begin
+      if (age_samples[i] > worst)
+        worst = age_samples[i];
+      if (age_samples[i] < best)
+        best = age_samples[i];
+    end
+    $display("policy: %0d lone writes at age limit 1 took %0d to %0d cycles from command transfer to WR",
+             age_samples.size(), best, worst);
+    if (age_samples.size() < 16)
+      report_error($sformatf("policy: only %0d lone writes measured", age_samples.size()));
+    if (best < 16)
+      report_error($sformatf("policy: a lone write issued %0d cycles after its transfer, before its age limit", best));
+    if (worst > 20 + cfg_trcd + 16)
+      report_error($sformatf("policy: a lone write took %0d cycles, more than 20 + tRCD + 16 at age limit 1", worst));
+
+    // ADAPTIVE SIZE FROM PACED READS
+    // A read every 20 cycles makes a window of ten accesses about 200 cycles long, above thr_high, so
+    // 16 entries are enabled and 15 writes pass the watermark of 14.
+    register_write(QUEUE_ADDRESS, {8'd0, 8'd64, 2'b0, 6'd2, 6'b0, 2'd0});
+    load_configuration();
+    for (int i = 0; i < 40; i++) begin
+      for (int s = 0; s < slice_count; s++)
+        void'(queue_read(s / 2, s, 3 * s, 700 + s, i));
+      wait_cycles(20);
+    end
+    wait_traffic_done(400, "policy: paced reads");
+    for (int s = 0; s < slice_count; s++)
+      wr_before[s] = wr_count[s];
+    for (int i = 0; i < 15; i++)
+      for (int s = 0; s < slice_count; s++)
+        void'(queue_write(s / 2, s, bank_in_group_order(i + 1), 1500 + i, i));
+    wait_ports_empty(400, "policy: writes at 16 entries");
+    wait_cycles(60);
+    for (int s = 0; s < slice_count; s++)
+      if (wr_count[s] == wr_before[s])
+        report_error($sformatf("policy: slice %0d issued no WR with 15 writes queued, so more than 16 entries are enabled", s));
+    wait_traffic_done(3000, "policy: writes at 16 entries");
+  endtask
+
   // MAIN
   // Shared state is initialised where it is declared. Verilator folds a value that this process
   // assigned itself into its later reads, even across waits in which other processes change it.
@@ -1943,6 +2208,7 @@ module kunzite_wb_tb;
     case (name)
       "workload", "latency":           watchdog_ns = 6000;
       "stream", "power", "crossbar":   watchdog_ns = 8000;
+      "policy":                        watchdog_ns = 8000;
       "hreset":                        watchdog_ns = 12000;
       default:                         watchdog_ns = 15000;
     endcase
@@ -1957,13 +2223,14 @@ module kunzite_wb_tb;
       "ahb":      test_ahb();
       "crossbar": test_crossbar();
       "random":   test_random();
+      "policy":   test_policy();
       default:    report_error($sformatf("unknown test %s", name));
     endcase
     $display("test %s: %0d of %0d writes and %0d reads checked, %0d WR commands, %0d cycles", name,
              writes_done, writes_accepted, reads_done, wr_commands, cycle);
     if (!traffic_idle())
       report_error("traffic left over at the end of the test");
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < port_count; p++)
       if (credits[p] != 8)
         report_error($sformatf("port %0d holds %0d credits at the end, expected 8", p, credits[p]));
     finish_run();

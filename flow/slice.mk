@@ -42,8 +42,9 @@ $(SLICE_BUILD)/4_scan.odb: $(SLICE_BUILD)/3_pdn.odb flow/slice/scan.tcl flow/com
 	$(call slice_stage,scan)
 
 slice-place: $(SLICE_BUILD)/5_global_place.odb
-$(SLICE_BUILD)/5_global_place.odb: $(SLICE_BUILD)/4_scan.odb flow/slice/global_place.tcl flow/slice/func.sdc $(SLICE_COMMON)
+$(SLICE_BUILD)/5_global_place.odb: $(SLICE_BUILD)/4_scan.odb flow/slice/global_place.tcl flow/slice/func.sdc flow/common/flow_checks.tcl $(SLICE_COMMON)
 	$(call slice_stage,global_place)
+	@scripts/unmatched_constraints.sh $(SLICE_BUILD)/logs/global_place.log || (rm -f $@; exit 1)
 
 slice-detail: $(SLICE_BUILD)/6_detail_place.odb
 $(SLICE_BUILD)/6_detail_place.odb: $(SLICE_BUILD)/5_global_place.odb flow/slice/detail_place.tcl flow/slice/func.sdc $(SLICE_COMMON)
@@ -52,7 +53,7 @@ $(SLICE_BUILD)/6_detail_place.odb: $(SLICE_BUILD)/5_global_place.odb flow/slice/
 # One session a corner, so that no view takes another corner's clock-to-output.
 SLICE_CORNERS = SS TT FF
 slice-views: $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/views/wb_slice_$(corner).lib) $(SLICE_BUILD)/views/wb_slice.lef
-$(SLICE_BUILD)/views/wb_slice_%.lib: $(SLICE_BUILD)/6_detail_place.odb flow/slice/views.tcl flow/slice/func.sdc $(SLICE_COMMON)
+$(SLICE_BUILD)/views/wb_slice_%.lib: $(SLICE_BUILD)/final.odb flow/slice/views.tcl flow/slice/func.sdc $(SLICE_COMMON)
 	mkdir -p $(SLICE_BUILD)/views
 	$(call slice_stage,views,SLICE_CORNER=$*)
 	mv $(SLICE_BUILD)/logs/views.log $(SLICE_BUILD)/logs/views_$*.log
@@ -69,4 +70,42 @@ $(SLICE_BUILD)/images/placed.png: $(SLICE_BUILD)/6_detail_place.odb flow/slice/i
 	mkdir -p $(SLICE_BUILD)/images
 	$(call slice_stage,image)
 	klayout -zz -r flow/common/layout_image.py -rd def_file=$(SLICE_BUILD)/6_detail_place.def \
+		-rd "lefs_list=$(SLICE_LEFS)" -rd image_file=$@ -rd width=500 -rd height=1000
+
+.PHONY: slice-cts slice-groute slice-route slice-final slice-gds slice-route-image
+SLICE_STAGE_COMMON = $(SLICE_COMMON) flow/slice/report.tcl flow/slice/func.sdc
+
+slice-cts: $(SLICE_BUILD)/7_cts.odb
+$(SLICE_BUILD)/7_cts.odb: $(SLICE_BUILD)/6_detail_place.odb flow/slice/cts.tcl $(SLICE_STAGE_COMMON)
+	$(call slice_stage,cts)
+
+slice-groute: $(SLICE_BUILD)/8_global_route.odb
+$(SLICE_BUILD)/8_global_route.odb: $(SLICE_BUILD)/7_cts.odb flow/slice/global_route.tcl $(SLICE_STAGE_COMMON)
+	$(call slice_stage,global_route)
+
+slice-route: $(SLICE_BUILD)/9_route.odb
+$(SLICE_BUILD)/9_route.odb: $(SLICE_BUILD)/8_global_route.odb flow/slice/route.tcl $(SLICE_COMMON)
+	$(call slice_stage,route)
+
+slice-final: $(SLICE_BUILD)/final.odb
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/9_route.odb flow/slice/final.tcl $(SLICE_STAGE_COMMON)
+	$(call slice_stage,final)
+
+# The layer map's LEF paths count from the DEF's folder, so the technology file is written beside it.
+SLICE_GDS_CELLS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
+slice-gds: $(SLICE_BUILD)/final.gds
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(SLICE_BUILD)/klayout.lyt \
+		--lef-files $(SLICE_LEFS) --reference-dir $(SLICE_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f "gds: %e s, %M kB" -a -o $(SLICE_BUILD)/logs/runtime.txt \
+		klayout -zz -rd design_name=wb_slice -rd in_def=$(SLICE_BUILD)/final.def \
+		-rd in_files="$(SLICE_GDS_CELLS)" -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(SLICE_BUILD)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(SLICE_BUILD)/logs/gds.log 2>&1 || (tail -20 $(SLICE_BUILD)/logs/gds.log; rm -f $@; exit 1)
+
+slice-route-image: $(SLICE_BUILD)/images/routed.png
+$(SLICE_BUILD)/images/routed.png: $(SLICE_BUILD)/final.odb flow/common/layout_image.py
+	mkdir -p $(SLICE_BUILD)/images
+	klayout -zz -r flow/common/layout_image.py -rd def_file=$(SLICE_BUILD)/final.def -rd routed=1 \
 		-rd "lefs_list=$(SLICE_LEFS)" -rd image_file=$@ -rd width=500 -rd height=1000

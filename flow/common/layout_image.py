@@ -13,12 +13,22 @@ view.set_config("text-visible", "false")
 
 # LAYERS
 # Standard cells show by threshold voltage through their implant layers, macros through their M4 blockage.
+# A routed layout shows its signal metal instead.
 colours = {
     "LVTN.OBS": 0x6fa8dc,
     "RVTN.OBS": 0x93c47d,
     "SLVTN.OBS": 0xe06666,
     "M4.OBS": 0x999999,
 }
+if globals().get("routed") == "1":
+    colours = {
+        "M2": 0x6fa8dc,
+        "M3": 0x93c47d,
+        "M4": 0xf6b26b,
+        "M5": 0xe06666,
+        "M6": 0x8e7cc3,
+        "M4.OBS": 0x999999,
+    }
 layout = view.cellview(0).layout()
 iterator = view.begin_layers()
 while not iterator.at_end():

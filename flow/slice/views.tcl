@@ -2,11 +2,13 @@ source flow/slice/settings.tcl
 source flow/common/platform.tcl
 set corner $::env(SLICE_CORNER)
 read_corners $corner
-read_db $build/6_detail_place.odb
+read_db $build/final.odb
 set abstract_view 1
+set ::clock_tree_built 1
 read_sdc flow/slice/func.sdc
-set_wire_parasitics
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # TIMING VIEW
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib

@@ -1,0 +1,45 @@
+source flow/slice/settings.tcl
+source flow/common/platform.tcl
+source flow/slice/report.tcl
+read_corners {SS FF}
+read_db $build/7_cts.odb
+set ::clock_tree_built 1
+read_sdc flow/slice/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_cell_use
+set_wire_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set reports $build/reports
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# ELECTRICAL REPAIR
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+# TIMING REPAIR
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+check_placement -verbose
+
+# ANTENNAS
+repair_antennas -iterations 5
+check_antennas -report_file $reports/global_route_antennas.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area
+report_stage global_route {SS FF}
+
+write_db $build/8_global_route.odb

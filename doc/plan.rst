@@ -646,7 +646,10 @@ The first synthesis at ``WQ_DEPTH`` 64 counted 68,538 cells, and at 32 it counts
 bank table (about 19,000 cells, its 32 sets of timers) and the tag and compare logic of the
 entries make up most of it. We set ``WQ_DEPTH`` to 32, the value in the accepted range nearest
 the planned 30,000 cells, and keep the outline that this count gives. The slice is therefore
-89.5 by 177.9 um rather than 74 by 170, and the cluster about 806 um wide (8 x 89.5 + 9 x 10).
+89.5 by 177.9 um rather than 74 by 170. The cluster width then follows from the slice row
+(8 x 89.48 um of slices, seven 10.75 um channels and two 10.37 um end margins, on the routing
+grid), 811.78 um, and its height from the 8.64 um clamp strip, the slice and the 110.16 um spine,
+296.73 um. The top's own cells fill about 11% of the area outside the slices.
 
 .. list-table::
    :header-rows: 1
@@ -664,11 +667,11 @@ the planned 30,000 cells, and keep the outline that this count gives. The slice 
      - 15,620 (88.4 x 176.8)
      - 89.48 x 177.93
    * - ``kunzite_wb``
-     -
-     -
-     - slices at their outline
-     -
-     -
+     - 53,785 own
+     - 8,717
+     - 127,363 (eight slices at their outline)
+     - set by the slice row, not by utilisation
+     - 811.78 x 296.73
 
 Power and IR drop
 -----------------

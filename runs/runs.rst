@@ -38,9 +38,20 @@ cells and macros over the core.
      - not run
      - not run
      - 46,797, 55%
+   * - top, first placement
+     - ``kunzite_wb``
+     - 1a72bb0
+     - detailed placement, before timing repair
+     - -568
+     - -449,000
+     - not read
+     - not run
+     - not run
+     - 61,882, 57.9%
 
 Records
 -------
 
 * *First synthesis of the slice and the choice of WQ_DEPTH*: the cell counts by unit at 64 and
   32 entries, and why the slice is 89.48 by 177.93 um.
+* *First placement of the top*: the worst paths of the top and what the next run changes.

@@ -8,32 +8,42 @@ page hits, and the queue size follows the memory throughput. The cluster has two
 `wb_slice`, hardened once and placed eight times with ten 64x64 register-file macros each, and
 the top `kunzite_wb`.
 
-<img src="runs/wb_slice_placed_small.png" alt="placed wb_slice" width="160">
+<img src="runs/kunzite_wb_placed_small.png" alt="placed kunzite_wb" width="480">
 
-The placed slice at `WQ_DEPTH` 32 (run "slice, WQ_DEPTH 32" of runs/runs.rst, commit e0e2d73).
+The placed cluster: fabric ports and crossbar in the spine at the top, the eight slices (grey,
+as their abstracts) in one row, and the clamp strips along the south edge (run "top, first
+placement" of runs/runs.rst, commit 1a72bb0).
 
-**Status: not signed off.** Both levels are at full size. The slice is placed with its timing
-met; the top is being placed. No level has been through a whole sign-off run yet, and the open
-items are listed in signoff/pending.
+**Status: not signed off.** Both levels are at full size and placed. The slice meets its timing
+at placement; the top misses it by 568 ps before timing repair. No level has been through a
+whole sign-off run yet, and the open items stand in signoff/pending.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice drain rate, peak workload | at least 25.6 GB/s | 25.60 GB/s | slice bench `test=workload`, 2904c79 |
-| top drain rate, drain from full queues | at least 25.6 GB/s | 25.60 GB/s (at 64 entries) | top bench `test=workload`, before the slices went to 32 entries |
-| page-hit read, fabric port to DFI command | at most 8 cycles | 7 cycles | top bench `test=latency`, 2f0d38c |
+| slice drain rate, peak workload | at least 25.6 GB/s | 25.60 GB/s | slice bench `test=workload`, 074b98c |
+| top drain rate, drain from full queues | at least 25.6 GB/s | 25.60 GB/s, slowest slice | top bench `test=workload`, 074b98c |
+| fabric port rate | one beat a cycle | 1.000 beats a cycle, writes alone | top bench `test=stream`, 074b98c |
+| page-hit read, fabric port to DFI command | at most 8 cycles | 7 cycles | top bench `test=latency`, 074b98c |
 | slice cells | 30,000 planned, 60,000 locked (x1.5) | 47,691 at `WQ_DEPTH` 32 | first synthesis, cf26c53 |
-| top cells, own logic | 20,000 planned, 40,000 locked (x1.5) | 40,422 | first synthesis of the top RTL, 2f0d38c |
-| `WQ_DEPTH` | 32 to 64 | 32 | first synthesis |
-| slice utilisation | 53% at the outline | 55% placed | slice, WQ_DEPTH 32 |
-| slice placed WNS at SS | -62 ps or better | 0 ps | slice, WQ_DEPTH 32 |
-| top placed WNS at SS | -62 ps or better | not yet measured | |
-| SLVT share | at most 35% a level | slice 16.7% placed | slice, WQ_DEPTH 32 |
+| top cells, own logic | 20,000 planned, 40,000 locked (x1.5) | 53,785 | top synthesis, 1a72bb0 |
+| `WQ_DEPTH` | 32 to 64 | 32 | first synthesis, cf26c53 |
+| slice utilisation | 53% at the outline | 55% placed | "slice, WQ_DEPTH 32", e0e2d73 |
+| top outline | about 690 x 290 um planned | 811.78 x 296.73 um | "top, first placement", 1a72bb0 |
+| slice placed WNS at SS | -62 ps or better | 0 ps | "slice, WQ_DEPTH 32", e0e2d73 |
+| top placed WNS at SS | -62 ps or better | -568 ps before repair (open) | "top, first placement", 1a72bb0 |
+| SLVT share | at most 35% a level | slice 16.7%, top 22.9% placed | the placement runs above |
 | slice coverage | 90% lines and branches | 99.8% and 99.3% | slice bench, 2904c79 |
 | slice mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | slice bench, 2904c79 |
+| top coverage | 90% lines and branches | 98.2% and 97.7% | top bench on the RTL of 1a72bb0 |
+| top mutants | 26 of 30, 14 of 20 | 20 of 30, 14 of 20 (open) | top bench on the RTL of 1a72bb0 |
 | ctl_clk insertion, skew | 595 ps, 100 ps | not yet measured | |
 | static IR drop | 3% at 1.25 x peak | not yet measured | |
+
+The top is larger than its estimate because its four write data FIFOs and eight crossbar
+outputs, fixed by the specification, hold about 13,000 flops; runs/first_synthesis.rst gives
+the counts by unit.
 
 ## Tools
 
@@ -58,6 +68,8 @@ checks. Other targets:
 | `make slice-detail` | slice synthesis, floorplan, power grid, scan, placement |
 | `make slice-views` | the slice's LEF and one Liberty view a corner |
 | `make top-detail-place` | the same for the top, on the slice's views |
+| `make slice-final slice-gds` | the slice's clock tree, routing, final database and GDS |
+| `make flow-faults` | shows each flow check stopping on a bad input |
 | `make model`, `make model-faults` | the Murphi models, and their seeded faults |
 | `make scripts` | the project's own checks: four-state reset, SLVT share, scan flush, flat timing |
 

@@ -140,7 +140,7 @@ First review
      - medium
      - The slice clock pin sits at mid-height on the west edge, fed up the channel from a
        trunk along the clamp strip. The split is 260 ps in the top and 290 ps in the slice.
-     - slice clock tree at SS, insertion and skew script at SS and FF
+     - slice clock tree at SS, ``scripts/clock_insertion.tcl`` at SS and FF
 
 Second review
 -------------

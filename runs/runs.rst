@@ -48,6 +48,16 @@ cells and macros over the core.
      - not run
      - not run
      - 61,882, 57.9%
+   * - slice, first route
+     - ``wb_slice``
+     - e0e2d73 (stages of a8292c8)
+     - detailed routing, before fill
+     - +0.2 at global route
+     - 0.0
+     - +14.7 at FF
+     - 0
+     - 0 (router)
+     - 58% routed
 
 Records
 -------
@@ -55,3 +65,4 @@ Records
 * *First synthesis of the slice and the choice of WQ_DEPTH*: the cell counts by unit at 64 and
   32 entries, and why the slice is 89.48 by 177.93 um.
 * *First placement of the top*: the worst paths of the top and what the next run changes.
+* *First clock tree and routing of the slice*: insertion, skew and the router's convergence.

@@ -15,7 +15,8 @@ as their abstracts) in one row, and the clamp strips along the south edge (run "
 placement" of runs/runs.rst, commit 1a72bb0).
 
 **Status: not signed off.** Both levels are at full size and placed. The slice meets its timing
-at placement; the top misses it by 568 ps before timing repair. No level has been through a
+through its clock tree and global route and routes with no violation; the top misses its timing
+by 568 ps before timing repair. No level has been through a
 whole sign-off run yet, and the open items stand in signoff/pending.
 
 ## Targets
@@ -38,7 +39,7 @@ whole sign-off run yet, and the open items stand in signoff/pending.
 | slice mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | slice bench, 2904c79 |
 | top coverage | 90% lines and branches | 98.2% and 97.7% | top bench on the RTL of 1a72bb0 |
 | top mutants | 26 of 30, 14 of 20 | 20 of 30, 14 of 20 (open) | top bench on the RTL of 1a72bb0 |
-| ctl_clk insertion, skew | 595 ps, 100 ps | not yet measured | |
+| ctl_clk insertion, skew | 595 ps, 100 ps from the cluster pin | slice alone 249 to 278 ps, skew 29.7 ps (plan 290 ps in the slice); cluster not yet measured | "slice, first route", e0e2d73 |
 | static IR drop | 3% at 1.25 x peak | not yet measured | |
 
 The top is larger than its estimate because its four write data FIFOs and eight crossbar

@@ -19,6 +19,33 @@ sdc = ["flow/top/shift.sdc"]
 name = "slices_off"
 sdc = ["flow/top/slices_off.sdc"]
 
+# PORT BUDGETS BEYOND THE LOCKED ONES
+# hresetn is released in step with hclk, as the AHB inputs are.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func", "slices_off"]
+input_ns = [0.0, 0.9]
+
+# The rail request and the self-refresh holds go to the regulator and the PHY beside the DFI.
+[[timing.port]]
+name = ["pwr_rail_req", "pwr_sr_hold*"]
+modes = ["func", "slices_off"]
+output_ns = [0.0, 0.625]
+
+# The chain ends carry no functional data outside the shift mode and keep the fabric budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "slices_off"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# In shift every port is timed against the 10 ns scan clock.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]

@@ -5,7 +5,9 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
+# Functional operation: scan shift is off and isolation follows the sequencer.
 set_case_analysis 0 [get_ports scan_en]
+# Test mode low lets the isolation register drive the clamps.
 set_case_analysis 0 [get_ports test_mode]
 
 source flow/top/budgets.sdc

@@ -5,7 +5,9 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
+# Scan shift: every flop takes its scan input and every clock gate passes the clock.
 set_case_analysis 1 [get_ports scan_en]
+# Test mode forces isolation off so that the chains reach the slices.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES

@@ -46,6 +46,16 @@ The top is larger than its estimate because its four write data FIFOs and eight 
 outputs, fixed by the specification, hold about 13,000 flops; runs/first_synthesis.rst gives
 the counts by unit.
 
+## Open items
+
+- The top misses its placed timing (-568 ps before repair): runs/top_first_placement.rst gives
+  the two causes and the next run's changes.
+- The top bench catches 20 of 30 drawn mutants (26 needed).
+- The slice has been routed once, on the RTL before the age-limit fix; no level has a GDS, a
+  whole sign-off run, IR figures or flat timing yet.
+- Both levels are larger than estimated (47,691 and 53,785 cells against 30,000 and 20,000),
+  within the locked bars; runs/first_synthesis.rst says why.
+
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only
@@ -62,7 +72,9 @@ The test command, which CI runs, is:
 It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage` at
 both levels, the slice flow through global placement with the floorplan check, the early
 sign-off checks of the slice on its placed database, and the top's synthesis with its early
-checks. Other targets:
+checks. CI builds no slice views, so the top's early checks there do not judge paths into the
+slices. A run took about 45 minutes here, most of it in the top's mutants and the slice's
+placement. Other targets:
 
 | target | does |
 |---|---|

@@ -44,8 +44,30 @@ routing took 89 minutes on eight threads and 15 to 18 GB. Its violations fell fr
 the first pass to 3,227, 2,468, 83, 4, 4 and 0, and the antenna check found nothing. Routed, the
 cells take 58% of the core.
 
-What was not done: the final stage (fill and the final database), the GDS, the views from the
-routed database and the whole sign-off run. While they were being started, the age fix of commit
-074b98c changed the slice RTL, so the flow rebuilt the slice from synthesis, and the routed
-database of this record belongs to the RTL before that fix. Timing after detailed routing with
-extracted parasitics has not been read.
+The final stage, the GDS and the views from the routed database were then written for this
+route, and a partial sign-off run (``--only layout,decks,timing``) read it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on the routed slice
+   * - placement, grid, lvs, macros, routing, electrical, parasitics, corners, power
+     - pass
+   * - slack
+     - setup at SS -21.4 ps on 21 endpoints, TNS -148 ps (``col_cast_bank`` to ``row_ready``); hold
+       at FF +2.7 ps
+   * - ir
+     - 0.71% on VDD and 0.70% on VSS against the slice's 0.4%, worst at ``u_sram8``
+   * - clocks, sdc, constrained, exceptions, drc
+     - not finished when the run was stopped
+
+Routed and extracted, insertion at SS is 220 to 250 ps and skew 30.0 ps. Routing cost about 22 ps
+of setup against the global-route estimate, so the next route repairs setup and hold with a
+25 ps margin at global route; the drop needs a denser grid over the macros.
+
+What was not done: the whole sign-off run, and a route of the current RTL. While the final stages
+were being started, the age fix of commit 074b98c changed the slice RTL, so the flow rebuilt the
+slice from synthesis, and the routed database of this record belongs to the RTL before that fix.
+The rebuild reached the clock tree (insertion 243 to 273 ps, skew 30.3 ps, setup +4.6 ps, hold
++13.5 ps at FF) before the session ended.

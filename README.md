@@ -51,8 +51,9 @@ the counts by unit.
 - The top misses its placed timing (-568 ps before repair): runs/top_first_placement.rst gives
   the two causes and the next run's changes.
 - The top bench catches 20 of 30 drawn mutants (26 needed).
-- The slice has been routed once, on the RTL before the age-limit fix; no level has a GDS, a
-  whole sign-off run, IR figures or flat timing yet.
+- The slice has been routed once, on the RTL before the age-limit fix: setup at SS -21.4 ps after
+  extraction, static drop 0.71% against its 0.4% share (runs/slice_first_route.rst). No level has
+  a whole sign-off run, cluster IR figures or flat timing yet.
 - Both levels are larger than estimated (47,691 and 53,785 cells against 30,000 and 20,000),
   within the locked bars; runs/first_synthesis.rst says why.
 

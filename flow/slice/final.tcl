@@ -23,6 +23,9 @@ write_verilog -remove_cells $physical_only $build/final.v
 set ::clock_tree_built 1
 read_sdc flow/slice/func.sdc
 set_propagated_clock [all_clocks]
+# The timer leaves extracted wires out until they are read back from the SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
 report_stage route {SS FF}

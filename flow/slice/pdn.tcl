@@ -20,9 +20,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
-# The register files bring VDD and VSS out as M4 bars, which the M5 straps cross.
+# The register files bring VDD and VSS out as M4 bars and draw most of the slice's current. The
+# core's M5 pitch crosses each bar only once or twice, which left 0.7% of drop in the vias, so
+# the macros get their own M5 straps at a fifth of that pitch.
 define_pdn_grid -name macros -macro -cells $macro_master -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 source flow/common/flow_checks.tcl

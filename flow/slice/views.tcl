@@ -7,8 +7,7 @@ set abstract_view 1
 set ::clock_tree_built 1
 read_sdc flow/slice/func.sdc
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_spef $build/final.spef
 
 # TIMING VIEW
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib

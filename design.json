@@ -26,6 +26,7 @@
     "rtl/top/kw_crossbar_output.v",
     "rtl/top/kw_fabric_port.v",
     "rtl/top/kw_iso_clamp.v",
+    "rtl/top/kw_iso_handshake.v",
     "rtl/top/kw_power_seq.v"
   ],
   "inc": [],

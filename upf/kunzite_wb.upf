@@ -30,17 +30,26 @@ add_pst_state running -pst cluster_states -state {ON ON GROUND}
 add_pst_state slices_off -pst cluster_states -state {ON OFF GROUND}
 
 # ISOLATION
-# The clamps are ordinary AND and OR gates in u_iso_clamp0 to u_iso_clamp7, written in the RTL and
-# supplied by VDD, and each clamp group takes its enable from its own register isolate_q beside it.
-# These strategies describe them, so no isolation cell is to be inserted. test_mode overrides the
-# enable inside each clamp group so that scan reaches the slices.
+# The clamps are ordinary AND and OR gates written in the RTL and supplied by VDD, so no isolation
+# cell is to be inserted. Each slice has two clamp groups with a register each: u_iso_clamp in the
+# strip for the DFI and read issue outputs, and u_iso_handshake north of the slice for the rest.
+# test_mode overrides the enable inside each group so that scan reaches the slices.
 foreach slice {0 1 2 3 4 5 6 7} {
-    set_isolation slice${slice}_outputs_low -domain PD_SLICES -elements u_slice$slice \
-        -applies_to outputs -clamp_value 0 -isolation_supply always_on -location parent \
+    set_isolation slice${slice}_dfi_low -domain PD_SLICES -clamp_value 0 \
+        -elements [lmap port {dfi_address dfi_wrdata_en dfi_wrdata dfi_rddata_en rtag_valid rtag_tag rtag_port} {
+            string cat u_slice$slice/$port
+        }] \
+        -isolation_supply always_on -location parent \
         -isolation_signal u_iso_clamp$slice/isolate_q -isolation_sense high
     set_isolation slice${slice}_chip_select_high -domain PD_SLICES -elements u_slice$slice/dfi_cs_n \
         -clamp_value 1 -isolation_supply always_on -location parent \
         -isolation_signal u_iso_clamp$slice/isolate_q -isolation_sense high
+    set_isolation slice${slice}_handshake_low -domain PD_SLICES -clamp_value 0 \
+        -elements [lmap port {req_ready wr_credit pwr_state pwr_idle scan_out} {
+            string cat u_slice$slice/$port
+        }] \
+        -isolation_supply always_on -location parent \
+        -isolation_signal u_iso_handshake$slice/isolate_q -isolation_sense high
 }
 
 # The slices' inputs come from VDD logic and need no isolation, and both rails share one voltage.

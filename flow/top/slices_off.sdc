@@ -11,10 +11,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # SLICES OFF
-# VDD_SW is down, so the isolation register beside each slice's clamps holds 1 and the slice clock gates
+# VDD_SW is down, so the isolation registers of each slice's two clamp groups hold 1 and the slice clock gates
 # are closed. The registers have only an inverted output, so QN is held at 0. The clamps then drive
 # constants and the slices' views carry no arrivals.
 set_case_analysis 0 [get_pins u_iso_clamp*/isolate_q*/QN]
+set_case_analysis 0 [get_pins u_iso_handshake*/isolate_q*/QN]
 set_case_analysis 0 [get_pins u_slice_clock_gate*/u_icg/ENA]
 
 source flow/top/budgets.sdc

@@ -567,11 +567,6 @@ module kunzite_wb (
     .slice_rtag_valid    (slice0_rtag_valid),
     .slice_rtag_tag      (slice0_rtag_tag),
     .slice_rtag_port     (slice0_rtag_port),
-    .slice_req_ready     (slice0_req_ready),
-    .slice_wr_credit     (slice0_wr_credit),
-    .slice_pwr_state     (slice0_pwr_state),
-    .slice_pwr_idle      (slice0_pwr_idle),
-    .slice_scan_out      (slice0_scan_out),
     .dfi_address         (dfi0_address),
     .dfi_cs_n            (dfi0_cs_n),
     .dfi_wrdata_en       (dfi0_wrdata_en),
@@ -579,12 +574,24 @@ module kunzite_wb (
     .dfi_rddata_en       (dfi0_rddata_en),
     .rtag_valid          (rtag0_valid),
     .rtag_tag            (rtag0_tag),
-    .rtag_port           (rtag0_port),
-    .req_ready           (slice_req_ready[0]),
-    .wr_credit           (slice_wr_credit[0]),
-    .pwr_state           (slice_pwr_state[1:0]),
-    .pwr_idle            (slice_pwr_idle[0]),
-    .scan_out            (scan_out[3:0])
+    .rtag_port           (rtag0_port)
+  );
+
+  kw_iso_handshake u_iso_handshake0 (
+    .clk             (ctl_clk),
+    .rst_n           (rst_n),
+    .isolate_request (isolate_request),
+    .test_mode       (test_mode),
+    .slice_req_ready (slice0_req_ready),
+    .slice_wr_credit (slice0_wr_credit),
+    .slice_pwr_state (slice0_pwr_state),
+    .slice_pwr_idle  (slice0_pwr_idle),
+    .slice_scan_out  (slice0_scan_out),
+    .req_ready       (slice_req_ready[0]),
+    .wr_credit       (slice_wr_credit[0]),
+    .pwr_state       (slice_pwr_state[1:0]),
+    .pwr_idle        (slice_pwr_idle[0]),
+    .scan_out        (scan_out[3:0])
   );
 
   // SLICE 1
@@ -682,11 +689,6 @@ module kunzite_wb (
     .slice_rtag_valid    (slice1_rtag_valid),
     .slice_rtag_tag      (slice1_rtag_tag),
     .slice_rtag_port     (slice1_rtag_port),
-    .slice_req_ready     (slice1_req_ready),
-    .slice_wr_credit     (slice1_wr_credit),
-    .slice_pwr_state     (slice1_pwr_state),
-    .slice_pwr_idle      (slice1_pwr_idle),
-    .slice_scan_out      (slice1_scan_out),
     .dfi_address         (dfi1_address),
     .dfi_cs_n            (dfi1_cs_n),
     .dfi_wrdata_en       (dfi1_wrdata_en),
@@ -694,12 +696,24 @@ module kunzite_wb (
     .dfi_rddata_en       (dfi1_rddata_en),
     .rtag_valid          (rtag1_valid),
     .rtag_tag            (rtag1_tag),
-    .rtag_port           (rtag1_port),
-    .req_ready           (slice_req_ready[1]),
-    .wr_credit           (slice_wr_credit[1]),
-    .pwr_state           (slice_pwr_state[3:2]),
-    .pwr_idle            (slice_pwr_idle[1]),
-    .scan_out            (scan_out[7:4])
+    .rtag_port           (rtag1_port)
+  );
+
+  kw_iso_handshake u_iso_handshake1 (
+    .clk             (ctl_clk),
+    .rst_n           (rst_n),
+    .isolate_request (isolate_request),
+    .test_mode       (test_mode),
+    .slice_req_ready (slice1_req_ready),
+    .slice_wr_credit (slice1_wr_credit),
+    .slice_pwr_state (slice1_pwr_state),
+    .slice_pwr_idle  (slice1_pwr_idle),
+    .slice_scan_out  (slice1_scan_out),
+    .req_ready       (slice_req_ready[1]),
+    .wr_credit       (slice_wr_credit[1]),
+    .pwr_state       (slice_pwr_state[3:2]),
+    .pwr_idle        (slice_pwr_idle[1]),
+    .scan_out        (scan_out[7:4])
   );
 
   // SLICE 2
@@ -797,11 +811,6 @@ module kunzite_wb (
     .slice_rtag_valid    (slice2_rtag_valid),
     .slice_rtag_tag      (slice2_rtag_tag),
     .slice_rtag_port     (slice2_rtag_port),
-    .slice_req_ready     (slice2_req_ready),
-    .slice_wr_credit     (slice2_wr_credit),
-    .slice_pwr_state     (slice2_pwr_state),
-    .slice_pwr_idle      (slice2_pwr_idle),
-    .slice_scan_out      (slice2_scan_out),
     .dfi_address         (dfi2_address),
     .dfi_cs_n            (dfi2_cs_n),
     .dfi_wrdata_en       (dfi2_wrdata_en),
@@ -809,12 +818,24 @@ module kunzite_wb (
     .dfi_rddata_en       (dfi2_rddata_en),
     .rtag_valid          (rtag2_valid),
     .rtag_tag            (rtag2_tag),
-    .rtag_port           (rtag2_port),
-    .req_ready           (slice_req_ready[2]),
-    .wr_credit           (slice_wr_credit[2]),
-    .pwr_state           (slice_pwr_state[5:4]),
-    .pwr_idle            (slice_pwr_idle[2]),
-    .scan_out            (scan_out[11:8])
+    .rtag_port           (rtag2_port)
+  );
+
+  kw_iso_handshake u_iso_handshake2 (
+    .clk             (ctl_clk),
+    .rst_n           (rst_n),
+    .isolate_request (isolate_request),
+    .test_mode       (test_mode),
+    .slice_req_ready (slice2_req_ready),
+    .slice_wr_credit (slice2_wr_credit),
+    .slice_pwr_state (slice2_pwr_state),
+    .slice_pwr_idle  (slice2_pwr_idle),
+    .slice_scan_out  (slice2_scan_out),
+    .req_ready       (slice_req_ready[2]),
+    .wr_credit       (slice_wr_credit[2]),
+    .pwr_state       (slice_pwr_state[5:4]),
+    .pwr_idle        (slice_pwr_idle[2]),
+    .scan_out        (scan_out[11:8])
   );
 
   // SLICE 3
@@ -912,11 +933,6 @@ module kunzite_wb (
     .slice_rtag_valid    (slice3_rtag_valid),
     .slice_rtag_tag      (slice3_rtag_tag),
     .slice_rtag_port     (slice3_rtag_port),
-    .slice_req_ready     (slice3_req_ready),
-    .slice_wr_credit     (slice3_wr_credit),
-    .slice_pwr_state     (slice3_pwr_state),
-    .slice_pwr_idle      (slice3_pwr_idle),
-    .slice_scan_out      (slice3_scan_out),
     .dfi_address         (dfi3_address),
     .dfi_cs_n            (dfi3_cs_n),
     .dfi_wrdata_en       (dfi3_wrdata_en),
@@ -924,12 +940,24 @@ module kunzite_wb (
     .dfi_rddata_en       (dfi3_rddata_en),
     .rtag_valid          (rtag3_valid),
     .rtag_tag            (rtag3_tag),
-    .rtag_port           (rtag3_port),
-    .req_ready           (slice_req_ready[3]),
-    .wr_credit           (slice_wr_credit[3]),
-    .pwr_state           (slice_pwr_state[7:6]),
-    .pwr_idle            (slice_pwr_idle[3]),
-    .scan_out            (scan_out[15:12])
+    .rtag_port           (rtag3_port)
+  );
+
+  kw_iso_handshake u_iso_handshake3 (
+    .clk             (ctl_clk),
+    .rst_n           (rst_n),
+    .isolate_request (isolate_request),
+    .test_mode       (test_mode),
+    .slice_req_ready (slice3_req_ready),
+    .slice_wr_credit (slice3_wr_credit),
+    .slice_pwr_state (slice3_pwr_state),
+    .slice_pwr_idle  (slice3_pwr_idle),
+    .slice_scan_out  (slice3_scan_out),
+    .req_ready       (slice_req_ready[3]),
+    .wr_credit       (slice_wr_credit[3]),
+    .pwr_state       (slice_pwr_state[7:6]),
+    .pwr_idle        (slice_pwr_idle[3]),
+    .scan_out        (scan_out[15:12])
   );
 
   // SLICE 4
@@ -1027,11 +1055,6 @@ module kunzite_wb (
     .slice_rtag_valid    (slice4_rtag_valid),
     .slice_rtag_tag      (slice4_rtag_tag),
     .slice_rtag_port     (slice4_rtag_port),
-    .slice_req_ready     (slice4_req_ready),
-    .slice_wr_credit     (slice4_wr_credit),
-    .slice_pwr_state     (slice4_pwr_state),
-    .slice_pwr_idle      (slice4_pwr_idle),
-    .slice_scan_out      (slice4_scan_out),
     .dfi_address         (dfi4_address),
     .dfi_cs_n            (dfi4_cs_n),
     .dfi_wrdata_en       (dfi4_wrdata_en),
@@ -1039,12 +1062,24 @@ module kunzite_wb (
     .dfi_rddata_en       (dfi4_rddata_en),
     .rtag_valid          (rtag4_valid),
     .rtag_tag            (rtag4_tag),
-    .rtag_port           (rtag4_port),
-    .req_ready           (slice_req_ready[4]),
-    .wr_credit           (slice_wr_credit[4]),
-    .pwr_state           (slice_pwr_state[9:8]),
-    .pwr_idle            (slice_pwr_idle[4]),
-    .scan_out            (scan_out[19:16])
+    .rtag_port           (rtag4_port)
+  );
+
+  kw_iso_handshake u_iso_handshake4 (
+    .clk             (ctl_clk),
+    .rst_n           (rst_n),
+    .isolate_request (isolate_request),
+    .test_mode       (test_mode),
+    .slice_req_ready (slice4_req_ready),
+    .slice_wr_credit (slice4_wr_credit),
+    .slice_pwr_state (slice4_pwr_state),
+    .slice_pwr_idle  (slice4_pwr_idle),
+    .slice_scan_out  (slice4_scan_out),
+    .req_ready       (slice_req_ready[4]),
+    .wr_credit       (slice_wr_credit[4]),
+    .pwr_state       (slice_pwr_state[9:8]),
+    .pwr_idle        (slice_pwr_idle[4]),
+    .scan_out        (scan_out[19:16])
   );
 
   // SLICE 5
@@ -1142,11 +1177,6 @@ module kunzite_wb (
     .slice_rtag_valid    (slice5_rtag_valid),
     .slice_rtag_tag      (slice5_rtag_tag),
     .slice_rtag_port     (slice5_rtag_port),
-    .slice_req_ready     (slice5_req_ready),
-    .slice_wr_credit     (slice5_wr_credit),
-    .slice_pwr_state     (slice5_pwr_state),
-    .slice_pwr_idle      (slice5_pwr_idle),
-    .slice_scan_out      (slice5_scan_out),
     .dfi_address         (dfi5_address),
     .dfi_cs_n            (dfi5_cs_n),
     .dfi_wrdata_en       (dfi5_wrdata_en),
@@ -1154,12 +1184,24 @@ module kunzite_wb (
     .dfi_rddata_en       (dfi5_rddata_en),
     .rtag_valid          (rtag5_valid),
     .rtag_tag            (rtag5_tag),
-    .rtag_port           (rtag5_port),
-    .req_ready           (slice_req_ready[5]),
-    .wr_credit           (slice_wr_credit[5]),
-    .pwr_state           (slice_pwr_state[11:10]),
-    .pwr_idle            (slice_pwr_idle[5]),
-    .scan_out            (scan_out[23:20])
+    .rtag_port           (rtag5_port)
+  );
+
+  kw_iso_handshake u_iso_handshake5 (
+    .clk             (ctl_clk),
+    .rst_n           (rst_n),
+    .isolate_request (isolate_request),
+    .test_mode       (test_mode),
+    .slice_req_ready (slice5_req_ready),
+    .slice_wr_credit (slice5_wr_credit),
+    .slice_pwr_state (slice5_pwr_state),
+    .slice_pwr_idle  (slice5_pwr_idle),
+    .slice_scan_out  (slice5_scan_out),
+    .req_ready       (slice_req_ready[5]),
+    .wr_credit       (slice_wr_credit[5]),
+    .pwr_state       (slice_pwr_state[11:10]),
+    .pwr_idle        (slice_pwr_idle[5]),
+    .scan_out        (scan_out[23:20])
   );
 
   // SLICE 6
@@ -1257,11 +1299,6 @@ module kunzite_wb (
     .slice_rtag_valid    (slice6_rtag_valid),
     .slice_rtag_tag      (slice6_rtag_tag),
     .slice_rtag_port     (slice6_rtag_port),
-    .slice_req_ready     (slice6_req_ready),
-    .slice_wr_credit     (slice6_wr_credit),
-    .slice_pwr_state     (slice6_pwr_state),
-    .slice_pwr_idle      (slice6_pwr_idle),
-    .slice_scan_out      (slice6_scan_out),
     .dfi_address         (dfi6_address),
     .dfi_cs_n            (dfi6_cs_n),
     .dfi_wrdata_en       (dfi6_wrdata_en),
@@ -1269,12 +1306,24 @@ module kunzite_wb (
     .dfi_rddata_en       (dfi6_rddata_en),
     .rtag_valid          (rtag6_valid),
     .rtag_tag            (rtag6_tag),
-    .rtag_port           (rtag6_port),
-    .req_ready           (slice_req_ready[6]),
-    .wr_credit           (slice_wr_credit[6]),
-    .pwr_state           (slice_pwr_state[13:12]),
-    .pwr_idle            (slice_pwr_idle[6]),
-    .scan_out            (scan_out[27:24])
+    .rtag_port           (rtag6_port)
+  );
+
+  kw_iso_handshake u_iso_handshake6 (
+    .clk             (ctl_clk),
+    .rst_n           (rst_n),
+    .isolate_request (isolate_request),
+    .test_mode       (test_mode),
+    .slice_req_ready (slice6_req_ready),
+    .slice_wr_credit (slice6_wr_credit),
+    .slice_pwr_state (slice6_pwr_state),
+    .slice_pwr_idle  (slice6_pwr_idle),
+    .slice_scan_out  (slice6_scan_out),
+    .req_ready       (slice_req_ready[6]),
+    .wr_credit       (slice_wr_credit[6]),
+    .pwr_state       (slice_pwr_state[13:12]),
+    .pwr_idle        (slice_pwr_idle[6]),
+    .scan_out        (scan_out[27:24])
   );
 
   // SLICE 7
@@ -1372,11 +1421,6 @@ module kunzite_wb (
     .slice_rtag_valid    (slice7_rtag_valid),
     .slice_rtag_tag      (slice7_rtag_tag),
     .slice_rtag_port     (slice7_rtag_port),
-    .slice_req_ready     (slice7_req_ready),
-    .slice_wr_credit     (slice7_wr_credit),
-    .slice_pwr_state     (slice7_pwr_state),
-    .slice_pwr_idle      (slice7_pwr_idle),
-    .slice_scan_out      (slice7_scan_out),
     .dfi_address         (dfi7_address),
     .dfi_cs_n            (dfi7_cs_n),
     .dfi_wrdata_en       (dfi7_wrdata_en),
@@ -1384,12 +1428,24 @@ module kunzite_wb (
     .dfi_rddata_en       (dfi7_rddata_en),
     .rtag_valid          (rtag7_valid),
     .rtag_tag            (rtag7_tag),
-    .rtag_port           (rtag7_port),
-    .req_ready           (slice_req_ready[7]),
-    .wr_credit           (slice_wr_credit[7]),
-    .pwr_state           (slice_pwr_state[15:14]),
-    .pwr_idle            (slice_pwr_idle[7]),
-    .scan_out            (scan_out[31:28])
+    .rtag_port           (rtag7_port)
+  );
+
+  kw_iso_handshake u_iso_handshake7 (
+    .clk             (ctl_clk),
+    .rst_n           (rst_n),
+    .isolate_request (isolate_request),
+    .test_mode       (test_mode),
+    .slice_req_ready (slice7_req_ready),
+    .slice_wr_credit (slice7_wr_credit),
+    .slice_pwr_state (slice7_pwr_state),
+    .slice_pwr_idle  (slice7_pwr_idle),
+    .slice_scan_out  (slice7_scan_out),
+    .req_ready       (slice_req_ready[7]),
+    .wr_credit       (slice_wr_credit[7]),
+    .pwr_state       (slice_pwr_state[15:14]),
+    .pwr_idle        (slice_pwr_idle[7]),
+    .scan_out        (scan_out[31:28])
   );
 
 endmodule

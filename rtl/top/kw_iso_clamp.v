@@ -1,4 +1,4 @@
-// Isolation clamps on every output of one slice.
+// Isolation clamps on the DFI and read issue outputs of one slice.
 module kw_iso_clamp (
   input  wire          clk,
   input  wire          rst_n,
@@ -14,11 +14,6 @@ module kw_iso_clamp (
   input  wire          slice_rtag_valid,
   input  wire [9:0]    slice_rtag_tag,
   input  wire [1:0]    slice_rtag_port,
-  input  wire          slice_req_ready,
-  input  wire          slice_wr_credit,
-  input  wire [1:0]    slice_pwr_state,
-  input  wire          slice_pwr_idle,
-  input  wire [3:0]    slice_scan_out,
 
   // CLAMPED
   output wire [55:0]   dfi_address,
@@ -28,18 +23,14 @@ module kw_iso_clamp (
   output wire [3:0]    dfi_rddata_en,
   output wire          rtag_valid,
   output wire [9:0]    rtag_tag,
-  output wire [1:0]    rtag_port,
-  output wire          req_ready,
-  output wire          wr_credit,
-  output wire [1:0]    pwr_state,
-  output wire          pwr_idle,
-  output wire [3:0]    scan_out
+  output wire [1:0]    rtag_port
 );
 
   // LOCAL ISOLATION REGISTER
   // The request crosses the spine once and is registered beside this slice's clamps, so the
   // path to the DFI pins starts in the clamp strip. Isolation therefore follows the request
-  // one cycle later, and resets to on.
+  // one cycle later, and resets to on. The handshake clamps north of the slice keep a register
+  // of their own with the same behaviour.
   reg isolate_q;
 
   always @(posedge clk) begin
@@ -65,10 +56,5 @@ module kw_iso_clamp (
   assign rtag_valid = slice_rtag_valid & pass;
   assign rtag_tag = slice_rtag_tag & {10{pass}};
   assign rtag_port = slice_rtag_port & {2{pass}};
-  assign req_ready = slice_req_ready & pass;
-  assign wr_credit = slice_wr_credit & pass;
-  assign pwr_state = slice_pwr_state & {2{pass}};
-  assign pwr_idle = slice_pwr_idle & pass;
-  assign scan_out = slice_scan_out & {4{pass}};
 
 endmodule

@@ -1,7 +1,7 @@
 # Build and check targets of kunzite-wb. The flow targets of each level are in flow/*.mk.
 SHELL := /bin/bash
 
-.PHONY: all ci model model-faults signoff signoff-slice signoff-top clean
+.PHONY: all ci model model-faults signoff clean
 
 all: slice-detail top-detail-place
 
@@ -11,6 +11,10 @@ include scripts/scripts.mk
 
 ci:
 	scripts/ci.sh
+
+# Every level from its RTL to GDS, the sign-off command at each, and the project's own checks.
+signoff:
+	scripts/signoff.sh
 
 model:
 	$(MAKE) -C model model

@@ -19,7 +19,7 @@ define slice_stage
 		|| (tail -20 $(SLICE_BUILD)/logs/$(1).log; exit 1)
 endef
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-detail slice-views slice-check slice-image
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-detail slice-views slice-early-views slice-check slice-image
 
 slice-synth: $(SLICE_BUILD)/1_synth.v
 $(SLICE_BUILD)/1_synth.v: $(SLICE_RTL) flow/slice/config.mk
@@ -58,6 +58,13 @@ $(SLICE_BUILD)/views/wb_slice_%.lib: $(SLICE_BUILD)/final.odb flow/slice/views.t
 	$(call slice_stage,views,SLICE_CORNER=$*)
 	mv $(SLICE_BUILD)/logs/views.log $(SLICE_BUILD)/logs/views_$*.log
 $(SLICE_BUILD)/views/wb_slice.lef: $(SLICE_BUILD)/views/wb_slice_SS.lib
+
+# Views of the clock-tree database, so that the top can be placed while the slice routes.
+slice-early-views: $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/early_views/wb_slice_$(corner).lib)
+$(SLICE_BUILD)/early_views/wb_slice_%.lib: $(SLICE_BUILD)/7_cts.odb flow/slice/views.tcl flow/slice/func.sdc $(SLICE_COMMON)
+	mkdir -p $(SLICE_BUILD)/early_views
+	$(call slice_stage,views,SLICE_CORNER=$* SLICE_EARLY=1)
+	mv $(SLICE_BUILD)/logs/views.log $(SLICE_BUILD)/logs/early_views_$*.log
 
 slice-check: $(SLICE_BUILD)/6_detail_place.odb
 	SLICE_BUILD=$(SLICE_BUILD) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

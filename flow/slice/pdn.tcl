@@ -9,11 +9,13 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-# The M6 straps are the slice's supply pins; the top joins them from M7.
+# The M6 straps are the slice's supply pins; the top joins them from M7. At a 5.4 um M5 pitch the
+# rows of DFI output buffers along the south edge dropped 0.47% in their M1 and M2 rails, and at
+# 2.7 um 0.22%, against the slice's 0.4%.
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -6,9 +6,28 @@ read_sdc flow/top/func.sdc
 # paths are repaired too.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+
+# PLANNED CLOCK ARRIVALS
+# Until the tree is built, the top's registers are clocked as late as the slices' own registers,
+# which the slices' views already count after their clock pins, as the clock plan balances them.
+set_clock_latency $slice_insertion [get_clocks ctl_clk]
+set_clock_latency 0 [get_pins u_slice*/ctl_clk]
 set_cell_use
 set_wire_parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ELECTRICAL REPAIR
+# Each strip's isolation register drives about 400 clamps along the strip, and repair by slew alone
+# buffers such a net as one chain along its route, so a fanout bound makes it build a tree. The
+# slices' views carry no slew limit, so the Liberty's 320 ps is set on the design, or the long
+# configuration nets into the slice pins are never repaired. A second pass mends the nets that the
+# fanout repair itself creates.
+estimate_parasitics -placement
+set_max_fanout 24 [current_design]
+set_max_transition 320 [current_design]
+repair_design -max_wire_length 200
+repair_design -max_wire_length 200
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # LEGALISATION
 # The legaliser keeps every other cell out of a region, and the regions are full once repair has sized

@@ -6,6 +6,12 @@ read_sdc flow/top/func.sdc
 # paths are repaired too.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+
+# PLANNED CLOCK ARRIVALS
+# Until the tree is built, the top's registers are clocked as late as the slices' own registers,
+# which the slices' views already count after their clock pins, as the clock plan balances them.
+set_clock_latency $slice_insertion [get_clocks ctl_clk]
+set_clock_latency 0 [get_pins u_slice*/ctl_clk]
 set_cell_use
 set_wire_parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -37,10 +43,7 @@ foreach bterm [$block getBTerms] {
 # repaired after placement instead.
 global_placement -density 0.6
 
-# ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design
-report_design_area
 report_worst_slack -max
 report_tns
 

@@ -5,6 +5,8 @@ set_thread_count $::env(TOP_THREADS)
 
 # SLICE VIEWS
 read_lef $slice_views/wb_slice.lef
+# Mean ctl_clk insertion inside a slice at SS, from its clock-tree stage, in ps
+set slice_insertion 256
 proc read_slice_corners {corners} {
     global slice_views
     read_corners $corners

@@ -79,6 +79,7 @@ module kw_fabric_port (
 
   // COMMAND FIFO
   wire        cmd_push = in_cmd_valid & in_cmd_ready;
+  wire [7:0]  push_slice = 8'd1 << hash_slice;
   reg  [2:0]  cmd_write_ptr;
   reg  [2:0]  cmd_read_ptr;
   reg  [3:0]  cmd_count;
@@ -92,7 +93,7 @@ module kw_fabric_port (
   always @(posedge clk) begin
     if (cmd_push) begin
       cmd_store_write[cmd_write_ptr] <= in_cmd_write;
-      cmd_store_slice[cmd_write_ptr] <= 8'd1 << hash_slice;
+      cmd_store_slice[cmd_write_ptr] <= push_slice;
       cmd_store_bank[cmd_write_ptr] <= hash_bank;
       cmd_store_row[cmd_write_ptr] <= hash_row;
       cmd_store_col[cmd_write_ptr] <= hash_col;
@@ -116,9 +117,42 @@ module kw_fabric_port (
     end
   end
 
-  assign head_valid = cmd_count != 4'd0;
-  assign head_write = cmd_store_write[cmd_read_ptr];
-  assign head_slice = cmd_store_slice[cmd_read_ptr];
+  // HEAD REGISTERS
+  // The crossbar arbitrates on the head's valid, write and slice bits and pops in the same cycle,
+  // so these bits come from registers. Each cycle they load the entry that is the head after this
+  // edge: the one after the current head if it pops, else the current head, and a command pushed
+  // into that slot in this cycle is taken from the push.
+  wire [2:0] cmd_next_ptr = cmd_read_ptr + 3'd1;
+  wire [3:0] cmd_count_kept = cmd_count + {3'd0, cmd_push};
+  wire       held_pushed = cmd_push & (cmd_write_ptr == cmd_read_ptr);
+  wire       next_pushed = cmd_push & (cmd_write_ptr == cmd_next_ptr);
+  wire       held_write = held_pushed ? in_cmd_write : cmd_store_write[cmd_read_ptr];
+  wire       next_write = next_pushed ? in_cmd_write : cmd_store_write[cmd_next_ptr];
+  wire [7:0] held_slice = held_pushed ? push_slice : cmd_store_slice[cmd_read_ptr];
+  wire [7:0] next_slice = next_pushed ? push_slice : cmd_store_slice[cmd_next_ptr];
+  reg        head_valid_q;
+  reg        head_write_q;
+  reg  [7:0] head_slice_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      head_write_q <= 1'b0;
+      head_slice_q <= 8'd0;
+    end else if (cmd_pop) begin
+      head_valid_q <= cmd_count_kept != 4'd1;
+      head_write_q <= next_write;
+      head_slice_q <= next_slice;
+    end else begin
+      head_valid_q <= cmd_count_kept != 4'd0;
+      head_write_q <= held_write;
+      head_slice_q <= held_slice;
+    end
+  end
+
+  assign head_valid = head_valid_q;
+  assign head_write = head_write_q;
+  assign head_slice = head_slice_q;
   assign head_bank = cmd_store_bank[cmd_read_ptr];
   assign head_row = cmd_store_row[cmd_read_ptr];
   assign head_col = cmd_store_col[cmd_read_ptr];
@@ -198,8 +232,22 @@ module kw_fabric_port (
     end
   end
 
+  // Both beats of the head write are stored once the count after this edge is two or more.
+  wire [3:0] data_count_kept = data_count + {3'd0, data_push};
+  reg        beats_ready_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      beats_ready_q <= 1'b0;
+    end else if (data_pop) begin
+      beats_ready_q <= data_count_kept > 4'd2;
+    end else begin
+      beats_ready_q <= data_count_kept > 4'd1;
+    end
+  end
+
   assign head_data = data_head;
-  assign head_beats_ready = |data_count[3:1];
+  assign head_beats_ready = beats_ready_q;
 
   // CREDIT RETURN
   // The first eight credits are owed once the configuration is loaded, and

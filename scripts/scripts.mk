@@ -15,7 +15,7 @@ scripts_logged = mkdir -p $(dir $(1)); $(2) > $(1) 2>&1; status=$$?; \
 .PHONY: scripts scripts-reset scripts-slvt scripts-scan scripts-timing
 .PHONY: scripts-faults scripts-fault-reset scripts-fault-slvt scripts-fault-scan scripts-fault-timing
 
-scripts: scripts-reset scripts-slvt scripts-scan scripts-timing
+scripts: scripts-reset scripts-slvt scripts-scan scripts-timing scripts-power
 
 # FOUR-STATE RESET
 scripts-reset:
@@ -39,7 +39,7 @@ scripts-timing:
 
 # FAULTS
 # Each check is run once on a bad input and must fail for the reason that the input was made to show.
-scripts-faults: scripts-fault-reset scripts-fault-slvt scripts-fault-scan scripts-fault-timing
+scripts-faults: scripts-fault-reset scripts-fault-slvt scripts-fault-scan scripts-fault-timing scripts-fault-power
 
 scripts-fault-reset:
 	rm -rf $(SCRIPTS_FAULTS)/reset
@@ -71,3 +71,30 @@ scripts-fault-timing:
 		> $(SCRIPTS_FAULTS)/timing.log 2>&1
 	grep "^flat timing: FAIL, func_late_clock SS, setup -" $(SCRIPTS_FAULTS)/timing.log
 	grep "^clock insertion: FAIL, SS" $(SCRIPTS_FAULTS)/timing.log
+
+# POWER-DOWN AND POWER-UP
+SCRIPTS_TOP_SYNTH ?= build/top/1_synth.v
+
+.PHONY: scripts-power scripts-fault-power
+
+scripts-power:
+	POWER_WORK=$(SCRIPTS_BUILD)/power_cycle scripts/power_cycle.sh $(SCRIPTS_TOP_SYNTH)
+
+# The clamp gate of dfi_wrdata_en[0] takes the slice output on both inputs, and a slice reports
+# itself idle while writes are still queued.
+scripts-fault-power:
+	rm -rf $(SCRIPTS_FAULTS)/power
+	mkdir -p $(SCRIPTS_FAULTS)/power
+	sed -zE 's/(\.A\((slice_dfi_wrdata_en\[0\])\),\s*\.B\()_[0-9]+_\)/\1\2)/' $(SCRIPTS_TOP_SYNTH) \
+		> $(SCRIPTS_FAULTS)/power/open_clamp.v
+	! cmp -s $(SCRIPTS_TOP_SYNTH) $(SCRIPTS_FAULTS)/power/open_clamp.v
+	! POWER_WORK=$(SCRIPTS_FAULTS)/power/clamp scripts/power_cycle.sh $(SCRIPTS_FAULTS)/power/open_clamp.v \
+		> $(SCRIPTS_FAULTS)/power_clamp.log 2>&1
+	grep "^power cycle: FAIL, dfi0_wrdata_en is unknown past the clamps" $(SCRIPTS_FAULTS)/power_clamp.log
+	cp -r rtl $(SCRIPTS_FAULTS)/power/
+	sed -i "s/wire queues_idle = .*;/wire queues_idle = read_queue_empty;/" $(SCRIPTS_FAULTS)/power/rtl/slice/wb_slice.v
+	! cmp -s rtl/slice/wb_slice.v $(SCRIPTS_FAULTS)/power/rtl/slice/wb_slice.v
+	! POWER_WORK=$(SCRIPTS_FAULTS)/power/queue scripts/power_cycle.sh $(SCRIPTS_TOP_SYNTH) $(SCRIPTS_FAULTS)/power \
+		> $(SCRIPTS_FAULTS)/power_queue.log 2>&1
+	grep "^power cycle: FAIL, slice [0-7] holds [0-9]* queued writes when isolation is applied" \
+		$(SCRIPTS_FAULTS)/power_queue.log

@@ -32,12 +32,13 @@ name = ["pwr_rail_req", "pwr_sr_hold*"]
 modes = ["func", "slices_off"]
 output_ns = [0.0, 0.625]
 
-# The chain ends carry no functional data outside the shift mode and keep the fabric budget.
+# The chain ends are driven and read only in shift mode; in the functional modes they are held static,
+# so the whole cycle is the cluster's.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "slices_off"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # In shift every port is timed against the 10 ns scan clock.
 [[timing.port]]

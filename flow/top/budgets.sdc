@@ -57,19 +57,16 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks ctl_clk]
 set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks hclk]
 
 # SCAN PORTS
-# The chain ends carry nothing in this mode. They keep the fabric ports' budget against their
-# chain's clock, so that no port is unconstrained. Chain 34 runs on hclk, with the AHB budget.
+# The tester drives and reads the chain ends only in shift mode. In the functional modes they are held
+# static and nothing outside samples them, so their budget leaves the whole cycle to the cluster. The
+# chains of the east slices run about 700 um from their pins on the west edge. Chain 34 runs on hclk.
 set ctl_scan_inputs {}
 set ctl_scan_outputs {}
 for {set chain 0} {$chain < 34} {incr chain} {
     lappend ctl_scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend ctl_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$ctl_outside -max 500 $ctl_scan_inputs
-set_input_delay {*}$ctl_outside -min 0 $ctl_scan_inputs
-set_output_delay {*}$ctl_outside -max 500 $ctl_scan_outputs
-set_output_delay {*}$ctl_outside -min 0 $ctl_scan_outputs
-set_input_delay {*}$hclk_outside -max 900 [get_ports {scan_in[34]}]
-set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[34]}]
-set_output_delay {*}$hclk_outside -max 900 [get_ports {scan_out[34]}]
-set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[34]}]
+set_input_delay {*}$ctl_outside 0 $ctl_scan_inputs
+set_output_delay {*}$ctl_outside 0 $ctl_scan_outputs
+set_input_delay {*}$hclk_outside 0 [get_ports {scan_in[34]}]
+set_output_delay {*}$hclk_outside 0 [get_ports {scan_out[34]}]

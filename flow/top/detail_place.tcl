@@ -60,3 +60,16 @@ report_tns
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/6_setup_paths.rpt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end > $reports/6_setup_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_electrical.rpt
+
+# FUNCTIONAL MODE
+# Repair above leaves scan_en and test_mode free, so that shift paths are repaired too. The placed
+# figure is read as sign-off reads the functional mode, with both held at 0.
+read_sdc flow/top/func.sdc
+set_clock_latency $slice_insertion [get_clocks ctl_clk]
+set_clock_latency 0 [get_pins u_slice*/ctl_clk]
+estimate_parasitics -placement
+puts "functional mode:"
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/6_func_setup_paths.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/6_func_setup_ends.rpt

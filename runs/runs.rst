@@ -58,6 +58,16 @@ cells and macros over the core.
      - 0
      - 0 (router)
      - 58% routed
+   * - top, placement timing
+     - ``kunzite_wb``
+     - 36686d8 (slice views of its clock tree)
+     - detailed placement, after timing repair
+     - +1.7
+     - 0.0
+     - not read
+     - not run
+     - not run
+     - 65,669, 59%
 
 Records
 -------
@@ -66,3 +76,5 @@ Records
   32 entries, and why the slice is 89.48 by 177.93 um.
 * *First placement of the top*: the worst paths of the top and what the next run changes.
 * *First clock tree and routing of the slice*: insertion, skew and the router's convergence.
+* *Placed timing of the top*: the four causes of the top's placed misses and the fixes that met
+  timing.

@@ -11,13 +11,13 @@ the top `kunzite_wb`.
 <img src="runs/kunzite_wb_placed_small.png" alt="placed kunzite_wb" width="480">
 
 The placed cluster: fabric ports and crossbar in the spine at the top, the eight slices (grey,
-as their abstracts) in one row, and the clamp strips along the south edge (run "top, first
-placement" of runs/runs.rst, commit 1a72bb0).
+as their abstracts) in one row, and the clamp strips along the south edge (run "top, placement
+timing" of runs/runs.rst, commit 36686d8).
 
-**Status: not signed off.** Both levels are at full size and placed. The slice meets its timing
-through its clock tree and global route and routes with no violation; the top misses its timing
-by 568 ps before timing repair. No level has been through a
-whole sign-off run yet, and the open items stand in signoff/pending.
+**Status: not signed off.** Both levels are at full size and placed, and both meet timing at SS
+after placement. The slice meets its timing through its clock tree and global route and routes
+with no violation. No level has been through a whole sign-off run yet, and the open items stand
+in signoff/pending.
 
 ## Targets
 
@@ -33,8 +33,8 @@ whole sign-off run yet, and the open items stand in signoff/pending.
 | slice utilisation | 53% at the outline | 55% placed | "slice, WQ_DEPTH 32", e0e2d73 |
 | top outline | about 690 x 290 um planned | 811.78 x 296.73 um | "top, first placement", 1a72bb0 |
 | slice placed WNS at SS | -62 ps or better | 0 ps | "slice, WQ_DEPTH 32", e0e2d73 |
-| top placed WNS at SS | -62 ps or better | -568 ps before repair (open) | "top, first placement", 1a72bb0 |
-| SLVT share | at most 35% a level | slice 16.7%, top 22.9% placed | the placement runs above |
+| top placed WNS at SS | -62 ps or better | +1.7 ps, TNS 0 | "top, placement timing", 36686d8 |
+| SLVT share | at most 35% a level | slice 16.7%, top 19.8% placed | the placement runs above |
 | slice coverage | 90% lines and branches | 99.8% and 99.3% | slice bench, 2904c79 |
 | slice mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | slice bench, 2904c79 |
 | top coverage | 90% lines and branches | 98.2% and 97.7% | top bench on the RTL of 1a72bb0 |
@@ -48,8 +48,6 @@ the counts by unit.
 
 ## Open items
 
-- The top misses its placed timing (-568 ps before repair): runs/top_first_placement.rst gives
-  the two causes and the next run's changes.
 - The top bench catches 20 of 30 drawn mutants (26 needed).
 - The slice has been routed once, on the RTL before the age-limit fix: setup at SS -21.4 ps after
   extraction, static drop 0.71% against its 0.4% share (runs/slice_first_route.rst). No level has

@@ -614,7 +614,10 @@ Floorplan
 
 The cluster is about 690 by 290 um. From south to north:
 
-* A clamp strip about 8 um tall with the DFI pins, the clamps and the clock trunk.
+* A clamp strip about 8 um tall with the DFI pins, the DFI and read issue clamps and the clock
+  trunk. The clamps on a slice's handshake, status and scan outputs sit at its north edge instead,
+  next to the crossbar that reads them. Each of the two clamp groups of a slice has its own
+  isolation register, which follows the sequencer's request one cycle later.
 * A row of eight slices at R0, each 74 um wide, with 10 um channels and 10 um end margins
   (8 x 74 + 7 x 10 + 2 x 10 = 682 um).
 * A spine about 110 um tall with the fabric ports, the crossbar, the registers and the

@@ -25,12 +25,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 # TIMING REPAIR
-# Both margins cover the step from the global-route estimate to extracted parasitics, which cost
-# about 22 ps of setup at SS and 12 ps of hold at FF. The hold margin also leaves room for the
-# slice's neighbours in the cluster.
+# The setup margin covers the step from the global-route estimate to extracted parasitics, which
+# cost about 22 ps at SS on the first route. A 25 ps hold margin added 4,101 buffers to the 4,140
+# of the clock tree and global routing then failed (GRT-0232), so hold keeps the tree's 15 ps.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin 25
-repair_timing -hold -hold_margin 25
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -614,6 +614,14 @@ is 1111, every other DFI output and every read issue record is zero, and the top
 whenever the synchronised ``pwr_rail_good`` is low, and whenever the sequencer holds it,
 except that ``test_mode`` high forces it off so that scan reaches the slices.
 
+The rail can also fail while the slices are powered (sequencer states SLICE_RESET to DRAIN).
+The clamps then hold from the third ``ctl_clk`` edge after ``pwr_rail_good`` falls. The
+sequencer stops the slices, holds them in reset with their clocks gated and returns to
+RAIL_WAIT with ``pwr_rail_req`` still high, and the fabric ports are not ready. Requests that
+have reached a slice are lost with it, while commands and data beats still held in a fabric
+port wait there. When the rail is good again the slices go through SLICE_RESET to HALTED and
+stay halted until START, because the state of the DRAM is not known.
+
 AHB-Lite registers
 ------------------
 

@@ -222,6 +222,10 @@ module kunzite_wb_tb;
   logic expect_not_ready = 1'b0;
   logic expect_no_credit = 1'b0;
 
+  // The clamps follow pwr_rail_good through its synchroniser and their own register, so they
+  // hold from the third edge after it falls.
+  int   rail_low_edges = 0;
+
   wire [7:0][31:0]  checker_bank_open;
   wire [7:0][543:0] checker_bank_row;
   wire [7:0][1:0]   checker_dram_state;
@@ -288,7 +292,7 @@ module kunzite_wb_tb;
         .subchannel        (3'(k)),
         .armed             (armed),
         .rail_good         (pwr_rail_good),
-        .clamped           (!pwr_rail_good || pwr_rail_req === 1'b0),
+        .clamped           (rail_low_edges >= 3 || pwr_rail_req === 1'b0),
         .quiet             (expect_quiet),
         .dfi_address       (dfi_address[k]),
         .dfi_cs_n          (dfi_cs_n[k]),
@@ -317,17 +321,24 @@ module kunzite_wb_tb;
   localparam real RAIL_RISE_NS = 61.3;
   localparam real RAIL_FALL_NS = 37.9;
 
+  logic rail_up = 1'b0;
+  logic rail_fault = 1'b0;          // the regulator drops VDD_SW on its own
+
   initial begin
-    pwr_rail_good = 1'b0;
     forever begin
       wait (pwr_rail_req === 1'b1);
       #(RAIL_RISE_NS);
-      pwr_rail_good = 1'b1;
+      rail_up = 1'b1;
       wait (pwr_rail_req === 1'b0);
       #(RAIL_FALL_NS);
-      pwr_rail_good = 1'b0;
+      rail_up = 1'b0;
     end
   end
+
+  always_comb pwr_rail_good = rail_up && !rail_fault;
+
+  always @(posedge ctl_clk)
+    rail_low_edges <= (pwr_rail_good === 1'b1) ? 0 : rail_low_edges + 1;
 
   // REPORTING
   string  test_name = "workload";
@@ -677,6 +688,9 @@ module kunzite_wb_tb;
   int           miss_samples [$];
   bit           age_measure = 1'b0;
   int           age_samples [$];
+  bit           yield_watch = 1'b0;      // slices are draining for self-refresh
+  logic [4:0]   yield_bank [8];
+  bit           row_unused [8][32] = '{default: '{default: 1'b0}};
 
   function automatic bit same_line(input logic [4:0] bank_a, input logic [16:0] row_a, input logic [6:0] column_a,
                                    input logic [4:0] bank_b, input logic [16:0] row_b, input logic [6:0] column_b);
@@ -853,14 +867,49 @@ module kunzite_wb_tb;
     reads_done++;
   endtask
 
-  task automatic row_command(input int slice, input logic [2:0] kind, input logic [4:0] bank);
+  // Writes to a bank that a read needs, accepted and without their WR yet.
+  function automatic int writes_waiting(input int slice, input logic [4:0] bank);
+    int count = 0;
+    foreach (write_table[id])
+      if (write_table[id].slice == slice && write_table[id].bank == bank)
+        count++;
+    foreach (pending_write[slice][i])
+      if (pending_write[slice][i].bank == bank)
+        count--;
+    return count;
+  endfunction
+
+  function automatic bit row_of_waiting_write(input int slice, input logic [4:0] bank, input logic [16:0] row);
+    foreach (write_table[id])
+      if (write_table[id].slice == slice && write_table[id].bank == bank && write_table[id].row == row)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic row_command(input int slice, input logic [2:0] kind, input logic [4:0] bank, input logic [16:0] row);
     case (kind)
       ROW_ACT: begin
         act_count[slice]++;
         last_act[slice][bank] = cycle;
+        row_unused[slice][bank] = 1'b1;
+
+        // In a drain the head read leaves alone a bank that a queued write still has to open.
+        if (yield_watch && bank == yield_bank[slice] && writes_waiting(slice, bank) > 0
+            && !row_of_waiting_write(slice, bank, row))
+          report_error($sformatf("slice %0d: ACT to bank %0d row %0d for a read during the drain, with %0d writes to the bank waiting",
+                                 slice, bank, row, writes_waiting(slice, bank)));
+      end
+      // A row closed before any RD or WR was opened for nothing, which is the first half of the
+      // drain and the head read taking turns on one bank.
+      ROW_PRE: begin
+        if (row_unused[slice][bank])
+          report_error($sformatf("slice %0d: PRE closes bank %0d, whose row has had no column command since its ACT",
+                                 slice, bank));
+        row_unused[slice][bank] = 1'b0;
       end
       ROW_PREAB: begin
         last_refresh[slice] = cycle;
+        row_unused[slice] = '{default: 1'b0};
         if (drain_measure)
           refresh_marks[slice].push_back(cycle);
       end
@@ -901,8 +950,9 @@ module kunzite_wb_tb;
 
       for (int s = 0; s < slice_count; s++) begin
         if (row_valid[s])
-          row_command(s, row_kind[s], row_bank[s]);
+          row_command(s, row_kind[s], row_bank[s], {dfi_address[s][26:14], dfi_address[s][5:2]});
         if (col_valid[s]) begin
+          row_unused[s][col_bank[s]] = 1'b0;
           if (col_write[s])
             write_command(s, col_bank[s], checker_bank_row[s][17*col_bank[s] +: 17], col_column[s]);
           else
@@ -1334,6 +1384,60 @@ module kunzite_wb_tb;
     end
   endtask
 
+  // DRAIN RATE
+  // Each slice's WR commands of the drain are in drain_cycles. A refresh inside the drain splits
+  // it, and the longest part is measured.
+  task automatic measure_drain(input int expected, input string label, output real slowest,
+                               output longint earliest, output longint latest);
+    slowest = 1.0e9;
+    earliest = -1;
+    latest = 0;
+    for (int s = 0; s < slice_count; s++) begin
+      int     count;
+      int     segment;
+      int     best_count;
+      longint best_first;
+      longint best_last;
+      real    gbps;
+      count = drain_cycles[s].size();
+      best_count = 0;
+      best_first = 0;
+      best_last = 0;
+      segment = 0;
+      for (int i = 1; i <= count; i++) begin
+        bit split = (i == count);
+        if (!split)
+          foreach (refresh_marks[s][m])
+            if (refresh_marks[s][m] > drain_cycles[s][i-1] && refresh_marks[s][m] < drain_cycles[s][i])
+              split = 1'b1;
+        if (split) begin
+          if (i - segment > best_count) begin
+            best_count = i - segment;
+            best_first = drain_cycles[s][segment];
+            best_last = drain_cycles[s][i-1];
+          end
+          segment = i;
+        end
+      end
+      if (count != expected)
+        report_error($sformatf("%s: slice %0d issued %0d WR commands in its drain, expected %0d", label, s, count, expected));
+      if (best_count < 2) begin
+        report_error($sformatf("%s: slice %0d has no drain to measure", label, s));
+        slowest = 0.0;
+        continue;
+      end
+      gbps = 64.0 * (best_count - 1) / ((best_last - best_first) * period_ns);
+      $display("%s: slice %0d drained %0d writes in %0d cycles (%0d measured), %.2f GB/s",
+               label, s, count, drain_cycles[s][count-1] - drain_cycles[s][0] + 1, best_count, gbps);
+      if (gbps < slowest)
+        slowest = gbps;
+      if (earliest < 0 || drain_cycles[s][0] < earliest)
+        earliest = drain_cycles[s][0];
+      if (drain_cycles[s][count-1] > latest)
+        latest = drain_cycles[s][count-1];
+    end
+  endtask
+
   task automatic test_workload();
     localparam int MARGIN = 1;
     localparam int SAFE_FILL = 32 - MARGIN - 2;
@@ -1434,55 +1538,7 @@ module kunzite_wb_tb;
     power_down("workload");
     drain_measure = 1'b0;
 
-    slowest = 1.0e9;
-    earliest = -1;
-    latest = 0;
-    for (int s = 0; s < slice_count; s++) begin
-      int     count;
-      int     segment;
-      int     best_count;
-      longint best_first;
-      longint best_last;
-      real    gbps;
-      count = drain_cycles[s].size();
-      best_count = 0;
-      best_first = 0;
-      best_last = 0;
-      segment = 0;
-
-      // a refresh inside the drain splits it, and the longest part is measured
-      for (int i = 1; i <= count; i++) begin
-        bit split = (i == count);
-        if (!split)
-          foreach (refresh_marks[s][m])
-            if (refresh_marks[s][m] > drain_cycles[s][i-1] && refresh_marks[s][m] < drain_cycles[s][i])
-              split = 1'b1;
-        if (split) begin
-          if (i - segment > best_count) begin
-            best_count = i - segment;
-            best_first = drain_cycles[s][segment];
-            best_last = drain_cycles[s][i-1];
-          end
-          segment = i;
-        end
-      end
-      if (count != fill)
-        report_error($sformatf("workload: slice %0d issued %0d WR commands in its drain, expected %0d", s, count, fill));
-      if (best_count < 2) begin
-        report_error($sformatf("workload: slice %0d has no drain to measure", s));
-        slowest = 0.0;
-        continue;
-      end
-      gbps = 64.0 * (best_count - 1) / ((best_last - best_first) * period_ns);
-      $display("workload: slice %0d drained %0d writes in %0d cycles (%0d measured), %.2f GB/s",
-               s, count, drain_cycles[s][count-1] - drain_cycles[s][0] + 1, best_count, gbps);
-      if (gbps < slowest)
-        slowest = gbps;
-      if (earliest < 0 || drain_cycles[s][0] < earliest)
-        earliest = drain_cycles[s][0];
-      if (drain_cycles[s][count-1] > latest)
-        latest = drain_cycles[s][count-1];
-    end
+    measure_drain(fill, "workload", slowest, earliest, latest);
     $display("FIGURE drain_gbps %.2f", slowest);
     $display("FIGURE drain_start_ns %.1f", (earliest + 0.5) * period_ns);
     $display("FIGURE drain_end_ns %.1f", (latest + 1.5) * period_ns);
@@ -1608,6 +1664,54 @@ module kunzite_wb_tb;
       report_error($sformatf("latency: only %0d page-hit reads measured", latency_samples.size()));
     if (worst > 8)
       report_error($sformatf("latency: page-hit read took %0d cycles, more than 8", worst));
+
+    reused_entry_order();
+  endtask
+
+  // Writes to one line keep their order when the younger ones take entries below the older one.
+  // Each slice queues 21 page-miss writes into entries 0 to 20, a read opens the row of entries 1
+  // to 3, and three more writes to the line of entry 20 then take those entries.
+  task automatic reused_entry_order();
+    longint done_before;
+
+    register_write(QUEUE_ADDRESS, {8'd0, 8'd64, 2'b0, 6'd4, 6'b0, 2'd3});
+    load_configuration();
+    for (int s = 0; s < slice_count; s++)
+      for (int e = 0; e < 21; e++)
+        if (e >= 1 && e <= 3)
+          void'(queue_write(s % 4, s, 8, 20001, e));
+        else if (e == 20)
+          void'(queue_write(s % 4, s, 9, 20002, 20));
+        else
+          void'(queue_write(s % 4, s, 16 + e % 4, 20003, e));
+    wait_ports_empty(600, "latency: writes into entries 0 to 20");
+    wait_credits_home(200, "latency: writes into entries 0 to 20");
+    wait_cycles(20);
+
+    done_before = writes_done;
+    for (int s = 0; s < slice_count; s++)
+      void'(queue_read(s % 4, s, 8, 20001, 100));
+    for (int i = 0; i < 400 && writes_done < done_before + 24; i++)
+      wait_cycles(1);
+    if (writes_done != done_before + 24)
+      report_error($sformatf("latency: %0d of 24 writes to the opened row issued", writes_done - done_before));
+    wait_cycles(10);
+
+    for (int s = 0; s < slice_count; s++)
+      for (int i = 0; i < 3; i++)
+        void'(queue_write(s % 4, s, 9, 20002, 20));
+    wait_ports_empty(200, "latency: writes into reused entries");
+    wait_credits_home(200, "latency: writes into reused entries");
+    wait_cycles(20);
+    for (int s = 0; s < slice_count; s++)
+      void'(queue_read(s % 4, s, 9, 20002, 101));
+    wait_cycles(200);
+
+    // the other rows are opened by reads, so every write drains
+    for (int s = 0; s < slice_count; s++)
+      for (int b = 16; b < 20; b++)
+        void'(queue_read(s % 4, s, b, 20003, 110));
+    wait_traffic_done(1500, "latency: writes to one line from reused entries");
   endtask
 
   task automatic test_power();
@@ -1662,7 +1766,97 @@ module kunzite_wb_tb;
     for (int p = 0; p < port_count; p++)
       if (credits[p] != 8)
         report_error($sformatf("power: port %0d holds %0d credits after the traffic, expected 8", p, credits[p]));
-    status_check(status_value(STATE_RUNNING, 1, 0, 1, 16'hAAAA), STATUS_MASK, "power: STATUS at the end");
+    status_check(status_value(STATE_RUNNING, 1, 0, 1, 16'hAAAA), STATUS_MASK, "power: STATUS after power-up");
+
+    power_down_with_reads();
+    rail_loss();
+  endtask
+
+  // Every slice holds page-miss writes, six of them to bank 3K of slice K, when reads to other rows
+  // of that bank arrive just ahead of POWER_DOWN. Bank 3K is open for some read when the drain
+  // starts, and the drain must open the writes' rows before any further read row.
+  task automatic power_down_with_reads();
+    register_write(QUEUE_ADDRESS, {8'd0, 8'd64, 2'b0, 6'd4, 6'b0, 2'd3});
+    load_configuration();
+
+    // SIXTEEN WRITES ELSEWHERE, THEN SIX TO THE SHARED BANK
+    for (int s = 0; s < slice_count; s++) begin
+      yield_bank[s] = 5'(3 * s);
+      for (int i = 0; i < 16; i++)
+        void'(queue_write(s % 4, s, (3 * s + 1 + i) % 32, 30000 + i, i));
+      for (int i = 0; i < 6; i++)
+        void'(queue_write(s % 4, s, 3 * s, 31000 + i, 40 + i));
+    end
+    wait_ports_empty(600, "power: writes before the drain");
+    wait_credits_home(200, "power: writes before the drain");
+    wait_cycles(20);
+
+    note("power: reads to the shared bank, then POWER_DOWN");
+    for (int i = 0; i < 8; i++)
+      for (int s = 0; s < slice_count; s++)
+        void'(queue_read(s % 4, s, 3 * s, 32000 + i, 60 + i));
+    wait_ports_empty(100, "power: reads before the drain");
+    register_write(CONTROL_ADDRESS, CONTROL_POWER_DOWN);
+    wait_power_down_seen("power with reads");
+
+    // Self-refresh is asked once the top has been idle for a few cycles, so the watch starts later.
+    fork
+      begin
+        wait_cycles(24);
+        yield_watch = 1'b1;
+      end
+    join_none
+    finish_power_down("power with reads");
+    yield_watch = 1'b0;
+
+    power_up("power up after reads");
+    wait_traffic_done(3000, "power: reads after power-up");
+  endtask
+
+  // VDD_SW fails under a read stream. The clamps must hold the DFI idle, the sequencer goes back to
+  // RAIL_WAIT, and once the rail is good again the slices wait halted for START.
+  task automatic rail_loss();
+    longint reads_before;
+
+    note("power: read stream on every slice, then the rail fails");
+    reads_before = reads_done;
+    for (int i = 0; i < 12; i++)
+      for (int s = 0; s < slice_count; s++)
+        void'(queue_read(s % 4, s, (i % 2) ? 7 : 2, 900 + s, i));
+    while (reads_done < reads_before + 40)
+      @(posedge ctl_clk);
+    if (!ports_empty())
+      report_error("power: reads still wait in the fabric ports when the rail fails");
+    #0.4;
+    rail_fault = 1'b1;
+    checker_enable = 1'b0;
+    note("power: pwr_rail_good falls");
+
+    // reads still in the slices are lost with them
+    wait_cycles(4);
+    expect_quiet = 1'b1;
+    note($sformatf("power: %0d reads lost in the slices", reads_outstanding()));
+    for (int s = 0; s < slice_count; s++)
+      for (int p = 0; p < port_count; p++)
+        read_queue[s][p].delete();
+    wait_cycles(4);
+    expect_not_ready = 1'b1;
+    wait_cycles(60);
+    if (pwr_rail_req !== 1'b1)
+      report_error($sformatf("power: pwr_rail_req is %b after the rail failed", pwr_rail_req));
+    status_check(status_value(STATE_RAIL_WAIT, 0, 1, 0, 16'h0), STATUS_MASK, "power: STATUS with the rail lost");
+
+    // RAIL BACK
+    rail_fault = 1'b0;
+    note("power: pwr_rail_good back");
+    wait_status(status_value(STATE_HALTED, 1, 0, 0, 16'h0), STATUS_MASK, 400, "power: halted after the rail returned");
+    checker_enable = 1'b1;
+    wait_cycles(150);
+    status_check(status_value(STATE_HALTED, 1, 0, 0, 16'h0), STATUS_MASK, "power: still halted without START");
+    start_slices();
+    wait_running("power: running after the rail returned");
+    random_traffic(16, 50, 8, 8, 4, 8);
+    wait_traffic_done(4000, "power: traffic after the rail returned");
   endtask
 
   // The reset is asserted between edges and acts at the next one, so the outputs are judged two cycles on.
@@ -2000,6 +2194,38 @@ module kunzite_wb_tb;
     wait_running("ahb power-up", 1);
     random_traffic(10, 50, 8, 8, 4, 8);
     wait_traffic_done(3000, "ahb traffic after power-up");
+
+    drain_at_slow_write_spacing();
+  endtask
+
+  // A LOAD that sets tCCD_S_WR to 4 halves the drain rate of the peak workload, and no more:
+  // writes that rotate over all bank groups still issue in the first cycle it allows.
+  task automatic drain_at_slow_write_spacing();
+    real    slowest;
+    longint earliest;
+    longint latest;
+
+    register_write(TIMING2_ADDRESS, {2'b0, 6'd8, 2'b0, 6'd4, 2'b0, 6'd4, 2'b0, 6'd2});
+    register_write(QUEUE_ADDRESS, {8'd0, 8'd64, 2'b0, 6'd4, 6'b0, 2'd3});
+    load_configuration();
+    for (int i = 0; i < 24; i++)
+      for (int s = 0; s < slice_count; s++)
+        void'(queue_write(s / 2, s, bank_in_group_order(i), 40000 + i, $urandom_range(127)));
+    wait_ports_empty(600, "ahb: writes at tCCD_S_WR 4");
+    wait_credits_home(200, "ahb: writes at tCCD_S_WR 4");
+    wait_cycles(20);
+
+    for (int s = 0; s < slice_count; s++) begin
+      drain_cycles[s].delete();
+      refresh_marks[s].delete();
+    end
+    drain_measure = 1'b1;
+    power_down("ahb at tCCD_S_WR 4");
+    drain_measure = 1'b0;
+    measure_drain(24, "ahb at tCCD_S_WR 4", slowest, earliest, latest);
+    if (slowest < 12.8 - 1.0e-6)
+      report_error($sformatf("ahb: slowest slice drains at %.2f GB/s with tCCD_S_WR at 4, below 12.8", slowest));
+    power_up("ahb after the drain at tCCD_S_WR 4");
   endtask
 
   task automatic test_crossbar();
@@ -2043,6 +2269,34 @@ module kunzite_wb_tb;
     void'(queue_write(3, 6, 30, 17, 100));
     void'(queue_write(3, 3, 12, 4321, 17));
     wait_traffic_done(3000, "crossbar: one line from several ports");
+
+    // WRITES BEHIND READS OF THEIR LINES
+    // Each read waits behind a read that must change rows, while its write finds the row open and
+    // could take the column slot at once. Every round takes 17 read queue slots, so over three
+    // rounds the waiting reads sit in every slot. Rows and columns are all ones, then all zeros.
+    for (int i = 0; i < 6; i++) begin
+      logic [16:0] row;
+      logic [6:0]  base;
+      row = (i < 3) ? 17'h1FFFF : 17'h0;
+      base = (i < 3) ? 7'h7F : 7'h0;
+      for (int s = 0; s < slice_count; s++) begin
+        int bank = (3 * s + 5 * i) % 32;
+        void'(queue_read((s + i) % 4, s, bank, row, base));
+        void'(queue_read((s + i) % 4, s, (bank + 16) % 32, row ^ 17'h100, 0));
+      end
+      wait_traffic_done(1000, "crossbar: rows opened for writes behind reads");
+      for (int s = 0; s < slice_count; s++) begin
+        int bank = (3 * s + 5 * i) % 32;
+        for (int g = 0; g < 3; g++) begin
+          void'(queue_read((s + i) % 4, s, (bank + 16) % 32, row ^ 17'(257 + g), g));
+          for (int j = 0; j < 4; j++) begin
+            void'(queue_read((s + i) % 4, s, bank, row, base ^ 7'(4 * g + j + 1)));
+            void'(queue_write((s + i) % 4, s, bank, row, base ^ 7'(4 * g + j + 1)));
+          end
+        end
+      end
+      wait_traffic_done(1500, "crossbar: writes behind reads of their lines");
+    end
 
     // ROUND-ROBIN UNDER BACKPRESSURE
     fair_slice = 4;
@@ -2206,11 +2460,13 @@ module kunzite_wb_tb;
     #0.1;
 
     case (name)
-      "workload", "latency":           watchdog_ns = 6000;
-      "stream", "power", "crossbar":   watchdog_ns = 8000;
-      "policy":                        watchdog_ns = 8000;
-      "hreset":                        watchdog_ns = 12000;
-      default:                         watchdog_ns = 15000;
+      "workload":           watchdog_ns = 6000;
+      "stream", "policy":   watchdog_ns = 8000;
+      "latency":            watchdog_ns = 10000;
+      "crossbar":           watchdog_ns = 10000;
+      "hreset":             watchdog_ns = 12000;
+      "power":              watchdog_ns = 16000;
+      default:              watchdog_ns = 15000;
     endcase
     $display("test %s, seed %0d, ctl_clk period %.3f ns", name, seed, period_ns);
     case (name)

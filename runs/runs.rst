@@ -69,6 +69,9 @@ cells and macros over the core.
      - not run
      - 65,669, 59%
 
+The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
+is of that RTL.
+
 Records
 -------
 

@@ -46,6 +46,15 @@ The top is larger than its estimate because its four write data FIFOs and eight 
 outputs, fixed by the specification, hold about 13,000 flops; runs/first_synthesis.rst gives
 the counts by unit.
 
+## RTL freeze
+
+The RTL is frozen at commit e7acba4: the slice's RTL is that of 074b98c, and the top's last
+changes moved the handshake clamps north of each slice and gave the fabric ports head registers,
+both for placed timing. The outlines are fixed with it: 89.48 x 177.93 um for the slice and
+811.78 x 296.73 um for the cluster. A later RTL change needs a reason from a report, a review or
+a failing test, and is recorded in runs/. Coverage (at least 90% of lines and branches at each
+level) runs in CI.
+
 ## Open items
 
 - The top bench catches 20 of 30 drawn mutants (26 needed).

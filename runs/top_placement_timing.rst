@@ -36,7 +36,9 @@ Causes and fixes
 * **The chain ends kept the fabric budget in the functional modes.** After repair the old RTL
   stopped at -245 ps, all of it from ``scan_in`` pins on the west edge to the chains of slices 6
   and 7, 700 um away, with 500 ps spent outside. The chain ends are driven and read only in shift
-  mode, so the functional modes now give them the whole cycle.
+  mode, so the functional modes now leave them 100 ps outside. The placed run below had them at 0
+  ps, which sign-off does not take as a budget; at 100 ps the worst of those paths keeps about
+  150 ps of slack by the same arithmetic, not by a new run.
 
 Results
 -------

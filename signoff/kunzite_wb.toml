@@ -33,12 +33,12 @@ modes = ["func", "slices_off"]
 output_ns = [0.0, 0.625]
 
 # The chain ends are driven and read only in shift mode; in the functional modes they are held static,
-# so the whole cycle is the cluster's.
+# so 100 ps outside is left for the wire to the chip's scan pins.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "slices_off"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # In shift every port is timed against the 10 ns scan clock.
 [[timing.port]]

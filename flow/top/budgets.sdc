@@ -58,15 +58,20 @@ set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks hclk]
 
 # SCAN PORTS
 # The tester drives and reads the chain ends only in shift mode. In the functional modes they are held
-# static and nothing outside samples them, so their budget leaves the whole cycle to the cluster. The
-# chains of the east slices run about 700 um from their pins on the west edge. Chain 34 runs on hclk.
+# static and nothing outside samples them, so they keep only 100 ps outside and leave the rest of the
+# cycle to the cluster. The chains of the east slices run about 700 um from their pins on the west edge.
+# Chain 34 runs on hclk.
 set ctl_scan_inputs {}
 set ctl_scan_outputs {}
 for {set chain 0} {$chain < 34} {incr chain} {
     lappend ctl_scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend ctl_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$ctl_outside 0 $ctl_scan_inputs
-set_output_delay {*}$ctl_outside 0 $ctl_scan_outputs
-set_input_delay {*}$hclk_outside 0 [get_ports {scan_in[34]}]
-set_output_delay {*}$hclk_outside 0 [get_ports {scan_out[34]}]
+set_input_delay {*}$ctl_outside -max 100 $ctl_scan_inputs
+set_input_delay {*}$ctl_outside -min 0 $ctl_scan_inputs
+set_output_delay {*}$ctl_outside -max 100 $ctl_scan_outputs
+set_output_delay {*}$ctl_outside -min 0 $ctl_scan_outputs
+set_input_delay {*}$hclk_outside -max 100 [get_ports {scan_in[34]}]
+set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[34]}]
+set_output_delay {*}$hclk_outside -max 100 [get_ports {scan_out[34]}]
+set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[34]}]

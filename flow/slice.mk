@@ -79,7 +79,7 @@ $(SLICE_BUILD)/images/placed.png: $(SLICE_BUILD)/6_detail_place.odb flow/slice/i
 	klayout -zz -r flow/common/layout_image.py -rd def_file=$(SLICE_BUILD)/6_detail_place.def \
 		-rd "lefs_list=$(SLICE_LEFS)" -rd image_file=$@ -rd width=500 -rd height=1000
 
-.PHONY: slice-cts slice-groute slice-route slice-final slice-gds slice-route-image
+.PHONY: slice-cts slice-groute slice-route slice-eco slice-final slice-gds slice-route-image
 SLICE_STAGE_COMMON = $(SLICE_COMMON) flow/slice/report.tcl flow/slice/func.sdc
 
 slice-cts: $(SLICE_BUILD)/7_cts.odb
@@ -94,8 +94,15 @@ slice-route: $(SLICE_BUILD)/9_route.odb
 $(SLICE_BUILD)/9_route.odb: $(SLICE_BUILD)/8_global_route.odb flow/slice/route.tcl $(SLICE_COMMON)
 	$(call slice_stage,route)
 
+# The last setup misses are repaired on the routed design, with its extracted parasitics.
+slice-eco: $(SLICE_BUILD)/9_eco.odb
+$(SLICE_BUILD)/9_eco_groute.odb: $(SLICE_BUILD)/9_route.odb flow/slice/eco.tcl $(SLICE_STAGE_COMMON)
+	$(call slice_stage,eco)
+$(SLICE_BUILD)/9_eco.odb: $(SLICE_BUILD)/9_eco_groute.odb flow/slice/eco_route.tcl $(SLICE_COMMON)
+	$(call slice_stage,eco_route)
+
 slice-final: $(SLICE_BUILD)/final.odb
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/9_route.odb flow/slice/final.tcl $(SLICE_STAGE_COMMON)
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/9_eco.odb flow/slice/final.tcl $(SLICE_STAGE_COMMON)
 	$(call slice_stage,final)
 
 # The layer map's LEF paths count from the DEF's folder, so the technology file is written beside it.

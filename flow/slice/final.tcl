@@ -2,7 +2,7 @@ source flow/slice/settings.tcl
 source flow/common/platform.tcl
 source flow/slice/report.tcl
 read_corners {SS FF}
-read_db $build/9_route.odb
+read_db $build/9_eco.odb
 
 # FINAL DATABASE
 # The database and DEF are written before extraction, which drops the router's patches.

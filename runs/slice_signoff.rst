@@ -1,0 +1,90 @@
+First whole sign-off run of the slice
+=====================================
+
+The slice was rebuilt from its frozen RTL with two changes to its grid and margins, routed, and
+taken through a whole ``signoff run signoff/wb_slice.toml`` (commit 16667bf for the stages, RTL
+of 074b98c). The verdict is SIGNOFF FAIL: 24 checks pass, ``slack`` is open, and ``rtl``, ``ir``,
+``electrical`` and ``record`` fail.
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 1922 s
+           fail outputs: 25 of 406 outputs differ from the RTL: pwr_state[0], pwr_state[1], dfi_address[0], ...
+           fail registers: 2044 of 5519 registers' next states differ from the RTL: u_bank_table.act_wait[10][0], ...
+   FAIL  ir           2 of 4 items passed, 1149 s
+           fail pending/drop/VDD: nothing fails under the pending row wb_slice:ir:drop/VDD: remove the row
+   FAIL  electrical   7 of 13 items passed, 309 s
+           fail slew/func/SS: 1 pins over; worst u_scheduler/col_entry[5]$_DFF_P_/D 0.326 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed, 315 s
+           fail setup/func/SS: -0.019835 ns (at least 0), u_read_queue/head_bank[1]$_DFF_P_/QN to u_scheduler/col_col[0]$_DFF_P_/D; 42 of 12392 endpoints miss, by 0.2772 ns in all
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for wb_slice: run once with --record, and commit it
+
+Changes since the first route
+-----------------------------
+
+* **Grid.** An estimate on the clock-tree database (OpenROAD's analyze_power_grid with 2.5 mW on
+  each macro and an input activity of 0.2) put the worst drop at 0.47% of VDD in the rows of DFI
+  output buffers along the south edge, once the macros had straps of their own at 1.08 um. M5
+  straps at 2.7 um instead of 5.4 um brought the estimate to 0.22%. Sign-off now reads 0.169%
+  (1.18 mV) against the slice's 0.4%, where the first route read 0.71%.
+* **Margins.** Global routing repairs setup with 25 ps of margin. A 25 ps hold margin added 4,101
+  hold buffers and the incremental global route then stopped on congestion (GRT-0232), so hold
+  keeps 15 ps.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first route (a8292c8 stages)
+     - this run
+   * - setup at SS, func
+     - -21.4 ps
+     - -19.8 ps (42 endpoints, TNS -277 ps)
+   * - hold at FF
+     - not read
+     - +6.6 ps
+   * - static drop, VDD
+     - 0.71%
+     - 0.169%
+   * - insertion at SS, skew
+     - 249 to 278 ps, 29.7 ps
+     - 226.6 to 262.4 ps, mean 241.4 ps, 35.7 ps
+   * - DFI and port registers from the mean
+     - not read
+     - 14.8 ps
+   * - power at TT, workload
+     - not read
+     - 60.5 mW (macros 44.5 mW)
+   * - router violations, DRC
+     - 0, not run
+     - 0, 0 (36 of 162 windows)
+   * - placed cells, utilisation
+     - 58%
+     - 52,470, 58.3%
+
+The missed setup paths run from the read queue's head bank through a buffer that drives 88 loads
+and a 205 ps wire into the bank table's ready multiplexer, and on into the column pick. The
+electrical miss is one register input at 326 ps of slew. Both are left to an ECO stage on the
+routed database (flow/slice/eco.tcl), which repairs slew and then setup on the extracted design
+and routes the changed nets again. Its first try met setup at +10.6 ps with ten resized cells and
+one cloned gate, and then the router stopped with a crash (signal 11) in pin access in the same
+session, so the router now runs in a stage of its own.
+
+The ``rtl`` check compares the final netlist with the RTL as the command reads it. It could not
+pair 298 of the RTL's registers with the netlist's, and the 2,044 registers and 25 outputs
+downstream are reported as differing. The cause is in the names: synthesis stores each of the bank
+table's 32 x 7-bit timer arrays (``act_wait``, ``col_wait``, ``pre_wait``) as 16 registers of 14
+bits, so the netlist has ``act_wait[0][0]`` to ``act_wait[0][13]`` where the RTL has
+``act_wait[0][0]`` to ``[6]`` and ``act_wait[1][0]`` to ``[6]``. ``equiv`` proves the final
+netlist equal to the synthesised one, and ``gatesim`` passes all 12 bench runs on both netlists
+from four starts each. Timers declared per bank inside the generate loop, or synthesis without
+that memory merge, would keep the names. Either needs a new synthesis and route of the slice, so
+the check stays open for now.
+
+The macros count the power that their Liberty view gives, 4.45 mW each at the workload (1.345 pJ
+on each edge of each of their two clocks), which is more than the 2.5 mW that the requirements
+set. ``power.macro_mw`` is not set, because the command adds it on top of the Liberty figure.

@@ -94,12 +94,13 @@ slice-route: $(SLICE_BUILD)/9_route.odb
 $(SLICE_BUILD)/9_route.odb: $(SLICE_BUILD)/8_global_route.odb flow/slice/route.tcl $(SLICE_COMMON)
 	$(call slice_stage,route)
 
-# The last setup misses are repaired on the routed design, with its extracted parasitics.
+# The last setup misses are repaired on the routed design, with its extracted parasitics, by
+# threshold swaps that leave the routing as it is.
 slice-eco: $(SLICE_BUILD)/9_eco.odb
-$(SLICE_BUILD)/9_eco_groute.odb: $(SLICE_BUILD)/9_route.odb flow/slice/eco.tcl $(SLICE_STAGE_COMMON)
+$(SLICE_BUILD)/eco_swaps.txt: $(SLICE_BUILD)/9_route.odb flow/slice/eco.tcl $(SLICE_STAGE_COMMON)
 	$(call slice_stage,eco)
-$(SLICE_BUILD)/9_eco.odb: $(SLICE_BUILD)/9_eco_groute.odb flow/slice/eco_route.tcl $(SLICE_COMMON)
-	$(call slice_stage,eco_route)
+$(SLICE_BUILD)/9_eco.odb: $(SLICE_BUILD)/eco_swaps.txt flow/slice/eco_apply.tcl $(SLICE_COMMON)
+	$(call slice_stage,eco_apply)
 
 slice-final: $(SLICE_BUILD)/final.odb
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/9_eco.odb flow/slice/final.tcl $(SLICE_STAGE_COMMON)

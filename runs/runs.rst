@@ -68,6 +68,26 @@ cells and macros over the core.
      - not run
      - not run
      - 65,669, 59%
+   * - slice, first whole sign-off
+     - ``wb_slice``
+     - 16667bf (RTL of 074b98c)
+     - GDS and sign-off, SIGNOFF FAIL
+     - -19.8
+     - -277
+     - +6.6 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 52,470, 58.3%
+   * - slice, threshold ECO
+     - ``wb_slice``
+     - 80da280
+     - GDS, second whole sign-off
+     - +13.6 (flow)
+     - 0.0
+     - +5.8 at FF (flow)
+     - 0
+     - 0 router
+     - 52,470, 58.3%
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL.
@@ -81,3 +101,5 @@ Records
 * *First clock tree and routing of the slice*: insertion, skew and the router's convergence.
 * *Placed timing of the top*: the four causes of the top's placed misses and the fixes that met
   timing.
+* *First whole sign-off run of the slice*: the grid and margin changes, the checks that failed and
+  the threshold ECO.

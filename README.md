@@ -23,28 +23,33 @@ in signoff/pending.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice drain rate, peak workload | at least 25.6 GB/s | 25.60 GB/s | slice bench `test=workload`, 074b98c |
-| top drain rate, drain from full queues | at least 25.6 GB/s | 25.60 GB/s, slowest slice | top bench `test=workload`, 074b98c |
-| fabric port rate | one beat a cycle | 1.000 beats a cycle, writes alone | top bench `test=stream`, 074b98c |
-| page-hit read, fabric port to DFI command | at most 8 cycles | 7 cycles | top bench `test=latency`, 074b98c |
-| slice cells | 30,000 planned, 60,000 locked (x1.5) | 47,691 at `WQ_DEPTH` 32 | first synthesis, cf26c53 |
-| top cells, own logic | 20,000 planned, 40,000 locked (x1.5) | 53,785 | top synthesis, 1a72bb0 |
+| slice drain rate, peak workload | at least 25.6 GB/s | 25.60 GB/s | slice sign-off, 2nd whole run, 80da280 |
+| top drain rate, drain from full queues | at least 25.6 GB/s | 25.60 GB/s, slowest slice | top bench `test=workload`, 44c151d |
+| fabric port rate | one beat a cycle | 1.000 beats a cycle, writes alone | top bench `test=stream`, 44c151d |
+| page-hit read, fabric port to DFI command | at most 8 cycles | 7 cycles | top bench `test=latency`, 44c151d |
+| slice cells | 30,000 planned, 60,000 locked | 48,050 synthesised, 52,470 placed at `WQ_DEPTH` 32 | slice sign-off, 2nd whole run, 80da280 |
+| top cells, own logic | 20,000 planned, 40,000 locked | 53,809 synthesised, 65,669 placed | "top, placement timing", 36686d8 |
 | `WQ_DEPTH` | 32 to 64 | 32 | first synthesis, cf26c53 |
-| slice utilisation | 53% at the outline | 55% placed | "slice, WQ_DEPTH 32", e0e2d73 |
+| slice utilisation | 53% at the outline | 58.3% routed | slice sign-off, 2nd whole run, 80da280 |
 | top outline | about 690 x 290 um planned | 811.78 x 296.73 um | "top, first placement", 1a72bb0 |
-| slice placed WNS at SS | -62 ps or better | 0 ps | "slice, WQ_DEPTH 32", e0e2d73 |
+| slice placed WNS at SS | -62 ps or better | -0.3 ps placed, +0.7 ps after the clock tree | slice detailed placement and clock tree, 16667bf |
 | top placed WNS at SS | -62 ps or better | +1.7 ps, TNS 0 | "top, placement timing", 36686d8 |
-| SLVT share | at most 35% a level | slice 16.7%, top 19.8% placed | the placement runs above |
-| slice coverage | 90% lines and branches | 99.8% and 99.3% | slice bench, 2904c79 |
-| slice mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | slice bench, 2904c79 |
-| top coverage | 90% lines and branches | 98.2% and 97.7% | top bench on the RTL of 1a72bb0 |
-| top mutants | 26 of 30, 14 of 20 | 20 of 30, 14 of 20 (open) | top bench on the RTL of 1a72bb0 |
-| ctl_clk insertion, skew | 595 ps, 100 ps from the cluster pin | slice alone 249 to 278 ps, skew 29.7 ps (plan 290 ps in the slice); cluster not yet measured | "slice, first route", e0e2d73 |
-| static IR drop | 3% at 1.25 x peak | not yet measured | |
+| slice routed setup at SS, hold at FF | 0 ps | +13.6 ps and +5.8 ps after the ECO (-19.8 ps before it), flow figures | slice final stage, 80da280 |
+| SLVT share | at most 35% a level | slice 16.6% routed, top 19.8% placed | scripts/slvt_share.tcl on those databases |
+| slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.169% (1.18 mV) on VDD | slice sign-off, 1st whole run, 16667bf |
+| slice power at the peak workload | estimate only | 60.5 mW at TT, 44.5 mW of it in the macros | slice sign-off, 1st whole run |
+| ctl_clk insertion and skew in the slice | 290 ps planned | 226.6 to 262.4 ps at SS, skew 35.7 ps | slice final stage |
+| ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | not measured on a routed top (open) | |
+| top static IR drop | 2.0% at the peak | not measured (open) | |
+| slice coverage | 90% lines and branches | 100% and 99.7% | slice sign-off, 1st whole run |
+| slice mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | slice sign-off, 1st whole run |
+| top coverage | 90% lines and branches | 98.96% and 97.95% | top bench, 44c151d |
+| top mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | top bench, 44c151d |
 
 The top is larger than its estimate because its four write data FIFOs and eight crossbar
 outputs, fixed by the specification, hold about 13,000 flops; runs/first_synthesis.rst gives
-the counts by unit.
+the counts by unit. The macros' power is what their Liberty view states, 4.45 mW each at the
+workload, which is more than the 2.5 mW that the requirements set (runs/slice_signoff.rst).
 
 ## RTL freeze
 
@@ -57,11 +62,16 @@ level) runs in CI.
 
 ## Open items
 
-- The top bench catches 20 of 30 drawn mutants (26 needed).
-- The slice has been routed once, on the RTL before the age-limit fix: setup at SS -21.4 ps after
-  extraction, static drop 0.71% against its 0.4% share (runs/slice_first_route.rst). No level has
-  a whole sign-off run, cluster IR figures or flat timing yet.
-- Both levels are larger than estimated (47,691 and 53,785 cells against 30,000 and 20,000),
+- The slice's whole sign-off run fails the `rtl` check: synthesis merges the bank table's timer
+  arrays into registers of twice the width, so the check cannot pair them with the RTL's. The
+  final netlist is proved equal to the synthesised one, and every bench run passes on both.
+- The top has a clock tree (built with the slice's clock-tree views: latest arrival 571 ps at
+  SS, skew 68.6 ps over every ctl_clk register of the cluster, estimates) but is not routed. Its
+  first global route did not converge, so it has no GDS, no whole sign-off run, no IR figure and
+  no flat timing yet.
+- `make signoff` has not yet been run from a clean checkout; the stages were run by their own
+  make targets.
+- Both levels are larger than estimated (48,050 and 53,809 cells against 30,000 and 20,000),
   within the locked bars; runs/first_synthesis.rst says why.
 
 ## Tools

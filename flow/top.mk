@@ -66,3 +66,55 @@ $(TOP_BUILD)/images/placed.png: $(TOP_BUILD)/6_detail_place.odb flow/top/image.t
 	$(call top_stage,image)
 	klayout -zz -r flow/common/layout_image.py -rd def_file=$(TOP_BUILD)/6_detail_place.def \
 		-rd "lefs_list=$(TOP_LEFS)" -rd image_file=$@ -rd width=1800 -rd height=640
+
+.PHONY: top-cts top-groute top-route top-final top-gds top-route-image top-views
+TOP_STAGE_COMMON = flow/top/report.tcl $(TOP_SDC) $(TOP_COMMON)
+
+top-cts: $(TOP_BUILD)/7_cts.odb
+$(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_detail_place.odb flow/top/cts.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,cts)
+
+top-groute: $(TOP_BUILD)/8_global_route.odb
+$(TOP_BUILD)/8_global_route.odb: $(TOP_BUILD)/7_cts.odb flow/top/global_route.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,global_route)
+
+top-route: $(TOP_BUILD)/9_route.odb
+$(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_global_route.odb flow/top/route.tcl $(TOP_COMMON)
+	$(call top_stage,route)
+
+top-final: $(TOP_BUILD)/final.odb
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_route.odb flow/top/final.tcl $(TOP_STAGE_COMMON)
+	$(call top_stage,final)
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+
+# The slice goes in as its own routed GDS. Its register files have no layout, as in the slice's GDS.
+SLICE_GDS ?= build/slice/final.gds
+TOP_GDS_FILES = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds) \
+	$(SLICE_GDS)
+top-gds: $(TOP_BUILD)/final.gds
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_GDS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP_BUILD)/klayout.lyt \
+		--lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f "gds: %e s, %M kB" -a -o $(TOP_BUILD)/logs/runtime.txt \
+		klayout -zz -rd design_name=kunzite_wb -rd in_def=$(TOP_BUILD)/final.def \
+		-rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1)
+
+top-route-image: $(TOP_BUILD)/images/routed.png
+$(TOP_BUILD)/images/routed.png: $(TOP_BUILD)/final.odb flow/common/layout_image.py
+	mkdir -p $(TOP_BUILD)/images
+	klayout -zz -r flow/common/layout_image.py -rd def_file=$(TOP_BUILD)/final.def -rd routed=1 \
+		-rd "lefs_list=$(TOP_LEFS)" -rd image_file=$@ -rd width=1800 -rd height=640
+
+# One session a corner, so that no view takes another corner's clock-to-output.
+TOP_CORNERS = SS TT FF
+top-views: $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/kunzite_wb_$(corner).lib) $(TOP_BUILD)/views/kunzite_wb.lef
+$(TOP_BUILD)/views/kunzite_wb_%.lib: $(TOP_BUILD)/final.odb flow/top/views.tcl $(TOP_SDC) $(TOP_COMMON)
+	mkdir -p $(TOP_BUILD)/views $(TOP_BUILD)/logs
+	TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) TOP_THREADS=$(TOP_THREADS) TOP_CORNER=$* \
+		/usr/bin/time -f "views_$*: %e s, %M kB" -a -o $(TOP_BUILD)/logs/runtime.txt \
+		openroad -no_init -no_splash -exit flow/top/views.tcl > $(TOP_BUILD)/logs/views_$*.log 2>&1 \
+		|| (tail -20 $(TOP_BUILD)/logs/views_$*.log; exit 1)
+$(TOP_BUILD)/views/kunzite_wb.lef: $(TOP_BUILD)/views/kunzite_wb_SS.lib

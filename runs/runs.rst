@@ -88,6 +88,16 @@ cells and macros over the core.
      - 0
      - 0 router
      - 52,470, 58.3%
+   * - top, clock tree
+     - ``kunzite_wb``
+     - stages of this record on 36686d8
+     - clock tree; global route stopped
+     - -1.2
+     - -0.002
+     - +4.7 at FF
+     - 338,841 (not converged)
+     - not run
+     - 59%
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL.
@@ -103,3 +113,5 @@ Records
   timing.
 * *First whole sign-off run of the slice*: the grid and margin changes, the checks that failed and
   the threshold ECO.
+* *Clock tree and first global route of the top*: the cluster's insertion and skew on estimates,
+  and where global routing overflowed.

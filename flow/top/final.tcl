@@ -1,0 +1,37 @@
+source flow/top/libraries.tcl
+source flow/top/report.tcl
+read_slice_corners {SS FF}
+read_db $build/9_route.odb
+
+# FINAL DATABASE
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]
+            || [string match DECAP* [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $build/final.v
+
+# ROUTED TIMING
+set ::clock_tree_built 1
+read_sdc flow/top/func.sdc
+set_propagated_clock [all_clocks]
+# The platform leaves M8 and M9 without resistance, which stops any analysis over the straps
+# (PSM-0021). They take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+# The timer leaves extracted wires out until they are read back from the SPEF. Each corner reads it
+# for itself, since a single read left fast-corner hold a few ps from sign-off's.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $build/final.spef
+}
+report_stage route {SS FF}

@@ -14,10 +14,10 @@ The placed cluster: fabric ports and crossbar in the spine at the top, the eight
 as their abstracts) in one row, and the clamp strips along the south edge (run "top, placement
 timing" of runs/runs.rst, commit 36686d8).
 
-**Status: not signed off.** Both levels are at full size and placed, and both meet timing at SS
-after placement. The slice meets its timing through its clock tree and global route and routes
-with no violation. No level has been through a whole sign-off run yet, and the open items stand
-in signoff/pending.
+**Status: not signed off.** Both levels are at full size and meet timing at SS after placement.
+The slice is routed to GDS, and its whole sign-off run (commit 80da280) is SIGNOFF OPEN, with the
+`rtl` check and one slew over its limit in signoff/pending. The top has a clock tree but is not
+routed, and has had no whole sign-off run.
 
 ## Targets
 
@@ -39,7 +39,7 @@ in signoff/pending.
 | slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.169% (1.18 mV) on VDD | slice sign-off, 1st whole run, 16667bf |
 | slice power at the peak workload | estimate only | 60.5 mW at TT, 44.5 mW of it in the macros | slice sign-off, 1st whole run |
 | ctl_clk insertion and skew in the slice | 290 ps planned | 226.6 to 262.4 ps at SS, skew 35.7 ps | slice final stage |
-| ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | not measured on a routed top (open) | |
+| ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 571 ps and 68.6 ps at SS on the top's clock tree, estimates (open) | "top, clock tree", runs/top_clock_tree.rst |
 | top static IR drop | 2.0% at the peak | not measured (open) | |
 | slice coverage | 90% lines and branches | 100% and 99.7% | slice sign-off, 1st whole run |
 | slice mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | slice sign-off, 1st whole run |
@@ -66,9 +66,12 @@ level) runs in CI.
   arrays into registers of twice the width, so the check cannot pair them with the RTL's. The
   final netlist is proved equal to the synthesised one, and every bench run passes on both.
 - The top has a clock tree (built with the slice's clock-tree views: latest arrival 571 ps at
-  SS, skew 68.6 ps over every ctl_clk register of the cluster, estimates) but is not routed. Its
-  first global route did not converge, so it has no GDS, no whole sign-off run, no IR figure and
-  no flat timing yet.
+  SS, skew 68.6 ps over every ctl_clk register of the cluster, port registers up to 38 ps from
+  the mean against 30, estimates) but is not routed. Its first global route overflowed at the
+  slices' north edges and around the crossbar and was stopped, so the top has no GDS, no whole
+  sign-off run, no IR figure and no flat timing yet (runs/top_clock_tree.rst).
+- The slice's whole sign-off run is SIGNOFF OPEN with two items: the `rtl` check below, and one
+  register input at 326 ps of slew against 320 ps.
 - `make signoff` has not yet been run from a clean checkout; the stages were run by their own
   make targets.
 - Both levels are larger than estimated (48,050 and 53,809 cells against 30,000 and 20,000),
@@ -99,12 +102,17 @@ placement. Other targets:
 | `make slice-detail` | slice synthesis, floorplan, power grid, scan, placement |
 | `make slice-views` | the slice's LEF and one Liberty view a corner |
 | `make top-detail-place` | the same for the top, on the slice's views |
-| `make slice-final slice-gds` | the slice's clock tree, routing, final database and GDS |
+| `make slice-final slice-gds` | the slice's clock tree, routing, threshold ECO, final database and GDS |
+| `make slice-early-views` | the slice's views from its clock tree, for placing the top while the slice routes |
+| `make top-gds top-views` | the top's clock tree, routing, final database, GDS and views (not yet run through) |
+| `make signoff` | both levels from RTL to GDS, the sign-off command at each, and `make scripts` |
 | `make flow-faults` | shows each flow check stopping on a bad input |
 | `make model`, `make model-faults` | the Murphi models, and their seeded faults |
-| `make scripts` | the project's own checks: four-state reset, SLVT share, scan flush, flat timing |
+| `make scripts` | the project's own checks: four-state reset, SLVT share, scan flush, flat timing, power cycle |
 
-`build/` holds every result; it may be a link to a cache folder.
+`build/` holds every result; it may be a link to a cache folder. runs/signoff.csv is written by
+`signoff run signoff/wb_slice.toml --record` and holds the recorded figures that the sign-off's
+`record` check compares.
 
 ## Documents
 

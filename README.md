@@ -31,6 +31,7 @@ routed, and has had no whole sign-off run.
 | top cells, own logic | 20,000 planned, 40,000 locked | 53,809 synthesised, 65,669 placed | "top, placement timing", 36686d8 |
 | `WQ_DEPTH` | 32 to 64 | 32 | first synthesis, cf26c53 |
 | slice utilisation | 53% at the outline | 58.3% routed | slice sign-off, 2nd whole run, 80da280 |
+| top utilisation | set by the slice row | 59% placed, slices counted | "top, placement timing", 36686d8 |
 | top outline | about 690 x 290 um planned | 811.78 x 296.73 um | "top, first placement", 1a72bb0 |
 | slice placed WNS at SS | -62 ps or better | -0.3 ps placed, +0.7 ps after the clock tree | slice detailed placement and clock tree, 16667bf |
 | top placed WNS at SS | -62 ps or better | +1.7 ps, TNS 0 | "top, placement timing", 36686d8 |

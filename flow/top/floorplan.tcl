@@ -113,12 +113,19 @@ for {set port 0} {$port < 4} {incr port} {
 }
 
 # The crossbar sits at the spine centre, so that no request leg to a slice exceeds about 300 um.
+# Its region starts 12 um above the slices: the band below it is left to the buses as they turn down
+# to the slice pins, and to the handshake clamps north of each slice.
 set first_slice [lindex $slices 0 1]
 set driver [[[$first_slice findITerm req_valid] getNet] getFirstOutput]
 set crossbar [lindex [split [[$driver getInst] getName] /] 0]
 set crossbar_width 260.0
-add_region crossbar [list [expr {$centre_x - $crossbar_width / 2}] [expr {$spine_bottom + 4}] \
-    [expr {$centre_x + $crossbar_width / 2}] [expr {$die_height - $fabric_depth - 4}]] [module_cells $crossbar]
+set row_height 0.27
+set crossbar_x0 [expr {$centre_x - $crossbar_width / 2}]
+set crossbar_x1 [expr {$centre_x + $crossbar_width / 2}]
+set crossbar_y0 [expr {$row_height * ceil(($spine_bottom + 12.0) / $row_height)}]
+set crossbar_y1 [expr {$row_height * floor(($die_height - $fabric_depth - 2.0) / $row_height)}]
+add_region crossbar [list $crossbar_x0 $crossbar_y0 $crossbar_x1 $crossbar_y1] [module_cells $crossbar]
+
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

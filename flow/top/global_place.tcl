@@ -43,6 +43,33 @@ foreach bterm [$block getBTerms] {
 # repaired after placement instead.
 global_placement -density 0.6
 
+# CROSSBAR SPREAD
+# Placed freely, the crossbar's cells gather in a band about 15 um tall at the foot of its region,
+# pulled down by the 4,544 nets to the slices, and global routing then overflowed along the slices'
+# north edges, where every bus to a slice ran in the same 30 um. Blocked rows in the region, which
+# would spread the cells, make the placer diverge (GPL-0304). So the band is stretched over the
+# region's whole height, keeping each cell's x and the cells' order in y, and detailed placement
+# legalises it. The buses then leave the crossbar at every height of the spine.
+set region [$block findRegion crossbar]
+set box [lindex [$region getBoundaries] 0]
+set region_low [$box yMin]
+set region_high [$box yMax]
+set members [[$block findGroup crossbar] getInsts]
+set ys [lmap inst $members { lindex [$inst getLocation] 1 }]
+set band_low [tcl::mathfunc::min {*}$ys]
+set band_high [tcl::mathfunc::max {*}$ys]
+set row [ord::microns_to_dbu 0.27]
+set scale [expr {double($region_high - $region_low - $row) / max(1, $band_high - $band_low)}]
+if {$scale > 1.0} {
+    foreach inst $members y $ys {
+        set x [lindex [$inst getLocation] 0]
+        $inst setLocation $x [expr {$region_low + int(($y - $band_low) * $scale)}]
+    }
+}
+puts [format "crossbar: band %.1f to %.1f um stretched over %.1f to %.1f um" \
+    [ord::dbu_to_microns $band_low] [ord::dbu_to_microns $band_high] \
+    [ord::dbu_to_microns $region_low] [ord::dbu_to_microns $region_high]]
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

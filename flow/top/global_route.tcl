@@ -31,7 +31,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # slice. The hold margin is smaller, because every ps of it adds thousands of endpoints at the top.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin 25
-repair_timing -hold -hold_margin 10
+repair_hold 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

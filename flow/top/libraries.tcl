@@ -17,3 +17,14 @@ proc read_slice_corners {corners} {
         if {[llength $corners] == 1} { read_liberty $view } else { read_liberty -corner $corner $view }
     }
 }
+
+# HOLD REPAIR
+# The platform bars the library's hold buffers (HB1xp67 to HB4xp67) with the other small cells. Hold
+# repair may use them, since one gives the delay of three or four BUFx2, and they are barred again
+# afterwards, so that no other repair takes them for a buffer.
+proc repair_hold {margin} {
+    set cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $cells
+}

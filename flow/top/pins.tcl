@@ -39,6 +39,6 @@ set_io_pin_constraint -pin_names [get_ports ctl_rst_n] -region bottom:[expr {$ce
 
 # CLOCK
 # ctl_clk enters in the middle of the south edge, at the foot of the centre channel.
-place_pin -pin_name ctl_clk -layer M5 -location [list $centre_x 0] -pin_size {0.024 0.4}
+place_pin -pin_name ctl_clk -layer M5 -location [list $centre_x 0] -pin_size {0.024 0.4} -force_to_die_boundary
 
 place_pins -hor_layers M4 -ver_layers M5

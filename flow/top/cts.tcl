@@ -62,49 +62,12 @@ foreach iterm [$clock_net getITerms] {
 set south_taps [lsort -real -index 0 $south_taps]
 puts "cts: [llength $south_taps] registers below the spine"
 
-# FABRIC INPUT REGISTERS
-# The registers that capture the fabric inputs, straight or behind a port buffer, get a tree of their
-# own for each port, brought to 15 ps before the top's mean arrival. The inputs' hold budget counts
-# from the mean, so a register clocked at the mean or later needs hold buffers on every bit, and the
-# plan allows port registers 30 ps either side of it.
-set fabric_early 15.0
-set fabric_taps [dict create]
-foreach bterm [$block getBTerms] {
-    if {![regexp {^fab(\d)_} [$bterm getName] -> port] || [$bterm getIoType] ne "INPUT"} continue
-    set nets [list [$bterm getNet]]
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend nets [[[$iterm getInst] findITerm Y] getNet]
-        }
-    }
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} continue
-            set clock_pin [$inst findITerm CLK]
-            if {$clock_pin eq "NULL" || [$clock_pin getNet] ne $clock_net} {
-                error "[$inst getName] captures [$bterm getName] but is not clocked from ctl_clk"
-            }
-            dict lappend fabric_taps $port $clock_pin
-        }
-    }
-}
-set fabric_count 0
-dict for {port pins} $fabric_taps {
-    dict set fabric_taps $port [lsort -unique $pins]
-    incr fabric_count [llength [dict get $fabric_taps $port]]
-}
-puts "cts: $fabric_count fabric input registers on [dict size $fabric_taps] ports"
-
-# Both kinds of tap and the fabric input registers stay off ctl_clk while the register tree is
-# built, so that the tree builder gives none of them a tree of its own.
+# Both kinds of tap stay off ctl_clk while the register tree is built, so that the tree builder
+# gives neither a tree of its own.
 foreach tap [concat $slice_taps $south_taps] {
     set iterm [lindex $tap 2]
     if {[$iterm getNet] ne $clock_net} { error "[[$iterm getInst] getName] is not clocked from ctl_clk" }
     $iterm disconnect
-}
-dict for {port pins} $fabric_taps {
-    foreach iterm $pins { $iterm disconnect }
 }
 
 # REGISTER TREES
@@ -166,56 +129,6 @@ proc buffer_leg {loads points cell name} {
 # tree's heads are what the pin drives once the tree is built.
 set register_loads [net_loads $clock_net]
 foreach tap [concat $slice_taps $south_taps] { [lindex $tap 2] connect $clock_net }
-
-# FABRIC TREES
-# Each port's input registers get a tree of two levels, built here: a buffer at their centre drives
-# a leaf buffer for each group of at most fabric_leaf registers, the groups cut by columns in x and
-# then in y. A second run of the tree builder in the session stopped in characterisation (CTS-0065).
-set fabric_leaf 24
-set fabric_heads [dict create]
-set clock_master [[ord::get_db] findMaster $clock_buffer]
-
-proc centre_of {iterms} {
-    set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
-    set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
-    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
-
-# A clock buffer at a point (dbu), its input on net from and its output on a new net, which is returned.
-proc clock_driver {name point from} {
-    global block clock_master
-    set buffer [odb::dbInst_create $block $clock_master $name]
-    $buffer setLocation {*}[lmap value $point {expr {int($value)}}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $from
-    [$buffer findITerm Y] connect $net
-    return $net
-}
-
-dict for {port pins} $fabric_taps {
-    set port_net [clock_driver fabric_clock_$port [centre_of $pins] $clock_net]
-    dict set fabric_heads $port [get_pins fabric_clock_$port/A]
-    set columns [expr {max(1, int(round(sqrt(double([llength $pins]) / $fabric_leaf))))}]
-    set by_x [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $pins]
-    set per_column [expr {int(ceil(double([llength $by_x]) / $columns))}]
-    set leaf 0
-    for {set first 0} {$first < [llength $by_x]} {incr first $per_column} {
-        set column [lrange $by_x $first [expr {$first + $per_column - 1}]]
-        set by_y [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $column]
-        set groups [expr {int(ceil(double([llength $by_y]) / $fabric_leaf))}]
-        set size [expr {int(ceil(double([llength $by_y]) / $groups))}]
-        for {set start 0} {$start < [llength $by_y]} {incr start $size} {
-            set group [lrange $by_y $start [expr {$start + $size - 1}]]
-            set leaf_net [clock_driver fabric_clock_${port}_$leaf [centre_of $group] $port_net]
-            foreach iterm $group { $iterm connect $leaf_net }
-            incr leaf
-        }
-    }
-    puts "cts: fabric port $port, [llength $pins] registers on $leaf leaf buffers"
-}
-global_connect
 buffer_leg [net_loads $clock_net] [list [list $port_x $trunk_y]] $clock_buffer clock_root
 
 # STRIP TREES
@@ -350,37 +263,6 @@ if {$first >= 0} {
 
 # SOUTH REGISTERS
 balance south [list $south_head]
-
-# FABRIC INPUT REGISTERS
-# Each port's tree is brought to fabric_early before the top's mean, by delay ahead of its buffer.
-proc fabric_lag {port} {
-    global fabric_taps fabric_early
-    estimate_parasitics -placement
-    set figures [clock_figures SS]
-    set times [lmap iterm [dict get $fabric_taps $port] {pin_arrival [timer_pin $iterm] SS}]
-    return [expr {[dict get $figures top_mean] - $fabric_early - [tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-dict for {port head} $fabric_heads {
-    set first [fabric_lag $port]
-    if {$first <= 0} {
-        puts [format "cts: fabric port %d %.1f ps later than planned at SS, no delay" $port [expr {-$first}]]
-        continue
-    }
-    # The first buffer's delay sets how many follow, and one more pass takes up what is left.
-    set loads [add_delay [list $head] 1]
-    set count 1
-    set left [fabric_lag $port]
-    set step [expr {$first - $left}]
-    if {$step <= 0} { error "a delay buffer ahead of fabric port $port made it no later" }
-    foreach pass {0 1} {
-        set more [expr {round($left / $step)}]
-        if {$more <= 0} break
-        set loads [add_delay $loads $more]
-        incr count $more
-        set left [fabric_lag $port]
-    }
-    puts [format "cts: fabric port %d %.1f ps early at SS, %d delay buffers, %+.1f ps left" $port $first $count $left]
-}
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE

@@ -31,6 +31,10 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # slice. The hold margin is smaller, because every ps of it adds thousands of endpoints at the top.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin 25
+# With parasitics from global routing, hold repair routes the changed nets again after every buffer
+# (updateDirtyRoutes under makeHoldDelay): 2,320 endpoints ran for over 45 minutes and were stopped.
+# Hold paths are short, so it works on placement parasitics.
+estimate_parasitics -placement
 repair_hold 10
 global_route -start_incremental
 detailed_placement

@@ -15,6 +15,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set reports $build/reports
 
+# HOLD REPAIR
+# Hold is repaired with the global route's margin before routing. With parasitics from global
+# routing, hold repair routed the changed nets again after every buffer (updateDirtyRoutes under
+# makeHoldDelay), and 2,320 endpoints ran for over 45 minutes; on placement parasitics after the
+# global route, the detailed placement of its buffers inside an incremental route crashed
+# (signal 11 in GlobalRouter::addDirtyNet). Hold paths are short, so placement parasitics serve.
+estimate_parasitics -placement
+repair_hold 10
+detailed_placement
+
 # GLOBAL ROUTE
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
@@ -28,14 +38,9 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # TIMING REPAIR
 # The setup margin covers the step from the global-route estimate to extracted parasitics, as in the
-# slice. The hold margin is smaller, because every ps of it adds thousands of endpoints at the top.
+# slice.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin 25
-# With parasitics from global routing, hold repair routes the changed nets again after every buffer
-# (updateDirtyRoutes under makeHoldDelay): 2,320 endpoints ran for over 45 minutes and were stopped.
-# Hold paths are short, so it works on placement parasitics.
-estimate_parasitics -placement
-repair_hold 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -98,6 +98,16 @@ cells and macros over the core.
      - 338,841 (not converged)
      - not run
      - 59%
+   * - top, route
+     - ``kunzite_wb``
+     - 4cf4b41 placement, 6c9843d clock tree, f56598a global route
+     - global route (detailed route running)
+     - -88.0 at global route
+     - -230.3
+     - -17.4 at FF
+     - 0
+     - not yet
+     - 83,521 with 14,589 hold buffers, 59%
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL.
@@ -115,3 +125,5 @@ Records
   the threshold ECO.
 * *Clock tree and first global route of the top*: the cluster's insertion and skew on estimates,
   and where global routing overflowed.
+* *Routing of the top*: why global routing overflowed, the crossbar spread that cleared it, the
+  clock-tree figures, the tries at the port registers' clocks, and the global and detailed route.

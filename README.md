@@ -11,13 +11,15 @@ the top `kunzite_wb`.
 <img src="runs/kunzite_wb_placed_small.png" alt="placed kunzite_wb" width="480">
 
 The placed cluster: fabric ports and crossbar in the spine at the top, the eight slices (grey,
-as their abstracts) in one row, and the clamp strips along the south edge (run "top, placement
-timing" of runs/runs.rst, commit 36686d8).
+as their abstracts) in one row, and the clamp strips along the south edge (run "top, route" of
+runs/runs.rst, placement of commit 4cf4b41).
 
-**Status: not signed off.** Both levels are at full size and meet timing at SS after placement.
-The slice is routed to GDS, and its whole sign-off run (commit 80da280) is SIGNOFF OPEN, with the
-`rtl` check and one slew over its limit in signoff/pending. The top has a clock tree but is not
-routed, and has had no whole sign-off run.
+**Status: not signed off.** Both levels are at full size. The slice is routed to GDS, and its
+whole sign-off run (commit 80da280) is SIGNOFF OPEN, with the `rtl` check and one slew over its
+limit in signoff/pending. The top was placed and clock-tree built again with its crossbar spread
+over the spine (placed setup +3.9 ps at SS), and its global route converged with no overflow
+(commit f56598a); it misses setup by 88 ps on four paths at that stage and has not yet had a whole
+sign-off run (runs/top_route.rst).
 
 ## Targets
 
@@ -31,16 +33,16 @@ routed, and has had no whole sign-off run.
 | top cells, own logic | 20,000 planned, 40,000 locked | 53,809 synthesised, 65,669 placed | "top, placement timing", 36686d8 |
 | `WQ_DEPTH` | 32 to 64 | 32 | first synthesis, cf26c53 |
 | slice utilisation | 53% at the outline | 58.3% routed | slice sign-off, 2nd whole run, 80da280 |
-| top utilisation | set by the slice row | 59% placed, slices counted | "top, placement timing", 36686d8 |
+| top utilisation | set by the slice row | 59% placed, slices counted | "top, route", 4cf4b41 |
 | top outline | about 690 x 290 um planned | 811.78 x 296.73 um | "top, first placement", 1a72bb0 |
 | slice placed WNS at SS | -62 ps or better | -0.3 ps placed, +0.7 ps after the clock tree | slice detailed placement and clock tree, 16667bf |
-| top placed WNS at SS | -62 ps or better | +1.7 ps, TNS 0 | "top, placement timing", 36686d8 |
+| top placed WNS at SS | -62 ps or better | +3.9 ps, TNS 0 | "top, route", 4cf4b41 |
 | slice routed setup at SS, hold at FF | 0 ps | +13.6 ps and +5.8 ps after the ECO (-19.8 ps before it), flow figures | slice final stage, 80da280 |
 | SLVT share | at most 35% a level | slice 16.6% routed, top 19.8% placed | scripts/slvt_share.tcl on those databases |
 | slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.169% (1.18 mV) on VDD | slice sign-off, 1st whole run, 16667bf |
 | slice power at the peak workload | estimate only | 60.5 mW at TT, 44.5 mW of it in the macros | slice sign-off, 1st whole run |
 | ctl_clk insertion and skew in the slice | 290 ps planned | 226.6 to 262.4 ps at SS, skew 35.7 ps | slice final stage |
-| ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 571 ps and 68.6 ps at SS on the top's clock tree, estimates (open) | "top, clock tree", runs/top_clock_tree.rst |
+| ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 577.7 ps and 85.9 ps at SS at the clock tree, 607.3 ps and 104.5 ps on the global route, estimates (open) | "top, route", runs/top_route.rst |
 | top static IR drop | 2.0% at the peak | not measured (open) | |
 | slice coverage | 90% lines and branches | 100% and 99.7% | slice sign-off, 1st whole run |
 | slice mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | slice sign-off, 1st whole run |
@@ -66,11 +68,12 @@ level) runs in CI.
 - The slice's whole sign-off run fails the `rtl` check: synthesis merges the bank table's timer
   arrays into registers of twice the width, so the check cannot pair them with the RTL's. The
   final netlist is proved equal to the synthesised one, and every bench run passes on both.
-- The top has a clock tree (built with the slice's clock-tree views: latest arrival 571 ps at
-  SS, skew 68.6 ps over every ctl_clk register of the cluster, port registers up to 38 ps from
-  the mean against 30, estimates) but is not routed. Its first global route overflowed at the
-  slices' north edges and around the crossbar and was stopped, so the top has no GDS, no whole
-  sign-off run, no IR figure and no flat timing yet (runs/top_clock_tree.rst).
+- The top's global route converged (runs/top_route.rst), but at that stage setup misses by 88 ps
+  on four paths at SS (two chain inputs of slice 7, the self-refresh hold of slice 7, the clock-gate
+  enables of slices 6 and 7), hold by 17 ps at FF, and on estimates the cluster's latest arrival
+  (607 ps) and skew (104.5 ps) exceed 595 and 100 ps, with port registers up to 55 ps from the mean
+  against 30. Three fixes of the port registers' clocks were tried and failed. The top has no
+  whole sign-off run, no IR figure and no flat timing yet.
 - The slice's whole sign-off run is SIGNOFF OPEN with two items: the `rtl` check below, and one
   register input at 326 ps of slew against 320 ps.
 - `make signoff` has not yet been run from a clean checkout; the stages were run by their own

@@ -30,6 +30,11 @@ pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # ELECTRICAL REPAIR
+# The slices' views carry no slew limit, so the Liberty's 320 ps and the fanout bound of detailed
+# placement are set on the design here too. Without them the global route left the scan input nets
+# to slice 7, which the router takes round the slices, at 635 ps of slew (-88 ps of setup at SS).
+set_max_fanout 24 [current_design]
+set_max_transition 320 [current_design]
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental

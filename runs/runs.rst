@@ -101,7 +101,7 @@ cells and macros over the core.
    * - top, route
      - ``kunzite_wb``
      - 4cf4b41 placement, 6c9843d clock tree, f56598a global route
-     - global route (detailed route running)
+     - global route (detailed route not finished at this record)
      - -88.0 at global route
      - -230.3
      - -17.4 at FF

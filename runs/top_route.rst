@@ -120,3 +120,10 @@ the scan nets because the slices' views carry no slew limit and the stage did no
 Liberty's 320 ps on the design, as detailed placement does; the stage now sets it (commit after
 f56598a), which the routed database below does not have. The clock figures are estimates from the
 global route; the slice clock pins came 8 to 22 ps later than at the clock tree.
+
+Detailed route
+--------------
+
+The detailed route of this global route (flow/top/route.tcl, eight threads) had reached 30% of
+its first pass after 22 minutes, with 11,689 violations and 23 GB in use, when this record was
+written. The top therefore still has no final database, GDS or sign-off run in this record.

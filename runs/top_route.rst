@@ -124,6 +124,10 @@ global route; the slice clock pins came 8 to 22 ps later than at the clock tree.
 Detailed route
 --------------
 
-The detailed route of this global route (flow/top/route.tcl, eight threads) had reached 30% of
-its first pass after 22 minutes, with 11,689 violations and 23 GB in use, when this record was
-written. The top therefore still has no final database, GDS or sign-off run in this record.
+The detailed route of this global route (flow/top/route.tcl, eight threads, 382,286 filler and
+decap cells placed first) finished its first pass in 1 h 53 min with 45,661 violations, at a peak
+of 31 GB (13 h 38 min of processor time). Its repair passes had only begun when this record was
+written, so the top still has no final database, GDS or sign-off run in it. The first pass's
+time, about four times the 30 to 40 minutes seen for tops of half this size, is the budget for the
+next run: a route started early in a session, with its repair passes, takes most of three hours
+at eight threads.

@@ -78,7 +78,10 @@ top-groute: $(TOP_BUILD)/8_global_route.odb
 $(TOP_BUILD)/8_global_route.odb: $(TOP_BUILD)/7_cts.odb flow/top/global_route.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,global_route)
 
+# The detailed route takes twelve threads, which its memory (about 3 GB a thread) allows here.
+TOP_ROUTE_THREADS ?= 12
 top-route: $(TOP_BUILD)/9_route.odb
+$(TOP_BUILD)/9_route.odb: override TOP_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_global_route.odb flow/top/route.tcl $(TOP_COMMON)
 	$(call top_stage,route)
 

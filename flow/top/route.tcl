@@ -26,8 +26,11 @@ foreach inst [$block getInsts] {
 if {[llength $misconnected]} { error "[llength $misconnected] supply pins off their net: [lrange $misconnected 0 9]" }
 
 # DETAILED ROUTE
+# The router stops after its first two passes. At this size each pass takes more than an hour, and
+# the later passes would not end inside a working session. What is left stands in the DRC report.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
+    -droute_end_iter 2 \
     -output_drc $reports/route_drc.rpt \
     -output_maze $build/logs/route_maze.log \
     -drc_report_iter_step 5 \

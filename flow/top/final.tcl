@@ -3,6 +3,20 @@ source flow/top/report.tcl
 read_slice_corners {SS FF}
 read_db $build/9_route.odb
 
+# NAMES
+# Verilog keeps nets and instances in one name space, and the clock tree stage gave some buffers the
+# name of another buffer's net (clock_delay16513 is both). Those buffers are renamed here.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+        $inst rename ${name}_cell
+        incr renamed
+    }
+}
+puts "renamed $renamed instances that shared a net's name"
+
 # FINAL DATABASE
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $build/final.odb

@@ -51,12 +51,26 @@ proc scan_loads {net inversions} {
             set next [[$inst findITerm Y] getNet]
             if {$next ne "NULL"} { lappend found {*}[scan_loads $next [expr {$inversions + 1}]] }
         } elseif {[regexp {^(AND|OR)\d} $master]} {
-            # The cluster's isolation clamps sit between each slice scan output and its port.
+            # The cluster's isolation clamps sit between each slice scan output and its port. Only
+            # buffers are followed behind a clamp, since its output may also feed other logic.
             set next [[$inst findITerm Y] getNet]
-            if {$next eq "NULL"} continue
-            foreach bterm [$next getBTerms] {
-                if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm $inversions] }
-            }
+            if {$next ne "NULL"} { lappend found {*}[scan_ports $next $inversions] }
+        }
+    }
+    return $found
+}
+
+proc scan_ports {net inversions} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm $inversions] }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set next [[$inst findITerm Y] getNet]
+            if {$next ne "NULL"} { lappend found {*}[scan_ports $next $inversions] }
         }
     }
     return $found

@@ -88,3 +88,32 @@ the check stays open for now.
 The macros count the power that their Liberty view gives, 4.45 mW each at the workload (1.345 pJ
 on each edge of each of their two clocks), which is more than the 2.5 mW that the requirements
 set. ``power.macro_mw`` is not set, because the command adds it on top of the Liberty figure.
+
+Whole run after the ECO
+-----------------------
+
+The routed slice after the threshold ECO (stages of 80da280) was run whole again with the pending
+list as it now stands (``signoff run signoff/wb_slice.toml -j 2``, commit f00cb4e, 89 minutes
+beside the top's detailed route). The verdict is SIGNOFF OPEN: 27 checks pass, and ``rtl`` and
+``electrical`` stay open on their pending rows. The run of 80da280 itself had read FAIL, because
+two rows that nothing failed under were still on the list (``slack`` and ``record``); they were
+removed afterwards.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1834 s
+           fail slew/func/SS: 1 pins over; worst u_scheduler/col_entry[5]$_DFF_P_/D 0.326 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 1838 s
+   PASS  ir           2 of 2 items passed, 3366 s
+   PASS  drc          3 of 3 items passed, 4874 s
+   OPEN  rtl          3 of 6 items passed, 5361 s
+           fail outputs: 25 of 406 outputs differ from the RTL: pwr_state[0], pwr_state[1], dfi_address[0], ...
+           fail registers: 2043 of 5094 registers' next states differ from the RTL: u_bank_table.act_wait[10][0], ...
+           fail macros: 10 of 1440 macro inputs differ from the RTL: u_data_store.u_sram9.u_macro/waddr_in[5], ...
+   SIGNOFF OPEN wb_slice (not signed off): 27 passed; open: rtl, electrical
+
+The ``macros`` item of ``rtl`` is new in this run. Its ten inputs are the macros' write-address
+bit 5. At a ``WQ_DEPTH`` of 32 the write queue's ``next_index[5]`` always loads 0 and has no
+reset, so synthesis ties the inputs low where the RTL keeps the register, and the check finds no
+partner for it. The pending row now gives this reason too. Figures of the run: setup +13.6 ps at
+SS, hold +6.6 ps at FF, 60.46 mW at TT.

@@ -108,6 +108,26 @@ cells and macros over the core.
      - 0
      - not yet
      - 83,521 with 14,589 hold buffers, 59%
+   * - slice, whole run after the ECO
+     - ``wb_slice``
+     - stages of 80da280, run at f00cb4e
+     - SIGNOFF OPEN (27 passed; rtl, electrical open)
+     - +13.6
+     - 0.0
+     - +6.6 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 52,470, 58.3%
+   * - top, first detailed route
+     - ``kunzite_wb``
+     - 4cf4b41 placement, 6c9843d clock tree, 4c595b5 global route, aa4852b route, 905eed4 final
+     - routed after three router passes, GDS
+     - -39.2 (flow, extracted)
+     - -60.5
+     - -19.6 at FF
+     - 0
+     - 7,932 router
+     - 83,636, 59%
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL.
@@ -126,4 +146,8 @@ Records
 * *Clock tree and first global route of the top*: the cluster's insertion and skew on estimates,
   and where global routing overflowed.
 * *Routing of the top*: why global routing overflowed, the crossbar spread that cleared it, the
-  clock-tree figures, the tries at the port registers' clocks, and the global and detailed route.
+  clock-tree figures, the tries at the port registers' clocks, the global route with the slew
+  limit, the detailed route stopped after three passes, and the routed timing.
+* *First whole sign-off run of the slice*: also the whole run after the ECO, SIGNOFF OPEN.
+* *The project's own checks*: reset, power cycle, scan flush at both levels, SLVT share, flat
+  timing, and each check failing on its bad input.

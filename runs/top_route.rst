@@ -117,17 +117,114 @@ net from the west edge round the slices, 635 ps of slew at the slice pin), the s
 output ``pwr_sr_hold[7]`` (-44.9 ps, its register 55 ps late on the clock) and the enables of the
 clock gates of slices 6 and 7 (-13.7 and -10.9 ps). The stage's electrical repair did not buffer
 the scan nets because the slices' views carry no slew limit and the stage did not set the
-Liberty's 320 ps on the design, as detailed placement does; the stage now sets it (commit after
-f56598a), which the routed database below does not have. The clock figures are estimates from the
-global route; the slice clock pins came 8 to 22 ps later than at the clock tree.
+Liberty's 320 ps on the design, as detailed placement does. The clock figures are estimates from
+the global route; the slice clock pins came 8 to 22 ps later than at the clock tree.
+
+Global route with the slew limit
+--------------------------------
+
+Commit 4c595b5 sets the Liberty's 320 ps and the fanout bound of 24 on the design ahead of the
+stage's electrical repair. The stage ran again on the same clock-tree database (45 minutes, eight
+threads): hold repair put in 2,061 buffers, the route converged with no overflow, and electrical
+repair buffered 226 nets with 341 buffers, the chain inputs among them.
+
+.. code-block:: text
+
+   global_route SS: setup WNS -89.9 ps, TNS -163.1 ps, hold WNS -1.0 ps
+   global_route SS: cluster registers 473.9 to 578.4 ps, skew 104.5 ps, latest late arrival 607.3 ps
+   global_route SS: 1492 port registers, farthest from the top mean +54.9 ps (u_power_seq/sr_hold_q[0])
+   global_route FF: setup WNS 59.8 ps, TNS 0.0 ps, hold WNS -17.4 ps
+
+The chain input nets now hold their slew, but not their delay: ``scan_in[31]`` runs through 14
+buffers and about 900 um of wire from the west edge to slice 7 and still misses by 89.9 ps. The
+self-refresh hold of slice 7 misses by 51.8 ps, and the clock-gate enables of slices 6 and 7 by
+12.2 and 9.2 ps. Placing the chain ports on the south edge under their slices would shorten the
+first; the second waits on the port registers' clock (see above). The worst hold at FF, -17.4 ps,
+is between crossbar outputs 0 and 2, then fabric port 3's FIFO and input registers (-8.8 ps).
 
 Detailed route
 --------------
 
-The detailed route of this global route (flow/top/route.tcl, eight threads, 382,286 filler and
-decap cells placed first) finished its first pass in 1 h 53 min with 45,661 violations, at a peak
-of 31 GB (13 h 38 min of processor time). Its repair passes had only begun when this record was
-written, so the top still has no final database, GDS or sign-off run in it. The first pass's
-time, about four times the 30 to 40 minutes seen for tops of half this size, is the budget for the
-next run: a route started early in a session, with its repair passes, takes most of three hours
-at eight threads.
+The first detailed route of the earlier global route (eight threads, 382,286 filler and decap cells
+placed first) took 1 h 53 min for its first pass alone, with 45,661 violations, and was still in
+its second pass when that session ended. At that rate a route that converges needs six hours or
+more, longer than a working session. The route stage now runs on twelve threads (its peak memory,
+35 GB, allows it here) and stops after its first three passes; what is left stands in the
+router's DRC report, and the top is taken on to its GDS and sign-off with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - time (12 threads)
+     - violations after it
+   * - pin access
+     - about 8 min
+     -
+   * - 0
+     - 1 h 23 min
+     - 45,964
+   * - 1
+     - 1 h 26 min
+     - 10,524
+   * - 2
+     - 42 min
+     - 7,932
+
+The stage took 3 h 41 min (36 h 50 min of processor time). Most of the 7,932 violations are on M2
+and M3, 3,003 of them M2 end-of-line keep-out:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    129      0     86      0     21      0      1
+   EOL                  0    747      0    113      0    100      0     75      0      1      0
+   Metal Spacing       53    145      0    791      0    146      0    176      0      1      0
+   Recheck             12    389      0    242      0     21      0      0      0      0      0
+   Short                0    396     10    251      0    126      0      2      0      1      0
+   eolKeepOut           0   3003      0    380      0    443      0     65      0      6      0
+
+The global route used 28.5% of M2 and 20.3% of M3 over the whole die, so these are not a matter
+of total demand. Where they lie has not been read yet; the router's report is
+``build/top/reports/route_drc.rpt``.
+
+Routed timing
+-------------
+
+The final stage extracts the routed top and times it with the slices' final views at each corner
+on its own (commit 905eed4, 7 min 47 s):
+
+.. code-block:: text
+
+   route SS: setup WNS -39.2 ps, TNS -60.5 ps, hold WNS -2.7 ps
+   route SS: cluster registers 414.1 to 520.1 ps, skew 106.1 ps, latest late arrival 546.1 ps, top mean +27.9 ps from the slices' mean
+   route SS: 1492 port registers, farthest from the top mean +46.0 ps (u_fabric_port3/in_wdata[75]$_DFF_P_)
+   route FF: setup WNS 135.3 ps, TNS 0.0 ps, hold WNS -19.6 ps
+   route FF: cluster registers 284.0 to 367.3 ps, skew 83.2 ps, latest late arrival 385.6 ps, top mean +10.5 ps from the slices' mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - global route (estimate)
+     - routed, extracted
+   * - setup WNS, TNS
+     - -89.9 ps, -163.1 ps
+     - -39.2 ps, -60.5 ps
+   * - hold WNS at FF
+     - -17.4 ps
+     - -19.6 ps
+   * - latest arrival from the cluster pin (limit 595 ps)
+     - 607.3 ps
+     - 546.1 ps
+   * - skew over every ctl_clk register (limit 100 ps)
+     - 104.5 ps
+     - 106.1 ps
+   * - port register farthest from the mean (limit 30 ps)
+     - +54.9 ps
+     - +46.0 ps
+
+Three setup paths miss: ``scan_in[31]`` to slice 7 (-39.2 ps), a configuration register to slice 7
+(-20.1 ps) and ``scan_in[26]`` to slice 6 (-1.1 ps). The hold misses at FF are the crossbar paths
+above. The slices' clock pins arrive 28 ps ahead of the top's registers at SS, which is what now
+sets the cluster's skew.

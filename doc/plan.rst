@@ -187,8 +187,10 @@ Addresses and commands
 The hash XORs the slice and bank fields with row bits (``addr[23:21]`` and ``addr[25:21]``). A
 stride that steps the low row bits (2 MB to 32 MB) then changes the bank, and up to 8 MB also
 the slice, instead of landing in one bank. Because the row bits are kept as they are, the map is
-invertible and no two lines alias. The column is the lowest field so that a sequential stream
-stays in one open row for 128 lines.
+invertible and no two lines alias. The map covers address bits 37 to 6, which is the 256 GB
+that the eight subchannels hold. Bits 39 and 38 of the fabric address are not read, and neither
+is the byte offset in bits 5 to 0, since every request is a whole line. The column is the lowest
+field so that a sequential stream stays in one open row for 128 lines.
 
 Fixing the phases makes every timing register an exact count of cycles and lets a row command
 and a column command share a cycle. Both DDR5 command forms we use take at most two nCK, so a

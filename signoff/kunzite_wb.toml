@@ -57,6 +57,18 @@ lef = "build/slice/views/wb_slice.lef"
 gds = "build/slice/final.gds"
 lib = { slow = "build/slice/views/wb_slice_SS.lib", typical = "build/slice/views/wb_slice_TT.lib", fast = "build/slice/views/wb_slice_FF.lib" }
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["fab*_cmd_addr[0]", "fab*_cmd_addr[1]", "fab*_cmd_addr[2]", "fab*_cmd_addr[3]",
+         "fab*_cmd_addr[4]", "fab*_cmd_addr[5]", "fab*_cmd_addr[38]", "fab*_cmd_addr[39]"]
+reason = "the hash reads line address bits 37 to 6: every request is a whole 64-byte line, and the eight subchannels hold 256 GB, so bits 39 and 38 select no memory"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "SEQ and NONSEQ transfers are served alike, so only htrans[1] is read"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -35,6 +35,37 @@ Results
    * - SLVT share, slice
      - ``build/slice/final.odb``
      - PASS, 8,715 of 52,470 cells, 16.6% against at most 35%
+   * - SLVT share, top
+     - ``build/top/final.odb`` (905eed4)
+     - PASS, 15,203 of 83,636 cells, 18.2% against at most 35%
+   * - scan flush, cluster, routed
+     - ``build/top/final.odb`` (905eed4) with the slice's final database
+     - PASS, 35 chains, longest 8,482 registers, 96 bits each
+
+Flat timing
+-----------
+
+``scripts/cluster_timing.py`` loads both levels' final netlists in one sta session at each corner,
+with the top's parasitics from its sign-off run and the slice's on each of the eight instances,
+and times every mode. It ran on the top's first whole sign-off run (final stage of 905eed4) and the
+slice's run after the ECO:
+
+.. code-block:: text
+
+   flat timing: FAIL, func SS, setup -80.2 ps, hold -2.7 ps, 8 slices
+   flat timing: FAIL, func FF, setup 137.7 ps, hold -19.6 ps, 8 slices
+   flat timing: FAIL, shift SS, setup 6788.1 ps, hold -65.6 ps, 8 slices
+   flat timing: FAIL, shift FF, setup 7285.0 ps, hold -115.4 ps, 8 slices
+   flat timing: FAIL, slices_off SS, setup 12.5 ps, hold -2.7 ps, 8 slices
+   flat timing: FAIL, slices_off FF, setup 149.1 ps, hold -19.6 ps, 8 slices
+
+The worst setup paths in ``func`` at SS end inside slice 7: configuration registers of the top
+into the slice's configuration registers (``u_config_ctl/working_q[179]`` to
+``u_slice7/u_ingress/cfg[15]``, -80.2 ps) and ``scan_in[31]`` into the slice's chain (-80.0 ps).
+With the slice's timing view, the top's final stage read these paths at -20.1 and -39.2 ps, so
+the view reads them up to 60 ps better than the flat netlist does. The cause has not been traced
+yet. The hold misses are those of the top's own
+sign-off run.
 
 Each check failed once on the bad input made for it (``make scripts-faults``):
 

@@ -185,8 +185,10 @@ and M3, 3,003 of them M2 end-of-line keep-out:
    eolKeepOut           0   3003      0    380      0    443      0     65      0      6      0
 
 The global route used 28.5% of M2 and 20.3% of M3 over the whole die, so these are not a matter
-of total demand. Where they lie has not been read yet; the router's report is
-``build/top/reports/route_drc.rpt``.
+of total demand. Binned by position from the router's report, 5,574 of them lie between y = 200
+and 240 um and 5,738 between x = 300 and 500 um, which is the middle of the crossbar's band in
+the spine. Of all of them, 1,589 involve a supply net. The next placement should spread the
+middle of the crossbar's band further before another full route is started.
 
 Routed timing
 -------------

@@ -6,7 +6,7 @@ import tomllib
 from concurrent.futures import ThreadPoolExecutor
 
 CORNERS = ("SS", "FF")
-THREADS = 4
+THREADS = int(os.environ.get("TIMING_THREADS", "4"))
 
 os.chdir(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 config = sys.argv[1] if len(sys.argv) > 1 else "signoff/kunzite_wb.toml"

@@ -57,6 +57,13 @@ lef = "build/slice/views/wb_slice.lef"
 gds = "build/slice/final.gds"
 lib = { slow = "build/slice/views/wb_slice_SS.lib", typical = "build/slice/views/wb_slice_TT.lib", fast = "build/slice/views/wb_slice_FF.lib" }
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops are swapped in and its three chains stitched by location after placement"
+
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"

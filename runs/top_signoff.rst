@@ -1,0 +1,83 @@
+First whole sign-off run of the top
+===================================
+
+The top was taken from its routed database (router stopped after three passes, see *Routing of
+the top*) through its final stage, GDS and views, and then through a whole ``signoff run
+signoff/kunzite_wb.toml -j 12`` in its three modes (``func``, ``shift``, ``slices_off``) at commit
+905eed4. The slices enter as their final views and GDS from the slice's run after the ECO.
+
+Checks
+------
+
+The run took longer than the others, and this record was first written while it was still in its
+layout checks (``clocks``, ``ir``, ``routing``, ``drc``, ``lvs`` and the rest). The checks below
+are those that had ended by then.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 90 s
+   FAIL  structure    5 of 6 items passed, 224 s
+           fail unread_input: 33 unread inputs not listed under [[allow]] what = "unread_input": ahb_htrans[0], fab0_cmd_addr[0], ...
+   PASS  bench        14 of 14 items passed, 237 s
+   PASS  coverage     3 of 3 items passed, 408 s
+   PASS  crossings    9 of 9 items passed, 426 s
+   FAIL  equiv        4 of 6 items passed, 672 s
+           fail outputs: 3 of 3294 outputs differ from the synthesised netlist: scan_out[32], scan_out[33], scan_out[34]
+           fail registers: 17231 of 17241 registers' next states differ from the synthesised netlist: ...
+   PASS  gatesim      20 of 20 items passed, 845 s
+   PASS  power        4 of 4 items passed, 1500 s
+   PASS  mutants      2 of 2 items passed, 1606 s
+   FAIL  rtl          4 of 6 items passed, 1766 s
+           fail outputs: 3 of 3294 outputs differ from the RTL: scan_out[32], scan_out[33], scan_out[34]
+           fail registers: 17218 of 17236 registers' next states differ from the RTL: ...
+   PASS  grid         9 of 9 items passed, 2329 s
+   FAIL  electrical   10 of 19 items passed, 2390 s
+           fail slew/func/SS: 178 pins over; worst u_crossbar/g_output[5].u_output/_1567_/Y 0.4027 ns (at most 0.32), ...
+           fail slew/func/FF: 6 pins over; worst output4825/A 0.3771 ns (at most 0.32), input1533/A 0.3393 ns (at most 0.32)
+   FAIL  slack        41 of 57 items passed, 2405 s
+           fail setup/func/SS: -0.051769 ns (at least 0), scan_in[31] to u_slice7/scan_in[3]; 3 of 39049 endpoints miss, by 0.08553 ns in all
+           fail hold/func/FF: -0.019574 ns (at least 0), u_crossbar/g_output[0].u_output/row_q[9]$_DFF_P_/QN to
+                u_crossbar/g_output[2].u_output/data_q[315]$_DFF_P_/SI; 93 of 38823 endpoints miss, by 0.2733 ns in all
+           fail removal/shift/SS: -0.066082 ns (at least 0), ctl_rst_n to u_reset_sync/release_meta$_DFF_PN0_/RESETN
+           fail hold/shift/FF: -0.15733 ns (at least 0), u_ahb_regs/timing3_q[8]$_SDFFE_PN1P_/QN to
+                u_config_ctl/captured_config[80]$_DFF_P_/D; 295 of 39049 endpoints miss, by 21.83 ns in all
+           fail output_hold/shift/TT: -0.062495 ns (at least 0), u_ahb_regs/timing5_q[17]$_SDFFE_PN1P_/QN to ahb_hrdata[27]
+
+Causes
+------
+
+* **structure, equiv, rtl.** The top's configuration had no ``[[allow]]`` for its unread inputs
+  and no ``[[inserted]]`` for the scan that is stitched after placement, so the chain outputs of
+  the top's own three chains and every register behind a swapped scan flop were compared as if
+  the RTL had them. Both entries are now in the configuration, with their reasons: the hash
+  reads address bits 37 to 6, and ``htrans[0]`` is not read. The 13 registers of the final
+  netlist that ``rtl`` found no partner for (``u_config_ctl.state_q[2]`` and 12 of the fabric
+  ports' synthesis names) have not been looked at yet.
+* **electrical.** 178 pins over the 320 ps slew limit at SS, the worst in crossbar output 5
+  (403 ps), and at TT and FF two port buffers (``output4825``, ``input1533``). The flow's own
+  electrical repair ran at global route and was not repeated on the routed wires.
+* **slack.** Setup at SS misses on the three paths of the routed timing (-51.8 ps here against
+  -39.2 ps in the flow). Hold in ``func`` misses by up to 19.6 ps at FF on 93 endpoints, mostly
+  the crossbar's scan inputs. In ``shift`` one scan clock drives both ``hclk`` and ``ctl_clk``,
+  so the paths from the AHB registers (``hclk`` tree, 162 ps) to the configuration capture
+  registers (``ctl_clk`` tree behind the capture clock gate, 488 ps) miss hold by up to 182 ps.
+  In the functional mode these paths are a qualified crossing between unrelated clocks, so the
+  flow never repaired their hold. The reset synchroniser's removal check misses in ``shift`` by
+  66 ps.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS at SS, func
+     - -51.8 ps, 3 endpoints
+   * - hold WNS at FF, func
+     - -19.6 ps, 93 endpoints
+   * - hold WNS in shift
+     - -182.3 ps at SS, 203 endpoints
+   * - slew over 320 ps
+     - 178 pins at SS

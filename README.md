@@ -8,18 +8,19 @@ page hits, and the queue size follows the memory throughput. The cluster has two
 `wb_slice`, hardened once and placed eight times with ten 64x64 register-file macros each, and
 the top `kunzite_wb`.
 
-<img src="runs/kunzite_wb_placed_small.png" alt="placed kunzite_wb" width="480">
+<img src="runs/kunzite_wb_routed.png" alt="routed kunzite_wb" width="480">
 
-The placed cluster: fabric ports and crossbar in the spine at the top, the eight slices (grey,
-as their abstracts) in one row, and the clamp strips along the south edge (run "top, route" of
-runs/runs.rst, placement of commit 4cf4b41).
+The routed cluster: fabric ports and crossbar in the spine at the top, the eight slices (grey,
+as their abstracts) in one row, and the clamp strips along the south edge (run "top, first
+detailed route" of runs/runs.rst, final stage of commit 905eed4). runs/kunzite_wb_placed.png shows
+the same run placed.
 
-**Status: not signed off.** Both levels are at full size. The slice is routed to GDS, and its
-whole sign-off run (commit 80da280) is SIGNOFF OPEN, with the `rtl` check and one slew over its
-limit in signoff/pending. The top was placed and clock-tree built again with its crossbar spread
-over the spine (placed setup +3.9 ps at SS), and its global route converged with no overflow
-(commit f56598a); it misses setup by 88 ps on four paths at that stage and has not yet had a whole
-sign-off run (runs/top_route.rst).
+**Status: not signed off.** Both levels are at full size and routed to GDS. The slice's whole
+sign-off run (stages of 80da280, run at f00cb4e) is SIGNOFF OPEN, with the `rtl` check and one
+slew over its limit in signoff/pending. The top's detailed route was stopped after three passes
+with 7,932 router violations left, so that it ends inside a working session; its extracted
+timing misses setup by 39.2 ps at SS and hold by 19.6 ps at FF (runs/top_route.rst). Its first
+whole sign-off run is recorded in runs/top_signoff.rst.
 
 ## Targets
 
@@ -37,12 +38,15 @@ sign-off run (runs/top_route.rst).
 | top outline | about 690 x 290 um planned | 811.78 x 296.73 um | "top, first placement", 1a72bb0 |
 | slice placed WNS at SS | -62 ps or better | -0.3 ps placed, +0.7 ps after the clock tree | slice detailed placement and clock tree, 16667bf |
 | top placed WNS at SS | -62 ps or better | +3.9 ps, TNS 0 | "top, route", 4cf4b41 |
+| top routed setup at SS, hold at FF | 0 ps | -39.2 ps (TNS -60.5 ps) and -19.6 ps, flow figures | "top, first detailed route", 905eed4 final stage |
 | slice routed setup at SS, hold at FF | 0 ps | +13.6 ps and +5.8 ps after the ECO (-19.8 ps before it), flow figures | slice final stage, 80da280 |
-| SLVT share | at most 35% a level | slice 16.6% routed, top 19.8% placed | scripts/slvt_share.tcl on those databases |
+| SLVT share | at most 35% a level | slice 16.6%, top 18.2%, both routed | scripts/slvt_share.tcl on the final databases, runs/own_checks.rst |
 | slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.169% (1.18 mV) on VDD | slice sign-off, 1st whole run, 16667bf |
 | slice power at the peak workload | estimate only | 60.5 mW at TT, 44.5 mW of it in the macros | slice sign-off, 1st whole run |
 | ctl_clk insertion and skew in the slice | 290 ps planned | 226.6 to 262.4 ps at SS, skew 35.7 ps | slice final stage |
-| ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 577.7 ps and 85.9 ps at SS at the clock tree, 607.3 ps and 104.5 ps on the global route, estimates (open) | "top, route", runs/top_route.rst |
+| ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 546.1 ps and 106.1 ps at SS, routed and extracted, flow figures (skew open) | "top, first detailed route", runs/top_route.rst |
+| DFI and fabric port registers from the mean arrival | within 30 ps | slice 14.8 ps; top up to +46.0 ps at SS, routed (open) | slice final stage; "top, first detailed route" |
+| flat timing, both levels, func | 0 ps | setup -80.2 ps at SS, hold -19.6 ps at FF (open) | scripts/cluster_timing.py, runs/own_checks.rst |
 | top static IR drop | 2.0% at the peak | not measured (open) | |
 | slice coverage | 90% lines and branches | 100% and 99.7% | slice sign-off, 1st whole run |
 | slice mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | slice sign-off, 1st whole run |
@@ -65,19 +69,21 @@ level) runs in CI.
 
 ## Open items
 
-- The slice's whole sign-off run fails the `rtl` check: synthesis merges the bank table's timer
-  arrays into registers of twice the width, so the check cannot pair them with the RTL's. The
-  final netlist is proved equal to the synthesised one, and every bench run passes on both.
-- The top's global route converged (runs/top_route.rst), but at that stage setup misses by 88 ps
-  on four paths at SS (two chain inputs of slice 7, the self-refresh hold of slice 7, the clock-gate
-  enables of slices 6 and 7), hold by 17 ps at FF, and on estimates the cluster's latest arrival
-  (607 ps) and skew (104.5 ps) exceed 595 and 100 ps, with port registers up to 55 ps from the mean
-  against 30. Three fixes of the port registers' clocks were tried and failed. The top has no
-  whole sign-off run, no IR figure and no flat timing yet.
-- The slice's whole sign-off run is SIGNOFF OPEN with two items: the `rtl` check below, and one
-  register input at 326 ps of slew against 320 ps.
+- The slice's whole sign-off run is SIGNOFF OPEN with two items. The `rtl` check cannot pair the
+  bank table's timer arrays, which synthesis merges into registers of twice the width, nor the
+  macros' write-address bit 5, which synthesis ties low at a `WQ_DEPTH` of 32. The final netlist
+  is proved equal to the synthesised one, and every bench run passes on both. One register input
+  has 326 ps of slew against 320 ps.
+- The top's detailed route stops after three passes with 7,932 violations, most of them M2
+  end-of-line spacing in the middle of the crossbar's band in the spine. A route to convergence at this size
+  takes longer than a working session (runs/top_route.rst).
+- The routed top misses setup by 39.2 ps at SS on three paths (two chain inputs that run from the
+  west edge to slices 7 and 6, one configuration register to slice 7) and hold by 19.6 ps at FF
+  between crossbar outputs. The cluster's skew is 106.1 ps against 100, because the slices' clock
+  pins arrive 28 ps ahead of the top's registers, and port registers stand up to 46 ps from the
+  mean against 30. Three fixes of the port registers' clocks were tried and failed.
 - `make signoff` has not yet been run from a clean checkout; the stages were run by their own
-  make targets.
+  make targets, the top's route alone taking 3 h 41 min on twelve threads.
 - Both levels are larger than estimated (48,050 and 53,809 cells against 30,000 and 20,000),
   within the locked bars; runs/first_synthesis.rst says why.
 
@@ -109,7 +115,7 @@ steps in 34 minutes. Other targets:
 | `make top-detail-place` | the same for the top, on the slice's views |
 | `make slice-final slice-gds` | the slice's clock tree, routing, threshold ECO, final database and GDS |
 | `make slice-early-views` | the slice's views from its clock tree, for placing the top while the slice routes |
-| `make top-gds top-views` | the top's clock tree, routing, final database, GDS and views (not yet run through) |
+| `make top-gds top-views` | the top's clock tree, routing, final database, GDS and views |
 | `make signoff` | both levels from RTL to GDS, the sign-off command at each, and `make scripts` |
 | `make flow-faults` | shows each flow check stopping on a bad input |
 | `make model`, `make model-faults` | the Murphi models, and their seeded faults |

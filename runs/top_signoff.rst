@@ -10,7 +10,7 @@ Checks
 ------
 
 The run took longer than the others, and this record was first written while it was still in its
-layout checks (``clocks``, ``ir``, ``routing``, ``drc``, ``lvs`` and the rest). The checks below
+layout checks (``clocks``, ``routing``, ``drc`` and the rest). The checks below
 are those that had ended by then.
 
 .. code-block:: text
@@ -43,6 +43,13 @@ are those that had ended by then.
                 u_config_ctl/captured_config[80]$_DFF_P_/D; 295 of 39049 endpoints miss, by 21.83 ns in all
            fail output_hold/shift/TT: -0.062495 ns (at least 0), u_ahb_regs/timing5_q[17]$_SDFFE_PN1P_/QN to ahb_hrdata[27]
 
+   FAIL  lvs          5 of 7 items passed, 3245 s
+           fail wells: 2624 n-wells reach no tap (fill every row): 656.451,141.75 um, 756.675,141.75 um, ...
+           fail shorts: 348 shorts: dfi7_wrdata[289] to dfi7_wrdata[292], dfi6_wrdata[54] to slice6_dfi_wrdata[49], ...
+   FAIL  ir           1 of 3 items passed, 3886 s
+           fail drop/VDD_SW: 2.991 % (at most 2), 20.9 mV at u_slice7 (756.675, 96.477)
+           fail drop/VSS: 3.2037 % (at most 2), 22.4 mV at u_slice0 (55.107, 96.093)
+
 Causes
 ------
 
@@ -65,6 +72,13 @@ Causes
   flow never repaired their hold. The reset synchroniser's removal check misses in ``shift`` by
   66 ps.
 
+* **lvs.** The 348 shorts are the router's unrepaired violations, which the route left after
+  its third pass. The 2,624 n-wells with no tap lie at the slices' outlines (x = 656 and 757 um,
+  y = 141 to 178 um, among others) and have not been read further.
+* **ir.** VDD, fed from its bumps, stays within 2%. VDD_SW drops 2.99% and VSS 3.20% against 2%,
+  worst at mid-height in the end slices (slices 7 and 0). Why these two rails drop more than VDD
+  has not been read yet.
+
 Figures
 -------
 
@@ -81,3 +95,7 @@ Figures
      - -182.3 ps at SS, 203 endpoints
    * - slew over 320 ps
      - 178 pins at SS
+   * - static IR drop (limit 2%)
+     - VDD within 2%, VDD_SW 2.99% (20.9 mV), VSS 3.20% (22.4 mV)
+   * - router shorts seen by the trace
+     - 348

@@ -47,7 +47,7 @@ whole sign-off run is recorded in runs/top_signoff.rst.
 | ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 546.1 ps and 106.1 ps at SS, routed and extracted, flow figures (skew open) | "top, first detailed route", runs/top_route.rst |
 | DFI and fabric port registers from the mean arrival | within 30 ps | slice 14.8 ps; top up to +46.0 ps at SS, routed (open) | slice final stage; "top, first detailed route" |
 | flat timing, both levels, func | 0 ps | setup -80.2 ps at SS, hold -19.6 ps at FF (open) | scripts/cluster_timing.py, runs/own_checks.rst |
-| top static IR drop | 2.0% at the peak | not measured (open) | |
+| top static IR drop | 2.0% at the peak | VDD within 2%, VDD_SW 2.99%, VSS 3.20% (open) | top's first whole sign-off run, 905eed4, runs/top_signoff.rst |
 | slice coverage | 90% lines and branches | 100% and 99.7% | slice sign-off, 1st whole run |
 | slice mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | slice sign-off, 1st whole run |
 | top coverage | 90% lines and branches | 98.96% and 97.95% | top bench, 44c151d |

@@ -58,6 +58,8 @@ slice's run after the ECO:
    flat timing: FAIL, shift FF, setup 7285.0 ps, hold -115.4 ps, 8 slices
    flat timing: FAIL, slices_off SS, setup 12.5 ps, hold -2.7 ps, 8 slices
    flat timing: FAIL, slices_off FF, setup 149.1 ps, hold -19.6 ps, 8 slices
+   clock insertion: FAIL, SS, 63573 registers, insertion 449.1 to 556.4 ps (at most 595), skew 107.3 ps (at most 100)
+   clock insertion: PASS, FF, 63573 registers, insertion 303.6 to 394.0 ps (at most 595), skew 90.4 ps (at most 100)
 
 The worst setup paths in ``func`` at SS end inside slice 7: configuration registers of the top
 into the slice's configuration registers (``u_config_ctl/working_q[179]`` to
@@ -65,7 +67,9 @@ into the slice's configuration registers (``u_config_ctl/working_q[179]`` to
 With the slice's timing view, the top's final stage read these paths at -20.1 and -39.2 ps, so
 the view reads them up to 60 ps better than the flat netlist does. The cause has not been traced
 yet. The hold misses are those of the top's own
-sign-off run.
+sign-off run. The insertion from the cluster's clock pin stays within 595 ps at both corners, and
+the skew over all 63,573 ``ctl_clk`` registers of both levels is 107.3 ps at SS, over the 100 ps
+limit, with the slices' registers early against the top's.
 
 Each check failed once on the bad input made for it (``make scripts-faults``):
 

@@ -44,7 +44,7 @@ whole sign-off run is recorded in runs/top_signoff.rst.
 | slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.169% (1.18 mV) on VDD | slice sign-off, 1st whole run, 16667bf |
 | slice power at the peak workload | estimate only | 60.5 mW at TT, 44.5 mW of it in the macros | slice sign-off, 1st whole run |
 | ctl_clk insertion and skew in the slice | 290 ps planned | 226.6 to 262.4 ps at SS, skew 35.7 ps | slice final stage |
-| ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 546.1 ps and 106.1 ps at SS, routed and extracted, flow figures (skew open) | "top, first detailed route", runs/top_route.rst |
+| ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 449.1 to 556.4 ps, skew 107.3 ps at SS (open); 303.6 to 394.0 ps, skew 90.4 ps at FF; 63,573 registers | scripts/clock_insertion.tcl on the top's first whole sign-off run, runs/own_checks.rst |
 | DFI and fabric port registers from the mean arrival | within 30 ps | slice 14.8 ps; top up to +46.0 ps at SS, routed (open) | slice final stage; "top, first detailed route" |
 | flat timing, both levels, func | 0 ps | setup -80.2 ps at SS, hold -19.6 ps at FF (open) | scripts/cluster_timing.py, runs/own_checks.rst |
 | top static IR drop | 2.0% at the peak | VDD within 2%, VDD_SW 2.99%, VSS 3.20% (open) | top's first whole sign-off run, 905eed4, runs/top_signoff.rst |

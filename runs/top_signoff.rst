@@ -73,8 +73,9 @@ Causes
   66 ps.
 
 * **lvs.** The 348 shorts are the router's unrepaired violations, which the route left after
-  its third pass. The 2,624 n-wells with no tap lie at the slices' outlines (x = 656 and 757 um,
-  y = 141 to 178 um, among others) and have not been read further.
+  its third pass. The 2,624 n-wells with no tap lie inside the slices (x = 656.5 and 756.7 um are the
+  centres of slices 6 and 7), whose own run passed the same item. Why the top's run counts them
+  has not been traced.
 * **ir.** VDD, fed from its bumps, stays within 2%. VDD_SW drops 2.99% and VSS 3.20% against 2%,
   worst at mid-height in the end slices (slices 7 and 0). Why these two rails drop more than VDD
   has not been read yet.

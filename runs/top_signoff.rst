@@ -10,7 +10,7 @@ Checks
 ------
 
 The run took longer than the others, and this record was first written while it was still in its
-layout checks (``clocks``, ``routing``, ``drc`` and the rest). The checks below
+layout checks. The checks below
 are those that had ended by then.
 
 .. code-block:: text
@@ -49,6 +49,15 @@ are those that had ended by then.
    FAIL  ir           1 of 3 items passed, 3886 s
            fail drop/VDD_SW: 2.991 % (at most 2), 20.9 mV at u_slice7 (756.675, 96.477)
            fail drop/VSS: 3.2037 % (at most 2), 22.4 mV at u_slice0 (55.107, 96.093)
+   FAIL  clocks       18 of 21 items passed, 7817 s
+           fail slew/func/TT: 121.15 ps (at most 60), u_crossbar/g_output[3].u_output/row_q[4]$_DFF_P_/CLK; 4 of 17233 pins over
+   FAIL  drc          3 of 14 items passed, 8032 s
+           fail rule/M4.W.3: 2850 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (316.63, 151.73) ...
+           fail rule/M4.S.2: 174 of 'Min. horizontal spacing between M4 : 40nm' at (392.39, 296.46) ...
+           fail rule/M4.AUX.3: 168 of 'M4 may not bend' at (388.09, 295.37) ...
+           fail rule/M4.S.1: 110 of 'Min. vertical spacing between M4 : 24nm' at (267.18, 295.90) ...
+           (and seven more rules with 1 to 54 markers: M5.S.2, M6.S.2, V3.S.1, V3.S.2, V4, V5, V6 spacing)
+           note: the deck ran on 492 of the die's 2460 windows; --seed draws others
 
 Causes
 ------
@@ -72,10 +81,16 @@ Causes
   flow never repaired their hold. The reset synchroniser's removal check misses in ``shift`` by
   66 ps.
 
+* **clocks.** Four clock pins of crossbar output 3 see 121 ps of clock slew at TT against 60 ps.
+  The other clock items, the port registers' skew among them, pass.
 * **lvs.** The 348 shorts are the router's unrepaired violations, which the route left after
   its third pass. The 2,624 n-wells with no tap lie inside the slices (x = 656.5 and 756.7 um are the
   centres of slices 6 and 7), whose own run passed the same item. Why the top's run counts them
   has not been traced.
+* **drc.** The deck ran on a fifth of the die's windows. Most M4 spacing, bend and V4 markers
+  lie along the north edge (y = 292 to 297 um), where the fabric ports' pins are, and 2,850 M4
+  width markers near (312 to 317, 151.7) um, over slice 3. Neither group has been traced to its
+  wires or matched with the router's own 7,932 violations yet.
 * **ir.** VDD, fed from its bumps, stays within 2%. VDD_SW drops 2.99% and VSS 3.20% against 2%,
   worst at mid-height in the end slices (slices 7 and 0). Why these two rails drop more than VDD
   has not been read yet.

@@ -121,8 +121,8 @@ cells and macros over the core.
    * - top, first detailed route
      - ``kunzite_wb``
      - 4cf4b41 placement, 6c9843d clock tree, 4c595b5 global route, aa4852b route, 905eed4 final
-     - routed after three router passes, GDS
-     - -39.2 (flow, extracted)
+     - routed after three router passes, GDS, first whole sign-off (nine checks fail)
+     - -39.2 (flow, extracted), -51.8 at sign-off
      - -60.5
      - -19.6 at FF
      - 0
@@ -149,5 +149,6 @@ Records
   clock-tree figures, the tries at the port registers' clocks, the global route with the slew
   limit, the detailed route stopped after three passes, and the routed timing.
 * *First whole sign-off run of the slice*: also the whole run after the ECO, SIGNOFF OPEN.
+* *First whole sign-off run of the top*: the checks that failed and what is known of each cause.
 * *The project's own checks*: reset, power cycle, scan flush at both levels, SLVT share, flat
   timing, and each check failing on its bad input.

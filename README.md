@@ -20,7 +20,9 @@ sign-off run (stages of 80da280, run at f00cb4e) is SIGNOFF OPEN, with the `rtl`
 slew over its limit in signoff/pending. The top's detailed route was stopped after three passes
 with 7,932 router violations left, so that it ends inside a working session; its extracted
 timing misses setup by 39.2 ps at SS and hold by 19.6 ps at FF (runs/top_route.rst). Its first
-whole sign-off run is recorded in runs/top_signoff.rst.
+whole sign-off run (commit 905eed4) fails structure, equiv, rtl, electrical, slack, clocks, lvs,
+ir and drc, and its routing check had not ended when this was written (runs/top_signoff.rst);
+each miss stands in signoff/pending with its figure.
 
 ## Targets
 
@@ -74,6 +76,12 @@ level) runs in CI.
   macros' write-address bit 5, which synthesis ties low at a `WQ_DEPTH` of 32. The final netlist
   is proved equal to the synthesised one, and every bench run passes on both. One register input
   has 326 ps of slew against 320 ps.
+- The top's first whole sign-off run fails nine checks (runs/top_signoff.rst). Its structure,
+  equiv and rtl failures came from configuration entries that were missing (unread address
+  bits, the top's scan) and are now in, not yet rerun. Its other misses are listed below and in
+  signoff/pending: 178 slew pins, 4 clock-slew pins, hold in shift mode between the `hclk` and
+  `ctl_clk` trees (-182 ps), 348 shorts, 2,624 n-wells inside the slices counted as untapped,
+  VDD_SW and VSS drop of 2.99% and 3.20%, and eleven DRC rules.
 - The top's detailed route stops after three passes with 7,932 violations, most of them M2
   end-of-line spacing in the middle of the crossbar's band in the spine. A route to convergence at this size
   takes longer than a working session (runs/top_route.rst).

@@ -82,7 +82,7 @@ Causes
   66 ps.
 
 * **clocks.** Four clock pins of crossbar output 3 see 121 ps of clock slew at TT against 60 ps.
-  The other clock items, the port registers' skew among them, pass.
+  The other 18 clock items pass.
 * **lvs.** The 348 shorts are the router's unrepaired violations, which the route left after
   its third pass. The 2,624 n-wells with no tap lie inside the slices (x = 656.5 and 756.7 um are the
   centres of slices 6 and 7), whose own run passed the same item. Why the top's run counts them

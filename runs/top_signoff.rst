@@ -9,9 +9,10 @@ signoff/kunzite_wb.toml -j 12`` in its three modes (``func``, ``shift``, ``slice
 Checks
 ------
 
-The run took longer than the others, and this record was first written while it was still in its
-layout checks. The checks below
-are those that had ended by then.
+The run took longer than the others. When this record was last written, two and a half hours
+into the run, every check had ended except ``routing``, which checks the routed wires tile by tile
+and had finished 11 tiles, so the run has no verdict line yet. The checks below are those that
+had ended.
 
 .. code-block:: text
 

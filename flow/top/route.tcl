@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 if {[llength $misconnected]} { error "[llength $misconnected] supply pins off their net: [lrange $misconnected 0 9]" }
 
 # DETAILED ROUTE
-# The router stops after its first two passes. At this size each pass takes more than an hour, and
+# The router stops after its first three passes (0 to 2). At this size a pass takes up to 1.5 hours, and
 # the later passes would not end inside a working session. What is left stands in the DRC report.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \

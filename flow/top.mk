@@ -3,9 +3,11 @@ TOP_THREADS ?= 8
 SLICE_VIEWS ?= build/slice/views
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/kunzite_wb/base
 TOP_REPORTS := $(TOP_BUILD)/orfs/reports/asap7/kunzite_wb/base
-TOP_RTL      = $(wildcard rtl/top/*.v rtl/lib/*.v rtl/slice/wb_slice.v)
-TOP_COMMON   = flow/top/libraries.tcl flow/common/platform.tcl | $(SLICE_VIEWS)/wb_slice.lef $(SLICE_VIEWS)/wb_slice_SS.lib
-TOP_SDC      = flow/top/func.sdc flow/top/budgets.sdc
+TOP_RTL      = $(call stamp,$(wildcard rtl/top/*.v rtl/lib/*.v rtl/slice/wb_slice.v))
+TOP_COMMON   = $(call stamp,flow/top/libraries.tcl flow/common/platform.tcl)
+# The slice's views come last in each rule, as order-only prerequisites.
+TOP_SLICE_VIEWS = | $(SLICE_VIEWS)/wb_slice.lef $(SLICE_VIEWS)/wb_slice_SS.lib
+TOP_SDC      = $(call stamp,flow/top/func.sdc flow/top/budgets.sdc)
 
 # DFFHQx4 is barred on the command line because the platform sets DONT_USE_CELLS after our config.
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -25,7 +27,7 @@ endef
 .PHONY: top-synth top-floorplan top-pdn top-bumps top-scan top-place top-detail-place top-image
 
 top-synth: $(TOP_BUILD)/1_synth.v
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) flow/top/config.mk
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(call stamp,flow/top/config.mk)
 	mkdir -p $(TOP_BUILD)/reports
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v > $(TOP_BUILD)/synth.log 2>&1 || (tail -30 $(TOP_BUILD)/synth.log; exit 1)
@@ -33,11 +35,11 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) flow/top/config.mk
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl flow/top/pins.tcl $(TOP_SDC) $(TOP_COMMON)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_SDC) $(TOP_COMMON) $(call stamp,flow/top/floorplan.tcl flow/top/pins.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,floorplan)
 
 top-pdn: $(TOP_BUILD)/3_pdn.odb
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_COMMON)
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_COMMON) $(call stamp,flow/top/pdn.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,pdn)
 
 # The bump list is committed for signoff's power sources, so it is rebuilt only on request.
@@ -45,15 +47,15 @@ top-bumps: $(TOP_BUILD)/3_pdn.odb flow/top/bumps.tcl
 	$(call top_stage,bumps)
 
 top-scan: $(TOP_BUILD)/4_scan.odb
-$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb flow/top/scan.tcl flow/top/pins.tcl flow/common/scan.tcl $(TOP_COMMON)
+$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_COMMON) $(call stamp,flow/top/scan.tcl flow/top/pins.tcl flow/common/scan.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,scan)
 
 top-place: $(TOP_BUILD)/5_global_place.odb
-$(TOP_BUILD)/5_global_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/global_place.tcl $(TOP_SDC) $(TOP_COMMON)
+$(TOP_BUILD)/5_global_place.odb: $(TOP_BUILD)/4_scan.odb $(TOP_SDC) $(TOP_COMMON) $(call stamp,flow/top/global_place.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,global_place)
 
 top-detail-place: $(TOP_BUILD)/6_detail_place.odb
-$(TOP_BUILD)/6_detail_place.odb: $(TOP_BUILD)/5_global_place.odb flow/top/detail_place.tcl $(TOP_SDC) $(TOP_COMMON)
+$(TOP_BUILD)/6_detail_place.odb: $(TOP_BUILD)/5_global_place.odb $(TOP_SDC) $(TOP_COMMON) $(call stamp,flow/top/detail_place.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,detail_place)
 
 # KLayout finds a relative LEF path from the DEF's folder, so the slice view is given in full.
@@ -61,32 +63,33 @@ TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.le
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) \
 	$(abspath $(SLICE_VIEWS))/wb_slice.lef
 top-image: $(TOP_BUILD)/images/placed.png
-$(TOP_BUILD)/images/placed.png: $(TOP_BUILD)/6_detail_place.odb flow/top/image.tcl flow/common/layout_image.py
+$(TOP_BUILD)/images/placed.png: $(TOP_BUILD)/6_detail_place.odb $(call stamp,flow/top/image.tcl flow/common/layout_image.py)
 	mkdir -p $(TOP_BUILD)/images
 	$(call top_stage,image)
 	klayout -zz -r flow/common/layout_image.py -rd def_file=$(TOP_BUILD)/6_detail_place.def \
 		-rd "lefs_list=$(TOP_LEFS)" -rd image_file=$@ -rd width=1800 -rd height=640
 
 .PHONY: top-cts top-groute top-route top-final top-gds top-route-image top-views
-TOP_STAGE_COMMON = flow/top/report.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_STAGE_COMMON = $(call stamp,flow/top/report.tcl) $(TOP_SDC) $(TOP_COMMON)
 
 top-cts: $(TOP_BUILD)/7_cts.odb
-$(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_detail_place.odb flow/top/cts.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_detail_place.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/cts.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,cts)
 
 top-groute: $(TOP_BUILD)/8_global_route.odb
-$(TOP_BUILD)/8_global_route.odb: $(TOP_BUILD)/7_cts.odb flow/top/global_route.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/8_global_route.odb: $(TOP_BUILD)/7_cts.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/global_route.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,global_route)
 
 # The detailed route takes twelve threads, which its memory (about 3 GB a thread) allows here.
 TOP_ROUTE_THREADS ?= 12
 top-route: $(TOP_BUILD)/9_route.odb
-$(TOP_BUILD)/9_route.odb: override TOP_THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_global_route.odb flow/top/route.tcl $(TOP_COMMON)
+# private: the stages before it keep their own thread count when make builds them on the way.
+$(TOP_BUILD)/9_route.odb: private override TOP_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_global_route.odb $(TOP_COMMON) $(call stamp,flow/top/route.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,route)
 
 top-final: $(TOP_BUILD)/final.odb
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_route.odb flow/top/final.tcl $(TOP_STAGE_COMMON)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_route.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/final.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,final)
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 
@@ -106,7 +109,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_GDS)
 		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1)
 
 top-route-image: $(TOP_BUILD)/images/routed.png
-$(TOP_BUILD)/images/routed.png: $(TOP_BUILD)/final.odb flow/common/layout_image.py
+$(TOP_BUILD)/images/routed.png: $(TOP_BUILD)/final.odb $(call stamp,flow/common/layout_image.py)
 	mkdir -p $(TOP_BUILD)/images
 	klayout -zz -r flow/common/layout_image.py -rd def_file=$(TOP_BUILD)/final.def -rd routed=1 \
 		-rd "lefs_list=$(TOP_LEFS)" -rd image_file=$@ -rd width=1800 -rd height=640
@@ -114,7 +117,7 @@ $(TOP_BUILD)/images/routed.png: $(TOP_BUILD)/final.odb flow/common/layout_image.
 # One session a corner, so that no view takes another corner's clock-to-output.
 TOP_CORNERS = SS TT FF
 top-views: $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/kunzite_wb_$(corner).lib) $(TOP_BUILD)/views/kunzite_wb.lef
-$(TOP_BUILD)/views/kunzite_wb_%.lib: $(TOP_BUILD)/final.odb flow/top/views.tcl $(TOP_SDC) $(TOP_COMMON)
+$(TOP_BUILD)/views/kunzite_wb_%.lib: $(TOP_BUILD)/final.odb $(TOP_SDC) $(TOP_COMMON) $(call stamp,flow/top/views.tcl) $(TOP_SLICE_VIEWS)
 	mkdir -p $(TOP_BUILD)/views $(TOP_BUILD)/logs
 	TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) TOP_THREADS=$(TOP_THREADS) TOP_CORNER=$* \
 		/usr/bin/time -f "views_$*: %e s, %M kB" -a -o $(TOP_BUILD)/logs/runtime.txt \

@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Rebuilds both levels to GDS, runs the sign-off command at each and then the project's own checks.
+# Each step is a make target, so a stage or a sign-off run that has ended is not repeated while its
+# inputs' content stands: a build folder kept from an earlier, stopped run carries on from there.
 set -u
 cd "$(dirname "$0")/.."
 log_dir=build/signoff_logs
@@ -20,21 +22,28 @@ step() {
     fi
 }
 
-# verdict NAME CONFIG: the run passes here only on SIGNOFF PASS; OPEN is listed as open
+# verdict NAME: the run passes here only on SIGNOFF PASS; OPEN and FAIL are listed as not passed
 verdict() {
-    local name=$1
-    signoff run "$2" > $log_dir/$name.out 2>&1
-    tail -1 $log_dir/$name.out
-    grep -q "^SIGNOFF PASS" $log_dir/$name.out
+    local out=$log_dir/$1.out
+    [ -f "$out" ] || return 1
+    tail -1 "$out"
+    grep -q "^SIGNOFF PASS" "$out"
 }
 
 # SLICE
 step slice_build make slice-gds slice-views slice-route-image
-step slice_signoff verdict slice_signoff signoff/wb_slice.toml
 
-# TOP
+# TOP, WITH THE SLICE'S SIGN-OFF RUN BESIDE IT
+# The slice's run (two cores) goes alongside the top's stages up to global routing; the top's
+# detailed route, which takes twelve threads and about 35 GB, starts once it has ended.
+step slice_signoff_run make signoff-slice &
+slice_run=$!
+step top_place make top-groute
+wait $slice_run
+step slice_signoff verdict wb_slice
 step top_build make top-gds top-views top-route-image
-step top_signoff verdict top_signoff signoff/kunzite_wb.toml
+step top_signoff_run make signoff-top
+step top_signoff verdict kunzite_wb
 
 # OWN CHECKS
 step scripts make scripts

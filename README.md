@@ -125,11 +125,17 @@ steps in 34 minutes. Other targets:
 | `make slice-early-views` | the slice's views from its clock tree, for placing the top while the slice routes |
 | `make top-gds top-views` | the top's clock tree, routing, final database, GDS and views |
 | `make signoff` | both levels from RTL to GDS, the sign-off command at each, and `make scripts` |
+| `make signoff-slice`, `make signoff-top` | one level's whole sign-off run, kept in build/signoff_logs with its verdict |
 | `make flow-faults` | shows each flow check stopping on a bad input |
 | `make model`, `make model-faults` | the Murphi models, and their seeded faults |
 | `make scripts` | the project's own checks: four-state reset, SLVT share, scan flush, flat timing, power cycle |
 
-`build/` holds every result; it may be a link to a cache folder. runs/signoff.csv is written by
+`build/` holds every result; it may be a link to a cache folder. A stage is rebuilt when the
+content of one of its sources changes, not its date: each source has a checksum stamp under
+build/stamps, and the stages depend on the stamps. A build folder kept from an earlier checkout
+therefore serves a new checkout of the same files, and `make signoff` stopped part way carries on
+from the last stage and the last sign-off run that ended (`make -n` lists every stage, since it
+cannot know that a stamp would stay as it is). runs/signoff.csv is written by
 `signoff run signoff/wb_slice.toml --record` and holds the recorded figures that the sign-off's
 `record` check compares.
 

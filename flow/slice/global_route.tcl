@@ -18,8 +18,11 @@ pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # ELECTRICAL REPAIR
+# The routed wires give more slew than this estimate: with no margin, one register input of the
+# first routed slice came out at 326 ps against the Liberty's 320 ps. The 10% margin repairs to
+# 288 ps here.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

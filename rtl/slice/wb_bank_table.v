@@ -90,9 +90,6 @@ module wb_bank_table (
   reg  [31:0] active;
   reg  [31:0] used;
   reg  [16:0] open_row  [0:31];
-  reg  [6:0]  act_wait  [0:31];
-  reg  [6:0]  col_wait  [0:31];
-  reg  [6:0]  pre_wait  [0:31];
 
   wire [31:0] act_ready;
   wire [31:0] pre_ready;
@@ -104,15 +101,21 @@ module wb_bank_table (
   genvar b;
   generate
     for (b = 0; b < 32; b = b + 1) begin : g_bank
+      // Each bank's timers are registers of their own, so that synthesis keeps their names and
+      // does not merge the 32 words of an array into registers of twice the width.
+      reg [6:0] act_wait;
+      reg [6:0] col_wait;
+      reg [6:0] pre_wait;
+
       wire act_here = row_kind == ROW_ACT && row_bank == b[4:0];
       wire pre_here = (row_kind == ROW_PRE && row_bank == b[4:0]) || row_kind == ROW_PREAB;
       wire rd_here  = col_valid && !col_write && col_bank == b[4:0];
       wire wr_here  = col_valid && col_write && col_bank == b[4:0];
       wire ap_here  = wr_here && autoprecharge;
 
-      wire [6:0] act_count = act_wait[b] - {6'd0, act_wait[b] != 7'd0};
-      wire [6:0] col_count = col_wait[b] - {6'd0, col_wait[b] != 7'd0};
-      wire [6:0] pre_count = pre_wait[b] - {6'd0, pre_wait[b] != 7'd0};
+      wire [6:0] act_count = act_wait - {6'd0, act_wait != 7'd0};
+      wire [6:0] col_count = col_wait - {6'd0, col_wait != 7'd0};
+      wire [6:0] pre_count = pre_wait - {6'd0, pre_wait != 7'd0};
 
       reg [6:0] act_next;
       reg [6:0] col_next;
@@ -154,15 +157,15 @@ module wb_bank_table (
         if (reset) begin
           active[b]   <= 1'b0;
           used[b]     <= 1'b0;
-          act_wait[b] <= 7'd0;
-          col_wait[b] <= 7'd0;
-          pre_wait[b] <= 7'd0;
+          act_wait    <= 7'd0;
+          col_wait    <= 7'd0;
+          pre_wait    <= 7'd0;
         end else begin
           active[b]   <= active_next;
           used[b]     <= used_next;
-          act_wait[b] <= act_next;
-          col_wait[b] <= col_next;
-          pre_wait[b] <= pre_next;
+          act_wait    <= act_next;
+          col_wait    <= col_next;
+          pre_wait    <= pre_next;
         end
       end
 
@@ -171,12 +174,12 @@ module wb_bank_table (
           open_row[b] <= row_row;
       end
 
-      assign act_ready[b] = !active[b] && act_wait[b] == 7'd0;
-      assign pre_clear[b] = pre_wait[b] == 7'd0;
+      assign act_ready[b] = !active[b] && act_wait == 7'd0;
+      assign pre_clear[b] = pre_wait == 7'd0;
       assign pre_ready[b] = active[b] && used[b] && pre_clear[b];
-      assign col_ready[b] = col_wait[b] == 7'd0;
+      assign col_ready[b] = col_wait == 7'd0;
 
-      assign rcd_event[b]         = col_next == 7'd0 && (col_wait[b] != 7'd0 || act_here);
+      assign rcd_event[b]         = col_next == 7'd0 && (col_wait != 7'd0 || act_here);
       assign row_ready_next[b]    = (!active_next && act_next == 7'd0)
                                  || (active_next && used_next && pre_next == 7'd0);
     end

@@ -114,12 +114,16 @@ module wb_write_queue #(
   wire [GROUPS-1:0]      group_active;
 
   // ALLOCATION
+  // The entry index is as wide as the depth needs, so that at a depth of 32 no register holds a
+  // bit that is always 0; the data store's 6-bit addresses take it with zeros above.
+  localparam INDEX_BITS = $clog2(WQ_DEPTH);
+
   reg                    next_valid;
   reg [WQ_DEPTH-1:0]     next_onehot;
-  reg [5:0]              next_index;
+  reg [INDEX_BITS-1:0]   next_index;
   reg                    filling_valid;
   reg [WQ_DEPTH-1:0]     filling_onehot;
-  reg [5:0]              filling_index;
+  reg [INDEX_BITS-1:0]   filling_index;
 
   wire allocate_now = arrival_valid && arrival_write && !arrival_beat && next_valid;
   wire fill_now     = arrival_valid && arrival_write && arrival_beat && filling_valid;
@@ -153,12 +157,12 @@ module wb_write_queue #(
     .prefix (free_below)
   );
 
-  reg [5:0] free_lowest_index;
+  reg [INDEX_BITS-1:0] free_lowest_index;
   always @* begin
-    free_lowest_index = 6'd0;
+    free_lowest_index = {INDEX_BITS{1'b0}};
     for (n = 0; n < WQ_DEPTH; n = n + 1)
       if (free_lowest[n])
-        free_lowest_index = free_lowest_index | n[5:0];
+        free_lowest_index = free_lowest_index | n[INDEX_BITS-1:0];
   end
 
   always @(posedge clk) begin
@@ -184,9 +188,9 @@ module wb_write_queue #(
   end
 
   assign store_write0   = allocate_now;
-  assign store_address0 = next_index;
+  assign store_address0 = {{(6 - INDEX_BITS){1'b0}}, next_index};
   assign store_write1   = fill_now;
-  assign store_address1 = filling_index;
+  assign store_address1 = {{(6 - INDEX_BITS){1'b0}}, filling_index};
 
   // PAGE-OPEN OF A NEW ENTRY
   // The bank table lags the command registers by one cycle, so the commands of the last cycle

@@ -128,9 +128,20 @@ cells and macros over the core.
      - 0
      - 7,932 router
      - 83,636, 59%
+   * - slice, register names
+     - ``wb_slice``
+     - 00ac472 (RTL change after the freeze)
+     - GDS, third whole sign-off (27 passed; rtl open, one pending row to remove)
+     - +10.0
+     - 0.0
+     - +6.4 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 47,663 synthesised
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
-is of that RTL.
+is of that RTL, except the slice's at 00ac472 and later, whose timers and entry index changed for
+the ``rtl`` check (*First whole sign-off run of the slice*, third whole run).
 
 Records
 -------
@@ -148,7 +159,8 @@ Records
 * *Routing of the top*: why global routing overflowed, the crossbar spread that cleared it, the
   clock-tree figures, the tries at the port registers' clocks, the global route with the slew
   limit, the detailed route stopped after three passes, and the routed timing.
-* *First whole sign-off run of the slice*: also the whole run after the ECO, SIGNOFF OPEN.
+* *First whole sign-off run of the slice*: also the whole run after the ECO, SIGNOFF OPEN, and the
+  third whole run after the register-name change.
 * *First whole sign-off run of the top*: the checks that failed and what is known of each cause.
 * *The project's own checks*: reset, power cycle, scan flush at both levels, SLVT share, flat
   timing, and each check failing on its bad input.

@@ -117,3 +117,69 @@ bit 5. At a ``WQ_DEPTH`` of 32 the write queue's ``next_index[5]`` always loads 
 reset, so synthesis ties the inputs low where the RTL keeps the register, and the check finds no
 partner for it. The pending row now gives this reason too. Figures of the run: setup +13.6 ps at
 SS, hold +6.6 ps at FF, 60.46 mW at TT.
+
+Third whole run, after the register names
+-----------------------------------------
+
+Two changes went into the slice for the ``rtl`` check and the last slew miss, and the slice was
+built again from synthesis in a new build folder (commit 00ac472, all stages by make, eight
+threads, 1 h 15 min to views):
+
+* The bank table's ``act_wait``, ``col_wait`` and ``pre_wait`` are now registers of each bank,
+  declared inside the bank loop, so that synthesis no longer merges the arrays into registers of
+  14 bits. The write queue's entry index is as wide as the depth needs (5 bits at a ``WQ_DEPTH``
+  of 32), with zeros above it on the data store's addresses, so no register holds a constant
+  bit. This is an RTL change after the freeze, for the report of the ``rtl`` check.
+* The global route's electrical repair keeps a 10% slew margin for the routed wires.
+
+The whole run (``make signoff-slice``, ``signoff run signoff/wb_slice.toml -j 4``, 33 minutes)
+read FAIL only because the pending row of ``electrical`` had nothing left under it; the row is
+removed. ``rtl`` stays open:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 494 s
+           fail pending/slew/*: nothing fails under the pending row wb_slice:electrical:slew/*: remove the row
+   PASS  slack        36 of 36 items passed, 495 s
+   PASS  ir           2 of 2 items passed, 1090 s
+   PASS  gatesim      24 of 24 items passed, 1166 s
+   PASS  drc          3 of 3 items passed, 1340 s
+   PASS  mutants      2 of 2 items passed, 1480 s
+   OPEN  rtl          4 of 6 items passed, 1937 s
+           fail outputs: 23 of 406 outputs differ from the RTL: dfi_address[0], dfi_address[11], ...
+           fail registers: 334 of 5645 registers' next states differ from the RTL: u_scheduler.col_bank[1], ...
+   SIGNOFF FAIL wb_slice (not signed off): 27 passed; failed: electrical; open: rtl
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run after the ECO (80da280)
+     - this run (00ac472)
+   * - setup at SS, hold at FF
+     - +13.6 ps, +6.6 ps
+     - +10.0 ps, +6.4 ps
+   * - pins over 320 ps of slew
+     - 1 (326 ps)
+     - 0
+   * - ``rtl``: outputs, register next states not proved
+     - 25, 2,043 of 5,094
+     - 23, 334 of 5,645
+   * - power at TT, workload
+     - 60.46 mW
+     - 60.44 mW
+   * - route time (eight threads)
+     - 82 min
+     - 56 min
+
+The timers and the macros' address bit now pair. What is left has not been traced: 166 registers
+of the RTL find no partner (the DFI phase enables ``dfi_rddata_en[1]`` and ``[2]``, which
+synthesis merges, and some command address bits among them), and 36 registers of the netlist
+find none either, among them the write queue's ``next_onehot`` and two entry states. The
+scheduler's column registers, which these feed, are left unproved. ``equiv`` proves the final
+netlist equal to the synthesised one, and ``gatesim`` passes every bench run on both.
+
+The mutants check passed with five survivors, which still want better tests: the scheduler's
+``head_active`` stuck at 1 in ``head_block_valid``, an inverted test enable of a write queue
+clock gate, a bank's ``pre_count`` bit stuck at 1, and a reset constant bit inverted in a bank's
+``pre_wait`` and in the scheduler's ``rrd_l_wait``.

@@ -15,9 +15,10 @@ as their abstracts) in one row, and the clamp strips along the south edge (run "
 detailed route" of runs/runs.rst, final stage of commit 905eed4). runs/kunzite_wb_placed.png shows
 the same run placed.
 
-**Status: not signed off.** Both levels are at full size and routed to GDS. The slice's whole
-sign-off run (stages of 80da280, run at f00cb4e) is SIGNOFF OPEN, with the `rtl` check and one
-slew over its limit in signoff/pending. The top's detailed route was stopped after three passes
+**Status: not signed off.** Both levels are at full size and routed to GDS. The slice, rebuilt
+from synthesis at 00ac472 with its timers and entry index renamed for the `rtl` check, passes
+every check of its whole sign-off run except `rtl`, which stays open in signoff/pending
+(runs/slice_signoff.rst, third whole run). The top's detailed route was stopped after three passes
 with 7,932 router violations left, so that it ends inside a working session; its extracted
 timing misses setup by 39.2 ps at SS and hold by 19.6 ps at FF (runs/top_route.rst). Its first
 whole sign-off run (commit 905eed4) fails structure, equiv, rtl, electrical, slack, clocks, lvs,
@@ -28,11 +29,11 @@ each miss stands in signoff/pending with its figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice drain rate, peak workload | at least 25.6 GB/s | 25.60 GB/s | slice sign-off, 2nd whole run, 80da280 |
+| slice drain rate, peak workload | at least 25.6 GB/s | 25.60 GB/s | slice sign-off, 3rd whole run, 00ac472 |
 | top drain rate, drain from full queues | at least 25.6 GB/s | 25.60 GB/s, slowest slice | top bench `test=workload`, 44c151d |
 | fabric port rate | one beat a cycle | 1.000 beats a cycle, writes alone | top bench `test=stream`, 44c151d |
 | page-hit read, fabric port to DFI command | at most 8 cycles | 7 cycles | top bench `test=latency`, 44c151d |
-| slice cells | 30,000 planned, 60,000 locked | 48,050 synthesised, 52,470 placed at `WQ_DEPTH` 32 | slice sign-off, 2nd whole run, 80da280 |
+| slice cells | 30,000 planned, 60,000 locked | 47,663 synthesised at `WQ_DEPTH` 32 | slice sign-off, 3rd whole run, 00ac472 |
 | top cells, own logic | 20,000 planned, 40,000 locked | 53,809 synthesised, 65,669 placed | "top, placement timing", 36686d8 |
 | `WQ_DEPTH` | 32 to 64 | 32 | first synthesis, cf26c53 |
 | slice utilisation | 53% at the outline | 58.3% routed | slice sign-off, 2nd whole run, 80da280 |
@@ -41,7 +42,7 @@ each miss stands in signoff/pending with its figure.
 | slice placed WNS at SS | -62 ps or better | -0.3 ps placed, +0.7 ps after the clock tree | slice detailed placement and clock tree, 16667bf |
 | top placed WNS at SS | -62 ps or better | +3.9 ps, TNS 0 | "top, route", 4cf4b41 |
 | top routed setup at SS, hold at FF | 0 ps | -39.2 ps (TNS -60.5 ps) and -19.6 ps, flow figures | "top, first detailed route", 905eed4 final stage |
-| slice routed setup at SS, hold at FF | 0 ps | +13.6 ps and +5.8 ps after the ECO (-19.8 ps before it), flow figures | slice final stage, 80da280 |
+| slice routed setup at SS, hold at FF | 0 ps | +10.0 ps and +6.4 ps at sign-off | slice sign-off, 3rd whole run, 00ac472 |
 | SLVT share | at most 35% a level | slice 16.6%, top 18.2%, both routed | scripts/slvt_share.tcl on the final databases, runs/own_checks.rst |
 | slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.169% (1.18 mV) on VDD | slice sign-off, 1st whole run, 16667bf |
 | slice power at the peak workload | estimate only | 60.5 mW at TT, 44.5 mW of it in the macros | slice sign-off, 1st whole run |
@@ -57,8 +58,10 @@ each miss stands in signoff/pending with its figure.
 
 The top is larger than its estimate because its four write data FIFOs and eight crossbar
 outputs, fixed by the specification, hold about 13,000 flops; runs/first_synthesis.rst gives
-the counts by unit. The macros' power is what their Liberty view states, 4.45 mW each at the
-workload, which is more than the 2.5 mW that the requirements set (runs/slice_signoff.rst).
+the counts by unit. In the slice's own run the macros' power is what their Liberty view states,
+4.45 mW each at the workload, which is more than the 2.5 mW that the requirements set
+(runs/slice_signoff.rst). The top counts each slice at its own run's power with the macros at
+2.5 mW each, 40.9 mW (`power.macro_mw` in the top's configuration); no top run has read it yet.
 
 ## RTL freeze
 
@@ -69,13 +72,18 @@ both for placed timing. The outlines are fixed with it: 89.48 x 177.93 um for th
 a failing test, and is recorded in runs/. Coverage (at least 90% of lines and branches at each
 level) runs in CI.
 
+One such change is in, at 00ac472, for the report of the slice's `rtl` check: the bank table's
+timers became registers of each bank, and the write queue's entry index became as wide as the
+depth needs. Neither changes what the slice does.
+
 ## Open items
 
-- The slice's whole sign-off run is SIGNOFF OPEN with two items. The `rtl` check cannot pair the
-  bank table's timer arrays, which synthesis merges into registers of twice the width, nor the
-  macros' write-address bit 5, which synthesis ties low at a `WQ_DEPTH` of 32. The final netlist
-  is proved equal to the synthesised one, and every bench run passes on both. One register input
-  has 326 ps of slew against 320 ps.
+- The slice's `rtl` check leaves 23 outputs and 334 of 5,645 register next states unproved: 166
+  registers of the RTL (merged DFI phase enables among them) and 36 of the netlist (the write
+  queue's `next_onehot`, among others) find no partner, and the scheduler's column registers
+  downstream are left open. The cause of the write queue's unpaired registers has not been
+  traced. The final netlist is proved equal to the synthesised one, and every bench run passes
+  on both.
 - The top's first whole sign-off run fails nine checks (runs/top_signoff.rst). Its structure,
   equiv and rtl failures came from configuration entries that were missing (unread address
   bits, the top's scan) and are now in, not yet rerun. Its other misses are listed below and in

@@ -77,7 +77,8 @@
       "+test=ahb",
       "+test=crossbar",
       "+test=random",
-      "+test=policy"
+      "+test=policy",
+      "+test=drain"
     ]
   },
   "spec": "doc/interface.rst",

@@ -162,5 +162,7 @@ Records
 * *First whole sign-off run of the slice*: also the whole run after the ECO, SIGNOFF OPEN, and the
   third whole run after the register-name change.
 * *First whole sign-off run of the top*: the checks that failed and what is known of each cause.
+* *Mutant survivors of the top's testbench*: the new checks for seven survivors, and why three
+  still survive.
 * *The project's own checks*: reset, power cycle, scan flush at both levels, SLVT share, flat
   timing, and each check failing on its bad input.

@@ -340,6 +340,16 @@ module kunzite_wb_tb;
   always @(posedge ctl_clk)
     rail_low_edges <= (pwr_rail_good === 1'b1) ? 0 : rail_low_edges + 1;
 
+  // The clamps hold from the third edge after a rail failure. Once they hold, only the second beat
+  // of a write granted before may still leave a port, and the port returns a credit two cycles
+  // after a beat leaves, so no credit may come later than three cycles after that edge.
+  bit     credit_watch = 1'b0;
+  longint clamp_cycle = -1;
+
+  always @(posedge ctl_clk)
+    if (credit_watch && clamp_cycle < 0 && rail_low_edges == 2)
+      clamp_cycle = cycle;
+
   // REPORTING
   string  test_name = "workload";
   int     error_count = 0;
@@ -659,6 +669,7 @@ module kunzite_wb_tb;
   } issue_t;
 
   request_t     write_table [int];          // accepted writes not yet seen with data on a DFI
+  longint       data_sent [int];            // cycle in which beat 1 of a write entered its port
   request_t     read_queue [8][4][$];       // accepted reads per slice and port, oldest first
   issue_t       pending_write [8][$];       // WR commands waiting for their data
   issue_t       recent_read [8][$];
@@ -691,6 +702,12 @@ module kunzite_wb_tb;
   bit           yield_watch = 1'b0;      // slices are draining for self-refresh
   logic [4:0]   yield_bank [8];
   bit           row_unused [8][32] = '{default: '{default: 1'b0}};
+  longint       last_preab [8] = '{default: -1};
+  issue_t       act_log [8][$];
+  bit           batch_watch = 1'b0;      // reads wait under a watermark or age drain
+  int           wr_run [8] = '{default: 0};  // WR commands since the last RD
+  int           rd_run [8] = '{default: 0};  // RD commands at the watermark since the last WR
+  longint       wr_run_start [8] = '{default: 0};
 
   function automatic bit same_line(input logic [4:0] bank_a, input logic [16:0] row_a, input logic [6:0] column_a,
                                    input logic [4:0] bank_b, input logic [16:0] row_b, input logic [6:0] column_b);
@@ -734,6 +751,26 @@ module kunzite_wb_tb;
     return count;
   endfunction
 
+  // Writes of a slice without their WR whose command and both beats entered a port at least 12
+  // cycles ago. Such a write is in the slice, or waits in its port because the slice is full.
+  function automatic int writes_queued(input int slice);
+    int count = 0;
+    foreach (write_table[id])
+      if (write_table[id].slice == slice && write_table[id].accepted + 12 <= cycle && data_sent.exists(id)
+          && data_sent[id] + 12 <= cycle)
+        count++;
+    return count - pending_write[slice].size();
+  endfunction
+
+  // Acceptance cycle of the oldest read of a slice without its RD, or -1.
+  function automatic longint oldest_read_waiting(input int slice);
+    longint oldest = -1;
+    for (int p = 0; p < port_count; p++)
+      if (read_queue[slice][p].size() != 0 && (oldest < 0 || read_queue[slice][p][0].accepted < oldest))
+        oldest = read_queue[slice][p][0].accepted;
+    return oldest;
+  endfunction
+
   task automatic write_command(input int slice, input logic [4:0] bank, input logic [16:0] row, input logic [6:0] column);
     issue_t issue;
     int queued = 0;
@@ -752,6 +789,19 @@ module kunzite_wb_tb;
     pending_write[slice].push_back(issue);
     wr_commands++;
     wr_count[slice]++;
+    if (wr_run[slice] == 0)
+      wr_run_start[slice] = cycle;
+    wr_run[slice]++;
+    rd_run[slice] = 0;
+
+    // A read that arrived just before the run, or a refresh near it, holds its RD back for other
+    // reasons than the drain, so such runs are not judged.
+    if (batch_watch && wr_run[slice] == int'(register_shadow[14][5:0]) + 1 && oldest_read_waiting(slice) >= 0
+        && oldest_read_waiting(slice) + 20 <= wr_run_start[slice]
+        && wr_run_start[slice] - last_refresh[slice] > cfg_trp + cfg_trfc + 100) begin
+      report_error($sformatf("slice %0d: %0d WR commands in a row from cycle %0d while a read accepted in cycle %0d waits, drain batch %0d",
+                             slice, wr_run[slice], wr_run_start[slice], oldest_read_waiting(slice), register_shadow[14][5:0]));
+    end
     if (drain_measure)
       drain_cycles[slice].push_back(cycle);
   endtask
@@ -800,6 +850,7 @@ module kunzite_wb_tb;
     if (age_measure && last_refresh[slice] < w.accepted - cfg_trp - cfg_trfc)
       age_samples.push_back(int'(issue.cycle - w.accepted));
     write_table.delete(id);
+    data_sent.delete(id);
     writes_done++;
   endtask
 
@@ -830,6 +881,21 @@ module kunzite_wb_tb;
       return;
     end
     r = read_queue[slice][port].pop_front();
+    wr_run[slice] = 0;
+
+    // Once the queue is at its watermark, page-open writes take the column slot after at most
+    // cfg_read_batch reads. Twice the batch leaves room for a WR held by its turnaround, and runs
+    // near a refresh are not judged. The watch runs with 32 entries enabled.
+    if (!batch_watch || writes_queued(slice) < 32 - int'(register_shadow[13][13:8]))
+      rd_run[slice] = 0;
+    else
+      rd_run[slice]++;
+    if (rd_run[slice] > 2 * int'(register_shadow[14][13:8]) && cycle - last_refresh[slice] > cfg_trp + cfg_trfc + 100) begin
+      report_error($sformatf("slice %0d: %0d RD commands in a row with %0d writes queued, read batch %0d",
+                             slice, rd_run[slice], writes_queued(slice), register_shadow[14][13:8]));
+      rd_run[slice] = 0;
+    end
+
     if (r.tag != tag || !same_line(r.bank, r.row, r.column, bank, row, column))
       report_error($sformatf("RD to %s tag %h port %0d, expected the oldest read from that port: %s tag %h",
                              line_text(slice, bank, row, column), tag, port,
@@ -886,11 +952,22 @@ module kunzite_wb_tb;
     return 1'b0;
   endfunction
 
+  // A PREab is sent only once every open bank allows it, so every bank is idle tRP after it, and
+  // REFab and SRE must go in that cycle. A timing field below 2 acts as 2.
+  task automatic all_banks_idle_gap(input int slice, input string name);
+    int expected;
+    expected = (cfg_trp < 2) ? 2 : int'(cfg_trp);
+    if (last_preab[slice] < 0 || cycle - last_preab[slice] != expected)
+      report_error($sformatf("slice %0d: %s %0d cycles after its PREab, expected tRP (%0d)", slice, name,
+                             cycle - last_preab[slice], expected));
+  endtask
+
   task automatic row_command(input int slice, input logic [2:0] kind, input logic [4:0] bank, input logic [16:0] row);
     case (kind)
       ROW_ACT: begin
         act_count[slice]++;
         last_act[slice][bank] = cycle;
+        act_log[slice].push_back('{cycle, -1, 0, bank, row, 7'd0});
         row_unused[slice][bank] = 1'b1;
 
         // In a drain the head read leaves alone a bank that a queued write still has to open.
@@ -908,18 +985,23 @@ module kunzite_wb_tb;
         row_unused[slice][bank] = 1'b0;
       end
       ROW_PREAB: begin
+        last_preab[slice] = cycle;
         last_refresh[slice] = cycle;
         row_unused[slice] = '{default: 1'b0};
         if (drain_measure)
           refresh_marks[slice].push_back(cycle);
       end
       ROW_REFAB: begin
+        all_banks_idle_gap(slice, "REFab");
         refab_count[slice]++;
         last_refresh[slice] = cycle;
         if (drain_measure)
           refresh_marks[slice].push_back(cycle);
       end
-      ROW_SRE: sre_count[slice]++;
+      ROW_SRE: begin
+        all_banks_idle_gap(slice, "SRE");
+        sre_count[slice]++;
+      end
       default: ;
     endcase
   endtask
@@ -930,6 +1012,9 @@ module kunzite_wb_tb;
       for (int p = 0; p < port_count; p++) begin
         if (fab_wdata_credit[p] === 1'b1) begin
           credits[p]++;
+          if (credit_watch && clamp_cycle >= 0 && cycle > clamp_cycle + 3)
+            report_error($sformatf("port %0d returns a credit %0d cycles after the clamps hold, so a beat left it for a slice without power",
+                                   p, cycle - clamp_cycle));
           if (credits[p] > 8)
             report_error($sformatf("port %0d holds %0d credits for an eight-beat FIFO", p, credits[p]));
         end
@@ -938,6 +1023,8 @@ module kunzite_wb_tb;
           accept_command(p, command_queue[p].pop_front());
         end
         if (fab_wdata_valid[p]) begin
+          if (beat_queue[p][0].beat)
+            data_sent[beat_queue[p][0].id] = cycle;
           void'(beat_queue[p].pop_front());
           credits[p]--;
           beats_sent[p]++;
@@ -1031,6 +1118,7 @@ module kunzite_wb_tb;
       credits[p] = 0;
     end
     write_table.delete();
+    data_sent.delete();
     for (int s = 0; s < slice_count; s++) begin
       for (int p = 0; p < port_count; p++)
         read_queue[s][p].delete();
@@ -1234,8 +1322,51 @@ module kunzite_wb_tb;
     expect_not_ready = 1'b0;
   endtask
 
+  // STATUS is read in every hclk cycle, with the reads pipelined, so that a slice state held for a
+  // single cycle is seen. A slice that starts shows 1 until it runs and never falls back from 2 to
+  // 1. Each status bit has its own synchroniser, so a change of both bits may show a mixed value.
   task automatic wait_running(input string label, input bit check_credits = 1);
-    wait_status(status_value(STATE_RUNNING, 1, 0, 1, 16'hAAAA), STATUS_MASK, 600, label);
+    logic [31:0] expected;
+    logic [31:0] value;
+    logic [1:0]  slice_state;
+    logic [1:0]  seen [8];
+    bit          done;
+    int          cycles;
+
+    expected = status_value(STATE_RUNNING, 1, 0, 1, 16'hAAAA);
+    seen = '{default: 2'd0};
+    done = 1'b0;
+    cycles = 0;
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    ahb_haddr = STATUS_ADDRESS;
+    @(posedge hclk);
+    while (!done && cycles < 2000) begin
+      @(posedge hclk);
+      cycles++;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        report_error($sformatf("%s: STATUS read with HREADYOUT %b HRESP %b", label, ahb_hreadyout, ahb_hresp));
+      value = ahb_hrdata;
+      for (int s = 0; s < slice_count; s++) begin
+        slice_state = value[8 + 2 * s +: 2];
+        if (seen[s] == 2'd2 && slice_state == 2'd1)
+          report_error($sformatf("%s: slice %0d state back to starting after running (STATUS %h)", label, s, value));
+        if (slice_state != 2'd0 && slice_state != 2'd3)
+          seen[s] = slice_state;
+      end
+      done = (value & STATUS_MASK) === (expected & STATUS_MASK);
+    end
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 12'h0;
+    @(posedge hclk);
+    if (!done)
+      report_error($sformatf("%s: STATUS still %h after %0d hclk cycles, waiting for %h under mask %h",
+                             label, value, cycles, expected, STATUS_MASK));
     for (int p = 0; p < 4 && check_credits; p++)
       if (credits[p] != 8)
         report_error($sformatf("%s: port %0d returned %0d credits, expected 8", label, p, credits[p]));
@@ -1666,6 +1797,24 @@ module kunzite_wb_tb;
       report_error($sformatf("latency: page-hit read took %0d cycles, more than 8", worst));
 
     reused_entry_order();
+    late_hits_then_misses();
+  endtask
+
+  // Every bank of every slice gets a page hit long after its ACT and then a read to another row,
+  // so its PRE waits for tRTP after the RD. The slices then enter self-refresh with every bank open.
+  task automatic late_hits_then_misses();
+    for (int b = 0; b < 32; b++)
+      for (int s = 0; s < slice_count; s++)
+        void'(queue_read(s % 4, s, b, 40000 + b, 1));
+    wait_traffic_done(3000, "latency: a row opened in every bank");
+    for (int b = 0; b < 32; b++)
+      for (int s = 0; s < slice_count; s++) begin
+        void'(queue_read(s % 4, s, b, 40000 + b, 2));
+        void'(queue_read(s % 4, s, b, 41000 + b, 3));
+      end
+    wait_traffic_done(4000, "latency: a page hit and a miss in every bank");
+    power_down("latency: every bank open");
+    power_up("latency: every bank open");
   endtask
 
   // Writes to one line keep their order when the younger ones take entries below the older one.
@@ -1770,6 +1919,31 @@ module kunzite_wb_tb;
 
     power_down_with_reads();
     rail_loss();
+    for (int shift = 0; shift < 2; shift++)
+      rail_loss_under_writes(shift);
+    restart_at_shortest_timing();
+  endtask
+
+  // A power-up at tXS, tRP, tRFC and tREFI of 2 runs the start sequence in about 20 cycles and
+  // asks for a refresh at once, so the REFab finds the bank table just out of reset. It is done at
+  // tXS 2 and 3, which puts the start sequence on either phase of hclk for the STATUS stream.
+  task automatic restart_at_shortest_timing();
+    longint refab_before [8];
+
+    for (int txs = 2; txs < 4; txs++) begin
+      power_down($sformatf("power: before a restart at tXS %0d", txs));
+      register_write(TIMING0_ADDRESS, {2'b0, 6'd28, 2'b0, 6'd26, 2'b0, 6'd2, 2'b0, 6'd11});
+      register_write(TIMING4_ADDRESS, {6'b0, 10'd2, 4'b0, 12'd2});
+      register_write(TIMING5_ADDRESS, {4'b0, 4'd10, 4'b0, 4'd8, 6'b0, 10'(txs)});
+      load_configuration();
+      for (int s = 0; s < slice_count; s++)
+        refab_before[s] = refab_count[s];
+      power_up($sformatf("power: restart at tXS %0d", txs));
+      wait_cycles(60);
+      for (int s = 0; s < slice_count; s++)
+        if (refab_count[s] == refab_before[s])
+          report_error($sformatf("power: slice %0d sent no REFab at tREFI 2 after the restart at tXS %0d", s, txs));
+    end
   endtask
 
   // Every slice holds page-miss writes, six of them to bank 3K of slice K, when reads to other rows
@@ -1857,6 +2031,60 @@ module kunzite_wb_tb;
     wait_running("power: running after the rail returned");
     random_traffic(16, 50, 8, 8, 4, 8);
     wait_traffic_done(4000, "power: traffic after the rail returned");
+  endtask
+
+  // VDD_SW fails while all four ports stream writes to slice 2, which still has credits. A write
+  // granted once the clamps hold would leave its port and be lost on the way, so it must wait
+  // there and reach the DFI after START. A write takes the crossbar for two cycles, so the fall
+  // is made once on each cycle parity of the stream.
+  task automatic rail_loss_under_writes(input int shift);
+    int     ids [4][$];
+    int     credits_before [4];
+    longint sent_before [4];
+    int     lost = 0;
+
+    note($sformatf("power: writes from every port to slice 2, then the rail fails (shift %0d)", shift));
+    register_write(QUEUE_ADDRESS, {8'd0, 8'd8, 2'b0, 6'd4, 6'b0, 2'd3});
+    load_configuration();
+    for (int p = 0; p < port_count; p++) begin
+      credits_before[p] = credits[p];
+      sent_before[p] = beats_sent[p];
+      for (int i = 0; i < 12; i++)
+        ids[p].push_back(queue_write(p, 2, bank_in_group_order(8 * p + i), 10000 + 16 * p + i, i));
+    end
+    while (beats_sent[0] < sent_before[0] + 4)
+      @(posedge ctl_clk);
+    wait_cycles(24 + shift);
+    #0.4;
+    credit_watch = 1'b1;
+    clamp_cycle = -1;
+    rail_fault = 1'b1;
+    checker_enable = 1'b0;
+    wait_cycles(4);
+    expect_quiet = 1'b1;
+    wait_cycles(4);
+    expect_not_ready = 1'b1;
+    wait_cycles(60);
+    credit_watch = 1'b0;
+
+    // writes that left a port are lost with the slice, the rest wait in the ports
+    rail_fault = 1'b0;
+    wait_status(status_value(STATE_HALTED, 1, 0, 0, 16'h0), STATUS_MASK, 400, "power: halted after the rail returned");
+    checker_enable = 1'b1;
+    for (int p = 0; p < port_count; p++) begin
+      longint left = credits[p] - credits_before[p] + beats_sent[p] - sent_before[p];
+      foreach (ids[p][i])
+        if (2 * (i + 1) <= left && write_table.exists(ids[p][i])) begin
+          write_table.delete(ids[p][i]);
+          lost++;
+        end
+    end
+    pending_write[2].delete();
+    beat_half[2] = 1'b0;
+    note($sformatf("power: %0d writes lost in slice 2", lost));
+    start_slices();
+    wait_running("power: running after the rail failed under writes", 0);
+    wait_traffic_done(4000, "power: writes held in the ports across the rail loss");
   endtask
 
   // The reset is asserted between edges and acts at the next one, so the outputs are judged two cycles on.
@@ -2324,6 +2552,117 @@ module kunzite_wb_tb;
     $display("crossbar: %0d reads on slice 4, %0d windows of four without every port", n, failures);
   endtask
 
+  // A read that waits on a write makes that write the drain's first row. Each slice queues 31
+  // page-miss writes, one to each of banks 0 to 30, and a read drains the write of entry 5. The
+  // blocking write to bank 31 then takes entry 5, younger than the writes in entries 0 to 30. The
+  // drain may already have picked its oldest write (bank 0) when the read arrives, so at most that
+  // one ACT may come before the blocking write's.
+  task automatic blocking_write_first();
+    longint start;
+    int     base;
+    int     blocker;
+    int     done_before;
+
+    register_write(QUEUE_ADDRESS, {8'd0, 8'd255, 2'b0, 6'd0, 6'b0, 2'd3});
+    load_configuration();
+    for (int s = 0; s < slice_count; s++)
+      for (int e = 0; e < 31; e++)
+        void'(queue_write(s / 2, s, e, 6000 + e, e));
+    wait_ports_empty(600, "drain: writes into entries 0 to 30");
+    wait_credits_home(200, "drain: writes into entries 0 to 30");
+    wait_cycles(10);
+    done_before = writes_done;
+    for (int s = 0; s < slice_count; s++)
+      void'(queue_read(s / 2, s, 5, 6005, 100));
+    for (int i = 0; i < 300 && writes_done < done_before + 8; i++)
+      wait_cycles(1);
+    if (writes_done != done_before + 8)
+      report_error($sformatf("drain: %0d of 8 writes of entry 5 issued behind the reads that opened their rows",
+                             writes_done - done_before));
+    wait_cycles(40);
+
+    start = cycle;
+    for (int s = 0; s < slice_count; s++) begin
+      void'(queue_write(s / 2, s, 31, 7000, 3));
+      void'(queue_read(s / 2, s, 31, 7000, 3));
+    end
+    wait_cycles(200);
+    for (int s = 0; s < slice_count; s++) begin
+      base = 0;
+      while (base < act_log[s].size() && act_log[s][base].cycle < start)
+        base++;
+      blocker = base;
+      while (blocker < act_log[s].size() && act_log[s][blocker].bank != 5'd31)
+        blocker++;
+      if (blocker == act_log[s].size())
+        report_error($sformatf("drain: slice %0d never opened the row of the write that a read waits on", s));
+      else if (blocker - base > 1 || (blocker - base == 1 && act_log[s][base].bank != 5'd0))
+        report_error($sformatf("drain: slice %0d opened %0d rows, the first in bank %0d, before the write that a read waits on",
+                               s, blocker - base, act_log[s][base].bank));
+    end
+
+    // age every write out
+    register_write(QUEUE_ADDRESS, {8'd0, 8'd1, 2'b0, 6'd0, 6'b0, 2'd3});
+    load_configuration();
+    wait_traffic_done(3000, "drain: writes aged out");
+  endtask
+
+  // Under a watermark drain with reads waiting, at most cfg_drain_batch WRs may pass before reads
+  // are served. Two slices at a time take reads on one port and page-open writes on another, so
+  // the reads wait in the slice and the writes pass the watermark of 30 of 32 entries.
+  task automatic reads_between_batches();
+    register_write(QUEUE_ADDRESS, {8'd0, 8'd8, 2'b0, 6'd2, 6'b0, 2'd2});
+    load_configuration();
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int k = 0; k < 2; k++) begin
+        int s = 2 * pair + k;
+        void'(queue_read(2 * k, s, 1, 5000, 0));
+        void'(queue_read(2 * k + 1, s, 8, 5100, 0));
+        void'(queue_read(2 * k + 1, s, 13, 5200, 0));
+      end
+      wait_traffic_done(600, "drain: rows opened for the batches");
+      batch_watch = 1'b1;
+      for (int k = 0; k < 2; k++) begin
+        int s = 2 * pair + k;
+        for (int i = 0; i < 80; i++)
+          void'(queue_read(2 * k, s, 1, 5000, i + 1));
+        for (int i = 0; i < 48; i++)
+          void'(queue_write(2 * k + 1, s, (i % 2) ? 8 : 13, (i % 2) ? 5100 : 5200, i));
+      end
+      wait_traffic_done(4000, "drain: reads between drain batches");
+      batch_watch = 1'b0;
+    end
+  endtask
+
+  // Each slice takes a write, a read of its line and a second write to the line. The read waits on
+  // the first write, whose drain opens the row. At an age limit of 1 the second write is over age
+  // while the read still waits out tWTR after the first WR, so an age drain offers it the column
+  // slot, and it must still wait for the read's RD.
+  task automatic write_behind_read_in_age_drain();
+    register_write(QUEUE_ADDRESS, {8'd0, 8'd1, 2'b0, 6'd4, 6'b0, 2'd3});
+    load_configuration();
+    for (int gap = 0; gap < 3; gap++) begin
+      for (int s = 0; s < slice_count; s++) begin
+        void'(queue_write(s % 4, s, 20, 800 + gap, 9));
+        void'(queue_read(s % 4, s, 20, 800 + gap, 9));
+      end
+      wait_cycles(gap);
+      for (int s = 0; s < slice_count; s++)
+        void'(queue_write(s % 4, s, 20, 800 + gap, 9));
+      wait_traffic_done(1000, "drain: write behind a read of its line");
+    end
+  endtask
+
+  task automatic test_drain();
+    apply_resets();
+    load_configuration();
+    start_slices();
+    wait_running("drain start");
+    blocking_write_first();
+    reads_between_batches();
+    write_behind_read_in_age_drain();
+  endtask
+
   task automatic test_random();
     logic [31:0] value;
     int          waited;
@@ -2462,7 +2801,7 @@ module kunzite_wb_tb;
     case (name)
       "workload":           watchdog_ns = 6000;
       "stream", "policy":   watchdog_ns = 8000;
-      "latency":            watchdog_ns = 10000;
+      "latency":            watchdog_ns = 14000;
       "crossbar":           watchdog_ns = 10000;
       "hreset":             watchdog_ns = 12000;
       "power":              watchdog_ns = 16000;
@@ -2480,6 +2819,7 @@ module kunzite_wb_tb;
       "crossbar": test_crossbar();
       "random":   test_random();
       "policy":   test_policy();
+      "drain":    test_drain();
       default:    report_error($sformatf("unknown test %s", name));
     endcase
     $display("test %s: %0d of %0d writes and %0d reads checked, %0d WR commands, %0d cycles", name,

@@ -54,7 +54,7 @@ each miss stands in signoff/pending with its figure.
 | slice coverage | 90% lines and branches | 100% and 99.7% | slice sign-off, 1st whole run |
 | slice mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | slice sign-off, 1st whole run |
 | top coverage | 90% lines and branches | 98.96% and 97.95% | top bench, 44c151d |
-| top mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | top bench, 44c151d |
+| top mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20, three survivors that no test from the specification reaches | top bench with the checks of runs/mutants.rst, RTL of 00ac472 |
 
 The top is larger than its estimate because its four write data FIFOs and eight crossbar
 outputs, fixed by the specification, hold about 13,000 flops; runs/first_synthesis.rst gives

@@ -69,15 +69,20 @@ $(TOP_BUILD)/images/placed.png: $(TOP_BUILD)/6_detail_place.odb $(call stamp,flo
 	klayout -zz -r flow/common/layout_image.py -rd def_file=$(TOP_BUILD)/6_detail_place.def \
 		-rd "lefs_list=$(TOP_LEFS)" -rd image_file=$@ -rd width=1800 -rd height=640
 
-.PHONY: top-cts top-groute top-route top-final top-gds top-route-image top-views
+.PHONY: top-cts top-shift-hold top-groute top-route top-final top-gds top-route-image top-views
 TOP_STAGE_COMMON = $(call stamp,flow/top/report.tcl) $(TOP_SDC) $(TOP_COMMON)
 
 top-cts: $(TOP_BUILD)/7_cts.odb
 $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_detail_place.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/cts.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,cts)
 
+# Hold in shift mode, where one scan clock drives both clock pins, is repaired in a stage of its own.
+top-shift-hold: $(TOP_BUILD)/7_shift_hold.odb
+$(TOP_BUILD)/7_shift_hold.odb: $(TOP_BUILD)/7_cts.odb $(TOP_COMMON) $(call stamp,flow/top/shift_hold.tcl flow/top/shift.sdc flow/top/report.tcl) $(TOP_SLICE_VIEWS)
+	$(call top_stage,shift_hold)
+
 top-groute: $(TOP_BUILD)/8_global_route.odb
-$(TOP_BUILD)/8_global_route.odb: $(TOP_BUILD)/7_cts.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/global_route.tcl) $(TOP_SLICE_VIEWS)
+$(TOP_BUILD)/8_global_route.odb: $(TOP_BUILD)/7_shift_hold.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/global_route.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,global_route)
 
 # The detailed route takes twelve threads, which its memory (about 3 GB a thread) allows here.

@@ -25,6 +25,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 set_max_transition 320 [current_design]
+set before_repair [instance_names]
 repair_design -max_wire_length 200
 repair_design -max_wire_length 200
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -39,11 +40,14 @@ foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
 }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+lift_off_slices $before_repair
 detailed_placement
 
 # SETUP REPAIR
 estimate_parasitics -placement
+set before_repair [instance_names]
 repair_timing -setup
+lift_off_slices $before_repair
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,7 +1,7 @@
 source flow/top/libraries.tcl
 source flow/top/report.tcl
 read_slice_corners {SS FF}
-read_db $build/7_cts.odb
+read_db $build/7_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc flow/top/func.sdc
 # Scan enable and test mode are left free in the flow, so that their nets are buffered and the shift
@@ -12,8 +12,78 @@ set_propagated_clock [all_clocks]
 set_cell_use
 set_wire_parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# M2 carries the cells' pin access. With 0.25 on every layer the global route left 600 of the 1,460
+# east-west wires across the crossbar's region on M2, about half of its tracks there, and the detailed
+# router then left 2,214 M2 end-of-line keep-out violations in that region, where the cells fill only
+# a third of the area. So M2 keeps more room over the crossbar, and the upper layers, M6 at under half of
+# its tracks there and M7 almost unused, take less reserve. A reserve of 0.6 on M2 and 0.45 on M3
+# everywhere did not converge (29 rounds of overflow repair in an hour), since FastRoute counts the
+# pins' own access on M2.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+# The crossbar's region is gone after detailed placement, so its extent is taken from its cells,
+# from the 2nd to the 98th percentile in each direction: a few of its cells sit by the ports.
+set xs {}
+set ys {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match u_crossbar/* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+}
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set low [expr {int(0.02 * [llength $xs])}]
+set high [expr {int(0.98 * [llength $xs])}]
+set crossbar_box [lmap value [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]] \
+    {ord::dbu_to_microns $value}]
+puts "crossbar cells within $crossbar_box um"
+set_global_routing_region_adjustment $crossbar_box -layer M2 -adjustment 0.45
 set reports $build/reports
+
+# CLOCK LEAF STRAYS
+# The tree builder left a few registers on a leaf up to 112 um from its buffer, and one such leaf
+# (crossbar output 3, row_q[4] 73 um away) took 121 ps of clock slew at TT in the first whole sign-off
+# run. Each register more than 45 um from its leaf buffer moves to the nearest leaf of the same tree
+# that has room, where that buffer is at most half as far.
+set block [ord::get_db_block]
+set leaves {}
+foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict lappend leaves $root [list $net {*}[[$driver getInst] getLocation]]
+}
+set moved 0
+dict for {root nets} $leaves {
+    foreach entry $nets {
+        lassign $entry net x0 y0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+            if {$distance <= [ord::microns_to_dbu 45]} continue
+            set best ""
+            set best_distance [expr {$distance / 2}]
+            foreach other $nets {
+                lassign $other other_net x1 y1
+                set other_distance [expr {abs($x - $x1) + abs($y - $y1)}]
+                if {$other_distance < $best_distance && [llength [$other_net getITerms]] < 24} {
+                    set best $other_net
+                    set best_distance $other_distance
+                }
+            }
+            if {$best eq ""} continue
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+            puts [format "clock leaf: %s from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$net getName] \
+                [ord::dbu_to_microns $distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+        }
+    }
+}
+puts "clock leaf: $moved registers moved"
 
 # HOLD REPAIR
 # Hold is repaired with the global route's margin before routing. With parasitics from global
@@ -33,11 +103,14 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # The slices' views carry no slew limit, so the Liberty's 320 ps and the fanout bound of detailed
 # placement are set on the design here too. Without them the global route left the scan input nets
 # to slice 7, which the router takes round the slices, at 635 ps of slew (-88 ps of setup at SS).
+# The routed wires then gave 178 pins over 320 ps at SS, so the repair keeps a 10% margin.
 set_max_fanout 24 [current_design]
 set_max_transition 320 [current_design]
 estimate_parasitics -global_routing
-repair_design
+set before_repair [instance_names]
+repair_design -slew_margin 10
 global_route -start_incremental
+lift_off_slices $before_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
@@ -45,8 +118,10 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # The setup margin covers the step from the global-route estimate to extracted parasitics, as in the
 # slice.
 estimate_parasitics -global_routing
+set before_repair [instance_names]
 repair_timing -setup -skip_pin_swap -setup_margin 25
 global_route -start_incremental
+lift_off_slices $before_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 check_placement -verbose

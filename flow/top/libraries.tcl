@@ -28,3 +28,56 @@ proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin
     set_dont_use $cells
 }
+
+# REPAIR BUFFERS OVER THE SLICES
+# Repair puts its buffers along each net's Steiner tree, which crosses the slices, and the legaliser
+# then moves each one into the nearest channel between slices. A long net from the spine to an east
+# slice so ran down and up five channels (up to 165 ps a hop at SS). Each new cell whose centre lies
+# over a slice is first moved to just outside the nearer of the slice's north and south edges, so
+# that the chain stays in the spine or the strip and crosses the slice row once. A cell on a net to a
+# slice pin stays, since the legaliser puts it in the channel beside the pin.
+proc instance_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] { dict set names [$inst getName] 1 }
+    return $names
+}
+
+proc on_slice_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq "wb_slice"} { return 1 }
+        }
+    }
+    return 0
+}
+
+proc lift_off_slices {before} {
+    set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set slices {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "wb_slice"} { lappend slices [$inst getBBox] }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] || [on_slice_net $inst]} continue
+        set master [$inst getMaster]
+        lassign [$inst getLocation] x y
+        set centre_x [expr {$x + [$master getWidth] / 2}]
+        set centre_y [expr {$y + [$master getHeight] / 2}]
+        foreach box $slices {
+            if {$centre_x <= [$box xMin] || $centre_x >= [$box xMax] || $centre_y <= [$box yMin] || $centre_y >= [$box yMax]} continue
+            if {$centre_y - [$box yMin] < [$box yMax] - $centre_y} {
+                set y [expr {[$box yMin] - [$master getHeight] - $row_height}]
+            } else {
+                set y [expr {[$box yMax] + $row_height}]
+            }
+            $inst setLocation $x $y
+            incr moved
+            break
+        }
+    }
+    puts "repair cells lifted off the slices: $moved"
+}

@@ -164,5 +164,7 @@ Records
 * *First whole sign-off run of the top*: the checks that failed and what is known of each cause.
 * *Mutant survivors of the top's testbench*: the new checks for seven survivors, and why three
   still survive.
+* *Mutant survivors of the slice's testbench*: the start's PREab check, and why four survivors
+  change no output.
 * *The project's own checks*: reset, power cycle, scan flush at both levels, SLVT share, flat
   timing, and each check failing on its bad input.

@@ -292,6 +292,10 @@ module wb_slice_tb;
   logic [1:0] previous_state = 2'd0;
   integer reset_cycles = 0;
   longint release_cycle = NONE;
+  longint bank_precharge_due [0:31];                 // first cycle that tRAS, tRTP and tWR allow a PRE
+  longint start_nop_cycle = NONE;
+  integer start_preab_count = 0;
+  integer start_preab_late = 0;                      // start PREab held by the bank timing, not by tXS
 
   // DFI decode of this cycle
   logic        row_command;
@@ -545,9 +549,16 @@ module wb_slice_tb;
     window_start = at;
   endtask
 
+  // a timing field below 2 acts as 2
+  function automatic integer timing(input logic [5:0] value);
+    return (value < 6'd2) ? 2 : value;
+  endfunction
+
   // MONITOR AND DRIVER
   task automatic monitor_cycle();
     integer i;
+    longint expected_preab;
+    integer holding_bank;
     decode_dfi();
     check_write_data(now);
 
@@ -603,6 +614,32 @@ module wb_slice_tb;
       bank_unused[column_bank] = 1'b0;
       bank_wasted[column_bank] = 0;
     end
+
+    // start PREab
+    // The start sends PREab in the first cycle after its tXS cycles that every bank allows, so
+    // after a halt with a row open that bank's own timing sets the cycle.
+    if (row_is_nop && !sr_hold_due)
+      start_nop_cycle = now;
+    if (row_is_preab && start_nop_cycle != NONE) begin
+      expected_preab = start_nop_cycle + cfg_txs + 1;
+      holding_bank = -1;
+      for (i = 0; i < 32; i = i + 1)
+        if (bank_precharge_due[i] > expected_preab) begin
+          expected_preab = bank_precharge_due[i];
+          holding_bank = i;
+        end
+      start_preab_count = start_preab_count + 1;
+      if (holding_bank >= 0)
+        start_preab_late = start_preab_late + 1;
+      if (now != expected_preab)
+        report_error($sformatf("start PREab %0d cycles after its NOP, expected %0d from tXS and bank %0d",
+                               now - start_nop_cycle, expected_preab - start_nop_cycle, holding_bank));
+      start_nop_cycle = NONE;
+    end
+    if (row_is_act && bank_precharge_due[row_bank_of] < now + timing(cfg_tras))
+      bank_precharge_due[row_bank_of] = now + timing(cfg_tras);
+    if (column_command && bank_precharge_due[column_bank] < now + timing(column_write ? cfg_twr : cfg_trtp))
+      bank_precharge_due[column_bank] = now + timing(column_write ? cfg_twr : cfg_trtp);
 
     // ordering and data
     if ((row_is_pre || row_is_preab) && column_command && column_write)
@@ -822,9 +859,11 @@ module wb_slice_tb;
     previous_state = 2'd0;
     sr_hold_due = 1'b0;
     sr_exit_cycle = NONE;
+    start_nop_cycle = NONE;
     for (i = 0; i < 32; i = i + 1) begin
       bank_unused[i] = 1'b0;
       bank_wasted[i] = 0;
+      bank_precharge_due[i] = NONE;
     end
     credit_starve = 0;
     idle_wait = 0;
@@ -974,6 +1013,7 @@ module wb_slice_tb;
              pushed, reads_issued, wr_count, checker_violations, bench_errors);
     $display("row and column command in one cycle: ACT with WR %0d, ACT with RD %0d, PRE or PREab with WR %0d",
              act_with_wr, act_with_rd, pre_with_wr);
+    $display("start PREab: %0d checked, %0d of them held by the bank timing", start_preab_count, start_preab_late);
     if (bench_errors == 0 && checker_violations == 0)
       $display("BENCH PASS");
     else
@@ -1750,6 +1790,37 @@ module wb_slice_tb;
     wait_quiet(3000);
   endtask
 
+  // Each bank in turn gets an ACT and three page hits, then pwr_run falls. With tRAS at 63 the
+  // restart's PREab waits for that ACT alone, since every RD came while tRAS was still running.
+  task automatic halt_in_every_bank();
+    integer bank;
+    integer i;
+    integer late;
+    logic [5:0] tras;
+    wait_quiet(400);
+    wait_cycles(64);
+    tras = cfg_tras;
+    cfg_tras <= 6'd63;
+    wait_cycles(4);
+    late = start_preab_late;
+    for (bank = 0; bank < 32; bank = bank + 1) begin
+      for (i = 0; i < 4; i = i + 1)
+        push_read(bank[4:0], 17'd160 + bank, i[6:0]);
+      wait_issued(pushed - 1, 400);
+      pwr_run <= 1'b0;
+      wait_state(2'd0, 20);
+      pwr_run <= 1'b1;
+      wait_state(2'd2, 16 + 1 + cfg_txs + cfg_trp + cfg_tras + 64);
+    end
+    $display("start after a halt with a row open in each bank: %0d of 32 PREab held by the bank timing",
+             start_preab_late - late);
+    if (start_preab_late - late < 32)
+      report_error("a start PREab after a read stream was not held by tRAS");
+    wait_quiet(400);
+    cfg_tras <= tras;
+    wait_cycles(4);
+  endtask
+
   task automatic test_reset();
     integer i;
     start_slice();
@@ -1797,6 +1868,7 @@ module wb_slice_tb;
       wait_state(2'd2, 16 + 1 + cfg_txs + cfg_trp + cfg_trfc + 64);
       wait_quiet(3000);
     end
+    halt_in_every_bank();
     cfg_txs <= 10'd336;
 
     // rst_n while writes arrive
@@ -2001,6 +2073,7 @@ module wb_slice_tb;
     trace = $test$plusargs("trace");
     for (int b = 0; b < 32; b = b + 1) begin
       bank_last_act[b] = NONE;
+      bank_precharge_due[b] = NONE;
       bank_unused[b] = 1'b0;
       bank_wasted[b] = 0;
     end

@@ -51,8 +51,8 @@ each miss stands in signoff/pending with its figure.
 | DFI and fabric port registers from the mean arrival | within 30 ps | slice 14.8 ps; top up to +46.0 ps at SS, routed (open) | slice final stage; "top, first detailed route" |
 | flat timing, both levels, func | 0 ps | setup -80.2 ps at SS, hold -19.6 ps at FF (open) | scripts/cluster_timing.py, runs/own_checks.rst |
 | top static IR drop | 2.0% at the peak | VDD within 2%, VDD_SW 2.99%, VSS 3.20% (open) | top's first whole sign-off run, 905eed4, runs/top_signoff.rst |
-| slice coverage | 90% lines and branches | 100% and 99.7% | slice sign-off, 1st whole run |
-| slice mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | slice sign-off, 1st whole run |
+| slice coverage | 90% lines and branches | 100% and 100% | slice bench of runs/slice_mutants.rst, RTL of 00ac472 |
+| slice mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20, four survivors that change no output the specification allows | slice bench with the check of runs/slice_mutants.rst, RTL of 00ac472 |
 | top coverage | 90% lines and branches | 98.96% and 97.95% | top bench, 44c151d |
 | top mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20, three survivors that no test from the specification reaches | top bench with the checks of runs/mutants.rst, RTL of 00ac472 |
 

@@ -128,6 +128,16 @@ cells and macros over the core.
      - 0
      - 7,932 router
      - 83,636, 59%
+   * - top, second global route
+     - ``kunzite_wb``
+     - 33169a4 on the slice of 00ac472
+     - global route (detailed route started, stopped at the end of the session)
+     - +1.5 at global route
+     - 0.0
+     - -25.6 at FF
+     - 0
+     - not run
+     - 142,854 um2 of cells, 59%
    * - slice, register names
      - ``wb_slice``
      - 00ac472 (RTL change after the freeze)

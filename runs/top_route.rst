@@ -230,3 +230,92 @@ Three setup paths miss: ``scan_in[31]`` to slice 7 (-39.2 ps), a configuration r
 (-20.1 ps) and ``scan_in[26]`` to slice 6 (-1.1 ps). The hold misses at FF are the crossbar paths
 above. The slices' clock pins arrive 28 ps ahead of the top's registers at SS, which is what now
 sets the cluster's skew.
+
+Second global route: shift hold, crossbar reserve and buffers off the slices
+----------------------------------------------------------------------------
+
+The top was built again from its floorplan on the slice of 00ac472 (final views), with five
+changes to the flow (commit 33169a4, eight threads):
+
+* Hold in ``shift`` is repaired in a stage of its own (flow/top/shift_hold.tcl), with the shift
+  constraints alone in the session. Laid over the functional constraints in one session, the
+  reference-pin input delays crashed the timer (signal 11). The stage took the worst shift-mode
+  hold from -137.8 ps to +10.0 ps with 266 buffers in 96 s.
+* M2 keeps a reserve of 0.45 over the crossbar's cells, and M5 to M7 one of 0.15 in place of
+  0.25. The first detailed route had left 2,214 M2 end-of-line keep-out markers there, where
+  M2 carried 600 of the 1,460 east-west wires across the cut at x = 406 um.
+* Registers more than 45 um from their clock leaf move to a nearer leaf of the same tree (nine
+  registers, among them crossbar output 3's ``row_q[4]``, the pin that missed clock slew at TT
+  in the first whole run).
+* Electrical repair at global route keeps a 10% slew margin for the routed wires.
+* Cells that repair adds over a slice are moved to just outside the nearer of its north and
+  south edges before legalisation, unless they sit on a net to a slice pin.
+
+The last change came from the first try of the others, which missed setup at SS by 220.7 ps on
+the slice's early views and by 150.9 ps on its final views. Its worst paths were all long nets
+to the east slices: ``scan_in[31]`` to slice 7, the slice clock-gate enables of slices 6 and 7,
+and ``pwr_sr_hold[7]``. The buffer chain of the clock-gate enable, read from a fresh global
+route of the early-view database, alternated between the spine and the channels between the
+slices:
+
+.. code-block:: text
+
+   driver u_power_seq/_229_/Y at 226.206 186.57
+   driver wire13688/Y at 208.494 149.58
+   driver wire31391/Y at 211.734 200.61
+   driver wire13687/Y at 301.428 106.92
+   driver wire31375/Y at 308.286 178.74
+   driver wire13686/Y at 401.652 106.65
+   driver wire31357/Y at 437.724 189.54
+   driver wire13685/Y at 501.876 99.09
+
+Repair places its buffers on the net's Steiner tree, which crosses the slices, and the legaliser
+then put each one into the channel nearest its place, so the net ran down and up five channels
+(hops of up to 165 ps at SS). Placement repair moved 252 cells off the slices in this run;
+global-route repair added none over them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - 4c595b5
+     - new flow, buffers left in the channels
+     - new flow, 33169a4
+   * - setup WNS at SS, TNS
+     - -89.9 ps, -163.1 ps
+     - -150.9 ps, -466.9 ps
+     - +1.5 ps, 0.0 ps
+   * - hold WNS at SS, at FF
+     - -1.0 ps, -17.4 ps
+     - -6.1 ps, -13.8 ps
+     - -19.6 ps, -25.6 ps
+   * - shift-mode hold before routing
+     - not repaired (-182.3 ps at sign-off)
+     - +10.0 ps
+     - +10.0 ps
+   * - cluster skew at SS
+     - 104.5 ps
+     - 111.2 ps
+     - 112.6 ps
+   * - port registers from the top's mean at SS
+     - +54.9 ps
+     - +50.6 ps
+     - +46.2 ps
+   * - M2 and M7 usage, overflow
+     - 28.5% and 0.34%, 0
+     - 25.4% and 1.14%, 0
+     - 25.4% and 1.06%, 0
+   * - global route stage
+     - 45 min
+     - 47 min (six threads)
+     - 40 min
+
+Hold at FF now misses by 25.6 ps on the crossbar's chain inputs (``row_q`` and ``bank_q`` of one
+output to ``data_q`` of the next), after hold repair at the stage's start on placement
+parasitics. These are left to a hold ECO on the routed database, which the top does not have
+yet. The cluster's skew is still over its 100 ps, because the slices' clock pins come 37 ps ahead
+of the top's registers at SS.
+
+Whether the reserve over the crossbar shortens the detailed route is not known yet: a detailed
+route of this database was started on eight threads to read its first pass and was stopped at
+the end of the working session (see below).

@@ -18,12 +18,13 @@ the same run placed.
 **Status: not signed off.** Both levels are at full size and routed to GDS. The slice, rebuilt
 from synthesis at 00ac472 with its timers and entry index renamed for the `rtl` check, passes
 every check of its whole sign-off run except `rtl`, which stays open in signoff/pending
-(runs/slice_signoff.rst, third whole run). The top's detailed route was stopped after three passes
-with 7,932 router violations left, so that it ends inside a working session; its extracted
-timing misses setup by 39.2 ps at SS and hold by 19.6 ps at FF (runs/top_route.rst). Its first
-whole sign-off run (commit 905eed4) fails structure, equiv, rtl, electrical, slack, clocks, lvs,
-ir and drc, and its routing check had not ended when this was written (runs/top_signoff.rst);
-each miss stands in signoff/pending with its figure.
+(runs/slice_signoff.rst, third whole run). The top's last routed database (commit 905eed4) had
+its detailed route stopped after three passes with 7,932 router violations left, and its first
+whole sign-off run fails structure, equiv, rtl, electrical, slack, clocks, lvs, ir and drc
+(runs/top_signoff.rst); each miss stands in signoff/pending with its figure. The top's flow has
+since been changed for those misses, and a new build on the slice of 00ac472 meets setup at
+global route (+1.5 ps at SS) with hold 25.6 ps short at FF; it has not been routed in detail
+yet (runs/top_route.rst, second global route).
 
 ## Targets
 
@@ -40,7 +41,7 @@ each miss stands in signoff/pending with its figure.
 | top utilisation | set by the slice row | 59% placed, slices counted | "top, route", 4cf4b41 |
 | top outline | about 690 x 290 um planned | 811.78 x 296.73 um | "top, first placement", 1a72bb0 |
 | slice placed WNS at SS | -62 ps or better | -0.3 ps placed, +0.7 ps after the clock tree | slice detailed placement and clock tree, 16667bf |
-| top placed WNS at SS | -62 ps or better | +3.9 ps, TNS 0 | "top, route", 4cf4b41 |
+| top placed WNS at SS | -62 ps or better | -3.3 ps, TNS -3.3 ps; +1.5 ps at global route | "top, second global route", 33169a4 |
 | top routed setup at SS, hold at FF | 0 ps | -39.2 ps (TNS -60.5 ps) and -19.6 ps, flow figures | "top, first detailed route", 905eed4 final stage |
 | slice routed setup at SS, hold at FF | 0 ps | +10.0 ps and +6.4 ps at sign-off | slice sign-off, 3rd whole run, 00ac472 |
 | SLVT share | at most 35% a level | slice 16.6%, top 18.2%, both routed | scripts/slvt_share.tcl on the final databases, runs/own_checks.rst |
@@ -93,14 +94,20 @@ depth needs. Neither changes what the slice does.
 - The top's detailed route stops after three passes with 7,932 violations, most of them M2
   end-of-line spacing in the middle of the crossbar's band in the spine. A route to convergence at this size
   takes longer than a working session (runs/top_route.rst).
-- The routed top misses setup by 39.2 ps at SS on three paths (two chain inputs that run from the
-  west edge to slices 7 and 6, one configuration register to slice 7) and hold by 19.6 ps at FF
-  between crossbar outputs. The cluster's skew is 106.1 ps against 100, because the slices' clock
-  pins arrive 28 ps ahead of the top's registers, and port registers stand up to 46 ps from the
-  mean against 30. Three fixes of the port registers' clocks were tried and failed.
-- `make signoff` has not yet been run from a clean checkout; the stages were run by their own
-  make targets, the top's route alone taking 3 h 41 min on twelve threads.
-- Both levels are larger than estimated (48,050 and 53,809 cells against 30,000 and 20,000),
+- The routed top of 905eed4 misses setup by 39.2 ps at SS on three paths (two chain inputs that
+  run from the west edge to slices 7 and 6, one configuration register to slice 7) and hold by
+  19.6 ps at FF between crossbar outputs. At the second global route (33169a4) setup is met,
+  since repair buffers no longer zig-zag through the channels between slices, and hold at FF
+  misses by 25.6 ps on the crossbar's chain inputs, left to a hold ECO on the routed database
+  that the top does not have yet. The cluster's skew is 112.6 ps against 100 there, because the
+  slices' clock pins come 37 ps ahead of the top's registers, and port registers stand up to
+  46 ps from the mean against 30. Three fixes of the port registers' clocks were tried and
+  failed.
+- `make signoff` has not yet been run from a clean checkout to its end. From an empty build
+  folder the slice's stages took 1 h 15 min and its whole sign-off run 33 minutes, and the top's
+  stages through global route 1 h 10 min; the top's detailed route took 3 h 41 min on twelve
+  threads at 905eed4, so the whole target takes longer than a working session.
+- Both levels are larger than estimated (47,663 and 53,809 cells against 30,000 and 20,000),
   within the locked bars; runs/first_synthesis.rst says why.
 
 ## Tools

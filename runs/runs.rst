@@ -141,7 +141,7 @@ cells and macros over the core.
    * - slice, register names
      - ``wb_slice``
      - 00ac472 (RTL change after the freeze)
-     - GDS, third whole sign-off (27 passed; rtl open, one pending row to remove)
+     - GDS, third whole sign-off, SIGNOFF OPEN at cab0745 (28 passed; rtl open)
      - +10.0
      - 0.0
      - +6.4 at FF

@@ -183,3 +183,15 @@ The mutants check passed with five survivors, which still want better tests: the
 ``head_active`` stuck at 1 in ``head_block_valid``, an inverted test enable of a write queue
 clock gate, a bank's ``pre_count`` bit stuck at 1, and a reset constant bit inverted in a bank's
 ``pre_wait`` and in the scheduler's ``rrd_l_wait``.
+
+With the electrical row removed and the slice bench's new PREab check in (commit cab0745), the
+whole run was repeated on the same layout (``make signoff-slice``, ``-j 4``, 33 minutes). The
+verdict is SIGNOFF OPEN: 28 checks pass, ``gatesim`` among them with the new check on both
+netlists, and ``rtl`` stays open with the same 23 outputs and 334 register next states.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1235 s
+   PASS  mutants      2 of 2 items passed, 1531 s
+   OPEN  rtl          4 of 6 items passed, 1950 s
+   SIGNOFF OPEN wb_slice (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -16,9 +16,9 @@ detailed route" of runs/runs.rst, final stage of commit 905eed4). runs/kunzite_w
 the same run placed.
 
 **Status: not signed off.** Both levels are at full size and routed to GDS. The slice, rebuilt
-from synthesis at 00ac472 with its timers and entry index renamed for the `rtl` check, passes
-every check of its whole sign-off run except `rtl`, which stays open in signoff/pending
-(runs/slice_signoff.rst, third whole run). The top's last routed database (commit 905eed4) had
+from synthesis at 00ac472 with its timers and entry index renamed for the `rtl` check, is
+SIGNOFF OPEN: its whole sign-off run (at cab0745) passes 28 checks, and `rtl` stays open in
+signoff/pending (runs/slice_signoff.rst, third whole run). The top's last routed database (commit 905eed4) had
 its detailed route stopped after three passes with 7,932 router violations left, and its first
 whole sign-off run fails structure, equiv, rtl, electrical, slack, clocks, lvs, ir and drc
 (runs/top_signoff.rst); each miss stands in signoff/pending with its figure. The top's flow has

@@ -131,7 +131,7 @@ cells and macros over the core.
    * - top, second global route
      - ``kunzite_wb``
      - 33169a4 on the slice of 00ac472
-     - global route (detailed route started, stopped at the end of the session)
+     - global route; detailed route stopped in its second pass (40,347 violations after the first)
      - +1.5 at global route
      - 0.0
      - -25.6 at FF

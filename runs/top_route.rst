@@ -316,6 +316,29 @@ parasitics. These are left to a hold ECO on the routed database, which the top d
 yet. The cluster's skew is still over its 100 ps, because the slices' clock pins come 37 ps ahead
 of the top's registers at SS.
 
-Whether the reserve over the crossbar shortens the detailed route is not known yet: a detailed
-route of this database was started on eight threads to read its first pass and was stopped at
-the end of the working session (see below).
+A detailed route of this database (``make top-route TOP_ROUTE_THREADS=8``) was run only to read
+its first pass, and was stopped in its second, since the stage would not have ended inside the
+working session. Pin access took 6 minutes, and the first pass 1 h 00 min on eight threads with a
+peak of 31.6 GB, where the first route's took 1 h 53 min on eight threads and 1 h 23 min on
+twelve. It left 40,347 violations against 45,964. M2 end-of-line keep-out is still the largest
+group:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    591      0    387      0    317      0     43      0
+   EOL                  0      0   1564      0    404      0    628      0    149      0     12      0      2
+   Metal Spacing      408      0    686      0   2146      0   1184      0    507      0     51      0     14
+   Recheck             29      0   4541      0   3364      0   1598      0    474      0    223      0     18
+   Short                0      1   2655    130   1247     38   1097     87    401     83    867     32     46
+   eolKeepOut           0      0   9750      0   1276      0   2929      0    261      0     99      0      6
+
+Where these lie has not been binned yet. The route stage keeps its twelve threads, at which the
+first route peaked at 35 GB.
+
+A second hold repair on the global route's parasitics was tried on this database in a session of
+its own (the stage's constraints, with ``scan_en`` and ``test_mode`` free): a fresh global route
+read -22.0 ps of hold, and ``repair_timing -hold`` with a 5 ps margin put in 108 buffers in
+107 s, after which the incremental route and legalisation ended without error and hold read
++5.1 ps. Its setup reading (-80.1 ps) included the shift paths that the free ``scan_en`` leaves
+timed at the functional clock, so it is not the stage's figure.

@@ -128,8 +128,8 @@ both levels, the slice flow through global placement with the floorplan check, t
 sign-off checks of the slice on its placed database, and the top's synthesis with its early
 checks. CI builds no slice views, so the top's early checks there do not judge paths into the
 slices. A run took about 45 minutes here, most of it in the top's mutants and the slice's
-placement. The last trial, in a fresh clone with HOME unset at commit 6c9843d, passed all eight
-steps in 34 minutes. Other targets:
+placement. The last trial, in a fresh clone with HOME unset at commit da65cb5, passed all eight
+steps in 33 minutes. Other targets:
 
 | target | does |
 |---|---|

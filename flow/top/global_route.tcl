@@ -126,6 +126,17 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 check_placement -verbose
 
+# HOLD ON THE ROUTE'S PARASITICS
+# The repair at the stage's start, on placement parasitics, left the crossbar's chain inputs 25.6 ps
+# short at FF once the route was estimated. About a hundred endpoints are left by then, and a second
+# repair on the global route's parasitics takes two minutes, where with 2,320 it had run for over 45.
+estimate_parasitics -global_routing
+repair_hold 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_hold.rpt
+check_placement -verbose
+
 # ANTENNAS
 repair_antennas -iterations 5
 check_antennas -report_file $reports/global_route_antennas.rpt

@@ -130,11 +130,11 @@ cells and macros over the core.
      - 83,636, 59%
    * - top, second global route
      - ``kunzite_wb``
-     - 33169a4 on the slice of 00ac472
-     - global route; detailed route stopped in its second pass (40,347 violations after the first)
+     - 33169a4 on the slice of 00ac472, 299d46f global route
+     - global route; a detailed route of the 33169a4 database stopped in its second pass (40,347 violations after the first)
      - +1.5 at global route
      - 0.0
-     - -25.6 at FF
+     - +10.0 at FF (-25.6 at 33169a4)
      - 0
      - not run
      - 142,854 um2 of cells, 59%

@@ -336,8 +336,19 @@ group:
 Where these lie has not been binned yet. The route stage keeps its twelve threads, at which the
 first route peaked at 35 GB.
 
-A second hold repair on the global route's parasitics was tried on this database in a session of
-its own (the stage's constraints, with ``scan_en`` and ``test_mode`` free): a fresh global route
+The stage now ends with that second hold repair at the stage's 10 ps margin (commit 299d46f,
+rerun from the same shift-hold database on six threads, 53 minutes). It found 1,075 endpoints
+and put in 494 buffers, and the global route's figures became:
+
+.. code-block:: text
+
+   global_route SS: setup WNS 1.5 ps, TNS 0.0 ps, hold WNS 20.6 ps
+   global_route SS: cluster registers 469.7 to 582.3 ps, skew 112.6 ps, latest late arrival 611.4 ps, top mean +36.8 ps from the slices' mean
+   global_route FF: setup WNS 98.9 ps, TNS 0.0 ps, hold WNS 10.0 ps
+
+This database has not been routed in detail; the first-pass figures above are of the database
+before the second hold repair. Before it went into the stage, the repair was tried on the earlier
+database in a session of its own (the stage's constraints, with ``scan_en`` and ``test_mode`` free): a fresh global route
 read -22.0 ps of hold, and ``repair_timing -hold`` with a 5 ps margin put in 108 buffers in
 107 s, after which the incremental route and legalisation ended without error and hold read
 +5.1 ps. Its setup reading (-80.1 ps) included the shift paths that the free ``scan_en`` leaves

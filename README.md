@@ -22,9 +22,9 @@ signoff/pending (runs/slice_signoff.rst, third whole run). The top's last routed
 its detailed route stopped after three passes with 7,932 router violations left, and its first
 whole sign-off run fails structure, equiv, rtl, electrical, slack, clocks, lvs, ir and drc
 (runs/top_signoff.rst); each miss stands in signoff/pending with its figure. The top's flow has
-since been changed for those misses, and a new build on the slice of 00ac472 meets setup at
-global route (+1.5 ps at SS) with hold 25.6 ps short at FF; it has not been routed in detail
-yet (runs/top_route.rst, second global route).
+since been changed for those misses, and a new build on the slice of 00ac472 meets setup and
+hold at global route (+1.5 ps at SS, +10.0 ps at FF, commit 299d46f); it has not been routed in
+detail yet (runs/top_route.rst, second global route).
 
 ## Targets
 
@@ -41,7 +41,7 @@ yet (runs/top_route.rst, second global route).
 | top utilisation | set by the slice row | 59% placed, slices counted | "top, route", 4cf4b41 |
 | top outline | about 690 x 290 um planned | 811.78 x 296.73 um | "top, first placement", 1a72bb0 |
 | slice placed WNS at SS | -62 ps or better | -0.3 ps placed, +0.7 ps after the clock tree | slice detailed placement and clock tree, 16667bf |
-| top placed WNS at SS | -62 ps or better | -3.3 ps, TNS -3.3 ps; +1.5 ps at global route | "top, second global route", 33169a4 |
+| top placed WNS at SS | -62 ps or better | -3.3 ps, TNS -3.3 ps; +1.5 ps at global route, hold +10.0 ps at FF | "top, second global route", 33169a4 and 299d46f |
 | top routed setup at SS, hold at FF | 0 ps | -39.2 ps (TNS -60.5 ps) and -19.6 ps, flow figures | "top, first detailed route", 905eed4 final stage |
 | slice routed setup at SS, hold at FF | 0 ps | +10.0 ps and +6.4 ps at sign-off | slice sign-off, 3rd whole run, 00ac472 |
 | SLVT share | at most 35% a level | slice 16.6%, top 18.2%, both routed | scripts/slvt_share.tcl on the final databases, runs/own_checks.rst |
@@ -96,10 +96,10 @@ depth needs. Neither changes what the slice does.
   takes longer than a working session (runs/top_route.rst).
 - The routed top of 905eed4 misses setup by 39.2 ps at SS on three paths (two chain inputs that
   run from the west edge to slices 7 and 6, one configuration register to slice 7) and hold by
-  19.6 ps at FF between crossbar outputs. At the second global route (33169a4) setup is met,
-  since repair buffers no longer zig-zag through the channels between slices, and hold at FF
-  misses by 25.6 ps on the crossbar's chain inputs, left to a hold ECO on the routed database
-  that the top does not have yet. The cluster's skew is 112.6 ps against 100 there, because the
+  19.6 ps at FF between crossbar outputs. At the second global route setup is met, since repair
+  buffers no longer zig-zag through the channels between slices, and a second hold repair on the
+  route's parasitics meets hold (299d46f); neither has been seen after detailed routing, and the
+  top has no ECO stage on its routed database yet. The cluster's skew is 112.6 ps against 100 there, because the
   slices' clock pins come 37 ps ahead of the top's registers, and port registers stand up to
   46 ps from the mean against 30. Three fixes of the port registers' clocks were tried and
   failed.

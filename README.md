@@ -91,18 +91,19 @@ depth needs. Neither changes what the slice does.
   signoff/pending: 178 slew pins, 4 clock-slew pins, hold in shift mode between the `hclk` and
   `ctl_clk` trees (-182 ps), 348 shorts, 2,624 n-wells inside the slices counted as untapped,
   VDD_SW and VSS drop of 2.99% and 3.20%, and eleven DRC rules.
-- The top's detailed route stops after three passes with 7,932 violations, most of them M2
-  end-of-line spacing in the middle of the crossbar's band in the spine. A route to convergence at this size
-  takes longer than a working session (runs/top_route.rst).
+- The top's detailed route stops after three passes; at 905eed4 it left 7,932 violations, most
+  of them M2 end-of-line spacing in the middle of the crossbar's band in the spine. With the
+  reserve over the crossbar the first pass took half the time and left 12% fewer violations,
+  M2 end-of-line keep-out still the largest group (runs/top_route.rst).
 - The routed top of 905eed4 misses setup by 39.2 ps at SS on three paths (two chain inputs that
   run from the west edge to slices 7 and 6, one configuration register to slice 7) and hold by
   19.6 ps at FF between crossbar outputs. At the second global route setup is met, since repair
   buffers no longer zig-zag through the channels between slices, and a second hold repair on the
   route's parasitics meets hold (299d46f); neither has been seen after detailed routing, and the
-  top has no ECO stage on its routed database yet. The cluster's skew is 112.6 ps against 100 there, because the
-  slices' clock pins come 37 ps ahead of the top's registers, and port registers stand up to
-  46 ps from the mean against 30. Three fixes of the port registers' clocks were tried and
-  failed.
+  top has no ECO stage on its routed database yet. The cluster's skew is 112.6 ps against 100
+  there, because the slices' clock pins come 37 ps ahead of the top's registers, and port
+  registers stand up to 46 ps from the mean against 30. Three fixes of the port registers'
+  clocks were tried and failed.
 - `make signoff` has not yet been run from a clean checkout to its end. From an empty build
   folder the slice's stages took 1 h 15 min and its whole sign-off run 33 minutes, and the top's
   stages through global route 1 h 10 min; the top's detailed route took 3 h 41 min on twelve

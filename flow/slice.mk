@@ -22,7 +22,7 @@ endef
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-detail slice-views slice-early-views slice-check slice-image
 
 slice-synth: $(SLICE_BUILD)/1_synth.v
-$(SLICE_BUILD)/1_synth.v: $(SLICE_RTL) $(call stamp,flow/slice/config.mk)
+$(SLICE_BUILD)/1_synth.v: $(SLICE_RTL) $(call stamp,flow/slice/config.mk flow/slice/synth_canonicalize.tcl)
 	mkdir -p $(SLICE_BUILD)/reports
 	$(SLICE_ORFS) clean_synth
 	$(SLICE_ORFS) synth > $(SLICE_BUILD)/synth.log 2>&1 || (tail -30 $(SLICE_BUILD)/synth.log; exit 1)

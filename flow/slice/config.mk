@@ -17,6 +17,7 @@ export ADDER_MAP_FILE  =
 export SYNTH_ARGS      = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(KW_ROOT)/flow/slice/synth_canonicalize.tcl
 
 # REGISTER FILE MACRO
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef

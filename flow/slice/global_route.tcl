@@ -29,11 +29,12 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # TIMING REPAIR
 # The setup margin covers the step from the global-route estimate to extracted parasitics, which
-# cost about 22 ps at SS on the first route. A 25 ps hold margin added 4,101 buffers to the 4,140
-# of the clock tree and global routing then failed (GRT-0232), so hold keeps the tree's 15 ps.
+# cost about 22 ps at SS on the first route. Hold inside a slice reads 4 to 6 ps worse in the cluster's
+# flat timing than in the slice alone, so hold keeps 5 ps more than the tree's 15 ps. A 25 ps margin
+# had added 4,101 buffers to the 4,140 of the clock tree, and global routing then failed (GRT-0232).
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin 25
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -140,32 +140,39 @@ module wb_read_queue (
   // scheduler sees its fields straight from flops. An arriving read lands in it directly.
   wire head_from_arrival = push && write_pointer == read_pointer_next;
 
+  // The blocking entry is cleared while the head is empty, because the slots' entry fields have
+  // no reset and an unknown there would reach the row pick of the write queue.
   always @(posedge clk) begin
     if (reset) begin
-      head_valid      <= 1'b0;
-      head_write_wait <= 1'b0;
+      head_valid       <= 1'b0;
+      head_write_wait  <= 1'b0;
+      head_write_entry <= 6'd0;
     end else begin
       head_valid      <= valid_next[read_pointer_next];
       head_write_wait <= write_wait_next[read_pointer_next];
+      if (!valid_next[read_pointer_next])
+        head_write_entry <= 6'd0;
+      else if (head_from_arrival)
+        head_write_entry <= arrival_write_entry;
+      else
+        head_write_entry <= write_entry[read_pointer_next];
     end
   end
 
   always @(posedge clk) begin
     head_slot <= read_pointer_next;
     if (head_from_arrival) begin
-      head_bank        <= arrival_bank;
-      head_row         <= arrival_row;
-      head_col         <= arrival_col;
-      head_tag         <= arrival_tag;
-      head_port        <= arrival_port;
-      head_write_entry <= arrival_write_entry;
+      head_bank <= arrival_bank;
+      head_row  <= arrival_row;
+      head_col  <= arrival_col;
+      head_tag  <= arrival_tag;
+      head_port <= arrival_port;
     end else begin
-      head_bank        <= bank[read_pointer_next];
-      head_row         <= row[read_pointer_next];
-      head_col         <= col[read_pointer_next];
-      head_tag         <= tag[read_pointer_next];
-      head_port        <= port[read_pointer_next];
-      head_write_entry <= write_entry[read_pointer_next];
+      head_bank <= bank[read_pointer_next];
+      head_row  <= row[read_pointer_next];
+      head_col  <= col[read_pointer_next];
+      head_tag  <= tag[read_pointer_next];
+      head_port <= port[read_pointer_next];
     end
   end
 

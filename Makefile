@@ -8,6 +8,7 @@ all: slice-detail top-detail-place
 include flow/common/stamps.mk
 include flow/slice.mk
 include flow/top.mk
+include flow/handoff.mk
 include scripts/scripts.mk
 
 ci:

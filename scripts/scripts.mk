@@ -15,7 +15,7 @@ scripts_logged = mkdir -p $(dir $(1)); $(2) > $(1) 2>&1; status=$$?; \
 .PHONY: scripts scripts-reset scripts-slvt scripts-scan scripts-timing
 .PHONY: scripts-faults scripts-fault-reset scripts-fault-slvt scripts-fault-scan scripts-fault-timing
 
-scripts: scripts-reset scripts-slvt scripts-scan scripts-timing scripts-power
+scripts: scripts-reset scripts-slvt scripts-scan scripts-timing scripts-power scripts-ir
 
 # FOUR-STATE RESET
 scripts-reset:
@@ -39,7 +39,8 @@ scripts-timing:
 
 # FAULTS
 # Each check is run once on a bad input and must fail for the reason that the input was made to show.
-scripts-faults: scripts-fault-reset scripts-fault-slvt scripts-fault-scan scripts-fault-timing scripts-fault-power
+scripts-faults: scripts-fault-reset scripts-fault-slvt scripts-fault-scan scripts-fault-timing scripts-fault-power \
+	scripts-fault-ir
 
 scripts-fault-reset:
 	rm -rf $(SCRIPTS_FAULTS)/reset
@@ -73,28 +74,62 @@ scripts-fault-timing:
 	grep "^clock insertion: FAIL, SS" $(SCRIPTS_FAULTS)/timing.log
 
 # POWER-DOWN AND POWER-UP
-SCRIPTS_TOP_SYNTH ?= build/top/1_synth.v
+# Both levels are simulated as their final netlists, each given as a database or a netlist.
+SCRIPTS_POWER_TOP   ?= $(SCRIPTS_TOP_DB)
+SCRIPTS_POWER_SLICE ?= $(SCRIPTS_SLICE_DB)
 
 .PHONY: scripts-power scripts-fault-power
 
 scripts-power:
-	POWER_WORK=$(SCRIPTS_BUILD)/power_cycle scripts/power_cycle.sh $(SCRIPTS_TOP_SYNTH)
+	POWER_WORK=$(SCRIPTS_BUILD)/power_cycle scripts/power_cycle.sh $(SCRIPTS_POWER_TOP) $(SCRIPTS_POWER_SLICE)
 
-# The clamp gate of dfi_wrdata_en[0] takes the slice output on both inputs, and a slice reports
-# itself idle while writes are still queued.
+# The clamp of dfi0_wrdata_en[0] takes the slice output on both inputs, and the slice reports
+# itself idle while writes are still queued. Both faults are made on the databases.
 scripts-fault-power:
+	test -f $(SCRIPTS_POWER_TOP) || { echo "power cycle: FAIL, no database $(SCRIPTS_POWER_TOP)"; exit 1; }
+	test -f $(SCRIPTS_POWER_SLICE) || { echo "power cycle: FAIL, no database $(SCRIPTS_POWER_SLICE)"; exit 1; }
 	rm -rf $(SCRIPTS_FAULTS)/power
 	mkdir -p $(SCRIPTS_FAULTS)/power
-	sed -zE 's/(\.A\((slice_dfi_wrdata_en\[0\])\),\s*\.B\()_[0-9]+_\)/\1\2)/' $(SCRIPTS_TOP_SYNTH) \
-		> $(SCRIPTS_FAULTS)/power/open_clamp.v
-	! cmp -s $(SCRIPTS_TOP_SYNTH) $(SCRIPTS_FAULTS)/power/open_clamp.v
-	! POWER_WORK=$(SCRIPTS_FAULTS)/power/clamp scripts/power_cycle.sh $(SCRIPTS_FAULTS)/power/open_clamp.v \
-		> $(SCRIPTS_FAULTS)/power_clamp.log 2>&1
+	FAULT_DB=$(SCRIPTS_POWER_TOP) FAULT_OUT=$(SCRIPTS_FAULTS)/power/open_clamp.odb \
+		$(SCRIPTS_OPENROAD) tests/cases/power_open_clamp.tcl > $(SCRIPTS_FAULTS)/power/open_clamp.log 2>&1
+	! POWER_WORK=$(SCRIPTS_FAULTS)/power/clamp scripts/power_cycle.sh $(SCRIPTS_FAULTS)/power/open_clamp.odb \
+		$(SCRIPTS_POWER_SLICE) > $(SCRIPTS_FAULTS)/power_clamp.log 2>&1
 	grep "^power cycle: FAIL, dfi0_wrdata_en is unknown past the clamps" $(SCRIPTS_FAULTS)/power_clamp.log
-	cp -r rtl $(SCRIPTS_FAULTS)/power/
-	sed -i "s/wire queues_idle = .*;/wire queues_idle = read_queue_empty;/" $(SCRIPTS_FAULTS)/power/rtl/slice/wb_slice.v
-	! cmp -s rtl/slice/wb_slice.v $(SCRIPTS_FAULTS)/power/rtl/slice/wb_slice.v
-	! POWER_WORK=$(SCRIPTS_FAULTS)/power/queue scripts/power_cycle.sh $(SCRIPTS_TOP_SYNTH) $(SCRIPTS_FAULTS)/power \
-		> $(SCRIPTS_FAULTS)/power_queue.log 2>&1
+	FAULT_DB=$(SCRIPTS_POWER_SLICE) FAULT_OUT=$(SCRIPTS_FAULTS)/power/idle_queued.odb \
+		$(SCRIPTS_OPENROAD) tests/cases/power_idle_queued.tcl > $(SCRIPTS_FAULTS)/power/idle_queued.log 2>&1
+	! POWER_WORK=$(SCRIPTS_FAULTS)/power/queue scripts/power_cycle.sh $(SCRIPTS_POWER_TOP) \
+		$(SCRIPTS_FAULTS)/power/idle_queued.odb > $(SCRIPTS_FAULTS)/power_queue.log 2>&1
 	grep "^power cycle: FAIL, slice [0-7] holds [0-9]* queued writes when isolation is applied" \
 		$(SCRIPTS_FAULTS)/power_queue.log
+
+# STATIC IR DROP OF BOTH LEVELS
+SCRIPTS_SLICE_REPORT ?= build/signoff/wb_slice/report.json
+SCRIPTS_TOP_REPORT   ?= build/signoff/kunzite_wb/report.json
+
+.PHONY: scripts-ir scripts-fault-ir
+
+scripts-ir:
+	$(call scripts_logged,$(SCRIPTS_BUILD)/ir_sum.log,scripts/ir_sum.py $(SCRIPTS_SLICE_REPORT) $(SCRIPTS_TOP_REPORT))
+
+# The top report carries the VDD_SW and VSS drops of the top's last sign-off run (2.99% and 3.20%),
+# which must fail with the slice's share added, beside a VDD drop that passes. The slice report then
+# loses its VSS figure.
+scripts-fault-ir:
+	mkdir -p $(SCRIPTS_FAULTS)/ir
+	printf '%s\n' '{"name": "kunzite_wb", "not_run": [], "checks": {"ir": {"status": "open", "items": [' \
+		'{"name": "drop/VDD", "status": "pass", "text": "1.20000 % (at most 2.0), 8.40 mV"},' \
+		'{"name": "drop/VDD_SW", "status": "fail", "text": "2.99000 % (at most 2.0), 20.93 mV"},' \
+		'{"name": "drop/VSS", "status": "fail", "text": "3.20000 % (at most 2.0), 22.40 mV"}]}}}' \
+		> $(SCRIPTS_FAULTS)/ir/top_report.json
+	! scripts/ir_sum.py $(SCRIPTS_SLICE_REPORT) $(SCRIPTS_FAULTS)/ir/top_report.json > $(SCRIPTS_FAULTS)/ir_over.log 2>&1
+	grep "^ir sum: PASS, VDD 1.500 %" $(SCRIPTS_FAULTS)/ir_over.log
+	grep "^ir sum: FAIL, VDD_SW 3.9[0-9]* %" $(SCRIPTS_FAULTS)/ir_over.log
+	grep "^ir sum: FAIL, VSS 4.[0-9]* %" $(SCRIPTS_FAULTS)/ir_over.log
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); items = report["checks"]["ir"]["items"]; \
+		items[:] = [item for item in items if item["name"] != "drop/VSS"]; json.dump(report, sys.stdout)' \
+		$(SCRIPTS_SLICE_REPORT) > $(SCRIPTS_FAULTS)/ir/slice_report.json
+	! grep -q '"drop/VSS"' $(SCRIPTS_FAULTS)/ir/slice_report.json
+	! scripts/ir_sum.py $(SCRIPTS_FAULTS)/ir/slice_report.json $(SCRIPTS_FAULTS)/ir/top_report.json \
+		> $(SCRIPTS_FAULTS)/ir_removed.log 2>&1
+	grep "^ir sum: FAIL, wb_slice report has no drop/VSS figure" $(SCRIPTS_FAULTS)/ir_removed.log
+	! grep -q "^ir sum: PASS" $(SCRIPTS_FAULTS)/ir_removed.log

@@ -9,11 +9,13 @@ module kunzite_wb_power_tb;
   localparam real    AHB_START = 0.37;        // keeps hclk edges away from ctl_clk edges
   localparam real    RAIL_RISE_NS = 61.3;
   localparam real    RAIL_FALL_NS = 37.9;
-  localparam integer CYCLE_LIMIT = 12000;
-  localparam integer OFF_CYCLES = 200;
+  localparam integer CYCLE_LIMIT = 4000;
+  localparam integer OFF_CYCLES = 100;
+  localparam [9:0]   TXS = 10'd40;
   localparam integer MAX_WRITES = 128;
   localparam integer MAX_READS = 64;
   localparam integer MAX_OPS = 64;            // commands of one port
+  localparam integer WQ_DEPTH = 32;           // write queue entries of the slice
   localparam integer PENDING = 16;            // WR commands of one slice waiting for their data
 
   // The slice registers rst_n before using it, so its outputs take their reset values on the
@@ -22,6 +24,8 @@ module kunzite_wb_power_tb;
 
   localparam [11:0] CONTROL_ADDRESS = 12'h004;
   localparam [11:0] STATUS_ADDRESS  = 12'h008;
+  localparam [11:0] TIMING5_ADDRESS = 12'h024;
+  localparam [31:0] CONTROL_LOAD       = 32'h1;
   localparam [31:0] CONTROL_START      = 32'h2;
   localparam [31:0] CONTROL_POWER_DOWN = 32'h4;
   localparam [31:0] CONTROL_POWER_UP   = 32'h8;
@@ -212,37 +216,27 @@ module kunzite_wb_power_tb;
   );
 
   // SLICE PROBES
-  // Only module ports are probed, which the slice netlist keeps as well as the RTL.
-  wire [55:0] slice_occupancy;
-  wire [7:0]  slice_read_empty;
-  wire [7:0]  slice_data_busy;
+  // Only the slice's ports and the top's isolation request are probed, since the final netlists
+  // keep no other hierarchy.
   wire [15:0] slice_state;
   wire [7:0]  slice_idle;
   wire [7:0]  slice_clock;
   wire [7:0]  slice_reset_n;
-  wire [7:0]  isolate_request;
-  wire [7:0]  clamped_ready;
-  wire [7:0]  clamped_credit;
-  wire [15:0] clamped_state;
-  wire [7:0]  clamped_idle;
-  wire [31:0] clamp_cs_input;
-  wire [7:0]  clamp_credit_input;
+  wire [7:0]  slice_req_valid;
+  wire [7:0]  slice_req_write;
+  wire [7:0]  slice_req_beat;
+  wire [7:0]  slice_wr_credit;
+  wire        isolate_request = dut.isolate_request;
 
 `define SLICE_PROBES(k) \
-  assign slice_occupancy[7*k +: 7] = dut.u_slice``k``.u_write_queue.occupancy; \
-  assign slice_read_empty[k] = dut.u_slice``k``.u_read_queue.empty; \
-  assign slice_data_busy[k] = dut.u_slice``k``.u_dfi_out.write_data_busy; \
   assign slice_state[2*k +: 2] = dut.u_slice``k``.pwr_state; \
   assign slice_idle[k] = dut.u_slice``k``.pwr_idle; \
   assign slice_clock[k] = dut.u_slice``k``.ctl_clk; \
   assign slice_reset_n[k] = dut.u_slice``k``.rst_n; \
-  assign isolate_request[k] = dut.u_iso_clamp``k``.isolate_request; \
-  assign clamped_ready[k] = dut.u_iso_handshake``k``.req_ready; \
-  assign clamped_credit[k] = dut.u_iso_handshake``k``.wr_credit; \
-  assign clamped_state[2*k +: 2] = dut.u_iso_handshake``k``.pwr_state; \
-  assign clamped_idle[k] = dut.u_iso_handshake``k``.pwr_idle; \
-  assign clamp_cs_input[4*k +: 4] = dut.u_iso_clamp``k``.slice_dfi_cs_n; \
-  assign clamp_credit_input[k] = dut.u_iso_handshake``k``.slice_wr_credit;
+  assign slice_req_valid[k] = dut.u_slice``k``.req_valid; \
+  assign slice_req_write[k] = dut.u_slice``k``.req_write; \
+  assign slice_req_beat[k] = dut.u_slice``k``.req_beat; \
+  assign slice_wr_credit[k] = dut.u_slice``k``.wr_credit;
 
   `SLICE_PROBES(0)
   `SLICE_PROBES(1)
@@ -318,7 +312,8 @@ module kunzite_wb_power_tb;
   endtask
 
   // DDR5 PROTOCOL
-  // The registers keep their reset values in this run, so the checkers take the same timing.
+  // The registers keep their reset values in this run, except tXS, so the checkers take the
+  // same timing.
   wire [255:0] violations;
   reg  [255:0] violations_seen = 256'd0;
 
@@ -355,7 +350,7 @@ module kunzite_wb_power_tb;
         .cfg_trtw      (6'd3),
         .cfg_trefi     (12'd3120),
         .cfg_trfc      (10'd328),
-        .cfg_txs       (10'd336),
+        .cfg_txs       (TXS),
         .cfg_wrlat     (4'd8),
         .cfg_rdlat     (4'd10),
         .bank_open     (bank_open),
@@ -469,6 +464,9 @@ module kunzite_wb_power_tb;
   integer credits [0:3];
   reg     cmd_taken [0:3];
   reg     fabric_closed = 1'b0;           // between the sequencer's DRAIN and POWER_UP
+  reg     powered_up = 1'b0;              // from POWER_UP
+  integer ready_again [0:3];
+  integer taken_again [0:3];
 
   integer index;
 
@@ -480,6 +478,8 @@ module kunzite_wb_power_tb;
       beat_next[index] = 0;
       credits[index] = 0;
       cmd_taken[index] = 1'b0;
+      ready_again[index] = -1;
+      taken_again[index] = -1;
     end
     for (index = 0; index < 8; index = index + 1)
       unknown_cycles[index] = 0;
@@ -585,8 +585,12 @@ module kunzite_wb_power_tb;
         if (credits[p] > 8)
           report($sformatf("port %0d holds %0d credits for an eight-beat FIFO", p, credits[p]));
       end
+      if (powered_up && cmd_ready[p] === 1'b1 && ready_again[p] < 0)
+        ready_again[p] = cycle;
       if (cmd_valid[p] && cmd_ready[p] === 1'b1 && !cmd_taken[p]) begin
         cmd_taken[p] = 1'b1;
+        if (powered_up && taken_again[p] < 0)
+          taken_again[p] = cycle;
         slot = p * MAX_OPS + op_next[p];
         if (op_write[slot])
           write_accepted[op_number[slot]] = 1'b1;
@@ -614,6 +618,11 @@ module kunzite_wb_power_tb;
   reg         beat_half [0:7];
   integer     writes_done = 0;
   integer     reads_done = 0;
+  integer     writes_in [0:7];           // at the slice's ports since its reset
+  integer     reads_in [0:7];
+  integer     writes_out [0:7];          // both beats on the DFI
+  integer     reads_out [0:7];
+  integer     credits_given [0:7];
 
   initial begin
     for (index = 0; index < 8; index = index + 1) begin
@@ -674,6 +683,7 @@ module kunzite_wb_power_tb;
       end else begin
         slot = slice * PENDING + pending_head[slice] % PENDING;
         pending_head[slice] = pending_head[slice] + 1;
+        writes_out[slice] = writes_out[slice] + 1;
         id = beat0[27:0];
         if (id >= write_count || beat0 !== beat_data(id, 0) || beat1 !== beat_data(id, 1)) begin
           report($sformatf("WR to %0s carries data of no write", line_text(slice, pending_bank[slot],
@@ -717,6 +727,7 @@ module kunzite_wb_power_tb;
     integer found;
     begin
       found = -1;
+      reads_out[slice] = reads_out[slice] + 1;
       if (rtag_valid[slice] !== 1'b1)
         report($sformatf("RD on dfi%0d without rtag%0d_valid", slice, slice));
       for (number = 0; number < read_count; number = number + 1)
@@ -795,6 +806,8 @@ module kunzite_wb_power_tb;
     end
   endtask
 
+  // The top's own chains end in registers without reset, so scan_out[34:32] may stay unknown
+  // in functional mode. No slice output reaches them.
   always @(negedge ctl_clk) begin : outputs_known
     integer p;
     integer s;
@@ -814,7 +827,6 @@ module kunzite_wb_power_tb;
         check_known($sformatf("rtag%0d_port", s), s, unknown(rtag_port[2*s +: 2]));
         check_known($sformatf("scan_out[%0d:%0d]", 4*s+3, 4*s), s, unknown(scan_out[4*s +: 4]));
       end
-      check_known("scan_out[34:32]", -1, unknown(scan_out[34:32]));
       check_known("ahb_hreadyout", -1, unknown(ahb_hreadyout));
       check_known("ahb_hresp", -1, unknown(ahb_hresp));
       check_known("ahb_hrdata", -1, unknown(ahb_hrdata));
@@ -826,61 +838,159 @@ module kunzite_wb_power_tb;
         if (unpowered[s]) begin
           if (off_cycle >= 0)
             unknown_cycles[s] = unknown_cycles[s] + 1;
-          if (!unknown(clamp_cs_input[4*s +: 4]) || !unknown(clamp_credit_input[s]))
-            report($sformatf("the forced unknowns of slice %0d do not reach its clamps", s));
           if (dfi_cs_n[4*s +: 4] !== 4'hf || dfi_address[56*s +: 56] !== 56'd0 || dfi_wrdata_en[4*s +: 4] !== 4'd0
               || dfi_wrdata[320*s +: 320] !== 320'd0 || dfi_rddata_en[4*s +: 4] !== 4'd0 || rtag_valid[s] !== 1'b0
-              || rtag_tag[10*s +: 10] !== 10'd0 || rtag_port[2*s +: 2] !== 2'd0)
+              || rtag_tag[10*s +: 10] !== 10'd0 || rtag_port[2*s +: 2] !== 2'd0 || scan_out[4*s +: 4] !== 4'd0)
             report($sformatf("dfi%0d is not idle while slice %0d is unpowered (cs_n %b, wrdata_en %b)", s, s,
                              dfi_cs_n[4*s +: 4], dfi_wrdata_en[4*s +: 4]));
-          if (clamped_ready[s] !== 1'b0 || clamped_credit[s] !== 1'b0 || clamped_state[2*s +: 2] !== 2'd0
-              || clamped_idle[s] !== 1'b0)
-            report($sformatf("handshake clamps of slice %0d pass ready %b, credit %b, state %b, idle %b", s,
-                             clamped_ready[s], clamped_credit[s], clamped_state[2*s +: 2], clamped_idle[s]));
         end
       end
     end
   end
 
+  // SLICE QUEUES AND CREDITS
+  // Requests are counted at the slice's ports and retired when their command, and for a write
+  // both data beats, have left on the DFI. A slice reset empties the queues and both sides then
+  // count credits from zero.
+  reg     isolated_before = 1'b1;          // the clamps' registers follow the request a cycle later
+
+  initial begin
+    for (index = 0; index < 8; index = index + 1) begin
+      writes_in[index] = 0;
+      reads_in[index] = 0;
+      writes_out[index] = 0;
+      reads_out[index] = 0;
+      credits_given[index] = 0;
+    end
+  end
+
+  always @(posedge ctl_clk) begin : slice_ports
+    integer s;
+    for (s = 0; s < 8; s = s + 1) begin
+      if (!armed || unpowered[s] || slice_reset_n[s] !== 1'b1) begin
+        writes_in[s] = 0;
+        reads_in[s] = 0;
+        writes_out[s] = 0;
+        reads_out[s] = 0;
+        credits_given[s] = 0;
+      end else begin
+        if (slice_wr_credit[s] === 1'b1) begin
+          credits_given[s] = credits_given[s] + 1;
+          if (isolated_before)
+            report($sformatf("slice %0d returns a credit into its clamps", s));
+        end
+        if ((^{slice_req_valid[s], slice_req_write[s], slice_req_beat[s], slice_wr_credit[s]}) === 1'bx)
+          report($sformatf("slice %0d has an unknown request or credit", s));
+        else if (slice_req_valid[s] && slice_req_write[s] && !slice_req_beat[s]) begin
+          writes_in[s] = writes_in[s] + 1;
+          if (writes_in[s] > credits_given[s])
+            report($sformatf("write %0d reached slice %0d with %0d credits handed out", writes_in[s], s,
+                             credits_given[s]));
+        end else if (slice_req_valid[s] && !slice_req_write[s])
+          reads_in[s] = reads_in[s] + 1;
+      end
+    end
+    isolated_before = isolate_request !== 1'b0;
+  end
+
   // ISOLATION DURING POWER-DOWN
   reg     powering_down = 1'b0;
-  reg     [7:0] isolation_seen = 8'd0;
-  reg     [7:0] isolation_fault = 8'd0;
+  reg     isolation_seen = 1'b0;
   integer isolation_cycle = -1;
 
   always @(negedge ctl_clk) begin : isolation_watch
     integer s;
     integer open_writes;
     integer open_reads;
-    if (powering_down && unpowered == 8'd0) begin
+    integer errors_before;
+    if (powering_down && unpowered == 8'd0 && isolate_request === 1'b1 && !isolation_seen) begin
+      isolation_seen = 1'b1;
+      isolation_cycle = cycle;
+      errors_before = errors;
       for (s = 0; s < 8; s = s + 1) begin
-        if (isolate_request[s] === 1'b1) begin
-          isolation_seen[s] = 1'b1;
-          if (!isolation_fault[s]) begin
-            if (slice_occupancy[7*s +: 7] !== 7'd0) begin
-              isolation_fault[s] = 1'b1;
-              report($sformatf("slice %0d holds %0d queued writes when isolation is applied", s,
-                               slice_occupancy[7*s +: 7]));
-            end else if (slice_read_empty[s] !== 1'b1 || slice_data_busy[s] !== 1'b0) begin
-              isolation_fault[s] = 1'b1;
-              report($sformatf("slice %0d holds reads or write data when isolation is applied", s));
-            end else if (slice_state[2*s +: 2] !== 2'd3 || slice_idle[s] !== 1'b1) begin
-              isolation_fault[s] = 1'b1;
-              report($sformatf("slice %0d is in state %0d, idle %b, when isolation is applied", s,
-                               slice_state[2*s +: 2], slice_idle[s]));
-            end
-          end
-        end
+        if (writes_in[s] != writes_out[s])
+          report($sformatf("slice %0d holds %0d queued writes when isolation is applied", s,
+                           writes_in[s] - writes_out[s]));
+        else if (reads_in[s] != reads_out[s])
+          report($sformatf("slice %0d holds %0d reads when isolation is applied", s, reads_in[s] - reads_out[s]));
+        else if (slice_state[2*s +: 2] !== 2'd3 || slice_idle[s] !== 1'b1)
+          report($sformatf("slice %0d is in state %0d, idle %b, when isolation is applied", s,
+                           slice_state[2*s +: 2], slice_idle[s]));
       end
+      open_writes = writes_open();
+      open_reads = reads_open();
+      note($sformatf("isolation requested, %0d writes and %0d reads outstanding", open_writes, open_reads));
+      if (open_writes != 0 || open_reads != 0)
+        report($sformatf("%0d accepted writes and %0d reads not on the DFI when isolation is applied",
+                         open_writes, open_reads));
 
-      if (isolation_seen != 8'd0 && isolation_cycle < 0) begin
-        isolation_cycle = cycle;
-        open_writes = writes_open();
-        open_reads = reads_open();
-        note($sformatf("isolation requested, %0d writes and %0d reads outstanding", open_writes, open_reads));
-        if (open_writes != 0 || open_reads != 0)
-          report($sformatf("%0d accepted writes and %0d reads not on the DFI when isolation is applied",
-                           open_writes, open_reads));
+      // Requests still in a slice are lost with its rail, and the run after power-up would only
+      // wait for them.
+      if (errors != errors_before)
+        finish_run;
+    end
+  end
+
+  // SELF-REFRESH HOLD
+  // The PHY drives the DRAM's CS_n low and CA to NOP while pwr_sr_hold is set, and passes the DFI
+  // otherwise. After an SRE the DRAM leaves self-refresh at the first cycle with CS_n high on its
+  // pins, which must be the start of its own slice (pwr_state 1).
+  reg [7:0] dram_held = 8'd0;
+  reg [7:0] start_nop = 8'd0;              // the slice sent its start NOP while its DRAM was held
+  integer   entry_cycle [0:7];
+  integer   hold_set_cycle [0:7];
+  integer   start_cycle [0:7];
+  integer   hold_clear_cycle [0:7];
+  integer   exit_cycle [0:7];
+
+  initial begin
+    for (index = 0; index < 8; index = index + 1) begin
+      entry_cycle[index] = -1;
+      hold_set_cycle[index] = -1;
+      start_cycle[index] = -1;
+      hold_clear_cycle[index] = -1;
+      exit_cycle[index] = -1;
+    end
+  end
+
+  always @(negedge ctl_clk) begin : self_refresh_hold
+    integer    s;
+    reg [3:0]  pin_cs_n;
+    reg [55:0] pin_address;
+    reg [13:0] ca0;
+    if (armed) begin
+      for (s = 0; s < 8; s = s + 1) begin
+        pin_cs_n = pwr_sr_hold[s] ? 4'h0 : dfi_cs_n[4*s +: 4];
+        pin_address = pwr_sr_hold[s] ? {56{1'b1}} : dfi_address[56*s +: 56];
+        ca0 = pin_address[13:0];
+        if (entry_cycle[s] >= 0 && pwr_sr_hold[s] === 1'b1 && hold_set_cycle[s] < 0)
+          hold_set_cycle[s] = cycle;
+        if (entry_cycle[s] >= 0 && !unpowered[s] && slice_state[2*s +: 2] === 2'd1 && start_cycle[s] < 0)
+          start_cycle[s] = cycle;
+        if (start_cycle[s] >= 0 && pwr_sr_hold[s] === 1'b0 && hold_clear_cycle[s] < 0)
+          hold_clear_cycle[s] = cycle;
+
+        if (!dram_held[s]) begin
+          if (pin_cs_n[0] === 1'b0 && ca0[4:0] === 5'b10111 && entry_cycle[s] < 0) begin
+            dram_held[s] = 1'b1;
+            entry_cycle[s] = cycle;
+          end
+        end else if (pin_cs_n !== 4'h0) begin
+          dram_held[s] = 1'b0;
+          exit_cycle[s] = cycle;
+          if (unpowered[s] || slice_state[2*s +: 2] !== 2'd1)
+            report($sformatf("the DRAM of slice %0d leaves self-refresh while the slice is in state %b (pwr_sr_hold %b, dfi%0d_cs_n %b)",
+                             s, unpowered[s] ? 2'bxx : slice_state[2*s +: 2], pwr_sr_hold[s], s, dfi_cs_n[4*s +: 4]));
+          else if (start_nop[s])
+            report($sformatf("the DRAM of slice %0d leaves self-refresh after the start's NOP", s));
+        end else if (!unpowered[s] && slice_state[2*s +: 2] === 2'd1 && dfi_cs_n[4*s] === 1'b0) begin
+          start_nop[s] = 1'b1;
+        end else if (pin_address !== {56{1'b1}}) begin
+          report($sformatf("the DRAM of slice %0d gets CA %h in self-refresh", s, pin_address));
+        end else if (!unpowered[s] && slice_state[2*s +: 2] === 2'd2) begin
+          report($sformatf("slice %0d is running while pwr_sr_hold keeps its DRAM in self-refresh", s));
+          dram_held[s] = 1'b0;
+        end
       end
     end
   end
@@ -892,8 +1002,8 @@ module kunzite_wb_power_tb;
     if (armed && pwr_rail_req === 1'b0) begin
       off_cycle = cycle;
       note("pwr_rail_req low, slice outputs forced unknown");
-      if (isolation_seen != 8'hff)
-        report($sformatf("pwr_rail_req fell with slices %b not isolated", ~isolation_seen));
+      if (!isolation_seen)
+        report("pwr_rail_req fell before isolation was requested");
       if (pwr_sr_hold !== 8'hff)
         report($sformatf("pwr_rail_req fell with pwr_sr_hold %b", pwr_sr_hold));
       for (s = 0; s < 8; s = s + 1)
@@ -932,7 +1042,7 @@ module kunzite_wb_power_tb;
         end
       end
     end
-    if (release_cycle >= 0 && isolate_request === 8'd0) begin
+    if (release_cycle >= 0 && isolate_request === 1'b0) begin
       note($sformatf("isolation request low %0d cycles after the slice outputs were released",
                      cycle - release_cycle));
       release_cycle = -1;
@@ -1012,8 +1122,8 @@ module kunzite_wb_power_tb;
         if (unknown_cycles[s] < window)
           window = unknown_cycles[s];
       if (errors == 0)
-        $display("power cycle: PASS, %0d cycles, %0d writes and %0d reads checked, slice outputs unknown for %0d cycles with every top output known",
-                 cycle, writes_done, reads_done, window);
+        $display("power cycle: PASS, %0d cycles, %0d writes and %0d reads checked, slice outputs unknown for %0d cycles with every top output known, queues empty at isolation, every DRAM held in self-refresh until its slice started, all four ports taking commands from cycle %0d",
+                 cycle, writes_done, reads_done, window, ready_again[0]);
       else
         $display("power cycle: FAIL, %0s (%0d errors)", first_error, errors);
       $finish;
@@ -1048,9 +1158,21 @@ module kunzite_wb_power_tb;
     integer late_write [0:1];
     integer after_write [0:3][0:5];
     integer waited;
+    integer polls;
+    reg [31:0] status;
+
+    // With test_mode high the clamps pass, so the forced unknowns must show at the top's outputs.
+    repeat (8) @(posedge ctl_clk);
+    test_mode = 1'b1;
+    @(negedge ctl_clk);
+    for (s = 0; s < 8; s = s + 1)
+      if (!unknown(dfi_cs_n[4*s +: 4]) || !unknown(dfi_wrdata_en[4*s +: 4]) || !unknown(rtag_valid[s])
+          || !unknown(scan_out[4*s +: 4]))
+        report($sformatf("the forced unknowns of slice %0d do not reach the top's outputs", s));
+    test_mode = 1'b0;
 
     // Outputs are judged once both resets have acted.
-    repeat (16) @(posedge ctl_clk);
+    repeat (8) @(posedge ctl_clk);
     #0.2;
     armed = 1'b1;
     @(posedge hclk);
@@ -1060,7 +1182,11 @@ module kunzite_wb_power_tb;
     ctl_rst_n = 1'b1;
 
     // BRING-UP
+    // Each start waits tXS, which is cut from 336 cycles to keep the gate-level run short.
     wait_status(32'h2, 32'h2, 400, "automatic LOAD after ctl_rst_n");
+    register_write(TIMING5_ADDRESS, {4'd0, 4'd10, 4'd0, 4'd8, 6'd0, TXS});
+    register_write(CONTROL_ADDRESS, CONTROL_LOAD);
+    wait_status(32'h2, 32'h2, 400, "LOAD of the shorter tXS");
     wait_status(status_value(STATE_HALTED, 1'b1, 1'b0, 1'b0), STATE_MASK, 400, "slices halted");
     register_write(CONTROL_ADDRESS, CONTROL_START);
     wait_status(status_value(STATE_RUNNING, 1'b1, 1'b0, 1'b1) | SLICES_RUNNING, STATE_MASK | SLICES_MASK, 600,
@@ -1101,27 +1227,29 @@ module kunzite_wb_power_tb;
     queue_write(2, 6, 21, 901, 41);
 
     waited = 0;
-    while (pwr_rail_req !== 1'b0 && waited < 4000) begin
+    while (pwr_rail_req !== 1'b0 && waited < 1000) begin
       @(posedge ctl_clk);
       waited = waited + 1;
     end
     if (pwr_rail_req !== 1'b0)
-      report("pwr_rail_req still high 4000 cycles after POWER_DOWN");
+      report("pwr_rail_req still high 1000 cycles after POWER_DOWN");
     wait (pwr_rail_good === 1'b0);
-    repeat (OFF_CYCLES) @(posedge ctl_clk);
-    wait_status(status_value(STATE_OFF, 1'b0, 1'b1, 1'b0), STATE_MASK, 10, "off");
 
-    // POWER-UP
-    powering_down = 1'b0;
-    fabric_closed = 1'b0;
-    register_write(CONTROL_ADDRESS, CONTROL_POWER_UP);
-    wait_status(status_value(STATE_RUNNING, 1'b1, 1'b0, 1'b1), STATE_MASK, 400, "running again");
-    if (unpowered != 8'd0)
-      report($sformatf("slices %b still unpowered after power-up", unpowered));
+    // STATUS carries each slice's clamped state, so it is read all through the off time.
+    waited = cycle;
+    polls = 0;
+    while (cycle - waited < OFF_CYCLES) begin
+      ahb_transfer(1'b0, STATUS_ADDRESS, 32'd0, status);
+      polls = polls + 1;
+      if (cycle - waited > 20 && (status & (STATE_MASK | SLICES_MASK)) !== status_value(STATE_OFF, 1'b0, 1'b1, 1'b0))
+        report($sformatf("STATUS reads %h while the slices are off", status));
+    end
+    note($sformatf("off: STATUS %h, read %0d times", status, polls));
 
     // TRAFFIC AFTER POWER-UP
-    // Lines written before the power-down are written again, and every write is read back,
-    // which drains it ahead of its read.
+    // Every port has commands waiting before POWER_UP, so each takes one in the first cycle that
+    // it is ready. Lines written before the power-down are written again, and every write is read
+    // back, which drains it ahead of its read.
     for (p = 0; p < 4; p = p + 1) begin
       for (i = 0; i < 6; i = i + 1) begin
         after_write[p][i] = write_count;
@@ -1137,9 +1265,18 @@ module kunzite_wb_power_tb;
     queue_read_back(2, late_write[0]);
     queue_read_back(2, late_write[1]);
 
+    // POWER-UP
+    powering_down = 1'b0;
+    fabric_closed = 1'b0;
+    powered_up = 1'b1;
+    register_write(CONTROL_ADDRESS, CONTROL_POWER_UP);
+    wait_status(status_value(STATE_RUNNING, 1'b1, 1'b0, 1'b1), STATE_MASK, 400, "running again");
+    if (unpowered != 8'd0)
+      report($sformatf("slices %b still unpowered after power-up", unpowered));
+
     waited = 0;
     while ((writes_open() != 0 || reads_open() != 0 || op_next[0] < op_count[0] || op_next[1] < op_count[1]
-            || op_next[2] < op_count[2] || op_next[3] < op_count[3]) && waited < 6000) begin
+            || op_next[2] < op_count[2] || op_next[3] < op_count[3]) && waited < 1500) begin
       @(posedge ctl_clk);
       waited = waited + 1;
     end
@@ -1153,13 +1290,35 @@ module kunzite_wb_power_tb;
     for (p = 0; p < 4; p = p + 1)
       if (credits[p] != 8)
         report($sformatf("port %0d holds %0d credits at the end, expected 8", p, credits[p]));
-    if (isolation_seen != 8'hff)
-      report($sformatf("slices %b were never isolated", ~isolation_seen));
+    if (!isolation_seen)
+      report("the slices were never isolated");
     for (s = 0; s < 8; s = s + 1)
       if (unknown_cycles[s] == 0)
         report($sformatf("slice %0d outputs were never forced unknown", s));
     if (pwr_sr_hold !== 8'h00)
       report($sformatf("pwr_sr_hold is %b with every slice running", pwr_sr_hold));
+    for (p = 0; p < 4; p = p + 1) begin
+      if (taken_again[p] < 0)
+        report($sformatf("port %0d took no command after power-up", p));
+      else if (taken_again[p] != ready_again[p])
+        report($sformatf("port %0d was ready again in cycle %0d and took its first command in cycle %0d", p,
+                         ready_again[p], taken_again[p]));
+    end
+    note($sformatf("ports ready again in cycles %0d, %0d, %0d and %0d, each taking a command in that cycle",
+                   ready_again[0], ready_again[1], ready_again[2], ready_again[3]));
+    for (s = 0; s < 8; s = s + 1) begin
+      if (credits_given[s] - writes_in[s] != 16 && credits_given[s] - writes_in[s] != WQ_DEPTH)
+        report($sformatf("slice %0d has %0d credits out at the end, expected 16 or %0d", s,
+                         credits_given[s] - writes_in[s], WQ_DEPTH));
+      if (entry_cycle[s] < 0 || exit_cycle[s] < 0 || hold_clear_cycle[s] < 0)
+        report($sformatf("slice %0d: SRE in cycle %0d, DRAM exit in cycle %0d, pwr_sr_hold cleared in cycle %0d",
+                         s, entry_cycle[s], exit_cycle[s], hold_clear_cycle[s]));
+      else
+        note($sformatf("slice %0d: pwr_sr_hold set %0d cycles after SRE, %0d before isolation; cleared %0d cycles after the start, DRAM exit %0d after it; %0d credits out",
+                       s, hold_set_cycle[s] - entry_cycle[s], isolation_cycle - hold_set_cycle[s],
+                       hold_clear_cycle[s] - start_cycle[s], exit_cycle[s] - start_cycle[s],
+                       credits_given[s] - writes_in[s]));
+    end
     finish_run;
   end
 

@@ -108,7 +108,11 @@ proc scan_stitch {block flops scan_inputs scan_outputs {avoid_last ""}} {
         }
         lappend orders $order
     }
+    return [scan_connect $block $orders $scan_inputs $scan_outputs]
+}
 
+# Connects each chain in its order, from its scan input port to its scan output port.
+proc scan_connect {block orders scan_inputs scan_outputs} {
     foreach order $orders input $scan_inputs output $scan_outputs {
         set input_term [$block findBTerm $input]
         set net [$input_term getNet]

@@ -30,12 +30,19 @@ set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
+# CLUSTER RESET
+# The tester holds ctl_rst_n high for the whole shift, because the reset synchroniser's flops are
+# outside the chains and a reset would clear them under the tester's feet.
+set_case_analysis 1 [get_ports ctl_rst_n]
+
 # FUNCTIONAL PORTS
-# The tester holds the functional inputs and ignores the functional outputs while it shifts, so
-# they get the same tester budget as the chain ends.
-set other_inputs [get_ports -filter "direction == input" {fab* ahb_* hresetn ctl_rst_n pwr_rail_good}]
+# The tester holds the functional inputs while it shifts, so they get the chain ends' budget. It
+# compares no functional output during shift and strobes every output 8 ns into the 10 ns cycle.
+# An output launched on one edge must therefore be valid 2 ns before the next edge, and may change
+# from 2 ns before the edge that launches it, which is its hold requirement.
+set other_inputs [get_ports -filter "direction == input" {fab* ahb_* hresetn pwr_rail_good}]
 set other_outputs [get_ports -filter "direction == output" {fab* ahb_* dfi* rtag* pwr_*}]
 set_input_delay {*}$scan_outside -max 2000 $other_inputs
 set_input_delay {*}$scan_outside -min 0 $other_inputs
 set_output_delay {*}$scan_outside -max 2000 $other_outputs
-set_output_delay {*}$scan_outside -min 0 $other_outputs
+set_output_delay {*}$scan_outside -min 2000 $other_outputs

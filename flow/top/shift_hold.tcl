@@ -2,14 +2,14 @@ source flow/top/libraries.tcl
 source flow/top/report.tcl
 read_slice_corners {SS FF}
 read_db $build/7_cts.odb
+pad_fabric_ports
 
 # SHIFT-MODE HOLD
 # In shift the tester drives one scan clock into both clock pins, so the paths between the hclk and
 # ctl_clk trees are timed, and hold is checked on them; in the functional constraints these clocks
 # are asynchronous and the paths have no hold check. The hclk tree is far shorter than that of
 # ctl_clk, so data from the AHB registers reached the configuration registers without a scan twin
-# 182 ps early, and the AHB read data left 62 ps before the tester's output hold (first whole sign-off
-# run). The reset synchroniser's removal check also missed in shift. Those paths are repaired here,
+# 182 ps early (first whole sign-off run). Those paths are repaired here,
 # with the shift constraints alone in a session of their own: laid over the functional constraints
 # in one session, the reference-pin input delays crashed the timer. The functional constraints give
 # these paths only set_max_delay bounds, which the added delay keeps.

@@ -1,168 +1,357 @@
 Integration notes of kunzite-wb
 ===============================
 
-kunzite-wb is handed over as one hard macro, ``kunzite_wb``, which contains eight copies of the
-hardened slice ``wb_slice``. The chip places three of them for 24 DDR5 subchannels. The ports
-and their behaviour are specified in *Interface of kunzite-wb*, and the budgets are derived in
-*Plan of kunzite-wb*. Every figure below is planned until the sign-off run of the routed
-design gives it.
+kunzite-wb is handed over as one hard macro, ``kunzite_wb``. It holds eight copies of the
+hardened slice ``wb_slice`` in a row along its south edge, and a spine along its north edge with
+the fabric ports, the crossbar, the AHB-Lite registers, the power sequencer and the isolation
+clamps. The chip places three clusters for 24 DDR5 subchannels. What each port does is specified
+in *Interface of kunzite-wb*, and the sizes and budgets are derived in *Plan of kunzite-wb*.
 
-Views
------
-
-The Makefile builds every view from a clean checkout.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - levels
-     - status
-   * - GDS
-     - ``kunzite_wb``, ``wb_slice``
-     - planned
-   * - LEF abstract
-     - ``kunzite_wb``, ``wb_slice``
-     - planned
-   * - Liberty timing model, one file per corner (SS and FF)
-     - ``kunzite_wb``, ``wb_slice``
-     - planned
-   * - Verilog netlist
-     - ``kunzite_wb`` with the slices, ``wb_slice``
-     - planned
-   * - SPEF, one file per corner
-     - ``kunzite_wb``, ``wb_slice``
-     - planned
-   * - SDC for ``func``, ``shift`` and ``slices_off``
-     - ``kunzite_wb``
-     - planned
-   * - UPF with the rails VDD and VDD_SW over a shared VSS
-     - ``kunzite_wb``
-     - planned
-
-The Liberty models are written from an SDC without a driving cell on the clock port, one
-corner per session, so that the clock-to-output figures are those of the corner named. Timing
-figures that rest on the typical-only ``fakeregfile_64x64`` model are estimates.
-
-Rails and regulator
--------------------
-
-VDD is always on and feeds the spine, the clamp strip and the channels. VDD_SW feeds the slices
-and is switched by an off-package regulator in socket deep self-refresh. VSS is shared. The
-isolation clamps are ordinary AND and OR gates on VDD inside the macro, so the chip UPF must
-not add isolation cells on the slice outputs.
-
-The handshake with the regulator uses two pins at the north-west corner:
-
-* ``pwr_rail_req`` is a registered ``ctl_clk`` output and is high out of reset. It falls only
-  after the slices are in self-refresh, isolated and their clocks gated.
-* ``pwr_rail_good`` is asynchronous and passes a two-flop synchroniser. The regulator must
-  raise it only once VDD_SW is within its range, and lower it no later than the rail leaves
-  that range.
-
-Isolation is held whenever the synchronised ``pwr_rail_good`` is low. A rail that drops without
-a request is therefore clamped only two to three ``ctl_clk`` cycles after ``pwr_rail_good``
-falls, and the regulator should not do this. When the three clusters share one VDD_SW rail, the
-chip must OR their three ``pwr_rail_req`` and return the same ``pwr_rail_good`` to all three.
-A cluster that is powered down while another runs then keeps its slices isolated on a live
-rail, which is legal.
-
-Bumps sit on a 50 um grid, VDD_SW and VSS over the slices and VDD and VSS over the spine. The
-cluster must be placed with its bumps on the chip bump grid. The static IR limit of the cluster
-(0.4% in the slice and 2.0% in the top at the peak workload) counts from the bumps, so the drop
-in the package and the bumps is the chip's.
-
-PHY agreement
--------------
-
-The PHY supplies ``ctl_clk`` at the DRAM clock divided by four, and its rising edge starts DFI
-phase 0. Row commands use phases 0 and 1 and column commands phases 2 and 3.
-
-``cfg_wrlat`` and ``cfg_rdlat`` are the DFI write and read-enable latencies in ``ctl_clk``
-cycles and live in TIMING5. Their defaults assume a PHY that, at DDR5-6400 with CL 46 and CWL
-44, adds 14 nCK between ``dfiK_wrdata`` and the DRAM pins and wants ``dfiK_rddata_en`` 8 nCK
-ahead of the read data at the DRAM. A PHY with other latencies is served by programming both
-fields (2 to 15) before LOAD.
-
-``pwr_sr_hold`` has one bit for each subchannel and is driven from VDD, so it stays valid while
-VDD_SW is off. The planned agreement is:
-
-* While bit K is set, the PHY drives the DRAM CS_n of subchannel K low and its CA bus to all
-  ones (NOP), whatever ``dfiK_`` carries. A DRAM in self-refresh ignores the CA bus, and a DRAM
-  that was not in self-refresh (after ``ctl_rst_n``) sees only NOPs.
-* The bit rises at least one cycle after the SRE leaves on ``dfiK_address``, while the slice
-  drives idle phases with CS_n high. The PHY must therefore also hold CS_n low from the nCK
-  after an SRE that it passes to subchannel K until the bit has been set and cleared again.
-* The bit falls when slice K starts (``pwr_state`` 1). The slice then drives 16 cycles of CS_n
-  high, which is the self-refresh exit, a NOP, and tXS before its first command.
-
-The bit is also set after ``ctl_rst_n``, because the DRAM may then be in self-refresh.
-
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - pin
-     - frequency
-     - insertion from the pin
-   * - ``ctl_clk``
-     - middle of the south edge
-     - 800 MHz, 100 MHz in scan shift
-     - at most 595 ps, planned 550 ps (260 ps top, 290 ps slice), skew within 100 ps
-   * - ``hclk``
-     - north-west corner
-     - 400 MHz, asynchronous to ``ctl_clk``, 100 MHz in scan shift
-     - not balanced with ``ctl_clk``
-
-The chip must balance the PHY and the neighbouring clusters to the same ``ctl_clk`` insertion
-so that the port budgets below hold between blocks. Registers on the DFI and fabric ports stay
-within 30 ps of the mean arrival. The only crossings are the configuration and control
-handshake between ``hclk`` and ``ctl_clk``, the status synchronisers, ``ctl_rst_n`` and
-``pwr_rail_good``.
-
-Scan
-----
-
-The cluster has 35 chains on ``scan_in[34:0]`` and ``scan_out[34:0]`` at the west edge, with
-``scan_en`` and ``test_mode``. Chains 4K to 4K+3 run in slice K, chains 32 and 33 in the top on
-``ctl_clk`` and chain 34 on ``hclk``. Both clock pins carry the scan clock in shift. VDD_SW must
-be on during scan, and ``test_mode`` high forces the isolation off so that the chains reach the
-slices. The flops of the ``ctl_rst_n`` synchroniser are outside the chains. Chain lengths are
-given by the scan stage of the flow.
+The cluster is not signed off. Each measured figure below names its run and commit, and figures
+from a global route or from placement parasitics are estimates. No final routed figure exists
+yet, because the only detailed route of the top (commit 905eed4) stopped after three
+router passes with 7,932 violations left (*Routing of the top*, section Detailed route).
 
 Placement
 ---------
 
-The cluster is about 690 by 290 um, with its south edge (DFI, ``pwr_sr_hold`` and
-``ctl_clk``) toward the PHY and its north edge (fabric ports) toward the fabric. We plan the
-three clusters side by side at R0 along the PHY edge, 2,070 um in all before any spacing. A mirrored copy
-would reverse the pin order and need its own abstract, so it is not planned. The DFI pins of
-slice K sit under slice K, so the channel to subchannel K runs straight south. Routing inside
-the cluster uses M1 to M7, and M8 and M9 carry power only. The chip must not route signals over
-the cluster on M8 or M9.
+The outline is 811.78 by 296.73 um and was fixed at RTL freeze (*Plan of kunzite-wb*, section
+Floorplan). From south to north it holds an 8.64 um clamp strip, the eight slices at R0 (89.48 by
+177.93 um each, 10.75 um channels, 10.37 um end margins) and a 110.16 um spine. The cluster routes
+signals on M1 to M7 and keeps M8 and M9 for its power grid, so no chip wire may cross the outline
+on any layer, and every connection ends at an edge. The north edge faces the fabric neighbour
+and has pins only in its middle 400 um and its western 60 um. The south edge faces the PHY, the
+west edge carries scan and the regulator handshake beside the spine, and the east edge has none.
 
-Fabric neighbour
-----------------
+We plan the three clusters side by side at R0, south edges on one line facing the PHY. Views,
+timing and IR runs exist only for R0. The DFI pins of slice K lie under slice K, so each
+subchannel's wires run straight south to the PHY.
 
-The block that adjoins the north edge sees the fabric ports ``fab0_`` to ``fab3_`` on
-``ctl_clk``. Both sides register at the pins, and each side owns 500 ps of the 1,250 ps cycle,
-counted from the mean clock arrival at our registers.
+The bumps form a grid of 16 columns and 5 rows at 50 um pitch, centred on the outline, so the
+first bump sits 30.89 um from the west edge and 48.37 um from the south edge (the bump stage,
+``flow/top/bumps.tcl``, on the outline above). The three clusters share the chip's grid only if
+their origins are a whole number of pitches apart. The smallest such pitch is 850 um, which
+leaves a 38.22 um gap between clusters and a row 2,511.78 um wide. That gap carries the chip's
+wires to the west-edge pins of the cluster to its east. At 850 um the middle cluster is 17
+columns from each neighbour, so its power and ground chessboard is the opposite of theirs. A chip
+that keeps one chessboard throughout needs a pitch of 900 um and an 88.22 um gap.
+
+The cluster defines no keep-out beyond its outline. Its rows stop 0.27 um inside the north and
+south edges, because vias to a rail on the die edge are dropped.
+
+Pins
+----
+
+Pin regions are set by ``flow/top/pins.tcl`` and the placer puts each pin inside its region. The
+spans below are measured from the south-west corner on the outline above, and the counts come
+from the port list. North and south pins are on M5, west pins on M4.
 
 .. list-table::
    :header-rows: 1
 
-   * - direction
-     - the neighbour must
-   * - into the cluster (``fabN_cmd_*``, ``fabN_wdata*``)
-     - present stable data at our pin no later than 500 ps after the mean arrival, and not
-       before it (hold is checked with 0 ps outside)
-   * - out of the cluster (``fabN_cmd_ready``, ``fabN_wdata_credit``)
-     - capture within 500 ps of our pin, setup included
+   * - group
+     - edge, layer
+     - span (um)
+     - pins
+   * - ``fab0_*`` to ``fab3_*``, fabric ports 0 to 3
+     - north, M5
+     - 100 um each, port 0 at 205.9 to 305.9, port 3 at 505.9 to 605.9
+     - 375 a port (373 in, 2 out)
+   * - ``ahb_*``, ``hclk``, ``hresetn``
+     - north, M5
+     - 0 to 60
+     - 88
+   * - ``dfiK_*``, ``rtagK_*``, ``pwr_sr_hold[K]``
+     - south, M5
+     - under slice K, 10.37 + 100.22 K to 99.85 + 100.22 K
+     - 402 a slice
+   * - ``ctl_clk``, ``ctl_rst_n``
+     - south, M5
+     - ``ctl_clk`` at 405.89 (foot of the centre channel), ``ctl_rst_n`` within 3 um of it
+     - 2
+   * - ``scan_in[34:0]``, ``scan_out[34:0]``, ``scan_en``, ``test_mode``, ``pwr_rail_req``,
+       ``pwr_rail_good``
+     - west, M4
+     - 186.57 to 296.73 from the south edge
+     - 74
 
-Any offset between the mean arrival of the neighbour and ours comes out of these 500 ps, and an
-early neighbour clock must be covered by its own minimum delay to keep our hold check. The
-neighbour also keeps the port protocol of the interface specification: it counts write data
-credits from zero after reset and sends a beat only against a credit.
+Power pins are the M9 straps of VDD, VDD_SW and VSS. The bumps of each rail are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - rows (um from the south edge)
+     - columns (um from the west edge)
+   * - VDD_SW
+     - 24, over the slices
+     - 48.37, 98.37, 148.37
+     - every other column, from 30.89 in the first and third rows and from 80.89 in the second
+   * - VDD
+     - 16, over the spine
+     - 198.37, 248.37
+     - every other column, from 80.89 in the fourth row and from 30.89 in the fifth
+   * - VSS
+     - 40, 24 over the slices and 16 over the spine
+     - all five
+     - the columns between
+
+Each bump is modelled as its 16 um pad, with a source on every M9 strap of its net under the pad
+(48 sources on VDD_SW, 28 on VDD and 96 on VSS in the generated bump table). The IR limits of the
+cluster therefore start at the pads, and the drop in the bumps and the package is the chip's.
+
+Clock insertion
+---------------
+
+``ctl_clk`` comes from the PHY at the DRAM clock divided by four. The PHY's DFI registers, the
+fabric neighbour's port registers and the other two clusters must see its edge when the cluster's
+registers do, because every port budget counts from the mean arrival over the cluster's
+``ctl_clk`` registers at each corner. The chip must therefore feed the three ``ctl_clk`` pins
+with one latency and clock the PHY and the neighbour at the cluster's mean. The limit is 595 ps
+from the pin with 100 ps of skew, and we planned 550 ps (*Plan of kunzite-wb*, section Clock
+insertion).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, commit, parasitics
+     - SS
+     - FF
+   * - second global route, 299d46f, global route estimate
+     - 469.7 to 582.3 ps, skew 112.6 ps, latest 611.4 ps with the 5% derate
+     - not recorded
+   * - first detailed route, final stage of 905eed4, extracted from the route stopped after three
+       passes
+     - 414.1 to 520.1 ps, skew 106.1 ps, latest 546.1 ps with the derate
+     - 284.0 to 367.3 ps, skew 83.2 ps, latest 385.6 ps with the derate
+   * - project's script on the top's first whole sign-off run (905eed4), flat over both levels,
+       63,573 registers
+     - 449.1 to 556.4 ps, skew 107.3 ps (fails)
+     - 303.6 to 394.0 ps, skew 90.4 ps (passes)
+
+The first two rows come from *Routing of the top* (sections Second global route and Routed
+timing). The flow reads each slice's registers there as its clock pin arrival plus the insertion
+that the slice's Liberty view carries on its clock pin. The cluster's own views carry it too.
+The third comes from *The project's own checks*, section Flat timing, and is the figure the target
+is held to. Skew misses at SS because the slices' clock pins come ahead of the top's registers
+(37 ps at 33169a4). The DFI and fabric port registers also stand up to +46.2 ps from the mean at
+SS against 30 ps (33169a4, global route), and +46.0 ps on the route of 905eed4.
+
+``hclk`` enters at the west end of the north edge, clocks only the AHB block and is not balanced
+with ``ctl_clk``. The runs record no functional insertion figure for it.
+
+Port budgets
+------------
+
+The constraints are arranged by mode in the ``func``, ``shift`` and ``slices_off`` SDCs, and the
+top's sign-off configuration holds the same budgets as port entries. Every figure outside counts
+from the mean clock arrival at the cluster's registers. In every mode the setup uncertainty is
+30 ps, the hold uncertainty 10 ps, and the derate 5% early and late on cells and nets. Inputs are
+driven by ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF, or 10 fF on ``dfi*`` and ``rtag*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - modes
+     - outside, max and min
+   * - fabric inputs and outputs (``fab*``)
+     - ``ctl_clk``
+     - ``func``, ``slices_off``
+     - 500 ps and 0 ps
+   * - ``dfi*``, ``rtag*``
+     - ``ctl_clk``
+     - ``func`` (clamped constants in ``slices_off``)
+     - 625 ps and 0 ps
+   * - ``pwr_sr_hold*``, ``pwr_rail_req``
+     - ``ctl_clk``
+     - ``func``, ``slices_off``
+     - 625 ps and 0 ps
+   * - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - ``func``, ``slices_off``
+     - 900 ps and 0 ps
+   * - ``ctl_rst_n``, ``pwr_rail_good``
+     - asynchronous
+     - ``func``, ``slices_off``
+     - at most 1,250 ps from the pin to the synchroniser, no hold check
+   * - ``scan_in[33:0]``, ``scan_out[33:0]``, and chain 34 on ``hclk``
+     - ``ctl_clk``, ``hclk``
+     - ``func``, ``slices_off``
+     - 100 ps and 0 ps, held static
+   * - every other port
+     - scan clock
+     - ``shift``
+     - 2,000 ps and 0 ps
+   * - ``scan_en``, ``test_mode``
+     - none
+     - all
+     - constants, 0 in ``func`` and ``slices_off``, 1 in ``shift``
+
+The 500 ps on a fabric port covers the neighbour's register, its wire and any offset between its
+clock and our mean. Hold is checked with 0 ps outside, so a neighbour clocked ahead of our mean
+must cover the difference with its own minimum delay. The same holds for the PHY on the DFI.
+Paths between ``hclk`` and ``ctl_clk`` are bounded to 1,250 ps and have no hold check, since the
+configuration handshake holds its words for several cycles.
+
+PHY agreement
+-------------
+
+A rising edge of ``ctl_clk`` starts DFI phase 0. Row commands use phases 0 and 1, column
+commands phases 2 and 3. While a slice is isolated, ``dfiK_cs_n`` is 1111 and every other DFI
+and read issue output is zero.
+
+``cfg_wrlat`` and ``cfg_rdlat`` (TIMING5, defaults 8 and 10, range 2 to 15) are the DFI write
+and read-enable latencies in ``ctl_clk`` cycles. The defaults assume a PHY that adds 14 nCK
+between ``dfiK_wrdata`` and the DRAM pins and wants ``dfiK_rddata_en`` 8 nCK ahead of the read
+data at DDR5-6400 with CL 46 and CWL 44 (*Plan of kunzite-wb*, section DDR5 timing set). Another
+PHY is served by programming both fields before LOAD.
+
+``pwr_sr_hold`` has one bit a subchannel, driven from a ``ctl_clk`` register on VDD, so it
+stays valid while VDD_SW is off. The agreement is that of *Interface of kunzite-wb*, section
+Power sequencer:
+
+* While bit K is set, the PHY drives the DRAM CS_n of subchannel K low and its CA bus to all ones
+  (NOP), whatever ``dfiK_`` carries. A DRAM in self-refresh then stays there, and an awake one
+  sees only NOPs.
+* Bit K rises when slice K reports self-refresh, a few cycles after its SRE. The slice itself
+  drives CS_n low with NOP from the cycle after the SRE, and isolation comes later, so the DRAM
+  never sees CS_n rise in between.
+* Bit K falls when slice K starts (``pwr_state`` 1). The slice then drives 16 cycles of CS_n
+  high, which begins the self-refresh exit, one NOP, ``cfg_txs`` cycles of nothing, and PREab.
+* Every bit is set after ``ctl_rst_n``, because the DRAM may then be in self-refresh.
+
+Power domains and the regulator
+-------------------------------
+
+The UPF has two domains over a shared VSS. ``PD_TOP`` holds the top on VDD, which is always on.
+``PD_SLICES`` holds ``u_slice0`` to ``u_slice7`` on VDD_SW, which an off-package regulator
+switches off in socket deep self-refresh. The cluster contains no power switch. Both rails have
+an ON state from 0.63 to 0.77 V (0.70 V nominal) and VDD_SW also has OFF. The power state table
+allows ``running`` (both on) and ``slices_off`` (VDD_SW off), and no state has VDD off.
+
+Every slice output passes an AND or OR clamp written in the RTL and supplied by VDD. The UPF
+describes them as three isolation strategies a slice, placed in the parent. ``dfi_cs_n`` clamps
+to 1, the other DFI and read issue outputs clamp to 0 under ``u_iso_clampK/isolate_q``, and
+``req_ready``, ``wr_credit``, ``pwr_state``, ``pwr_idle`` and ``scan_out`` clamp to 0 under
+``u_iso_handshakeK/isolate_q``. The slice inputs need no isolation, and no level shifter is
+needed because both rails share one voltage. The chip must insert no isolation cell or level
+shifter at the cluster, since every cluster pin is driven or read by VDD logic.
+
+The regulator sees two pins on the west edge:
+
+* ``pwr_rail_req`` is a ``ctl_clk`` register output that resets high. It falls in the OFF state,
+  after the slices have drained, entered self-refresh, been isolated and had their clocks gated.
+  It rises on POWER_UP.
+* ``pwr_rail_good`` is asynchronous and passes a two-flop synchroniser. The regulator raises it
+  once VDD_SW is within its ON range.
+
+On power-up the sequencer waits for the synchronised ``pwr_rail_good`` before it resets and
+starts the slices, and isolation is held whenever that signal is low. A rail that fails while
+the slices are powered is clamped from the third ``ctl_clk`` edge after ``pwr_rail_good`` falls,
+and requests already inside a slice are lost (*Interface of kunzite-wb*, section Isolation
+clamps). The regulator should therefore lower ``pwr_rail_good`` at least three cycles (3.75 ns)
+before VDD_SW leaves its ON range.
+
+Clusters may share one VDD_SW rail. The regulator must then see the OR of their ``pwr_rail_req``
+and return one ``pwr_rail_good`` to all three. A cluster in OFF keeps its slices isolated, in
+reset and with their clocks gated whatever ``pwr_rail_good`` does, so a live rail does it no
+harm.
+
+Scan
+----
+
+The cluster has 35 chains. Chains never mix clocks, and the flops of the ``ctl_rst_n``
+synchroniser stay out of them. The slice chain length comes from the scan flush of *The project's
+own checks*, section Results, on the clock-tree database at commit f00cb4e. The top's chains walk
+their registers by clock group since commit 56d8a67, and their lengths are those of that commit's
+scan stage.
+
+=========================  ===========  ===================
+chains                     clock        registers a chain
+=========================  ===========  ===================
+4K to 4K+3, in slice K     ``ctl_clk``  1,454
+32 and 33, in the top      ``ctl_clk``  8,645 and 8,318
+34, in the top             ``hclk``     268
+=========================  ===========  ===================
+
+The shift constraints assume the following of the tester:
+
+* One 100 MHz scan clock drives both ``ctl_clk`` and ``hclk``, in phase, since the SDC defines a
+  single clock on both pins.
+* ``scan_en`` and ``test_mode`` are held high. ``test_mode`` forces isolation off so that the
+  chains reach the slices, and VDD_SW must be on.
+* ``scan_in`` changes no earlier than the scan clock's mean arrival and settles within 2,000 ps
+  of it. ``scan_out`` is strobed in the 2,000 ps before the next edge's mean arrival.
+* ``ctl_rst_n`` is held high for the whole shift, because the flops of its synchroniser are
+  outside the chains. The shift constraints hold it there by case analysis.
+* The other functional inputs (``fab*``, ``ahb_*``, ``hresetn``, ``pwr_rail_good``) are held
+  while shifting and get the chain ends' 2,000 ps budget.
+* No functional output is compared during shift. Every output is strobed 8 ns into the 10 ns
+  cycle, so a functional output is timed with 2,000 ps on both sides: it must be valid 2 ns
+  before the next edge and may change from 2 ns before the edge that launches it.
+
+A full load of the longest chain takes 8,645 shift cycles, 86.5 us at 100 MHz. No SDC times the
+capture cycle with ``test_mode`` high, because the modes are ``func``, ``shift`` and
+``slices_off`` only. Outside ``shift`` the chip must hold the chain inputs static and ``scan_en``
+and ``test_mode`` low.
+
+Sign-off status
+---------------
+
+The slice is SIGNOFF OPEN on its layout of 00ac472 (run at cab0745), with 28 checks passing and
+``rtl`` open (*First whole sign-off run of the slice*, third whole run). The top's first whole
+sign-off run, on the route of 905eed4, passed ``design``, ``bench``, ``coverage``, ``crossings``,
+``gatesim``, ``power``, ``mutants`` and ``grid``. Nine checks failed, and ``routing`` had not
+ended when its record was written (*First whole sign-off run of the top*). The flow has changed
+since, and its second global route (299d46f) meets setup at +1.5 ps at SS and hold at +10.0 ps
+at FF on the route's parasitics, but it has not been routed in detail. Each miss stands in the
+pending list, the top's with the figures of its first whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pending item
+     - figure
+   * - ``wb_slice:rtl``
+     - 23 outputs and 334 of 5,645 register next states not proved against the RTL
+   * - ``kunzite_wb:equiv``, ``kunzite_wb:rtl``
+     - configuration entries added after the run and not rerun, 13 unpaired registers in ``rtl``
+   * - ``kunzite_wb:electrical:slew/*``
+     - 178 pins over 320 ps at SS, worst 403 ps
+   * - ``kunzite_wb:slack:setup/*``
+     - -51.8 ps at SS on 3 endpoints (chain inputs to slices 7 and 6, a configuration register)
+   * - ``kunzite_wb:slack:hold/*``
+     - -19.6 ps at FF in ``func``, 182 ps short in ``shift``
+   * - ``kunzite_wb:slack:removal/*``, ``kunzite_wb:slack:output_hold/*``
+     - in ``shift``, reset synchroniser removal -66 ps at SS, AHB read data output hold -62 ps at TT
+   * - ``kunzite_wb:lvs:shorts``, ``kunzite_wb:lvs:wells``
+     - 348 router shorts, 2,624 n-wells counted as untapped inside the slices
+   * - ``kunzite_wb:ir:drop/*``
+     - VDD_SW 2.99% and VSS 3.20% against 2.0%, VDD within it
+   * - ``kunzite_wb:clocks:slew/*``
+     - four clock pins at 121 ps against 60 ps at TT
+   * - ``kunzite_wb:drc:rule/*``
+     - 11 rules in 492 of 2,460 windows, mostly M4 along the north edge and over slice 3
+
+On the same route the project's own checks add flat timing, which fails at -80.2 ps of setup at
+SS and -19.6 ps of hold at FF, and the cluster skew above. The reset, power-cycle, scan flush and
+SLVT checks pass.
+
+These figures are estimates:
+
+* Every slice timing figure at SS and FF rests on the single typical view of the
+  ``fakeregfile_64x64`` macro, read at every corner, and so does every top figure that passes
+  through the slices' timing views.
+* Power is an estimate at every level. The plan counts 2.5 mW a macro and about 267 mW a
+  cluster (*Plan of kunzite-wb*, section Power and IR drop). The slice's own run reads 60.44 mW
+  at TT with the macros at their view's 4.45 mW, and the top counts each slice at 40.9 mW with
+  the macros at 2.5 mW. No top run has read that figure yet, so the top's IR drop above predates
+  it.
+* Every figure of the top marked as global route or placement above, and every routed one.
+
+The last hand-off views of the top (GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF) were
+built from that route of 905eed4. They serve floorplanning and early timing at the chip, not
+sign-off.

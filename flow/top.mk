@@ -16,12 +16,13 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*"
 
 # Each stage reads the previous database and writes its own, with its log and run time.
+# A second argument names the mode of a stage that runs once for each mode.
 define top_stage
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) TOP_THREADS=$(TOP_THREADS) \
-		/usr/bin/time -f "$(1): %e s, %M kB" -a -o $(TOP_BUILD)/logs/runtime.txt \
-		openroad -no_init -no_splash -exit flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 \
-		|| (tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1)
+	TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) TOP_THREADS=$(TOP_THREADS) ECO_MODE=$(2) \
+		/usr/bin/time -f "$(1)$(if $(2),_$(2)): %e s, %M kB" -a -o $(TOP_BUILD)/logs/runtime.txt \
+		openroad -no_init -no_splash -exit flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(1)$(if $(2),_$(2)).log 2>&1 \
+		|| (tail -20 $(TOP_BUILD)/logs/$(1)$(if $(2),_$(2)).log; exit 1)
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-bumps top-scan top-place top-detail-place top-image
@@ -69,7 +70,7 @@ $(TOP_BUILD)/images/placed.png: $(TOP_BUILD)/6_detail_place.odb $(call stamp,flo
 	klayout -zz -r flow/common/layout_image.py -rd def_file=$(TOP_BUILD)/6_detail_place.def \
 		-rd "lefs_list=$(TOP_LEFS)" -rd image_file=$@ -rd width=1800 -rd height=640
 
-.PHONY: top-cts top-shift-hold top-groute top-route top-final top-gds top-route-image top-views
+.PHONY: top-cts top-shift-hold top-groute top-route top-eco top-final top-gds top-route-image top-views
 TOP_STAGE_COMMON = $(call stamp,flow/top/report.tcl) $(TOP_SDC) $(TOP_COMMON)
 
 top-cts: $(TOP_BUILD)/7_cts.odb
@@ -93,8 +94,18 @@ $(TOP_BUILD)/9_route.odb: private override TOP_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_global_route.odb $(TOP_COMMON) $(call stamp,flow/top/route.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,route)
 
+# The last misses are repaired on the routed wires with their extracted parasitics, a round for the
+# functional mode and one for shift, each drawing the changed nets again.
+top-eco: $(TOP_BUILD)/9_eco.odb
+$(TOP_BUILD)/9_eco_func.odb: private override TOP_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/9_eco_func.odb: $(TOP_BUILD)/9_route.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/eco.tcl) $(TOP_SLICE_VIEWS)
+	$(call top_stage,eco,func)
+$(TOP_BUILD)/9_eco.odb: private override TOP_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco_func.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/eco.tcl flow/top/shift.sdc) $(TOP_SLICE_VIEWS)
+	$(call top_stage,eco,shift)
+
 top-final: $(TOP_BUILD)/final.odb
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_route.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/final.tcl) $(TOP_SLICE_VIEWS)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_eco.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/final.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,final)
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 

@@ -1,12 +1,33 @@
 source flow/top/libraries.tcl
 source flow/top/report.tcl
 read_slice_corners {SS FF}
-read_db $build/9_route.odb
+read_db $build/9_eco.odb
+set block [ord::get_db_block]
+
+# FILL
+filler_placement {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+check_placement -verbose
+
+# SUPPLY PINS
+# Clock, repair and filler cells came after the grid was built. The connection rules of the grid
+# stage are kept in the database, the slices' rule for VDD_SW first, so they are applied again as
+# they stand and the result is checked.
+global_connect
+set misconnected {}
+foreach inst [$block getInsts] {
+    set power [expr {[[$inst getMaster] getName] eq "wb_slice" ? "VDD_SW" : "VDD"}]
+    foreach {pin net} [list VDD $power VSS VSS] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net)} {
+            lappend misconnected [$inst getName]/$pin
+        }
+    }
+}
+if {[llength $misconnected]} { error "[llength $misconnected] supply pins off their net: [lrange $misconnected 0 9]" }
 
 # NAMES
 # Verilog keeps nets and instances in one name space, and the clock tree stage gave some buffers the
 # name of another buffer's net (clock_delay16513 is both). Those buffers are renamed here.
-set block [ord::get_db_block]
 set renamed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -81,6 +81,18 @@ foreach entry $slices {
     foreach inst [$block getInsts] {
         if {[string match $module/isolate_q* [$inst getName]]} { lappend clamps $inst }
     }
+    # The self-refresh hold register of the slice and the gates behind it join the strip too. Left
+    # in the spine with the sequencer, the register drove its pin under slice 7 over 400 um of wire
+    # (-174.7 ps of setup at SS after the clock tree).
+    set driver [[[$block findBTerm "pwr_sr_hold\[$index\]"] getNet] getFirstOutput]
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        lappend clamps $inst
+        if {[[$inst getMaster] isSequential]} break
+        set inputs [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+        if {[llength $inputs] != 1} { error "pwr_sr_hold\[$index\] is driven through [$inst getName], which is no buffer or inverter" }
+        set driver [[[lindex $inputs 0] getNet] getFirstOutput]
+    }
     add_region strip$index [list $x0 0 [expr {$x0 + $slice_width}] $strip_height] $clamps
 }
 

@@ -99,6 +99,68 @@ detailed_placement
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
+# SLICE BRANCH BALANCE
+# The clock tree stage balances the slices against the top's registers on placement estimates. On the
+# global route's parasitics the top's tree came out later, and its registers' mean stood 36.8 ps after
+# the slices' registers at SS, which alone took the cluster skew to 112.6 ps. Delay buffers go ahead of
+# the slice trunk, beside the root, until the two means are within half a buffer's delay.
+proc slice_trunk_head {} {
+    set block [ord::get_db_block]
+    set gate [[[[[lindex [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "wb_slice"} continue
+        set inst
+    }] 0] findITerm ctl_clk] getNet] getFirstOutput] getInst]
+    set root_net [[$block findBTerm ctl_clk] getNet]
+    set root_buffer [[lindex [lmap iterm [$root_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getInst]
+    set root_output [[$root_buffer findITerm Y] getNet]
+    set pin [$gate findITerm CLK]
+    while {[$pin getNet] ne $root_output} {
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} { error "the slice clock gate [$gate getName] is not below the clock root" }
+        set pin [[$driver getInst] findITerm A]
+        if {$pin eq "NULL"} { error "the slice clock path meets [[$driver getInst] getName], which is no buffer" }
+    }
+    return $pin
+}
+
+proc slice_lag {} {
+    estimate_parasitics -global_routing
+    set figures [clock_figures SS]
+    return [expr {[dict get $figures top_mean] - [dict get $figures slice_mean]}]
+}
+
+proc delay_slices {count} {
+    set head [slice_trunk_head]
+    lassign [[$head getInst] getLocation] x y
+    set pins [list [get_pins [[$head getInst] getName]/A]]
+    global_route -start_incremental
+    for {set i 0} {$i < $count} {incr i} {
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name slice_delay -net_name slice_delay_net]
+        set pins [list [get_pins [get_full_name $buffer]/A]]
+    }
+    detailed_placement
+    global_route -end_incremental
+}
+
+set first [slice_lag]
+if {$first > 0} {
+    delay_slices 1
+    set left [slice_lag]
+    set step [expr {$first - $left}]
+    if {$step <= 0} { error "a delay buffer ahead of the slices made them no later ($first ps, then $left ps)" }
+    set count [expr {round($left / $step)}]
+    if {$count > 0} {
+        delay_slices $count
+        set left [slice_lag]
+    }
+    puts [format "slice branch: top %.1f ps late at SS, %d delay buffers of %.1f ps, %+.1f ps left" \
+        $first [expr {$count + 1}] $step $left]
+} else {
+    puts [format "slice branch: top %.1f ps early at SS, no delay" [expr {-$first}]]
+}
+
 # ELECTRICAL REPAIR
 # The slices' views carry no slew limit, so the Liberty's 320 ps and the fanout bound of detailed
 # placement are set on the design here too. Without them the global route left the scan input nets

@@ -31,10 +31,27 @@ foreach entry $slices {
         -region bottom:$x0-[expr {$x0 + $slice_width}]
 }
 
-# AHB-LITE, SCAN, RAIL AND RESET
+# SLICE SCAN CHAINS
+# A slice's four chain ends sit on the south edge in the channel west of it, below the slice's own
+# scan pins at mid-height on its west edge. From the west edge of the cluster the chains of slices
+# 6 and 7 ran 700 to 900 um and missed setup in the functional mode by up to 51.8 ps.
+foreach entry $slices {
+    lassign $entry index inst
+    set x0 [ord::dbu_to_microns [[$inst getBBox] xMin]]
+    set ends {}
+    for {set chain [expr {4 * $index}]} {$chain < 4 * $index + 4} {incr chain} {
+        lappend ends [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
+    }
+    set_io_pin_constraint -pin_names $ends -region bottom:[expr {$x0 - 4.5}]-[expr {$x0 - 0.5}]
+}
+
+# AHB-LITE, TOP SCAN, RAIL AND RESET
 set_io_pin_constraint -pin_names [get_ports "hclk hresetn ahb_*"] -region top:0-60
-set_io_pin_constraint -pin_names [get_ports "scan_* test_mode pwr_rail_req pwr_rail_good"] \
-    -region left:$spine_bottom-$die_height
+set west [get_ports "scan_en test_mode pwr_rail_req pwr_rail_good"]
+for {set chain 32} {$chain < 35} {incr chain} {
+    lappend west [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
+}
+set_io_pin_constraint -pin_names $west -region left:$spine_bottom-$die_height
 set_io_pin_constraint -pin_names [get_ports ctl_rst_n] -region bottom:[expr {$centre_x - 3}]-[expr {$centre_x + 3}]
 
 # CLOCK

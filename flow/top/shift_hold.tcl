@@ -2,7 +2,6 @@ source flow/top/libraries.tcl
 source flow/top/report.tcl
 read_slice_corners {SS FF}
 read_db $build/7_cts.odb
-pad_fabric_ports
 
 # SHIFT-MODE HOLD
 # In shift the tester drives one scan clock into both clock pins, so the paths between the hclk and

@@ -1,0 +1,103 @@
+source flow/top/libraries.tcl
+source flow/top/report.tcl
+read_slice_corners {SS FF}
+set mode $::env(ECO_MODE)
+read_db $build/[dict get {func 9_route shift 9_eco_func} $mode].odb
+set block [ord::get_db_block]
+set reports $build/reports
+set_cell_use
+set_wire_parasitics
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+define_process_corner -ext_model_index 0 X
+
+# Extracted parasitics for both corners, read back from the SPEF, as the final stage reads them.
+proc extracted_timing {name} {
+    global build platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/eco_$name.spef
+    foreach corner {SS FF} { read_spef -corner $corner $build/eco_$name.spef }
+}
+
+# Each net's pins, to find the nets that a repair changed
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+        }]]
+    }
+    return $pins
+}
+
+# A repair round. Cells that were placed before it are locked while the new ones are legalised, and
+# every net whose pins changed or moved loses its wires, so that the router draws it again.
+proc eco_round {name repairs} {
+    set block [ord::get_db_block]
+    set before [net_pins]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { lappend locked $inst }
+    }
+    global_route -start_incremental
+    uplevel #0 $repairs
+    foreach inst $locked { $inst setPlacementStatus LOCKED }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set after [net_pins]
+    set changed 0
+    dict for {net_name pins} $after {
+        if {[dict exists $before $net_name] && [dict get $before $net_name] eq $pins} continue
+        set net [$block findNet $net_name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr changed
+    }
+    global_route -end_incremental
+    puts "eco $name: $changed nets to route again"
+    return $changed
+}
+
+# REPAIR
+# In the functional mode slew, setup and hold are repaired on the routed wires; the slices' views carry
+# no slew limit, so the Liberty's limit is set on the design, as at global route. Shift hold has a
+# round of its own, in its own session, since the two modes' port delays crashed the timer when read
+# into one session.
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+    read_sdc flow/top/func.sdc
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    set_max_fanout 24 [current_design]
+    set_max_transition 320 [current_design]
+    set repairs {
+        repair_design -slew_margin 5
+        repair_timing -setup -skip_pin_swap -setup_margin 5
+        repair_hold 5
+    }
+} else {
+    read_sdc flow/top/shift.sdc
+    set repairs { repair_hold 5 }
+}
+set_propagated_clock [all_clocks]
+extracted_timing $mode
+puts "eco $mode: routed timing before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_${mode}_electrical_before.rpt
+set changed [eco_round $mode $repairs]
+
+# ROUTE
+if {$changed > 0} {
+    detailed_route -output_drc $reports/eco_${mode}_drc.rpt -verbose 1
+    check_antennas -report_file $reports/eco_${mode}_antennas.rpt
+    if {![design_is_routed]} { error "some nets are left unrouted" }
+    extracted_timing $mode
+}
+puts "eco $mode: routed timing after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_${mode}_electrical_after.rpt
+
+write_db $build/[dict get {func 9_eco_func shift 9_eco} $mode].odb

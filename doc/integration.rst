@@ -20,8 +20,9 @@ Floorplan). From south to north it holds an 8.64 um clamp strip, the eight slice
 177.93 um each, 10.75 um channels, 10.37 um end margins) and a 110.16 um spine. The cluster routes
 signals on M1 to M7 and keeps M8 and M9 for its power grid, so no chip wire may cross the outline
 on any layer, and every connection ends at an edge. The north edge faces the fabric neighbour
-and has pins only in its middle 400 um and its western 60 um. The south edge faces the PHY, the
-west edge carries scan and the regulator handshake beside the spine, and the east edge has none.
+and has pins only in its middle 400 um and its western 60 um. The south edge faces the PHY and
+also carries each slice's chain ends. The west edge carries the top's chains, the scan controls and
+the regulator handshake beside the spine, and the east edge has none.
 
 We plan the three clusters side by side at R0, south edges on one line facing the PHY. Views,
 timing and IR runs exist only for R0. The DFI pins of slice K lie under slice K, so each
@@ -42,7 +43,8 @@ south edges, because vias to a rail on the die edge are dropped.
 Pins
 ----
 
-Pin regions are set by ``flow/top/pins.tcl`` and the placer puts each pin inside its region. The
+Pin regions are set by the pin script of the top's flow and the placer puts each pin inside its
+region. The slices' chain ends moved from the west edge to the south edge at commit 29f40a8. The
 spans below are measured from the south-west corner on the outline above, and the counts come
 from the port list. North and south pins are on M5, west pins on M4.
 
@@ -69,11 +71,15 @@ from the port list. North and south pins are on M5, west pins on M4.
      - south, M5
      - ``ctl_clk`` at 405.89 (foot of the centre channel), ``ctl_rst_n`` within 3 um of it
      - 2
-   * - ``scan_in[34:0]``, ``scan_out[34:0]``, ``scan_en``, ``test_mode``, ``pwr_rail_req``,
+   * - ``scan_in[4K+3:4K]``, ``scan_out[4K+3:4K]``, the chains of slice K
+     - south, M5
+     - in the channel west of slice K, 5.87 + 100.22 K to 9.87 + 100.22 K
+     - 8 a slice
+   * - ``scan_in[34:32]``, ``scan_out[34:32]``, ``scan_en``, ``test_mode``, ``pwr_rail_req``,
        ``pwr_rail_good``
      - west, M4
      - 186.57 to 296.73 from the south edge
-     - 74
+     - 10
 
 Power pins are the M9 straps of VDD, VDD_SW and VSS. The bumps of each rail are these:
 

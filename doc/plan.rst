@@ -633,7 +633,10 @@ edge over about 300 um (four M5 tracks a pin), port 0 to the west and port 3 to 
 their input registers below them and the crossbar at the spine centre. Below each slice the
 south edge carries its 401 DFI and read issue pins and its ``pwr_sr_hold`` bit, about 0.18 um
 apart. ``hclk``, ``ahb_*``, ``pwr_rail_req`` and ``pwr_rail_good`` sit at the north-west corner,
-and ``scan_*`` and ``test_mode`` on the west edge.
+and ``scan_en``, ``test_mode`` and the ends of the top's three chains on the west edge. Each slice's
+four chain ends sit on the south edge in the channel west of the slice, below the slice's own scan
+pins, because from the west edge the chains of the far slices ran 700 to 900 um and missed setup
+in the functional mode.
 
 A slice is about 74 by 170 um. The ten macros (8.36 by 28 um) stand in two columns of five on
 the west and east edges with their pins facing the core, the west column at MY with beat 0 and

@@ -148,6 +148,56 @@ cells and macros over the core.
      - 0
      - 0 router, 0 DRC
      - 47,663 synthesised
+   * - top, first pass binned
+     - ``kunzite_wb``
+     - 299d46f global route, no fill
+     - one pass of the detailed route, for its DRC report (55 min, 8 threads, 27.9 GB)
+     - +1.5 at global route
+     - 0.0
+     - +10.0 at FF
+     - 0
+     - 40,223 router
+     - 142,854 um2 of cells, 59%
+   * - top, regrouped chains
+     - ``kunzite_wb``
+     - 56d8a67 with fabric regions 120 um wide and the slice branch delay at global route, not committed
+     - detailed route stopped in its second pass
+     - -25.3 at global route
+     - -222.2
+     - +10.0 at FF
+     - 0
+     - 43,102 router after the first pass
+     - 141,707 um2 of cells, 59% after the clock tree
+   * - slice, register names kept
+     - ``wb_slice``
+     - e01981d
+     - GDS, fourth whole sign-off, SIGNOFF FAIL (27 passed; electrical, record)
+     - +10.3
+     - 0.0
+     - +12.6 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 45,017 synthesised
+   * - top, chain pins in the channels
+     - ``kunzite_wb``
+     - 56d8a67 with 29f40a8's chain pins and strip registers, padding and stray buffers, not committed
+     - global route
+     - -154.5 at global route
+     - -154.5
+     - +2.5 at FF
+     - 0
+     - not run
+     - 73,860 cells
+   * - top, chain pins, no stray buffers
+     - ``kunzite_wb``
+     - as above, stray buffers taken out
+     - global route
+     - -242.7 at global route
+     - -316.0
+     - +8.8 at FF
+     - 0
+     - not run
+     - 73,715 cells
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL, except the slice's at 00ac472 and later, whose timers and entry index changed for
@@ -172,6 +222,9 @@ Records
 * *First whole sign-off run of the slice*: also the whole run after the ECO, SIGNOFF OPEN, and the
   third whole run after the register-name change.
 * *First whole sign-off run of the top*: the checks that failed and what is known of each cause.
+* *Convergence of the top's detailed route*: the first pass's violations by zone and layer, where
+  the clock tree's hold buffers went and why, what the fill costs the router, and the routes that
+  followed.
 * *Mutant survivors of the top's testbench*: the new checks for seven survivors, and why three
   still survive.
 * *Mutant survivors of the slice's testbench*: the start's PREab check, and why four survivors

@@ -40,7 +40,7 @@ endef
 # SLICE
 HANDOFF_SLICE_DB    = $(call handoff_database,$(SLICE_BUILD))
 HANDOFF_SLICE_LOAD  = $(call stamp,flow/common/handoff_level.tcl flow/slice/settings.tcl flow/common/platform.tcl)
-HANDOFF_SLICE_FILES = $(addprefix $(HANDOFF_SLICE)/wb_slice,.gds .lef .v _lvs.v .spef _func.sdc _shift.sdc \
+HANDOFF_SLICE_FILES = $(addprefix $(HANDOFF_SLICE)/wb_slice,.gds .lef .v _lvs.v .spef .upf _func.sdc _shift.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
 
 handoff-slice: handoff-slice-database $(HANDOFF_LOGS)/wb_slice_read.log
@@ -57,6 +57,10 @@ $(HANDOFF_SLICE)/wb_slice.spef: $(HANDOFF_SLICE_DB)
 	$(call handoff_need,$(SLICE_BUILD),slice)
 	mkdir -p $(@D)
 	cp $(SLICE_BUILD)/final.spef $@
+
+$(HANDOFF_SLICE)/wb_slice.upf: $(call stamp,upf/wb_slice.upf)
+	mkdir -p $(@D)
+	cp upf/wb_slice.upf $@
 
 $(HANDOFF_SLICE)/wb_slice_%.sdc: $(call stamp,flow/slice/%.sdc)
 	mkdir -p $(@D)

@@ -33,6 +33,29 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 10
+
+# SLEW SWAPS
+# The driver of a pin over the slew limit on the routed wires takes the SLVT cell of its outline.
+# The fanout repair of global routing left BUFx2 buffers driving 24 read queue selects each, at up
+# to 337 ps on the routed wires.
+set max_slew_report $build/reports/eco_slew.rpt
+report_check_types -max_slew -violators > $max_slew_report
+set report [open $max_slew_report]
+set slew_drivers {}
+foreach line [split [read $report] \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] 0]
+    if {$driver ne ""} { dict set slew_drivers [get_full_name [get_cells -of_objects $driver]] 1 }
+}
+close $report
+foreach name [dict keys $slew_drivers] {
+    set inst [$block findInst $name]
+    if {![regexp {^(.+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} continue
+    set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$faster ne "NULL"} { $inst swapMaster $faster }
+}
+puts "eco: [dict size $slew_drivers] drivers of pins over the slew limit"
+report_check_types -max_slew -violators
 report_worst_slack -max
 report_worst_slack -min
 set swaps [open $build/eco_swaps.txt w]

@@ -137,6 +137,22 @@ foreach inst $macros {
     }
 }
 
+# TIE CELLS
+# Each constant load gets a tie cell of its own, placed with it. A single tie cell on the read queue's
+# unused top bit of the write entry number drove 33 loads across the core at 557 ps of slew.
+foreach master [lsort -unique [lmap inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match TIE* $name]} continue
+    set name
+}]] {
+    repair_tie_fanout $master/[expr {[string match TIEHI* $master] ? "H" : "L"}]
+}
+# The repair puts each tie cell at its load's pin, inside the macros for their write masks, so the
+# ties are left to the placer like every other cell.
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} { $inst setPlacementStatus NONE }
+}
+
 # UTILIZATION
 set cell_area 0
 set macro_area 0

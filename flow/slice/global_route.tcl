@@ -20,8 +20,10 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # ELECTRICAL REPAIR
 # The routed wires give more slew than this estimate: with no margin, one register input of the
 # first routed slice came out at 326 ps against the Liberty's 320 ps. The 10% margin repairs to
-# 288 ps here.
+# 288 ps here. Fanout is bounded as in the top: with the memories mapped to registers before
+# synthesis, one BUFx24 drove the read queue's 108 entry selects and routed at 344 ps.
 estimate_parasitics -global_routing
+set_max_fanout 24 [current_design]
 repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement

@@ -195,3 +195,106 @@ netlists, and ``rtl`` stays open with the same 23 outputs and 334 register next 
    PASS  mutants      2 of 2 items passed, 1531 s
    OPEN  rtl          4 of 6 items passed, 1950 s
    SIGNOFF OPEN wb_slice (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Fourth whole run: register names kept through synthesis
+-------------------------------------------------------
+
+The ``rtl`` check's unpaired registers had two causes in synthesis, both in Yosys's memory passes:
+``memory_share`` packed the scheduler's bank group timers (``rd_group_wait``, ``wr_group_wait``,
+``rrd_l_wait``, eight words of six bits) into 24-bit words, so that a netlist bit such as
+``rd_group_wait[1][5]`` was really word 4, bit 5, and ``memory_dff`` folded ``faw_pointer`` into a
+read port of ``faw_wait``, whose mapping then made two unnamed copies of it. The other unpaired
+registers, the write queue's ``next_onehot`` and entry states among them, followed from these; the
+entry without a partner moved from run to run. Commit e01981d maps every memory to one register a
+word before synthesis (``memory -nordff -nowiden`` in the synthesis hook of the slice), so that each
+flip-flop keeps its RTL name. The same commit gives the read queue's blocking entry
+(``head_write_entry``) a reset and clears it while the head is empty: its slots have no reset, and
+in a netlist simulation from unknown the unknown reached the write queue's row pick. It also
+raises the route's hold margin from 15 to 20 ps, because hold inside a slice reads 4 to 6 ps worse
+in the cluster's flat timing than in the slice alone.
+
+The whole run on the rebuilt slice (``-j 4``, 26 minutes) passes ``rtl`` and fails two checks:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1485 s
+   FAIL  electrical   7 of 13 items passed, 598 s
+           fail slew/func/SS: 25 pins over; worst u_read_queue/_8687_/A1 0.5567 ns (at most 0.32)
+   FAIL  record       13 of 15 items passed, 0 s
+           fail cell_area_um2: 6541.5, recorded as 6714.2 (within 134)
+           fail synth_cells: 45017, recorded as 48050 (within 961)
+   SIGNOFF FAIL wb_slice (not signed off): 27 passed; failed: electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third whole run (00ac472)
+     - fourth whole run (e01981d)
+   * - ``rtl``: outputs, register next states not proved
+     - 23, 334 of 5,645
+     - 0, 0 of 5,785 (16 rest on random runs)
+   * - synthesised cells, cell area
+     - 48,050, 6,714 um2
+     - 45,017, 6,542 um2
+   * - setup at SS, hold at FF (sign-off)
+     - +10.0 ps, +6.4 ps
+     - +10.3 ps, +12.6 ps
+   * - pins over 320 ps of slew
+     - 0
+     - 25
+   * - route time
+     - 56 min, eight threads
+     - 47 min, eight threads
+
+The 16 registers that rest on random runs are bit 5 of the read queue's write entry numbers, which
+is always written 0 at a depth of 32 but starts unknown. The slew misses are all on one net: a
+single tie cell in the write queue drives that constant bit to 33 loads across the core
+(``arrival_write_entry[5]``). The record check fails because synthesis now maps the bank table
+smaller; the figures are recorded again with the next whole run.
+
+Fifth whole run: tie cells, fanout and slew swaps
+-------------------------------------------------
+
+Commit a015957 takes the two electrical causes out. The floorplan gives each constant load a tie
+cell of its own, placed with it (640 TIEHI and 24 TIELO cells, most at the macros' write masks).
+Global routing bounds fanout at 24, as the top does: with the memories mapped to registers a
+BUFx24 had driven the read queue's 108 entry selects, at 344 ps once routed. That repair left
+BUFx2 buffers driving 24 selects each, 13 pins at up to 337 ps in the route's own report, so the
+routed-wire ECO now gives the driver of each pin over the slew limit its SLVT cell of the same
+outline (one driver in the ECO's extraction). The whole run (``-j 6``, 12 minutes, with
+``--record``) passes every check:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 156 s
+   PASS  slack        36 of 36 items passed, 156 s
+   PASS  mutants      2 of 2 items passed, 633 s
+   PASS  rtl          7 of 7 items passed, 700 s
+   SIGNOFF PASS wb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth whole run (e01981d)
+     - fifth whole run (a015957)
+   * - pins over 320 ps of slew
+     - 25
+     - 0
+   * - setup at SS, hold at FF
+     - +10.3 ps, +12.6 ps
+     - +10.1 ps, +8.3 ps
+   * - cell area, wire length
+     - 6,542 um2, 380,130 um
+     - 6,627 um2, 390,119 um
+   * - power at TT, workload
+     - 60.24 mW
+     - 60.18 mW
+   * - route time
+     - 47 min, eight threads
+     - 37 min, eight threads
+
+The figures are recorded in runs/signoff.csv. The mutants check keeps its four survivors of the
+third run, which runs/slice_mutants.rst explains. The hold margin of 8.3 ps covers the 4 to 6 ps that
+hold inside a slice loses in the cluster's flat timing; flat timing itself waits for a routed top.

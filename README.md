@@ -15,26 +15,27 @@ as their abstracts) in one row, and the clamp strips along the south edge (run "
 detailed route" of runs/runs.rst, final stage of commit 905eed4). runs/kunzite_wb_placed.png shows
 the same run placed.
 
-**Status: not signed off.** Both levels are at full size and routed to GDS. The slice, rebuilt
-from synthesis at 00ac472 with its timers and entry index renamed for the `rtl` check, is
-SIGNOFF OPEN: its whole sign-off run (at cab0745) passes 28 checks, and `rtl` stays open in
-signoff/pending (runs/slice_signoff.rst, third whole run). The top's last routed database (commit 905eed4) had
-its detailed route stopped after three passes with 7,932 router violations left, and its first
-whole sign-off run fails structure, equiv, rtl, electrical, slack, clocks, lvs, ir and drc
-(runs/top_signoff.rst); each miss stands in signoff/pending with its figure. The top's flow has
-since been changed for those misses, and a new build on the slice of 00ac472 meets setup and
-hold at global route (+1.5 ps at SS, +10.0 ps at FF, commit 299d46f); it has not been routed in
-detail yet (runs/top_route.rst, second global route).
+**Status: not signed off.** Both levels are at full size. The slice is signed off: rebuilt from
+synthesis at a015957 with its flip-flops keeping their RTL names, a tie cell for each constant
+load and its fanout bounded, its whole sign-off run gives SIGNOFF PASS with all 28 checks
+(runs/slice_signoff.rst, fifth whole run). The top has no routed database of its
+current flow. Its last routed database (commit 905eed4) had its detailed route stopped after
+three passes with 7,932 violations, and its first whole sign-off run failed structure, equiv,
+rtl, electrical, slack, clocks, lvs, ir and drc (runs/top_signoff.rst); each miss stands in
+signoff/pending with its figure. Since then the top's chains are stitched by clock group, which
+took the clock tree's hold buffers from 12,302 to 70, and the router runs without fill; its first
+pass still leaves about 40,000 violations and takes about 50 minutes on eight threads, so a
+route that converges within two hours has not been reached (runs/top_route_convergence.rst).
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice drain rate, peak workload | at least 25.6 GB/s | 25.60 GB/s | slice sign-off, 3rd whole run, 00ac472 |
+| slice drain rate, peak workload | at least 25.6 GB/s | 25.60 GB/s | slice sign-off, 5th whole run, a015957 |
 | top drain rate, drain from full queues | at least 25.6 GB/s | 25.60 GB/s, slowest slice | top bench `test=workload`, 44c151d |
 | fabric port rate | one beat a cycle | 1.000 beats a cycle, writes alone | top bench `test=stream`, 44c151d |
 | page-hit read, fabric port to DFI command | at most 8 cycles | 7 cycles | top bench `test=latency`, 44c151d |
-| slice cells | 30,000 planned, 60,000 locked | 47,663 synthesised at `WQ_DEPTH` 32 | slice sign-off, 3rd whole run, 00ac472 |
+| slice cells | 30,000 planned, 60,000 locked | 45,017 synthesised at `WQ_DEPTH` 32 | slice sign-off, 5th whole run, a015957 |
 | top cells, own logic | 20,000 planned, 40,000 locked | 53,809 synthesised, 65,669 placed | "top, placement timing", 36686d8 |
 | `WQ_DEPTH` | 32 to 64 | 32 | first synthesis, cf26c53 |
 | slice utilisation | 53% at the outline | 58.3% routed | slice sign-off, 2nd whole run, 80da280 |
@@ -43,11 +44,11 @@ detail yet (runs/top_route.rst, second global route).
 | slice placed WNS at SS | -62 ps or better | -0.3 ps placed, +0.7 ps after the clock tree | slice detailed placement and clock tree, 16667bf |
 | top placed WNS at SS | -62 ps or better | -3.3 ps, TNS -3.3 ps; +1.5 ps at global route, hold +10.0 ps at FF | "top, second global route", 33169a4 and 299d46f |
 | top routed setup at SS, hold at FF | 0 ps | -39.2 ps (TNS -60.5 ps) and -19.6 ps, flow figures | "top, first detailed route", 905eed4 final stage |
-| slice routed setup at SS, hold at FF | 0 ps | +10.0 ps and +6.4 ps at sign-off | slice sign-off, 3rd whole run, 00ac472 |
-| SLVT share | at most 35% a level | slice 16.6%, top 18.2%, both routed | scripts/slvt_share.tcl on the final databases, runs/own_checks.rst |
-| slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.169% (1.18 mV) on VDD | slice sign-off, 1st whole run, 16667bf |
-| slice power at the peak workload | estimate only | 60.5 mW at TT, 44.5 mW of it in the macros | slice sign-off, 1st whole run |
-| ctl_clk insertion and skew in the slice | 290 ps planned | 226.6 to 262.4 ps at SS, skew 35.7 ps | slice final stage |
+| slice routed setup at SS, hold at FF | 0 ps | +10.1 ps and +8.3 ps at sign-off | slice sign-off, 5th whole run, a015957 |
+| SLVT share | at most 35% a level | slice 17.4% (a015957), top 18.2% (905eed4), both routed | scripts/slvt_share.tcl on the final databases, runs/own_checks.rst for the top |
+| slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.133% (0.93 mV) on VDD, 0.159% on VSS | slice sign-off, 5th whole run, a015957 |
+| slice power at the peak workload | estimate only | 60.2 mW at TT, with the macros at their Liberty's 4.45 mW | slice sign-off, 5th whole run, a015957 |
+| ctl_clk insertion and skew in the slice | 290 ps planned | 202.2 to 236.1 ps at SS, skew 33.8 ps | slice route stage report, a015957 |
 | ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 449.1 to 556.4 ps, skew 107.3 ps at SS (open); 303.6 to 394.0 ps, skew 90.4 ps at FF; 63,573 registers | scripts/clock_insertion.tcl on the top's first whole sign-off run, runs/own_checks.rst |
 | DFI and fabric port registers from the mean arrival | within 30 ps | slice 14.8 ps; top up to +46.0 ps at SS, routed (open) | slice final stage; "top, first detailed route" |
 | flat timing, both levels, func | 0 ps | setup -80.2 ps at SS, hold -19.6 ps at FF (open) | scripts/cluster_timing.py, runs/own_checks.rst |
@@ -75,40 +76,37 @@ level) runs in CI.
 
 One such change is in, at 00ac472, for the report of the slice's `rtl` check: the bank table's
 timers became registers of each bank, and the write queue's entry index became as wide as the
-depth needs. Neither changes what the slice does.
+depth needs. Neither changes what the slice does. A second, at e01981d, gives the read queue's
+blocking entry a reset and clears it while the head is empty, because in a netlist simulation from
+unknown it reached the write queue's row pick; the pick reads it only while the head waits on a
+write, so no output changes.
 
 ## Open items
 
-- The slice's `rtl` check leaves 23 outputs and 334 of 5,645 register next states unproved: 166
-  registers of the RTL (merged DFI phase enables among them) and 36 of the netlist (the write
-  queue's `next_onehot`, among others) find no partner, and the scheduler's column registers
-  downstream are left open. The cause of the write queue's unpaired registers has not been
-  traced. The final netlist is proved equal to the synthesised one, and every bench run passes
-  on both.
-- The top's first whole sign-off run fails nine checks (runs/top_signoff.rst). Its structure,
-  equiv and rtl failures came from configuration entries that were missing (unread address
-  bits, the top's scan) and are now in, not yet rerun. Its other misses are listed below and in
-  signoff/pending: 178 slew pins, 4 clock-slew pins, hold in shift mode between the `hclk` and
-  `ctl_clk` trees (-182 ps), 348 shorts, 2,624 n-wells inside the slices counted as untapped,
-  VDD_SW and VSS drop of 2.99% and 3.20%, and eleven DRC rules.
-- The top's detailed route stops after three passes; at 905eed4 it left 7,932 violations, most
-  of them M2 end-of-line spacing in the middle of the crossbar's band in the spine. With the
-  reserve over the crossbar the first pass took half the time and left 12% fewer violations,
-  M2 end-of-line keep-out still the largest group (runs/top_route.rst).
-- The routed top of 905eed4 misses setup by 39.2 ps at SS on three paths (two chain inputs that
-  run from the west edge to slices 7 and 6, one configuration register to slice 7) and hold by
-  19.6 ps at FF between crossbar outputs. At the second global route setup is met, since repair
-  buffers no longer zig-zag through the channels between slices, and a second hold repair on the
-  route's parasitics meets hold (299d46f); neither has been seen after detailed routing, and the
-  top has no ECO stage on its routed database yet. The cluster's skew is 112.6 ps against 100
-  there, because the slices' clock pins come 37 ps ahead of the top's registers, and port
-  registers stand up to 46 ps from the mean against 30. Three fixes of the port registers'
-  clocks were tried and failed.
-- `make signoff` has not yet been run from a clean checkout to its end. From an empty build
-  folder the slice's stages took 1 h 15 min and its whole sign-off run 33 minutes, and the top's
-  stages through global route 1 h 10 min; the top's detailed route took 3 h 41 min on twelve
-  threads at 905eed4, so the whole target takes longer than a working session.
-- Both levels are larger than estimated (47,663 and 53,809 cells against 30,000 and 20,000),
+- The top's detailed route does not converge inside a working session. Its first pass leaves
+  about 40,000 violations, most of them M2 end-of-line keep-out, rechecks and shorts in the fabric
+  ports' band and the crossbar's band, and one pass takes 50 minutes on eight threads. Removing
+  12,000 hold buffers and 13 points of density from the fabric band, and the fill, left the first
+  pass where it was (40,223 and 43,102), so neither is its cause; the wiring of the crossbar's
+  buses in the spine is the next candidate (runs/top_route_convergence.rst).
+- The top has no routed database of its current flow, so every kunzite_wb row of
+  signoff/pending still gives the figures of the 905eed4 run. equiv and rtl pass on the global
+  route database of 299d46f with the `[[inserted]]` entry; the flow's route stage no longer
+  stops after three passes, and its ECO stage on the routed database (functional slew, setup and
+  hold, then shift hold) has run only on a database of the router's first pass.
+- The top's clocks: the cluster's skew and the port registers' distance from the mean stay open
+  (runs/top_route.rst, three tries on the port registers). The global route stage now delays the
+  slice branch to the top's registers on the route's parasitics, and gives a register far from
+  every leaf a leaf buffer of its own.
+- The top's flow now places each slice's chain ends on the south edge beside the slice, the
+  self-refresh hold registers in the clamp strip, and pads the fabric ports' cells; these were
+  judged at the global route only (run "top, chain pins in the channels" of runs/runs.rst).
+- The top's static IR drop (VDD_SW 2.99%, VSS 3.20% at 905eed4) has not been run again with the
+  slices at 40.9 mW. The IR sum of both levels at 1.25 times the peak (`make scripts-ir`) fails
+  until the top's report exists.
+- `make signoff` from a clean checkout takes longer than a working session, because of the top's
+  route.
+- Both levels are larger than estimated (45,017 and 53,809 cells against 30,000 and 20,000),
   within the locked bars; runs/first_synthesis.rst says why.
 
 ## Tools
@@ -139,12 +137,13 @@ steps in 33 minutes. Other targets:
 | `make top-detail-place` | the same for the top, on the slice's views |
 | `make slice-final slice-gds` | the slice's clock tree, routing, threshold ECO, final database and GDS |
 | `make slice-early-views` | the slice's views from its clock tree, for placing the top while the slice routes |
-| `make top-gds top-views` | the top's clock tree, routing, final database, GDS and views |
+| `make top-gds top-views` | the top's clock tree, routing, ECO on the routed wires, final database with fill, GDS and views |
 | `make signoff` | both levels from RTL to GDS, the sign-off command at each, and `make scripts` |
 | `make signoff-slice`, `make signoff-top` | one level's whole sign-off run, kept in build/signoff_logs with its verdict |
 | `make flow-faults` | shows each flow check stopping on a bad input |
 | `make model`, `make model-faults` | the Murphi models, and their seeded faults |
-| `make scripts` | the project's own checks: four-state reset, SLVT share, scan flush, flat timing, power cycle |
+| `make scripts` | the project's own checks: four-state reset, SLVT share, scan flush, flat timing, power cycle on both levels' netlists, IR sum of both levels |
+| `make handoff` | each level's release views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, UPF) from its final database, each read back |
 
 `build/` holds every result; it may be a link to a cache folder. A stage is rebuilt when the
 content of one of its sources changes, not its date: each source has a checksum stamp under

@@ -198,10 +198,21 @@ cells and macros over the core.
      - 0
      - not run
      - 73,715 cells
+   * - slice, tie cells and fanout
+     - ``wb_slice``
+     - a015957
+     - GDS, fifth whole sign-off, SIGNOFF PASS (28 passed)
+     - +10.1
+     - 0.0
+     - +8.3 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 45,017 synthesised, 6,627 um2 of cells
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL, except the slice's at 00ac472 and later, whose timers and entry index changed for
-the ``rtl`` check (*First whole sign-off run of the slice*, third whole run).
+the ``rtl`` check (*First whole sign-off run of the slice*, third whole run), and at e01981d and
+later, whose read queue resets its blocking entry (fourth whole run).
 
 Records
 -------

@@ -295,9 +295,8 @@ The shift constraints assume the following of the tester:
   outside the chains. The shift constraints hold it there by case analysis.
 * The other functional inputs (``fab*``, ``ahb_*``, ``hresetn``, ``pwr_rail_good``) are held
   while shifting and get the chain ends' 2,000 ps budget.
-* No functional output is compared during shift. Every output is strobed 8 ns into the 10 ns
-  cycle, so a functional output is timed with 2,000 ps on both sides: it must be valid 2 ns
-  before the next edge and may change from 2 ns before the edge that launches it.
+* No functional output is compared during shift. The outputs keep the chain ends' budget,
+  their hold check included.
 
 A full load of the longest chain takes 8,645 shift cycles, 86.5 us at 100 MHz. No SDC times the
 capture cycle with ``test_mode`` high, because the modes are ``func``, ``shift`` and

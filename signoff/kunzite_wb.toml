@@ -40,19 +40,12 @@ modes = ["func", "slices_off"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
-# In shift every port is timed against the 10 ns scan clock. The tester strobes the outputs 8 ns into
-# the cycle and compares only the chain ends, so a functional output may change from 2 ns before the
-# edge that launches it.
+# In shift every port is timed against the 10 ns scan clock.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["fab*", "ahb_*", "dfi*", "rtag*", "pwr_*"]
-modes = ["shift"]
-output_ns = [2.0, 2.0]
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -36,13 +36,12 @@ set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 set_case_analysis 1 [get_ports ctl_rst_n]
 
 # FUNCTIONAL PORTS
-# The tester holds the functional inputs while it shifts, so they get the chain ends' budget. It
-# compares no functional output during shift and strobes every output 8 ns into the 10 ns cycle.
-# An output launched on one edge must therefore be valid 2 ns before the next edge, and may change
-# from 2 ns before the edge that launches it, which is its hold requirement.
+# The tester holds the functional inputs and compares no functional output while it shifts. Every
+# clocked port keeps its hold check, so the outputs get the chain ends' budget, and the shift hold
+# stage of the flow repairs them with the other shift paths.
 set other_inputs [get_ports -filter "direction == input" {fab* ahb_* hresetn pwr_rail_good}]
 set other_outputs [get_ports -filter "direction == output" {fab* ahb_* dfi* rtag* pwr_*}]
 set_input_delay {*}$scan_outside -max 2000 $other_inputs
 set_input_delay {*}$scan_outside -min 0 $other_inputs
 set_output_delay {*}$scan_outside -max 2000 $other_outputs
-set_output_delay {*}$scan_outside -min 2000 $other_outputs
+set_output_delay {*}$scan_outside -min 0 $other_outputs

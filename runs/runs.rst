@@ -208,6 +208,16 @@ cells and macros over the core.
      - 0
      - 0 router, 0 DRC
      - 45,017 synthesised, 6,627 um2 of cells
+   * - top, flow of 29f40a8
+     - ``kunzite_wb``
+     - 29f40a8 on the slice of a015957
+     - global route
+     - -79.5 at global route
+     - -79.5
+     - +8.4 at FF
+     - 0
+     - not run
+     - not read
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL, except the slice's at 00ac472 and later, whose timers and entry index changed for

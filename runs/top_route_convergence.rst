@@ -195,3 +195,25 @@ endpoints and marked 231 nets to route again, in 7.5 minutes and 6 GB, with the 
 left out). The committed flow as a whole (chain pins, strip registers, slice branch delay,
 100 um fabric regions without padding) has not been run past the clock tree; its parts were each
 run in one of the builds above.
+
+Global route of the committed flow
+----------------------------------
+
+The flow of commit 29f40a8 (chain pins in the channels, strip registers, slice branch delay,
+100 um fabric regions without padding or stray buffers) was run from its floorplan to global
+route on the signed-off slice of a015957 (six threads, 35 minutes for the global route stage):
+
+.. code-block:: text
+
+   global_route SS: setup WNS -79.5 ps, TNS -79.5 ps, hold WNS 25.2 ps
+   global_route SS: cluster registers 484.4 to 597.1 ps, skew 112.7 ps, latest late arrival 626.9 ps, top mean -5.9 ps from the slices' mean
+   global_route SS: 1492 port registers, farthest from the top mean +51.7 ps (u_fabric_port3/in_wdata[268]$_DFF_P_)
+   global_route FF: setup WNS 184.8 ps, TNS 0.0 ps, hold WNS 8.4 ps
+
+The one setup miss is the sequencer's clock enable to slice 7's clock gate, as above. Global
+routing has no overflow. The clock tree stage put in 3,328 hold buffers, most on the fabric inputs:
+the port registers' clocks come up to 52 ps after the mean that the input budgets count from, where
+in the regrouped run they came 39 ps before it, so the port registers' place in the tree now sets
+the fabric inputs' hold buffers too. Its shift hold stage ran with the shift constraints of
+29f40a8, whose functional outputs had the looser hold requirement that 135cb4d takes back, so the
+next build repeats it from that stage.

@@ -217,3 +217,32 @@ in the regrouped run they came 39 ps before it, so the port registers' place in 
 the fabric inputs' hold buffers too. Its shift hold stage ran with the shift constraints of
 29f40a8, whose functional outputs had the looser hold requirement that 135cb4d takes back, so the
 next build repeats it from that stage.
+
+Pass rate on twelve threads
+---------------------------
+
+To measure what a pass costs on the thread count that the route stage uses, the global-route
+database of the committed flow was routed for two passes only (``-droute_end_iter 1``, twelve
+threads, nothing else running):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - time
+     - violations after it
+   * - first
+     - 21.8 min
+     - 41,454
+   * - second
+     - 25.7 min
+     - 8,608
+
+Peak memory was 30.2 GB. The second pass cut the count by 79%. Its DRC report puts 4,408 of the
+8,608 in the crossbar's band, 1,949 in the fabric band and 969 at the spine's foot; by kind, M2
+end-of-line keep-out (2,370), M4 end-of-line keep-out (1,065) and M3 spacing (903) lead. On eight
+threads beside other runs a pass had taken about 50 minutes. If the later passes fall at a similar
+rate, and take less time as the count falls, a whole route on twelve threads would take about two
+hours; that was not run, since it would not have ended inside this session. The crossbar's band,
+whose cells fill under half of it, keeps half of what is left after two passes, which points again
+at the buses' wiring there.

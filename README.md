@@ -24,8 +24,9 @@ three passes with 7,932 violations, and its first whole sign-off run failed stru
 rtl, electrical, slack, clocks, lvs, ir and drc (runs/top_signoff.rst); each miss stands in
 signoff/pending with its figure. Since then the top's chains are stitched by clock group, which
 took the clock tree's hold buffers from 12,302 to 70, and the router runs without fill; its first
-pass still leaves about 40,000 violations and takes about 50 minutes on eight threads, so a
-route that converges within two hours has not been reached (runs/top_route_convergence.rst).
+pass still leaves about 40,000 violations. On twelve threads the first two passes took 21.8 and
+25.7 minutes and left 41,454 and then 8,608, so a whole route may fit in about two hours, but none
+has been run to its end (runs/top_route_convergence.rst).
 
 ## Targets
 

@@ -84,9 +84,9 @@ write, so no output changes.
 
 ## Open items
 
-- The top's detailed route does not converge inside a working session. Its first pass leaves
-  about 40,000 violations, most of them M2 end-of-line keep-out, rechecks and shorts in the fabric
-  ports' band and the crossbar's band, and one pass takes 50 minutes on eight threads. Removing
+- No detailed route of the top has been run to its end. Its first pass leaves about 40,000
+  violations, most of them M2 end-of-line keep-out, rechecks and shorts in the fabric ports' band
+  and the crossbar's band; on twelve threads the second pass left 8,608 after 47 minutes in all. Removing
   12,000 hold buffers and 13 points of density from the fabric band, and the fill, left the first
   pass where it was (40,223 and 43,102), so neither is its cause; the wiring of the crossbar's
   buses in the spine is the next candidate (runs/top_route_convergence.rst).

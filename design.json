@@ -27,7 +27,8 @@
     "rtl/top/kw_fabric_port.v",
     "rtl/top/kw_iso_clamp.v",
     "rtl/top/kw_iso_handshake.v",
-    "rtl/top/kw_power_seq.v"
+    "rtl/top/kw_power_seq.v",
+    "rtl/top/kw_slice_clock.v"
   ],
   "inc": [],
   "clocks": [

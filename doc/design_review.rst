@@ -201,5 +201,30 @@ Second review
        for the commands after power-up.
      - ``top test=power``
 
+Later review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - One sequencer register drives the enables of all eight slice clock gates. The gate of
+       slice 7 is about 600 um away in its channel and is clocked from the slice branch, about
+       300 ps ahead of the top's registers, so the enable misses the gating check at SS
+       (-79.5 ps at global route). A copy per slice loaded from a different state, or a cycle
+       later, would gate one slice's clock out of step with the sequence.
+     - high
+     - Each gate has its own enable register beside it, loaded with the sequencer's next state
+       in the same cycle as the sequencer's own register.
+     - ``top test=power`` and ``top test=ctlreset`` on the RTL with the slice clock check
+       bound in, which compares each copy with the sequencer's register and each slice clock
+       with its copy. Global route and sign-off setup at SS.
+
 Runs that cover no single finding but guard the rest are ``slice test=policy``,
 ``slice test=random``, ``top test=crossbar`` and ``top test=random``.

@@ -771,6 +771,11 @@ goes through DRAIN, ISOLATE and OFF. POWER_UP from OFF goes through RAIL_WAIT, S
 HALTED and starts the slices without a separate START. A command that does not fit the state is
 ignored. Slice reset is never released while isolation is on.
 
+Each slice's clock gate has its own enable register beside it. The eight copies and the
+sequencer's own enable register load the same next state in the same cycle, so the slice clocks
+start and stop in the cycles that the states above give, and all eight copies always equal the
+sequencer's register.
+
 ``pwr_sr_hold`` bit K is set when slice K enters self-refresh and cleared when slice K starts
 (``pwr_state`` 1), and is set after ``ctl_rst_n``. While it is set, the PHY holds the DRAM's
 CS_n low and its CA bus at NOP (all ones), so that the DRAM stays in self-refresh while the

@@ -606,10 +606,24 @@ delayed to match.
    * - DFI and fabric port registers against the mean arrival
      - within 30 ps
 
+The sign-off's clock check allows registers on port paths 5% of the period from the mean arrival
+on ASAP7, which is 62.5 ps. The plan's 30 ps is tighter and binds, because the DFI output budget
+closes only with it. The fabric port registers aim a little before the mean, so that an input with
+no minimum delay outside needs no hold buffer.
+
 With the pin on the west edge, the farthest register of a slice is about 159 um away (74 um
 across and 85 um along), against 207 um from the middle of the north edge. Clock wires are
 estimated with the RC of M5 to M7. ``hclk`` enters at the north-west corner and clocks only the
 AHB block.
+
+Each slice clock gate sits in the channel next to its slice's clock pin, with its own enable
+register beside it. The sequencer keeps the master copy of the enable and sends its next state
+to the eight copies, which load it in the same cycle, so the power sequence keeps its steps.
+With a single register in the sequencer, the enable crossed up to 600 um of spine and channel
+into a gating check against the slice branch's clock, which arrives about 300 ps before the
+top's registers, and missed setup at SS by 79.5 ps at global route. The copies run on the
+strip's register tree, so the gating check now covers only the wire from the register to the
+gate.
 
 Floorplan
 ---------

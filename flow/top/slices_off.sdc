@@ -16,6 +16,6 @@ set_case_analysis 0 [get_ports test_mode]
 # constants and the slices' views carry no arrivals.
 set_case_analysis 0 [get_pins u_iso_clamp*/isolate_q*/QN]
 set_case_analysis 0 [get_pins u_iso_handshake*/isolate_q*/QN]
-set_case_analysis 0 [get_pins u_slice_clock_gate*/u_icg/ENA]
+set_case_analysis 0 [get_pins u_slice_clock*/u_clock_gate/u_icg/ENA]
 
 source flow/top/budgets.sdc

@@ -264,7 +264,7 @@ module kunzite_wb (
 
   // POWER SEQUENCER
   wire        isolate_request;
-  wire        slice_clock_enable;
+  wire        slice_clock_enable_next;
   wire        slice_rst_n;
   wire        credit_clear;
   wire        slice_run;
@@ -275,27 +275,27 @@ module kunzite_wb (
   wire [7:0]  slice_pwr_idle;
 
   kw_power_seq u_power_seq (
-    .clk                (ctl_clk),
-    .rst_n              (rst_n),
-    .test_mode          (test_mode),
-    .pwr_rail_good      (pwr_rail_good),
-    .pwr_rail_req       (pwr_rail_req),
-    .pwr_sr_hold        (pwr_sr_hold),
-    .start_command      (start_command),
-    .power_down_command (power_down_command),
-    .power_up_command   (power_up_command),
-    .config_valid       (config_valid),
-    .top_idle           (top_idle),
-    .slice_pwr_state    (slice_pwr_state),
-    .slice_pwr_idle     (slice_pwr_idle),
-    .isolate_request    (isolate_request),
-    .slice_clock_enable (slice_clock_enable),
-    .slice_rst_n        (slice_rst_n),
-    .credit_clear       (credit_clear),
-    .slice_run          (slice_run),
-    .slice_sr_req       (slice_sr_req),
-    .fabric_enable      (fabric_enable),
-    .status             (power_status)
+    .clk                     (ctl_clk),
+    .rst_n                   (rst_n),
+    .test_mode               (test_mode),
+    .pwr_rail_good           (pwr_rail_good),
+    .pwr_rail_req            (pwr_rail_req),
+    .pwr_sr_hold             (pwr_sr_hold),
+    .start_command           (start_command),
+    .power_down_command      (power_down_command),
+    .power_up_command        (power_up_command),
+    .config_valid            (config_valid),
+    .top_idle                (top_idle),
+    .slice_pwr_state         (slice_pwr_state),
+    .slice_pwr_idle          (slice_pwr_idle),
+    .isolate_request         (isolate_request),
+    .slice_clock_enable_next (slice_clock_enable_next),
+    .slice_rst_n             (slice_rst_n),
+    .credit_clear            (credit_clear),
+    .slice_run               (slice_run),
+    .slice_sr_req            (slice_sr_req),
+    .fabric_enable           (fabric_enable),
+    .status                  (power_status)
   );
 
   // FABRIC PORTS
@@ -488,9 +488,10 @@ module kunzite_wb (
   wire          slice0_pwr_idle;
   wire [3:0]    slice0_scan_out;
 
-  kw_clock_gate u_slice_clock_gate0 (
+  kw_slice_clock u_slice_clock0 (
     .clk         (ctl_clk),
-    .enable      (slice_clock_enable),
+    .rst_n       (rst_n),
+    .enable_next (slice_clock_enable_next),
     .test_enable (scan_en),
     .gated_clk   (slice0_clk)
   );
@@ -610,9 +611,10 @@ module kunzite_wb (
   wire          slice1_pwr_idle;
   wire [3:0]    slice1_scan_out;
 
-  kw_clock_gate u_slice_clock_gate1 (
+  kw_slice_clock u_slice_clock1 (
     .clk         (ctl_clk),
-    .enable      (slice_clock_enable),
+    .rst_n       (rst_n),
+    .enable_next (slice_clock_enable_next),
     .test_enable (scan_en),
     .gated_clk   (slice1_clk)
   );
@@ -732,9 +734,10 @@ module kunzite_wb (
   wire          slice2_pwr_idle;
   wire [3:0]    slice2_scan_out;
 
-  kw_clock_gate u_slice_clock_gate2 (
+  kw_slice_clock u_slice_clock2 (
     .clk         (ctl_clk),
-    .enable      (slice_clock_enable),
+    .rst_n       (rst_n),
+    .enable_next (slice_clock_enable_next),
     .test_enable (scan_en),
     .gated_clk   (slice2_clk)
   );
@@ -854,9 +857,10 @@ module kunzite_wb (
   wire          slice3_pwr_idle;
   wire [3:0]    slice3_scan_out;
 
-  kw_clock_gate u_slice_clock_gate3 (
+  kw_slice_clock u_slice_clock3 (
     .clk         (ctl_clk),
-    .enable      (slice_clock_enable),
+    .rst_n       (rst_n),
+    .enable_next (slice_clock_enable_next),
     .test_enable (scan_en),
     .gated_clk   (slice3_clk)
   );
@@ -976,9 +980,10 @@ module kunzite_wb (
   wire          slice4_pwr_idle;
   wire [3:0]    slice4_scan_out;
 
-  kw_clock_gate u_slice_clock_gate4 (
+  kw_slice_clock u_slice_clock4 (
     .clk         (ctl_clk),
-    .enable      (slice_clock_enable),
+    .rst_n       (rst_n),
+    .enable_next (slice_clock_enable_next),
     .test_enable (scan_en),
     .gated_clk   (slice4_clk)
   );
@@ -1098,9 +1103,10 @@ module kunzite_wb (
   wire          slice5_pwr_idle;
   wire [3:0]    slice5_scan_out;
 
-  kw_clock_gate u_slice_clock_gate5 (
+  kw_slice_clock u_slice_clock5 (
     .clk         (ctl_clk),
-    .enable      (slice_clock_enable),
+    .rst_n       (rst_n),
+    .enable_next (slice_clock_enable_next),
     .test_enable (scan_en),
     .gated_clk   (slice5_clk)
   );
@@ -1220,9 +1226,10 @@ module kunzite_wb (
   wire          slice6_pwr_idle;
   wire [3:0]    slice6_scan_out;
 
-  kw_clock_gate u_slice_clock_gate6 (
+  kw_slice_clock u_slice_clock6 (
     .clk         (ctl_clk),
-    .enable      (slice_clock_enable),
+    .rst_n       (rst_n),
+    .enable_next (slice_clock_enable_next),
     .test_enable (scan_en),
     .gated_clk   (slice6_clk)
   );
@@ -1342,9 +1349,10 @@ module kunzite_wb (
   wire          slice7_pwr_idle;
   wire [3:0]    slice7_scan_out;
 
-  kw_clock_gate u_slice_clock_gate7 (
+  kw_slice_clock u_slice_clock7 (
     .clk         (ctl_clk),
-    .enable      (slice_clock_enable),
+    .rst_n       (rst_n),
+    .enable_next (slice_clock_enable_next),
     .test_enable (scan_en),
     .gated_clk   (slice7_clk)
   );

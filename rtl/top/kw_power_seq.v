@@ -20,7 +20,7 @@ module kw_power_seq (
   input  wire [15:0] slice_pwr_state,    // after the clamps
   input  wire [7:0]  slice_pwr_idle,     // after the clamps
   output wire        isolate_request,
-  output wire        slice_clock_enable,
+  output wire        slice_clock_enable_next,
   output wire        slice_rst_n,
   output wire        credit_clear,
   output wire        slice_run,
@@ -86,7 +86,6 @@ module kw_power_seq (
   reg       auto_start_q;
   reg       rail_req_q;
   reg       iso_q;
-  reg       clock_enable_q;
   reg       slice_rst_n_q;
   reg       credit_clear_q;
   reg       run_q;
@@ -103,7 +102,6 @@ module kw_power_seq (
       auto_start_q <= 1'b0;
       rail_req_q <= 1'b1;
       iso_q <= 1'b1;
-      clock_enable_q <= 1'b0;
       slice_rst_n_q <= 1'b0;
       credit_clear_q <= 1'b1;
       run_q <= 1'b0;
@@ -118,7 +116,6 @@ module kw_power_seq (
           if (rail_good) begin
             state_q <= SLICE_RESET;
             timer_q <= 5'd0;
-            clock_enable_q <= 1'b1;
           end
         end
 
@@ -173,9 +170,6 @@ module kw_power_seq (
 
         ISOLATE: begin
           timer_q <= timer_q + 5'd1;
-          if (timer_q == 5'd3) begin
-            clock_enable_q <= 1'b0;
-          end
           if (timer_q == 5'd7) begin
             rail_req_q <= 1'b0;
             slice_rst_n_q <= 1'b0;
@@ -202,13 +196,32 @@ module kw_power_seq (
       // through reset once it returns.
       if (rail_lost) begin
         iso_q <= 1'b1;
-        clock_enable_q <= 1'b0;
         slice_rst_n_q <= 1'b0;
         credit_clear_q <= 1'b1;
         run_q <= 1'b0;
         sr_req_q <= 1'b0;
         state_q <= RAIL_WAIT;
       end
+    end
+  end
+
+  // SLICE CLOCK ENABLE
+  // Each slice's clock gate has an enable register of its own beside it, loaded with this next
+  // state in the same cycle as the register here. The gates stand up to 600 um from the sequencer,
+  // too far for the gating check from one register.
+  reg  clock_enable_q;
+  wire clock_enable_next;
+
+  assign clock_enable_next = rail_lost ? 1'b0 :
+                             (state_q == RAIL_WAIT) & rail_good ? 1'b1 :
+                             (state_q == ISOLATE) & (timer_q == 5'd3) ? 1'b0 :
+                             clock_enable_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      clock_enable_q <= 1'b0;
+    end else begin
+      clock_enable_q <= clock_enable_next;
     end
   end
 
@@ -226,7 +239,7 @@ module kw_power_seq (
   assign isolate_request = iso_q | ~rail_good;
   assign pwr_rail_req = rail_req_q;
   assign pwr_sr_hold = sr_hold_q;
-  assign slice_clock_enable = clock_enable_q;
+  assign slice_clock_enable_next = clock_enable_next;
   assign slice_rst_n = slice_rst_n_q;
   assign credit_clear = credit_clear_q;
   assign slice_run = run_q;

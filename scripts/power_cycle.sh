@@ -80,11 +80,21 @@ cat "$work/sequential.v" "$stdcell"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201
     > "$work/cells.v"
 
 # Registers and macros in the slices lose their state with VDD_SW. The slice netlist takes
-# copies of the register models built on power_dff, which is unknown while the rail is off and
-# returns at a random level of its own. The macro array and its read register go unknown when
-# the rail falls.
+# copies of the register and latch models built on power_dff and power_latch, which are unknown
+# while the rail is off and return unknown, or with POWER_START=random at a random level of
+# their own. The macro array and its read register go unknown when the rail falls.
+start_mode=${POWER_START:-unknown}
+case $start_mode in
+    unknown) start_plusarg= ;;
+    random) start_plusarg=+power_random ;;
+    *)
+        echo "power cycle: FAIL, POWER_START is $start_mode, expected unknown or random"
+        exit 1 ;;
+esac
+rail=kunzite_wb_power_tb.pwr_rail_good
 sed -E -e 's/^module (\w+) /module \1_switched /' \
-    -e 's/altos_dff \((int_fwire_IQN?), notifier, (\w+), (\w+), xcr_0\);/reg power_level;\n\tinitial power_level = $random;\n\tpower_dff (\1, notifier, \2, \3, xcr_0, kunzite_wb_power_tb.pwr_rail_good, power_level);/' \
+    -e 's/altos_dff \((int_fwire_IQN?), notifier, (\w+), (\w+), xcr_0\);/reg power_level;\n\tinitial power_level = $test$plusargs("power_random") ? $random : 1'"'"'bx;\n\tpower_dff (\1, notifier, \2, \3, xcr_0, '$rail', power_level);/' \
+    -e 's/altos_latch \((int_fwire_IQN?), notifier, (\w+), (\w+)\);/reg power_level;\n\tinitial power_level = $test$plusargs("power_random") ? $random : 1'"'"'bx;\n\tpower_latch (\1, notifier, \2, \3, '$rail', power_level);/' \
     "$work/sequential.v" > "$work/switched.v"
 sed -i -E 's/^(\s+(DFF|SDF|DHL|DLL|ICG)\w*_ASAP7_75t_R) /\1_switched /' "$work/wb_slice.v"
 if ! grep -qE "^\s+\w+_switched " "$work/wb_slice.v"; then
@@ -102,13 +112,14 @@ sed '/^endmodule/i\
 # SIMULATION
 start=$(date +%s)
 iverilog -g2012 -o "$work/power.vvp" -s kunzite_wb_power_tb \
-    tb/common/ddr5_checker.sv tb/power/kunzite_wb_power_tb.v tb/power/power_dff.v "$work/kunzite_wb.v" \
+    tb/common/ddr5_checker.sv tb/power/kunzite_wb_power_tb.v tb/power/power_dff.v tb/power/power_latch.v \
+    "$work/kunzite_wb.v" \
     "$work/wb_slice.v" "$work/cells.v" "$work/switched.v" "$work/macro.v" > "$work/compile.log" 2>&1 \
     || { tail -20 "$work/compile.log"; echo "power cycle: FAIL, compile"; exit 1; }
 echo "compile: $(( $(date +%s) - start )) s"
 start=$(date +%s)
-timeout 1800 vvp -n "$work/power.vvp" > "$work/power.log" 2>&1 || true
-echo "simulation: $(( $(date +%s) - start )) s" | tee -a "$work/power.log"
+timeout 1800 vvp -n "$work/power.vvp" $start_plusarg > "$work/power.log" 2>&1 || true
+echo "simulation: $(( $(date +%s) - start )) s, slice registers $start_mode at power-up" | tee -a "$work/power.log"
 if ! grep "^power cycle" "$work/power.log"; then
     tail -20 "$work/power.log"
     echo "power cycle: FAIL, no verdict in $work/power.log"

@@ -806,8 +806,11 @@ module kunzite_wb_power_tb;
     end
   endtask
 
-  // The top's own chains end in registers without reset, so scan_out[34:32] may stay unknown
-  // in functional mode. No slice output reaches them.
+  reg     isolated_before = 1'b1;          // the clamps' registers follow the request a cycle later
+
+  // Chains can end in registers without reset, so scan_out may stay unknown in functional mode.
+  // The slices' registers come back unknown with VDD_SW, so a slice's chains are judged only
+  // while its clamps hold them, and the top's own chains (scan_out[34:32]) are not judged.
   always @(negedge ctl_clk) begin : outputs_known
     integer p;
     integer s;
@@ -825,7 +828,8 @@ module kunzite_wb_power_tb;
         check_known($sformatf("rtag%0d_valid", s), s, unknown(rtag_valid[s]));
         check_known($sformatf("rtag%0d_tag", s), s, unknown(rtag_tag[10*s +: 10]));
         check_known($sformatf("rtag%0d_port", s), s, unknown(rtag_port[2*s +: 2]));
-        check_known($sformatf("scan_out[%0d:%0d]", 4*s+3, 4*s), s, unknown(scan_out[4*s +: 4]));
+        if (unpowered[s] || isolated_before)
+          check_known($sformatf("scan_out[%0d:%0d]", 4*s+3, 4*s), s, unknown(scan_out[4*s +: 4]));
       end
       check_known("ahb_hreadyout", -1, unknown(ahb_hreadyout));
       check_known("ahb_hresp", -1, unknown(ahb_hresp));
@@ -852,7 +856,6 @@ module kunzite_wb_power_tb;
   // Requests are counted at the slice's ports and retired when their command, and for a write
   // both data beats, have left on the DFI. A slice reset empties the queues and both sides then
   // count credits from zero.
-  reg     isolated_before = 1'b1;          // the clamps' registers follow the request a cycle later
 
   initial begin
     for (index = 0; index < 8; index = index + 1) begin
@@ -1122,8 +1125,9 @@ module kunzite_wb_power_tb;
         if (unknown_cycles[s] < window)
           window = unknown_cycles[s];
       if (errors == 0)
-        $display("power cycle: PASS, %0d cycles, %0d writes and %0d reads checked, slice outputs unknown for %0d cycles with every top output known, queues empty at isolation, every DRAM held in self-refresh until its slice started, all four ports taking commands from cycle %0d",
-                 cycle, writes_done, reads_done, window, ready_again[0]);
+        $display("power cycle: PASS, %0d cycles, %0d writes and %0d reads checked, slice registers %0s at power-up, slice outputs unknown for %0d cycles with every functional output known, queues empty at isolation, every DRAM held in self-refresh until its slice started, all four ports taking commands from cycle %0d",
+                 cycle, writes_done, reads_done, $test$plusargs("power_random") ? "random" : "unknown", window,
+                 ready_again[0]);
       else
         $display("power cycle: FAIL, %0s (%0d errors)", first_error, errors);
       $finish;

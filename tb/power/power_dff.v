@@ -4,14 +4,16 @@ primitive power_dff (q, v, clk, d, xcr, rail, level);
 	reg q;
 	input v, clk, d, xcr, rail, level;
 
-	// The register is unknown while the rail is off and comes back at its own power-up level.
-	// With the rail on, the rows are those of altos_dff.
+	// The register is unknown while the rail is off and comes back at its own power-up level,
+	// which is unknown unless the run asks for random levels. With the rail on, the rows are
+	// those of altos_dff.
 	table
 	//	v  clk  d  xcr rail level : q : q+
 		?   ?   ?   ?  (?0)  ?    : ? : x;
 		?   ?   ?   ?  (?x)  ?    : ? : x;
 		?   ?   ?   ?  (?1)  0    : ? : 0;
 		?   ?   ?   ?  (?1)  1    : ? : 1;
+		?   ?   ?   ?  (?1)  x    : ? : x;
 		?   ?   ?   ?   ?    *    : ? : -;
 		*   ?   ?   ?   1    ?    : ? : x;
 		? (x1)  0   0   1    ?    : ? : 0;

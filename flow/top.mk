@@ -10,10 +10,11 @@ TOP_SLICE_VIEWS = | $(SLICE_VIEWS)/wb_slice.lef $(SLICE_VIEWS)/wb_slice_SS.lib
 TOP_SDC      = $(call stamp,flow/top/func.sdc flow/top/budgets.sdc)
 
 # DFFHQx4 is barred on the command line because the platform sets DONT_USE_CELLS after our config.
+# AO221 is barred at the top for its pin access (flow/top/libraries.tcl).
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) \
-	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*"
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* AO221x*_ASAP7*"
 
 # Each stage reads the previous database and writes its own, with its log and run time.
 # A second argument names the mode of a stage that runs once for each mode.
@@ -28,7 +29,7 @@ endef
 .PHONY: top-synth top-floorplan top-pdn top-bumps top-scan top-place top-detail-place top-image
 
 top-synth: $(TOP_BUILD)/1_synth.v
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(call stamp,flow/top/config.mk)
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(call stamp,flow/top/config.mk flow/top.mk)
 	mkdir -p $(TOP_BUILD)/reports
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v > $(TOP_BUILD)/synth.log 2>&1 || (tail -30 $(TOP_BUILD)/synth.log; exit 1)

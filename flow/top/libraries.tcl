@@ -1,5 +1,13 @@
 source flow/common/platform.tcl
 set build $::env(TOP_BUILD)
+
+# CELL USE
+# AO221 has five inputs of one M1 bar each, all reached from the same three M2 tracks. In the
+# crossbar, where it makes half of every 4:1 multiplexer, the router's M2 end-of-line markers sat
+# between its own input pins (2,414 of the 2,434 on it after two passes). The top maps without it.
+proc set_cell_use {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* AO221x*}
+}
 set slice_views $::env(SLICE_VIEWS)
 set_thread_count $::env(TOP_THREADS)
 

@@ -65,6 +65,21 @@ proc add_region {name box members} {
     puts "region $name: [llength $members] instances"
 }
 
+# The register that drives a net and the buffers and inverters between them
+proc register_chain {net} {
+    set chain {}
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        lappend chain $inst
+        if {[[$inst getMaster] isSequential]} { return $chain }
+        set inputs [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+        if {[llength $inputs] != 1} { error "[$net getName] is driven through [$inst getName], which is no buffer or inverter" }
+        set driver [[[lindex $inputs 0] getNet] getFirstOutput]
+    }
+    error "[$net getName] has no register behind it"
+}
+
 foreach entry $slices {
     lassign $entry index inst
     set x0 [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
@@ -78,22 +93,25 @@ foreach entry $slices {
     }
     set clamps [lsort -unique $clamps]
     set module [lindex [split [[lindex $clamps 0] getName] /] 0]
-    foreach inst [$block getInsts] {
-        if {[string match $module/isolate_q* [$inst getName]]} { lappend clamps $inst }
+    foreach other [$block getInsts] {
+        if {[string match $module/isolate_q* [$other getName]]} { lappend clamps $other }
     }
     # The self-refresh hold register of the slice and the gates behind it join the strip too. Left
     # in the spine with the sequencer, the register drove its pin under slice 7 over 400 um of wire
     # (-174.7 ps of setup at SS after the clock tree).
-    set driver [[[$block findBTerm "pwr_sr_hold\[$index\]"] getNet] getFirstOutput]
-    while {$driver ne "NULL"} {
-        set inst [$driver getInst]
-        lappend clamps $inst
-        if {[[$inst getMaster] isSequential]} break
-        set inputs [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
-        if {[llength $inputs] != 1} { error "pwr_sr_hold\[$index\] is driven through [$inst getName], which is no buffer or inverter" }
-        set driver [[[lindex $inputs 0] getNet] getFirstOutput]
-    }
+    set sr_hold_net [[$block findBTerm "pwr_sr_hold\[$index\]"] getNet]
+    lappend clamps {*}[register_chain $sr_hold_net]
     add_region strip$index [list $x0 0 [expr {$x0 + $slice_width}] $strip_height] $clamps
+
+    # The enable register of the slice's clock gate, with the gate itself, stands in the channel
+    # beside the slice's clock pin, where the clock tree stage puts the gate.
+    set clock_pin [$inst findITerm ctl_clk]
+    set gate [[[$clock_pin getNet] getFirstOutput] getInst]
+    set enable [register_chain [[$gate findITerm ENA] getNet]]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set pin_y [ord::dbu_to_microns $pin_y]
+    add_region enable$index [list [expr {$x0 - 8.0}] [expr {$pin_y - 5.0}] [expr {$x0 - 0.5}] [expr {$pin_y + 5.0}]] \
+        [concat $enable [list $gate]]
 }
 
 # The module behind the input registers of each fabric port is found from the cells on its pins.

@@ -103,15 +103,14 @@ foreach entry $slices {
     lappend clamps {*}[register_chain $sr_hold_net]
     add_region strip$index [list $x0 0 [expr {$x0 + $slice_width}] $strip_height] $clamps
 
-    # The enable register of the slice's clock gate, with the gate itself, stands in the channel
-    # beside the slice's clock pin, where the clock tree stage puts the gate.
-    set clock_pin [$inst findITerm ctl_clk]
-    set gate [[[$clock_pin getNet] getFirstOutput] getInst]
+    # The enable register of the slice's clock gate stands at the top of the channel, under the
+    # spine. Beside the gate at mid-height, the eight copies drew their shared next-state net across
+    # the slices, where no repeater can stand, and its repeaters were pushed above and below the
+    # slices (about 1,200 um of wire to slice 7, -92.3 ps of setup at SS after the clock tree).
+    set gate [[[[$inst findITerm ctl_clk] getNet] getFirstOutput] getInst]
     set enable [register_chain [[$gate findITerm ENA] getNet]]
-    lassign [$clock_pin getAvgXY] found pin_x pin_y
-    set pin_y [ord::dbu_to_microns $pin_y]
-    add_region enable$index [list [expr {$x0 - 8.0}] [expr {$pin_y - 5.0}] [expr {$x0 - 0.5}] [expr {$pin_y + 5.0}]] \
-        [concat $enable [list $gate]]
+    add_region enable$index [list [expr {$x0 - 8.0}] [expr {$spine_bottom - 12.0}] [expr {$x0 - 0.5}] [expr {$spine_bottom - 0.5}]] \
+        $enable
 }
 
 # The module behind the input registers of each fabric port is found from the cells on its pins.

@@ -92,3 +92,36 @@ The cluster's netlist then did not compile in Icarus. Verilog keeps nets and ins
 name space, and 66 buffers of the top's clock tree share their name with another buffer's net
 (``clock_delay16513`` is both). The top's final stage now renames such instances before it writes
 the netlist. The flush above ran on a copy of the clock-tree database with the same renaming.
+
+Slice clock enable copies
+-------------------------
+
+The extra bench in ``signoff/kunzite_wb.toml`` binds ``kw_tb_slice_clock_check`` into the RTL and
+runs ``+test=power`` and ``+test=ctlreset``. We ran it on the RTL of a9d8807 with the new
+``kw_slice_clock``, first unchanged and then with one fault at a time, each in a copy of the
+sources outside the repository. In the first fault every copy resets to 1. In the second, slice 3
+loads the inverse of ``slice_clock_enable_next``. In the third, slice 3 loads it through one more
+register, so one cycle late. The fourth is given below. Icarus 13 cannot read the testbench or
+the checker (``iverilog -g2012`` stops at unpacked structs and ``'{default: 0}``), so every run was built with Verilator
+5.046 as the sign-off bench is, from the extra bench's files and the RTL list of ``design.json``
+(``verilator --binary --timing --timescale 1ns/1ps --top-module kunzite_wb_tb``, then ``sim
++test=power +period_ns=1.25`` and ``sim +test=ctlreset +period_ns=1.25``).
+
+Unchanged, both runs print BENCH PASS (power 7,528 cycles, ctlreset 3,751 cycles). Each of the
+first three faults fails both runs, with the first lines below from the power run. The ctlreset run prints the same
+first line and ends with 32, 25 and 3 errors. Every error came from the checker's comparison of
+the copies with ``u_power_seq.clock_enable_q``, and no other check of the testbench reported any.
+A wrong copy still gates its slice exactly as its own value says, so the checker's count of gated
+clock edges stayed quiet in these three. A fourth copy ties the gate's enable high, with every
+register right, and the count fails the power run at cycle 2 (32 errors).
+
+.. code-block:: text
+
+   ERROR cycle 1: u_slice_clock0.enable_q is 1, u_power_seq.clock_enable_q is 0
+   BENCH FAIL: 32 errors in test power
+   ERROR cycle 17: u_slice_clock3.enable_q is 1, u_power_seq.clock_enable_q is 0
+   BENCH FAIL: 25 errors in test power
+   ERROR cycle 53: u_slice_clock3.enable_q is 0, u_power_seq.clock_enable_q is 1
+   BENCH FAIL: 15 errors in test power
+   ERROR cycle 2: slice0_clk had 1 rising edges in a cycle in which u_slice_clock0.enable_q was 0
+   BENCH FAIL: 32 errors in test power

@@ -218,11 +218,33 @@ cells and macros over the core.
      - 0
      - not run
      - not read
+   * - slice, rebuilt on a new machine
+     - ``wb_slice``
+     - a9d8807 (slice files of a015957)
+     - GDS, whole sign-off, SIGNOFF PASS (29 passed)
+     - +10.1
+     - 0.0
+     - +8.3 at FF
+     - 0
+     - 0 router, 0 DRC
+     - 45,017 synthesised, 6,627 um2 of cells
+   * - top, enable copies and AO221 barred
+     - ``kunzite_wb``
+     - a9d8807, slice views of its clock tree
+     - global route
+     - -47.2
+     - -769.3
+     - +9.6 at FF
+     - 0
+     - not run
+     - not read
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL, except the slice's at 00ac472 and later, whose timers and entry index changed for
 the ``rtl`` check (*First whole sign-off run of the slice*, third whole run), and at e01981d and
-later, whose read queue resets its blocking entry (fourth whole run).
+later, whose read queue resets its blocking entry (fourth whole run). The top's RTL changed at
+febc9b6, where each slice clock gate got its own enable register (*Top rebuild with the closure
+fixes*).
 
 Records
 -------
@@ -250,5 +272,7 @@ Records
   still survive.
 * *Mutant survivors of the slice's testbench*: the start's PREab check, and why four survivors
   change no output.
+* *Top rebuild with the closure fixes*: the slice rebuilt to SIGNOFF PASS, the enable copies'
+  placement, and the top's clock tree and global route with the fixes.
 * *The project's own checks*: reset, power cycle, scan flush at both levels, SLVT share, flat
   timing, and each check failing on its bad input.

@@ -215,6 +215,158 @@ proc pad_leaves {taps} {
 puts [format "cts: slice clock gates %.1f to %.1f ps at SS" {*}[pad_leaves $slice_taps]]
 puts [format "cts: south registers %.1f to %.1f ps at SS" {*}[pad_leaves $south_taps]]
 
+# REGISTER TREE LEAVES
+# The tree builder balances gated against free branches coarsely. Its free tree came about 25 ps
+# after the gated one on average, behind six delay buffers of its own, and its leaves spread over
+# 90 ps, with the fabric port registers up to 45 ps after the mean. The free tree, which holds
+# every port register, loses whole delay buffers until it is at least 7 ps earlier than the gated
+# one, and then every leaf that is still early gets delay at its head, up to a common target.
+# Leaves with port registers aim 20 ps before it. An input with no minimum delay outside then needs
+# no hold buffer at FF, where the late capture clock and the early reference clock of the input
+# budget differ by about 15 ps of derate on the branches that they do not share.
+set south_registers {}
+foreach tap $south_taps { dict set south_registers [[[lindex $tap 2] getInst] getName] 1 }
+set port_registers {}
+set fabric_inputs [get_ports {fab*_cmd_valid fab*_cmd_write fab*_cmd_addr* fab*_cmd_tag* fab*_wdata_valid fab*_wdata[*]}]
+set fabric_outputs [get_ports {fab*_cmd_ready fab*_wdata_credit}]
+foreach pin [concat [get_fanout -from $fabric_inputs -endpoints_only -flat] [get_fanin -to $fabric_outputs -startpoints_only -flat]] {
+    dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+}
+
+# The input pin of a clock buffer or clock gate
+proc clock_input {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return $iterm }
+    }
+    error "[$inst getName] has no clock input"
+}
+
+# Leaves of the register trees as {driver {arrival ...} gated port}, arrivals at SS in ps
+proc register_leaves {} {
+    global south_registers port_registers
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure ctl_clk] name arrivals means
+    set leaves {}
+    dict for {pin times} $arrivals {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[dict exists $south_registers [$inst getName]]} continue
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver [$driver getInst]
+        dict lappend leaves [$driver getName] [sta::time_sta_ui [dict get $times SS]]
+        if {[dict exists $port_registers [$inst getName]]} { dict set ports [$driver getName] 1 }
+    }
+    set block [ord::get_db_block]
+    set result {}
+    dict for {name times} $leaves {
+        set inst [$block findInst $name]
+        set gated 0
+        set upper $inst
+        while {$upper ne "NULL"} {
+            if {[string match ICG* [[$upper getMaster] getName]]} { set gated 1; break }
+            set driver [[[clock_input $upper] getNet] getFirstOutput]
+            if {$driver eq "NULL"} break
+            set upper [$driver getInst]
+        }
+        set has_port [expr {[info exists ports] && [dict exists $ports $name]}]
+        lappend result [list $inst $times $gated $has_port]
+    }
+    return $result
+}
+
+proc mean_of {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+# Clock buffers from a leaf up to the root
+proc clock_path {inst} {
+    set path {}
+    while {$inst ne "NULL"} {
+        lappend path $inst
+        set driver [[[clock_input $inst] getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+    }
+    return $path
+}
+
+# Takes a buffer out of the tree: its loads move to its input net.
+proc bypass_buffer {inst} {
+    set input [[clock_input $inst] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+proc tree_means {leaves} {
+    set free {}
+    set gated {}
+    foreach leaf $leaves {
+        lassign $leaf inst times is_gated
+        if {$is_gated} { lappend gated {*}$times } else { lappend free {*}$times }
+    }
+    return [list [mean_of $free] [mean_of $gated]]
+}
+
+set leaves [register_leaves]
+lassign [tree_means $leaves] free_mean gated_mean
+puts [format "cts: free tree %.1f ps, gated tree %.1f ps at SS, %d leaves" $free_mean $gated_mean [llength $leaves]]
+
+# The builder's delay buffers that every free leaf passes through
+set shared {}
+foreach leaf $leaves {
+    lassign $leaf inst times is_gated
+    if {$is_gated} continue
+    set names [lmap upper [clock_path $inst] {
+        if {![string match delaybuf_* [$upper getName]]} continue
+        $upper getName
+    }]
+    if {![info exists common]} {
+        set common $names
+    } else {
+        set common [lmap name $common { if {$name ni $names} continue; set name }]
+    }
+}
+set removed 0
+foreach name $common {
+    if {$free_mean - $gated_mean < -7.0} break
+    set inst [[ord::get_db_block] findInst $name]
+    if {[llength [[[$inst findITerm Y] getNet] getITerms]] != 2} continue
+    bypass_buffer $inst
+    incr removed
+    lassign [tree_means [register_leaves]] free_mean gated_mean
+}
+puts [format "cts: %d of the free tree's %d delay buffers removed, free tree %.1f ps, gated tree %.1f ps" \
+    $removed [llength $common] $free_mean $gated_mean]
+
+# Every leaf below the target gets delay at its head. The target is the arrival that 80% of the
+# registers reach before any delay, so that the few late leaves set neither the target nor the
+# delay added.
+set leaves [register_leaves]
+set all [lsort -real [concat {*}[lmap leaf $leaves {lindex $leaf 1}]]]
+set target [lindex $all [expr {int(0.8 * [llength $all])}]]
+for {set pass 0} {$pass < 4} {incr pass} {
+    if {$pass > 0} { set leaves [register_leaves] }
+    set added 0
+    foreach leaf $leaves {
+        lassign $leaf inst times is_gated has_port
+        set aim [expr {$has_port ? $target - 20.0 : $target}]
+        set count [expr {int(floor(($aim - [mean_of $times]) / $step_delay + 0.5))}]
+        if {$count <= 0} continue
+        add_delay [list [timer_pin [clock_input $inst]]] $count
+        incr added $count
+    }
+    puts [format "cts: leaf pass %d, target %.1f ps at SS, %d delay buffers" $pass $target $added]
+    if {$added == 0} break
+}
+set leaves [register_leaves]
+set all [lsort -real [concat {*}[lmap leaf $leaves {lindex $leaf 1}]]]
+puts [format "cts: top registers %.1f to %.1f ps at SS after the leaves" [lindex $all 0] [lindex $all end]]
+
 # TOP REGISTERS AND SLICES
 # The top's registers must see the edge when the slices' registers do, at the slice pin arrival plus
 # the slice's own insertion. Whichever side is early gets the delay, the first buffer's delay setting

@@ -18,8 +18,12 @@ the same run placed.
 **Status: not signed off.** Both levels are at full size. The slice is signed off: rebuilt from
 synthesis at a015957 with its flip-flops keeping their RTL names, a tie cell for each constant
 load and its fanout bounded, its whole sign-off run gives SIGNOFF PASS with all 28 checks
-(runs/slice_signoff.rst, fifth whole run). The top has no routed database of its
-current flow. Its last routed database (commit 905eed4) had its detailed route stopped after
+(runs/slice_signoff.rst, fifth whole run), and a rebuild from synthesis on a new machine at
+a9d8807 gave the same figures and SIGNOFF PASS with all 29 checks (runs/top_next_build.rst). The
+top has no routed database of its current flow. Its current flow, with an enable register beside
+each slice clock gate and AO221 barred, reaches global route with no overflow, setup -47.2 ps at
+SS and hold +9.6 ps at FF, and its clock skew of 149.1 ps is the worst yet (run "top, enable
+copies and AO221 barred" of runs/runs.rst). Its last routed database (commit 905eed4) had its detailed route stopped after
 three passes with 7,932 violations, and its first whole sign-off run failed structure, equiv,
 rtl, electrical, slack, clocks, lvs, ir and drc (runs/top_signoff.rst); each miss stands in
 signoff/pending with its figure. Since then the top's chains are stitched by clock group, which
@@ -96,7 +100,9 @@ write, so no output changes.
   stops after three passes, and its ECO stage on the routed database (functional slew, setup and
   hold, then shift hold) has run only on a database of the router's first pass.
 - The top's clocks: the cluster's skew and the port registers' distance from the mean stay open
-  (runs/top_route.rst, three tries on the port registers). The global route stage now delays the
+  (runs/top_route.rst, three tries on the port registers). A fourth, which balances the register
+  tree's leaves to a target in the clock tree stage, left 149.1 ps of skew, a latest arrival of
+  648.5 ps and port registers from -53.6 to +46.5 ps at global route (runs/top_next_build.rst). The global route stage now delays the
   slice branch to the top's registers on the route's parasitics, and gives a register far from
   every leaf a leaf buffer of its own.
 - The top's flow now places each slice's chain ends on the south edge beside the slice, the
@@ -106,7 +112,11 @@ write, so no output changes.
   slices at 40.9 mW. The IR sum of both levels at 1.25 times the peak (`make scripts-ir`) fails
   until the top's report exists.
 - `make signoff` from a clean checkout takes longer than a working session, because of the top's
-  route.
+  route. The slice alone takes about 86 minutes to GDS on eight threads and 22 minutes to sign
+  off with `-j 6`; the top takes about 38 minutes to global placement and clock tree and 53 to
+  global route on six threads.
+- The power cycle starts the slices' registers unknown and passes on the synthesized netlists;
+  it has not run on the final netlists.
 - Both levels are larger than estimated (45,017 and 53,809 cells against 30,000 and 20,000),
   within the locked bars; runs/first_synthesis.rst says why.
 

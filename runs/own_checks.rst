@@ -96,14 +96,16 @@ the netlist. The flush above ran on a copy of the clock-tree database with the s
 Slice clock enable copies
 -------------------------
 
-The extra bench in ``signoff/kunzite_wb.toml`` binds ``kw_tb_slice_clock_check`` into the RTL and
-runs ``+test=power`` and ``+test=ctlreset``. We ran it on the RTL of a9d8807 with the new
+``scripts/slice_clock_check.sh`` (``make scripts-slice-clock``, also a CI step) binds
+``kw_tb_slice_clock_check`` into the RTL and runs ``+test=power`` and ``+test=ctlreset``. It was
+first an extra bench of the sign-off configuration, but the sign-off's mutants build a flattened
+design, in which the check's names do not exist, so the bench did not build there. We ran it on the RTL of a9d8807 with the new
 ``kw_slice_clock``, first unchanged and then with one fault at a time, each in a copy of the
 sources outside the repository. In the first fault every copy resets to 1. In the second, slice 3
 loads the inverse of ``slice_clock_enable_next``. In the third, slice 3 loads it through one more
 register, so one cycle late. The fourth is given below. Icarus 13 cannot read the testbench or
 the checker (``iverilog -g2012`` stops at unpacked structs and ``'{default: 0}``), so every run was built with Verilator
-5.046 as the sign-off bench is, from the extra bench's files and the RTL list of ``design.json``
+5.046 as the sign-off bench is, from the script's files and the RTL list of ``design.json``
 (``verilator --binary --timing --timescale 1ns/1ps --top-module kunzite_wb_tb``, then ``sim
 +test=power +period_ns=1.25`` and ``sim +test=ctlreset +period_ns=1.25``).
 

@@ -36,6 +36,7 @@ verdict() {
 
 # FUNCTION
 step model_tests python3 -m pytest -q model/tests
+step slice_clock make scripts-slice-clock
 step slice_function verdict build/ci/slice_function.out signoff run signoff/wb_slice.toml \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci_wb_slice_function
 step top_function verdict build/ci/top_function.out signoff run signoff/kunzite_wb.toml \

@@ -15,7 +15,7 @@ scripts_logged = mkdir -p $(dir $(1)); $(2) > $(1) 2>&1; status=$$?; \
 .PHONY: scripts scripts-reset scripts-slvt scripts-scan scripts-timing
 .PHONY: scripts-faults scripts-fault-reset scripts-fault-slvt scripts-fault-scan scripts-fault-timing
 
-scripts: scripts-reset scripts-slvt scripts-scan scripts-timing scripts-power scripts-ir
+scripts: scripts-reset scripts-slvt scripts-scan scripts-timing scripts-power scripts-ir scripts-slice-clock
 
 # FOUR-STATE RESET
 scripts-reset:
@@ -133,3 +133,8 @@ scripts-fault-ir:
 		> $(SCRIPTS_FAULTS)/ir_removed.log 2>&1
 	grep "^ir sum: FAIL, wb_slice report has no drop/VSS figure" $(SCRIPTS_FAULTS)/ir_removed.log
 	! grep -q "^ir sum: PASS" $(SCRIPTS_FAULTS)/ir_removed.log
+
+# SLICE CLOCK ENABLE COPIES
+.PHONY: scripts-slice-clock
+scripts-slice-clock:
+	@$(call scripts_logged,$(SCRIPTS_BUILD)/slice_clock.log,SLICE_CLOCK_WORK=$(SCRIPTS_BUILD)/slice_clock scripts/slice_clock_check.sh)

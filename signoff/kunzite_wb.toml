@@ -19,16 +19,6 @@ sdc = ["flow/top/shift.sdc"]
 name = "slices_off"
 sdc = ["flow/top/slices_off.sdc"]
 
-# SLICE CLOCK ENABLE COPIES
-# The power and reset tests again, with the check that the eight enable copies follow the
-# sequencer's register bound inside the RTL. The sign-off bench may not reach inside the design.
-[[extra_bench]]
-top = "kunzite_wb_tb"
-files = ["tb/common/icg_model.v", "rtl/macros/fakeregfile_64x64.v", "tb/common/ddr5_checker.sv",
-         "tb/top/kw_tb_phy.sv", "tb/top/kunzite_wb_tb.sv", "tb/top/kw_tb_slice_clock_check.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=power", "+test=ctlreset"]
-
 # PORT BUDGETS BEYOND THE LOCKED ONES
 # hresetn is released in step with hclk, as the AHB inputs are.
 [[timing.port]]

@@ -48,7 +48,7 @@ module kw_tb_slice_clock_check (
 endmodule
 
 // The copies and the gated clocks exist by these names only in the RTL, and the sign-off bench may
-// not reach inside the design, so this check is bound in by an extra bench on the RTL alone.
+// not reach inside the design, so scripts/slice_clock_check.sh binds this check into the RTL alone.
 bind kunzite_wb kw_tb_slice_clock_check u_slice_clock_check (
   .clock            (ctl_clk),
   .reset_n          (rst_n),

@@ -133,8 +133,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage` at
-both levels, the slice flow through global placement with the floorplan check, the early
+It runs the reference model's tests, the slice clock check (`make scripts-slice-clock`),
+`signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement with the floorplan check, the early
 sign-off checks of the slice on its placed database, and the top's synthesis with its early
 checks. CI builds no slice views, so the top's early checks there do not judge paths into the
 slices. A run took about 45 minutes here, most of it in the top's mutants and the slice's

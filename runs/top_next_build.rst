@@ -5,8 +5,8 @@ The build folder of the earlier runs was lost with the machine, so both levels w
 from committed files. The slice came back from synthesis to sign-off unchanged, and the top was
 built from synthesis with the fixes of its global route: an enable register for each slice clock
 gate, AO221 barred, the register tree's leaves balanced to a target, and the enable copies placed
-in their channels. The top was placed on the slice's clock-tree views and reached global route.
-Its detailed route, ECO and sign-off were not run.
+in their channels. The top was placed on the slice's clock-tree views and routed with no violation left.
+Its ECO and sign-off were not run.
 
 Slice
 -----
@@ -136,6 +136,43 @@ need the top's final database.
 Not run
 -------
 
-The top's detailed route, ECO, final stage, GDS and sign-off run were not run on this build, nor
-the cluster scripts (insertion and skew on the routed database, flat timing, IR sums). The
-crossbar band was not judged by a route with AO221 barred.
+The top's ECO, final stage, GDS and sign-off run were not run on this build, nor the cluster
+scripts (insertion and skew on the routed database, flat timing, IR sums).
+
+Detailed route
+--------------
+
+``make top-route`` on twelve threads ran on the global-route database of a9d8807 (flow of 5e50b9d)
+to the router's own end, with no violation left, in 105.7 minutes and 32.2 GB at its peak. The
+first passes leave fewer violations than on the flow of 135cb4d with AO221 (41,454 and 8,608):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - violations
+     - 35,359
+     - 5,789
+     - 3,341
+     - 96
+     - 17
+     - 16
+     - 16
+     - 0
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0001] Found 0 pin violations.
+   Design area 142059 um^2 59% utilization.
+
+This is the top's first whole detailed route. Its ECO, final stage, GDS and sign-off run have not
+been run yet, and the violations of the early passes were not binned by zone.

@@ -174,5 +174,15 @@ first passes leave fewer violations than on the flow of 135cb4d with AO221 (41,4
    [INFO ANT-0001] Found 0 pin violations.
    Design area 142059 um^2 59% utilization.
 
-This is the top's first whole detailed route. Its ECO, final stage, GDS and sign-off run have not
-been run yet, and the violations of the early passes were not binned by zone.
+This is the top's first whole detailed route. On its extracted wires, before any repair, the
+ECO stage reads the functional mode at -41.2 ps of setup at SS and -9.3 ps of hold at FF, and
+finds 47 slew, 2 fanout and 1 capacitance misses, which it repairs with 7 resized cells and 60
+buffers. The stage's timing repair and the shift round, the final stage, GDS and sign-off run
+had not ended when this was written, and the violations of the early passes were not binned by
+zone.
+
+.. code-block:: text
+
+   eco func: routed timing before repair
+   worst slack max -41.15
+   worst slack min -9.28

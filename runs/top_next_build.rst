@@ -177,9 +177,16 @@ first passes leave fewer violations than on the flow of 135cb4d with AO221 (41,4
 This is the top's first whole detailed route. On its extracted wires, before any repair, the
 ECO stage reads the functional mode at -41.2 ps of setup at SS and -9.3 ps of hold at FF, and
 finds 47 slew, 2 fanout and 1 capacitance misses, which it repairs with 7 resized cells and 60
-buffers. The stage's timing repair and the shift round, the final stage, GDS and sign-off run
-had not ended when this was written, and the violations of the early passes were not binned by
-zone.
+buffers. After its timing repair it drew 327 nets again, and the router's incremental run then
+reported broken connectivity on 753 nets and ended on signal 11 after 40 minutes, at 42 GB, so the
+stage left no database. Its cause has not been traced. The final stage, GDS and sign-off run
+were not reached, and the violations of the early passes were not binned by zone.
+
+.. code-block:: text
+
+   eco func: 327 nets to route again
+   Error: checkConnectivity break, net ahb_haddr[10]
+   Command terminated by signal 11
 
 .. code-block:: text
 

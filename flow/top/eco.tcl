@@ -20,30 +20,45 @@ proc extracted_timing {name} {
     foreach corner {SS FF} { read_spef -corner $corner $build/eco_$name.spef }
 }
 
-# Each net's pins, to find the nets that a repair changed
+# Each net's pins, to find the nets that a repair changed. A pin counts by its cell, its master, its
+# place and its orientation: a resized cell keeps its name and place, but its pins' shapes change, so
+# the old wires no longer reach them. Without the master here, the first ECO on the routed top kept
+# the wires of the cells that timing repair had resized; the router then found 753 nets broken
+# (checkConnectivity) and ended on signal 11.
 proc net_pins {} {
     set pins {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} continue
         dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+            set inst [$iterm getInst]
+            list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+                [$inst getLocation] [$inst getOrient]
         }]]
     }
     return $pins
 }
 
-# A repair round. Cells that were placed before it are locked while the new ones are legalised, and
-# every net whose pins changed or moved loses its wires, so that the router draws it again.
+# A repair round. Cells that were placed before it and keep their master are locked while the new
+# and resized ones are legalised, and every net whose pins changed or moved loses its wires, so that
+# the router draws it again. Cells are found again by name after the repairs, since timing repair
+# may remove buffers, whose handles then point at nothing.
 proc eco_round {name repairs} {
     set block [ord::get_db_block]
     set before [net_pins]
-    set locked {}
+    set masters {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} { lappend locked $inst }
+        if {[$inst getPlacementStatus] eq "PLACED"} { dict set masters [$inst getName] [[$inst getMaster] getName] }
     }
     global_route -start_incremental
     uplevel #0 $repairs
-    foreach inst $locked { $inst setPlacementStatus LOCKED }
+    set locked {}
+    dict for {inst_name master} $masters {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    puts "eco $name: [expr {[dict size $masters] - [llength $locked]}] placed cells resized or removed"
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     set after [net_pins]

@@ -16,6 +16,30 @@ set_cell_use
 set_wire_parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# RAIL SYNCHRONISER
+# The placer pulls the pwr_rail_good synchroniser to its pin on the west edge, about 120 um from the
+# sequencer, and the clock tree then gives it a leaf of its own, shared with four sequencer and
+# configuration registers, that arrives about 110 ps after the top's mean at SS. The input is
+# asynchronous under a 1,250 ps bound, so the synchroniser stands with the sequencer's registers
+# and the pin's wire runs to it.
+set block [ord::get_db_block]
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match u_power_seq/* $name] || [string match u_power_seq/u_sync_rail_good/* $name]} continue
+    if {![[$inst getMaster] isSequential]} continue
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+}
+set sequencer_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+set sequencer_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+foreach inst [$block getInsts] {
+    if {[string match u_power_seq/u_sync_rail_good/* [$inst getName]]} { $inst setLocation $sequencer_x $sequencer_y }
+}
+puts "rail synchroniser moved to [ord::dbu_to_microns $sequencer_x], [ord::dbu_to_microns $sequencer_y] um"
+
 # ELECTRICAL REPAIR
 # Each strip's isolation register drives about 400 clamps along the strip, and repair by slew alone
 # buffers such a net as one chain along its route, so a fanout bound makes it build a tree. The

@@ -238,6 +238,16 @@ cells and macros over the core.
      - 0
      - not run
      - not read
+   * - top, rail synchroniser with the sequencer
+     - ``kunzite_wb``
+     - 84c3d02, final slice views
+     - global route
+     - +5.5
+     - 0.0
+     - +10.0 at FF
+     - 0
+     - not run
+     - not read
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL, except the slice's at 00ac472 and later, whose timers and entry index changed for
@@ -274,5 +284,7 @@ Records
   change no output.
 * *Top rebuild with the closure fixes*: the slice rebuilt to SIGNOFF PASS, the enable copies'
   placement, and the top's clock tree and global route with the fixes.
+* *Top closure on the rebuilt flow*: the slice rebuilt to SIGNOFF PASS once more, the cause of
+  the top's ECO crash, the late clock leaf that set the cluster's skew, and the top's global route.
 * *The project's own checks*: reset, power cycle, scan flush at both levels, SLVT share, flat
   timing, and each check failing on its bad input.

@@ -30,15 +30,20 @@ verdict() {
     grep -q "^SIGNOFF PASS" "$out"
 }
 
-# SLICE
+# SLICE, WITH THE TOP'S PLACEMENT BESIDE IT
+# The top is placed on the views of the slice's clock-tree database while the slice routes, since
+# their timing differs from the final views' by about 3 ps of insertion. The top's clock tree
+# balances against the slice's insertion, so it waits for the final views. The slice's sign-off
+# run then goes alongside the top's clock tree and global route, and the top's detailed route,
+# which takes twelve threads and about 35 GB, starts once it has ended.
+step slice_early_views make slice-early-views
+step top_place make top-detail-place SLICE_VIEWS=build/slice/early_views TOP_THREADS=6 &
+top_place=$!
 step slice_build make slice-gds slice-views slice-route-image
-
-# TOP, WITH THE SLICE'S SIGN-OFF RUN BESIDE IT
-# The slice's run (two cores) goes alongside the top's stages up to global routing; the top's
-# detailed route, which takes twelve threads and about 35 GB, starts once it has ended.
-step slice_signoff_run make signoff-slice &
+wait $top_place
+step slice_signoff_run make signoff-slice SIGNOFF_JOBS_SLICE=4 &
 slice_run=$!
-step top_place make top-groute
+step top_groute make top-groute
 wait $slice_run
 step slice_signoff verdict wb_slice
 step top_build make top-gds top-views top-route-image

@@ -110,3 +110,99 @@ overflow (M4 the fullest layer at 25.3%). Setup at SS is +5.5 ps, where the same
 synchroniser at its pin and the slice's clock-tree views gave -49.6 ps. That path ran from slice 1's
 ``req_ready`` through the crossbar's output stage into ``head_slice_q`` of fabric port 0, and its
 capture register sat on the free tree behind four delay buffers.
+
+Detailed route
+--------------
+
+``make top-route`` on twelve threads ran on that global route to the router's own end, with no
+violation left, in 81.3 minutes and 31.1 GB at its peak (105.7 minutes for the route of a9d8807).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 34,568
+     - 5,574
+     - 3,415
+     - 132
+     - 6
+     - 6
+     - 0
+
+Routed timing
+-------------
+
+The routed database was extracted and timed in the functional mode with the ECO stage's settings
+(the SPEF of its first round, scan enable and test mode free). The stage report of the flow gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup WNS
+     - +0.8 ps
+     - +292.6 ps
+   * - hold WNS
+     - +6.2 ps
+     - -29.5 ps, 24 endpoints
+   * - top registers
+     - 390.2 to 529.8 ps
+     - 259.6 to 372.8 ps
+   * - skew of the cluster
+     - 139.6 ps
+     - 113.2 ps
+   * - port registers from the top mean
+     - -62.6 ps
+     - -56.3 ps
+   * - slew and fanout misses
+     - 43 and 3
+     - not read
+
+Setup holds on the extracted wires, but the clock figures are worse than on estimates. The seven
+worst hold misses end in the sequencer's status registers (``slice_state_q``, ``slice_idle_q``),
+whose clock arrives at 392.8 ps at FF against a top mean of 318.7 ps:
+
+.. code-block:: text
+
+   u_iso_clamp1/isolate_q -> u_power_seq/slice_state_q[0]/SI        -29.5 ps
+   u_iso_handshake0/isolate_q -> u_power_seq/slice_state_q[1]/D     -14.9 ps
+   u_slice_clock3/enable_q -> u_power_seq/slice_state_q[4]/SI       -14.7 ps
+
+The other 17 are fabric port data entries and one crossbar register, each within 3.6 ps. The
+sequencer's status registers are the next clock item to trace. Their leaf was not late at the
+clock tree or global route, so the estimate of their clock wire misses the extracted one.
+
+ECO on the routed database
+--------------------------
+
+With the fix of d518c57 the ECO stage repaired 43 slew and 3 fanout misses (6 cells resized, 52
+buffers), 11 setup endpoints (3 cells resized) and 220 hold endpoints with its 5 ps margin (102
+buffers), and drew 315 nets again. No net was reported broken this time, so the first crash's
+cause is gone. The router then found 334,404 violations at 10% of its first pass, and 2.17 million
+at 30%, and was stopped.
+
+Its track assignment had laid about 735,000 wires, as many as the whole route, because the routed
+database keeps every net's guides. The stage now clears the guides of every net that keeps its
+wires. The next run laid 2,634 wires, for the changed nets alone, but again counted 334,410
+violations at 10% of the first pass, so the count comes from the wires that were read back.
+
+``drt::check_drc`` on the routed database in a fresh session, over one 60 x 60 um window of the
+spine at (300, 200) um, finds 119 markers where the router ended with none: 83 end-of-line
+keep-out, 22 metal spacing, 8 end-of-line spacing, 4 corner spacing and 2 minimum width, on M2 and
+M3. 114 of them lie within one net, in notches 8 to 18 nm wide. The router's wires seem to differ
+once written and read back, which is also what stopped the slice's ECO (826,942 markers in a
+fresh session). The slice's ECO therefore only swaps thresholds. This is not yet traced. Two ways
+remain for the top: run the ECO's repair and incremental route in the route stage's own session,
+or route every net again from the ECO's guides in a fresh session, at the cost of a second whole
+route. Neither has been tried. The top has no final database of this build, and its sign-off run
+has not been made.

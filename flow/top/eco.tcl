@@ -70,6 +70,15 @@ proc eco_round {name repairs} {
         incr changed
     }
     global_route -end_incremental
+
+    # The routed database keeps every net's guides from global routing, and the router draws every
+    # net that has guides over the wires that it already has (2.2 million violations at 30% of its
+    # first pass on the top). Nets that keep their wires lose their guides, so that only the changed
+    # nets are drawn.
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        $net clearGuides
+    }
     puts "eco $name: $changed nets to route again"
     return $changed
 }

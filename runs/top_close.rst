@@ -179,8 +179,22 @@ whose clock arrives at 392.8 ps at FF against a top mean of 318.7 ps:
    u_slice_clock3/enable_q -> u_power_seq/slice_state_q[4]/SI       -14.7 ps
 
 The other 17 are fabric port data entries and one crossbar register, each within 3.6 ps. The
-sequencer's status registers are the next clock item to trace. Their leaf was not late at the
-clock tree or global route, so the estimate of their clock wire misses the extracted one.
+status registers' clock path on the extracted wires ends much as the rail synchroniser's did
+before its move. A repair buffer on a long branch feeds one leaf buffer with nine registers, and
+that leaf alone takes 61.1 ps:
+
+.. code-block:: text
+
+   clkbuf_4_0_0_ctl_clk_regs     BUFx12f   300.4 ps
+   wire16103                     BUFx16f   325.5 ps   fanout 5, 42.9 fF
+   clkbuf_leaf_173_ctl_clk_regs  BUFx12f   386.6 ps   fanout 9, 23.4 fF
+   u_power_seq/slice_state_q[0]  CLK       392.8 ps
+
+The status registers sample each slice's state and idle outputs, and the placer spreads them
+towards their slices, so one leaf spans them. The free tree also carries seven delay buffers
+(``delaybuf_15`` to ``delaybuf_21``) in this build against four in the build before the move. The
+next build should place the status registers with the rest of the sequencer, as the synchroniser
+now is, and judge the leaf on the extracted wires. This has not been tried.
 
 ECO on the routed database
 --------------------------
@@ -199,10 +213,33 @@ violations at 10% of the first pass, so the count comes from the wires that were
 ``drt::check_drc`` on the routed database in a fresh session, over one 60 x 60 um window of the
 spine at (300, 200) um, finds 119 markers where the router ended with none: 83 end-of-line
 keep-out, 22 metal spacing, 8 end-of-line spacing, 4 corner spacing and 2 minimum width, on M2 and
-M3. 114 of them lie within one net, in notches 8 to 18 nm wide. The router's wires seem to differ
-once written and read back, which is also what stopped the slice's ECO (826,942 markers in a
-fresh session). The slice's ECO therefore only swaps thresholds. This is not yet traced. Two ways
+M3. 114 of them lie within one net, in notches 8 to 18 nm wide. The same check on the slice's routed
+database, over a 60 x 60 um window at (10, 60) um, finds 186 markers of the same kinds (117
+end-of-line keep-out, 25 metal spacing, 20 end-of-line spacing, 14 corner spacing, 10 minimum
+width), 163 of them within one net, and the slice's final GDS passes the sign-off's DRC. The
+markers therefore come from reading the router's wires back, not from the layout that the
+sign-off judges. One of them on the top lies between a V1 and a V2 via 36 nm apart on a short M2
+segment of ``u_crossbar/g_output[1].u_output/net5482``. The same read-back stopped the slice's
+ECO (826,942 markers in a fresh session), which is why that ECO only swaps thresholds. Why the
+router's own count differs from its read-back has not been traced. Two ways
 remain for the top: run the ECO's repair and incremental route in the route stage's own session,
 or route every net again from the ECO's guides in a fresh session, at the cost of a second whole
 route. Neither has been tried. The top has no final database of this build, and its sign-off run
 has not been made.
+
+Power cycle on the routed netlists
+----------------------------------
+
+``make scripts-power SCRIPTS_POWER_TOP=build/top/9_route.odb`` ran the power cycle on the top's
+routed netlist of 84c3d02, before any ECO or fill, with the slice's final netlist. The slices'
+registers and latches start unknown at power-up.
+
+.. code-block:: text
+
+   power cycle: PASS, 840 cycles, 59 writes and 28 reads checked, slice registers unknown at
+   power-up, slice outputs unknown for 203 cycles with every functional output known, queues
+   empty at isolation, every DRAM held in self-refresh until its slice started, all four ports
+   taking commands from cycle 555
+
+The top's netlist is not a final one, since the top has no final database of this build, so the
+power cycle on both levels' final netlists is still to be run.

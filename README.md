@@ -18,19 +18,18 @@ the same run placed.
 **Status: not signed off.** Both levels are at full size. The slice is signed off: rebuilt from
 synthesis at a015957 with its flip-flops keeping their RTL names, a tie cell for each constant
 load and its fanout bounded, its whole sign-off run gives SIGNOFF PASS with all 28 checks
-(runs/slice_signoff.rst, fifth whole run), and a rebuild from synthesis on a new machine at
-a9d8807 gave the same figures and SIGNOFF PASS with all 29 checks (runs/top_next_build.rst). The
-top has no routed database of its current flow. Its current flow, with an enable register beside
-each slice clock gate and AO221 barred, reaches global route with no overflow, setup -47.2 ps at
-SS and hold +9.6 ps at FF, and its clock skew of 149.1 ps is the worst yet (run "top, enable
-copies and AO221 barred" of runs/runs.rst). Its last routed database (commit 905eed4) had its detailed route stopped after
-three passes with 7,932 violations, and its first whole sign-off run failed structure, equiv,
-rtl, electrical, slack, clocks, lvs, ir and drc (runs/top_signoff.rst); each miss stands in
-signoff/pending with its figure. Since then the top's chains are stitched by clock group, which
-took the clock tree's hold buffers from 12,302 to 70, and the router runs without fill; its first
-pass still leaves about 40,000 violations. On twelve threads the first two passes took 21.8 and
-25.7 minutes and left 41,454 and then 8,608, so a whole route may fit in about two hours, but none
-has been run to its end (runs/top_route_convergence.rst).
+(runs/slice_signoff.rst, fifth whole run), and rebuilds from synthesis on new machines at a9d8807
+and 84c3d02 gave the same figures and SIGNOFF PASS with all 29 checks (runs/top_next_build.rst,
+runs/top_close.rst). The top's flow of 84c3d02 reaches global route with no overflow, setup
++5.5 ps at SS, hold +10.0 ps at FF and 91.3 ps of cluster skew on estimates, and its detailed
+route ends with no violation after seven passes in 81.3 minutes (run "top, rail synchroniser
+with the sequencer" of runs/runs.rst). On its extracted wires setup holds (+0.8 ps at SS) and
+hold misses by 29.5 ps at FF on 24 endpoints. The top has no final database of this flow: its ECO
+stage on the routed database stops because the router, reading the routed wires back in a new
+session, counts about 334,000 violations (runs/top_close.rst). The top's last sign-off run
+(commit 905eed4, a route stopped after three passes) failed structure, equiv, rtl, electrical,
+slack, clocks, lvs, ir and drc (runs/top_signoff.rst); each miss stands in signoff/pending with
+the figure of that run, since no later run of the top has been judged by the sign-off command.
 
 ## Targets
 
@@ -48,7 +47,7 @@ has been run to its end (runs/top_route_convergence.rst).
 | top outline | about 690 x 290 um planned | 811.78 x 296.73 um | "top, first placement", 1a72bb0 |
 | slice placed WNS at SS | -62 ps or better | -0.3 ps placed, +0.7 ps after the clock tree | slice detailed placement and clock tree, 16667bf |
 | top placed WNS at SS | -62 ps or better | -3.3 ps, TNS -3.3 ps; +1.5 ps at global route, hold +10.0 ps at FF | "top, second global route", 33169a4 and 299d46f |
-| top routed setup at SS, hold at FF | 0 ps | -39.2 ps (TNS -60.5 ps) and -19.6 ps, flow figures | "top, first detailed route", 905eed4 final stage |
+| top routed setup at SS, hold at FF | 0 ps | +0.8 ps and -29.5 ps (24 endpoints), flow figures on the extracted wires before the ECO | run "top, rail synchroniser with the sequencer", 84c3d02 route stage |
 | slice routed setup at SS, hold at FF | 0 ps | +10.1 ps and +8.3 ps at sign-off | slice sign-off, 5th whole run, a015957 |
 | SLVT share | at most 35% a level | slice 17.4% (a015957), top 18.2% (905eed4), both routed | scripts/slvt_share.tcl on the final databases, runs/own_checks.rst for the top |
 | slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.133% (0.93 mV) on VDD, 0.159% on VSS | slice sign-off, 5th whole run, a015957 |
@@ -88,35 +87,35 @@ write, so no output changes.
 
 ## Open items
 
-- No detailed route of the top has been run to its end. Its first pass leaves about 40,000
-  violations, most of them M2 end-of-line keep-out, rechecks and shorts in the fabric ports' band
-  and the crossbar's band; on twelve threads the second pass left 8,608 after 47 minutes in all. Removing
-  12,000 hold buffers and 13 points of density from the fabric band, and the fill, left the first
-  pass where it was (40,223 and 43,102), so neither is its cause; the wiring of the crossbar's
-  buses in the spine is the next candidate (runs/top_route_convergence.rst).
-- The top has no routed database of its current flow, so every kunzite_wb row of
-  signoff/pending still gives the figures of the 905eed4 run. equiv and rtl pass on the global
-  route database of 299d46f with the `[[inserted]]` entry; the flow's route stage no longer
-  stops after three passes, and its ECO stage on the routed database (functional slew, setup and
-  hold, then shift hold) has run only on a database of the router's first pass.
-- The top's clocks: the cluster's skew and the port registers' distance from the mean stay open
-  (runs/top_route.rst, three tries on the port registers). A fourth, which balances the register
-  tree's leaves to a target in the clock tree stage, left 149.1 ps of skew, a latest arrival of
-  648.5 ps and port registers from -53.6 to +46.5 ps at global route (runs/top_next_build.rst). The global route stage now delays the
-  slice branch to the top's registers on the route's parasitics, and gives a register far from
-  every leaf a leaf buffer of its own.
+- The top's ECO on the routed database. The stage compared nets by pins alone, so resized cells
+  kept their old wires, and the first ECO ended on signal 11 with 753 nets broken; it now compares
+  masters too, and only the changed nets keep guides. Its incremental route still counts about
+  334,000 violations on the wires read back. A fresh `drt::check_drc` finds 119 markers in one
+  60 x 60 um window of a database that the router ended clean, 114 of them notches within one net
+  (runs/top_close.rst). Until that is traced or the repair runs in the route's own session, the
+  top has no final database, hand-off views or sign-off run of its current flow.
+- The top's routed hold misses at FF (-29.5 ps) sit in the sequencer's status registers, whose
+  clock arrives about 74 ps after the top's mean on the extracted wires though not on estimates.
+- The top's clocks: on estimates at global route the cluster's skew is 91.3 ps and its latest
+  arrival 600.9 ps at SS, and the port registers stand up to +40.7 ps from the mean, after the
+  `pwr_rail_good` synchroniser was moved to the sequencer (runs/top_close.rst). On the extracted
+  routed wires the skew is 139.6 ps at SS and the port registers reach -62.6 ps, so the targets of
+  100 ps, 595 ps and 30 ps stay open. Four earlier tries on the port registers failed
+  (runs/top_route.rst, runs/top_next_build.rst); the leaf balancing of the fourth is taken out.
 - The top's flow now places each slice's chain ends on the south edge beside the slice, the
   self-refresh hold registers in the clamp strip, and pads the fabric ports' cells; these were
   judged at the global route only (run "top, chain pins in the channels" of runs/runs.rst).
 - The top's static IR drop (VDD_SW 2.99%, VSS 3.20% at 905eed4) has not been run again with the
   slices at 40.9 mW. The IR sum of both levels at 1.25 times the peak (`make scripts-ir`) fails
   until the top's report exists.
-- `make signoff` from a clean checkout takes longer than a working session, because of the top's
-  route. The slice alone takes about 86 minutes to GDS on eight threads and 22 minutes to sign
-  off with `-j 6`; the top takes about 38 minutes to global placement and clock tree and 53 to
-  global route on six threads.
-- The power cycle starts the slices' registers unknown and passes on the synthesized netlists;
-  it has not run on the final netlists.
+- `make signoff` from a clean checkout has not been timed whole. Its stages on this machine: the
+  slice to GDS and views in about 75 minutes on eight threads and its sign-off run in 13 with
+  `-j 4`; the top placed on the slice's clock-tree views beside the slice's route, then its clock
+  tree (7 minutes) and global route (40 minutes on eight threads) and its detailed route (81
+  minutes on twelve). The top's last sign-off run took over two hours with `-j 12`.
+- The power cycle starts the slices' registers unknown. It passes on the synthesized netlists
+  and on the top's routed netlist of 84c3d02 with the slice's final netlist (840 cycles), but has
+  not run on the top's final netlist, which does not exist yet.
 - Both levels are larger than estimated (45,017 and 53,809 cells against 30,000 and 20,000),
   within the locked bars; runs/first_synthesis.rst says why.
 

@@ -243,3 +243,10 @@ registers and latches start unknown at power-up.
 
 The top's netlist is not a final one, since the top has no final database of this build, so the
 power cycle on both levels' final netlists is still to be run.
+
+``make scripts-fault-power`` on the same databases still fails on both bad inputs:
+
+.. code-block:: text
+
+   power cycle: FAIL, dfi0_wrdata_en is unknown past the clamps while slice 0 is unpowered (50 errors)
+   power cycle: FAIL, slice 0 holds 4 queued writes when isolation is applied (8 errors)

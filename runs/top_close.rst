@@ -250,3 +250,35 @@ power cycle on both levels' final netlists is still to be run.
 
    power cycle: FAIL, dfi0_wrdata_en is unknown past the clamps while slice 0 is unpowered (50 errors)
    power cycle: FAIL, slice 0 holds 4 queued writes when isolation is applied (8 errors)
+
+Status registers with the sequencer (rejected)
+----------------------------------------------
+
+A trial moved the sequencer's status registers (``slice_state_q``, ``slice_idle_q``) with the rail
+synchroniser to the median place of the sequencer's other registers, (200.3, 188.1) um, and was
+judged at the clock tree stage, on the final slice views throughout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - 84c3d02
+     - status registers moved
+   * - top registers
+     - 449.5 to 544.0 ps
+     - 449.5 to 558.5 ps
+   * - skew of the cluster
+     - 94.9 ps
+     - 109.5 ps
+   * - latest late arrival
+     - 571.2 ps
+     - 586.5 ps
+   * - port registers from the top mean
+     - +33.4 ps
+     - +38.7 ps
+
+The latest registers were then the isolation registers of handshakes 5 and 6 (558.5 ps), on one
+leaf with 17 registers at (454.6, 207.4) um, and sequencer and configuration registers behind the
+repair buffer ``wire16146`` (536 ps). The tree builder spans the sparse registers in the band
+between the spine and the slices with long leaves wherever they stand, so moving one group only
+moves the late leaf. The change was not kept. A fix belongs in the tree's leaves over that band.

@@ -282,3 +282,20 @@ leaf with 17 registers at (454.6, 207.4) um, and sequencer and configuration reg
 repair buffer ``wire16146`` (536 ps). The tree builder spans the sparse registers in the band
 between the spine and the slices with long leaves wherever they stand, so moving one group only
 moves the late leaf. The change was not kept. A fix belongs in the tree's leaves over that band.
+
+Own checks on the routed top
+----------------------------
+
+``make scripts-slvt`` and ``make scripts-scan`` ran with ``SCRIPTS_TOP_DB=build/top/9_route.odb``:
+
+.. code-block:: text
+
+   slvt share: PASS, wb_slice final.odb, 9248 of 53166 cells SLVT, 17.4% against at most 35%
+   slvt share: PASS, kunzite_wb 9_route.odb, 16162 of 76801 cells SLVT, 21.0% against at most 35%
+   scan flush: PASS, 4 chains, longest 1454 registers, 96 bits each        (slice)
+   scan flush: FAIL, compile                                               (cluster)
+
+The slice's flush passes. The cluster's netlist from the routed database does not compile,
+because some of the clock tree's cells there share their names with nets (``clock_delay16436``,
+``slice_trunk16107``, ``south_tree16132``), which the final stage renames. The cluster's flush
+therefore waits for the top's final database, and was not judged on this build.

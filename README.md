@@ -49,7 +49,7 @@ the figure of that run, since no later run of the top has been judged by the sig
 | top placed WNS at SS | -62 ps or better | -3.3 ps, TNS -3.3 ps; +1.5 ps at global route, hold +10.0 ps at FF | "top, second global route", 33169a4 and 299d46f |
 | top routed setup at SS, hold at FF | 0 ps | +0.8 ps and -29.5 ps (24 endpoints), flow figures on the extracted wires before the ECO | run "top, rail synchroniser with the sequencer", 84c3d02 route stage |
 | slice routed setup at SS, hold at FF | 0 ps | +10.1 ps and +8.3 ps at sign-off | slice sign-off, 5th whole run, a015957 |
-| SLVT share | at most 35% a level | slice 17.4% (a015957), top 18.2% (905eed4), both routed | scripts/slvt_share.tcl on the final databases, runs/own_checks.rst for the top |
+| SLVT share | at most 35% a level | slice 17.4% (a015957, again at 84c3d02), top 21.0% routed before the ECO (84c3d02) | scripts/slvt_share.tcl, runs/top_close.rst |
 | slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.133% (0.93 mV) on VDD, 0.159% on VSS | slice sign-off, 5th whole run, a015957 |
 | slice power at the peak workload | estimate only | 60.2 mW at TT, with the macros at their Liberty's 4.45 mW | slice sign-off, 5th whole run, a015957 |
 | ctl_clk insertion and skew in the slice | 290 ps planned | 202.2 to 236.1 ps at SS, skew 33.8 ps | slice route stage report, a015957 |

@@ -136,9 +136,10 @@ It runs the reference model's tests, the slice clock check (`make scripts-slice-
 `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement with the floorplan check, the early
 sign-off checks of the slice on its placed database, and the top's synthesis with its early
 checks. CI builds no slice views, so the top's early checks there do not judge paths into the
-slices. A run took about 45 minutes here, most of it in the top's mutants and the slice's
-placement. The last trial, in a fresh clone with HOME unset at commit da65cb5, passed all eight
-steps in 33 minutes. Other targets:
+slices. In a fresh clone with HOME unset at commit 9db001f its steps took 1,177 s in all, most
+of it in the top's mutants (475 s) and the slice's placement (318 s); every step passed but the
+model tests, for which that machine lacked pytest until it was installed (12 passed then), as
+.ci/run installs it. Other targets:
 
 | target | does |
 |---|---|

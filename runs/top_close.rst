@@ -96,7 +96,7 @@ at global route, is taken out (d518c57).
      - +4.8 ps
      - +10.0 ps
 
-The "before" column is the first clock tree stage of this session, on the flow of d518c57 with
+The "before" column is the first clock tree stage of this rebuild, on the flow of d518c57 with
 the final slice views. These figures come from the flow's own stage reports with estimated
 parasitics. The cluster's targets (100 ps of skew and 595 ps of latest arrival, judged by
 scripts/clock_insertion.tcl on the routed database) and the port registers' 30 ps remain to be

@@ -9,12 +9,7 @@ TOP_COMMON   = $(call stamp,flow/top/libraries.tcl flow/common/platform.tcl)
 TOP_SLICE_VIEWS = | $(SLICE_VIEWS)/wb_slice.lef $(SLICE_VIEWS)/wb_slice_SS.lib
 TOP_SDC      = $(call stamp,flow/top/func.sdc flow/top/budgets.sdc)
 
-# DFFHQx4 is barred on the command line because the platform sets DONT_USE_CELLS after our config.
-# AO221 is barred at the top for its pin access (flow/top/libraries.tcl).
-TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
-	WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) \
-	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* AO221x*_ASAP7*"
+include flow/top/orfs.mk
 
 # Each stage reads the previous database and writes its own, with its log and run time.
 # A second argument names the mode of a stage that runs once for each mode.
@@ -29,7 +24,7 @@ endef
 .PHONY: top-synth top-floorplan top-pdn top-bumps top-scan top-place top-detail-place top-image
 
 top-synth: $(TOP_BUILD)/1_synth.v
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(call stamp,flow/top/config.mk flow/top.mk)
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(call stamp,flow/top/config.mk flow/top/orfs.mk)
 	mkdir -p $(TOP_BUILD)/reports
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v > $(TOP_BUILD)/synth.log 2>&1 || (tail -30 $(TOP_BUILD)/synth.log; exit 1)
@@ -95,15 +90,16 @@ $(TOP_BUILD)/9_route.odb: private override TOP_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_global_route.odb $(TOP_COMMON) $(call stamp,flow/top/route.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,route)
 
-# The last misses are repaired on the routed wires with their extracted parasitics, a round for the
-# functional mode and one for shift, each drawing the changed nets again.
+# The last misses are repaired on the routed wires with their extracted parasitics: a round for shift
+# hold, which leaves its changed nets unrouted, then one for the functional mode, which routes every
+# net again from its guides (flow/top/eco.tcl says why).
 top-eco: $(TOP_BUILD)/9_eco.odb
-$(TOP_BUILD)/9_eco_func.odb: private override TOP_THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_BUILD)/9_eco_func.odb: $(TOP_BUILD)/9_route.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/eco.tcl) $(TOP_SLICE_VIEWS)
-	$(call top_stage,eco,func)
-$(TOP_BUILD)/9_eco.odb: private override TOP_THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco_func.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/eco.tcl flow/top/shift.sdc) $(TOP_SLICE_VIEWS)
+$(TOP_BUILD)/9_eco_shift.odb: private override TOP_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/9_eco_shift.odb: $(TOP_BUILD)/9_route.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/eco.tcl flow/top/shift.sdc) $(TOP_SLICE_VIEWS)
 	$(call top_stage,eco,shift)
+$(TOP_BUILD)/9_eco.odb: private override TOP_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco_shift.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/eco.tcl) $(TOP_SLICE_VIEWS)
+	$(call top_stage,eco,func)
 
 top-final: $(TOP_BUILD)/final.odb
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_eco.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/final.tcl) $(TOP_SLICE_VIEWS)

@@ -1,26 +1,24 @@
 #!/usr/bin/env bash
-# Runs each CI step in turn, keeps going after a failure, and ends with a count.
+# Runs the CI steps, keeps going after a failure, and ends with a count. Steps that share no
+# inputs or outputs run side by side as five chains; the steps of a chain run in turn, since
+# each reads what the one before it built. Threads are pinned so that the chains together fit
+# the machine's 15 cores: four for each function run, four for the slice's placement, and the
+# rest for the model tests and the top's synthesis.
 set -u
 cd "$(dirname "$0")/.."
+rm -rf build/ci
 mkdir -p build/ci
 
-passed=0
-failed=0
-failures=()
-
+# step NAME COMMAND...: runs one step, writes its log and its result (PASS or FAIL with seconds)
 step() {
     local name=$1
     shift
     local log=build/ci/$name.log
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
+        echo "PASS $name ($((SECONDS - start)) s)" | tee build/ci/$name.result
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - start)) s)"
-        tail -25 "$log"
+        echo "FAIL $name ($((SECONDS - start)) s)" | tee build/ci/$name.result
     fi
 }
 
@@ -34,27 +32,60 @@ verdict() {
     [ $status -eq 0 ] && grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)" "$log"
 }
 
+# Every step, in the order of the report. A step that leaves no result counts as failed.
+STEPS=(model_tests slice_clock slice_function top_function slice_place slice_floorplan_check
+    slice_early top_synth top_early)
+
 # FUNCTION
-step model_tests python3 -m pytest -q model/tests
-step slice_clock make scripts-slice-clock
-step slice_function verdict build/ci/slice_function.out signoff run signoff/wb_slice.toml \
-    --only lock,design,bench,mutants,coverage --out build/signoff/ci_wb_slice_function
-step top_function verdict build/ci/top_function.out signoff run signoff/kunzite_wb.toml \
-    --only lock,design,bench,mutants,coverage --out build/signoff/ci_kunzite_wb_function
+function_model() {
+    step model_tests python3 -m pytest -q model/tests
+    step slice_clock make scripts-slice-clock
+}
+function_slice() {
+    step slice_function verdict build/ci/slice_function.out signoff run signoff/wb_slice.toml -j 4 \
+        --only lock,design,bench,mutants,coverage --out build/signoff/ci_wb_slice_function
+}
+function_top() {
+    step top_function verdict build/ci/top_function.out signoff run signoff/kunzite_wb.toml -j 4 \
+        --only lock,design,bench,mutants,coverage --out build/signoff/ci_kunzite_wb_function
+}
 
 # FLOW OF THE SLICE THROUGH GLOBAL PLACEMENT
-step slice_place make slice-place
-step slice_floorplan_check make slice-check
-step slice_early verdict build/ci/slice_early.out signoff run signoff/wb_slice.toml \
-    --early build/slice/5_global_place.odb --out build/signoff/ci_wb_slice_early
+flow_slice() {
+    step slice_place make slice-place SLICE_THREADS=4
+    step slice_floorplan_check make slice-check SLICE_THREADS=4
+    step slice_early verdict build/ci/slice_early.out signoff run signoff/wb_slice.toml -j 2 \
+        --early build/slice/5_global_place.odb --out build/signoff/ci_wb_slice_early
+}
 
 # TOP CONSTRAINTS ON ITS NETLIST
-step top_synth make top-synth
-step top_early verdict build/ci/top_early.out signoff run signoff/kunzite_wb.toml \
-    --early build/top/1_synth.v --out build/signoff/ci_kunzite_wb_early
+flow_top() {
+    step top_synth make top-synth TOP_THREADS=2
+    step top_early verdict build/ci/top_early.out signoff run signoff/kunzite_wb.toml -j 2 \
+        --early build/top/1_synth.v --out build/signoff/ci_kunzite_wb_early
+}
 
-for name in "${failures[@]}"; do
-    echo "failed: $name"
+# The build stamps are written once, before the chains start, so that no two chains write one.
+make stamps >build/ci/stamps.log 2>&1 || { echo "FAIL stamps"; tail -25 build/ci/stamps.log; exit 1; }
+
+start=$SECONDS
+pids=()
+for chain in function_model function_slice function_top flow_slice flow_top; do
+    $chain &
+    pids+=($!)
 done
-echo "$passed passed, $failed failed"
+wait "${pids[@]}"
+
+passed=0
+failed=0
+for name in "${STEPS[@]}"; do
+    if grep -q "^PASS" build/ci/$name.result 2>/dev/null; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        echo "failed: $name"
+        tail -25 build/ci/$name.log 2>/dev/null || echo "(no log)"
+    fi
+done
+echo "$passed passed, $failed failed, $((SECONDS - start)) s"
 [ "$failed" -eq 0 ]

@@ -12,3 +12,8 @@ $(STAMPS)/%.md5: % stamps-force
 	@mkdir -p $(@D)
 	@sum=$$(md5sum < $< | cut -d' ' -f1); \
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; echo "changed: $<"; fi
+
+# Every committed file's stamp, written in one make before steps that run side by side, so that no
+# two makes write one stamp at once.
+.PHONY: stamps
+stamps: $(call stamp,$(shell git ls-files))

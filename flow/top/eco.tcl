@@ -2,7 +2,7 @@ source flow/top/libraries.tcl
 source flow/top/report.tcl
 read_slice_corners {SS FF}
 set mode $::env(ECO_MODE)
-read_db $build/[dict get {func 9_route shift 9_eco_func} $mode].odb
+read_db $build/[dict get {shift 9_route func 9_eco_shift} $mode].odb
 set block [ord::get_db_block]
 set reports $build/reports
 set_cell_use
@@ -17,7 +17,10 @@ proc extracted_timing {name} {
     global build platform_dir
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build/eco_$name.spef
-    foreach corner {SS FF} { read_spef -corner $corner $build/eco_$name.spef }
+    read_routed_spef $build/eco_$name.spef
+}
+proc read_routed_spef {spef} {
+    foreach corner {SS FF} { read_spef -corner $corner $spef }
 }
 
 # Each net's pins, to find the nets that a repair changed. A pin counts by its cell, its master, its
@@ -70,24 +73,17 @@ proc eco_round {name repairs} {
         incr changed
     }
     global_route -end_incremental
-
-    # The routed database keeps every net's guides from global routing, and the router draws every
-    # net that has guides over the wires that it already has (2.2 million violations at 30% of its
-    # first pass on the top). Nets that keep their wires lose their guides, so that only the changed
-    # nets are drawn.
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        $net clearGuides
-    }
     puts "eco $name: $changed nets to route again"
     return $changed
 }
 
 # REPAIR
-# In the functional mode slew, setup and hold are repaired on the routed wires; the slices' views carry
-# no slew limit, so the Liberty's limit is set on the design, as at global route. Shift hold has a
-# round of its own, in its own session, since the two modes' port delays crashed the timer when read
-# into one session.
+# Shift hold is repaired first, in a session of its own, since the two modes' port delays crashed the
+# timer when read into one session. It extracts the routed wires once, and leaves its changed nets
+# without wires. The functional round then reads the same parasitics (the nets that the shift round
+# changed have none, so their wire load is left out of its timing), repairs slew, setup and hold on
+# them, and routes the design again. The slices' views carry no slew limit, so the Liberty's limit is
+# set on the design, as at global route.
 set ::clock_tree_built 1
 if {$mode eq "func"} {
     read_sdc flow/top/func.sdc
@@ -105,7 +101,11 @@ if {$mode eq "func"} {
     set repairs { repair_hold 5 }
 }
 set_propagated_clock [all_clocks]
-extracted_timing $mode
+if {$mode eq "shift"} {
+    extracted_timing route
+} else {
+    read_routed_spef $build/eco_route.spef
+}
 puts "eco $mode: routed timing before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -113,15 +113,32 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_${mode}_
 set changed [eco_round $mode $repairs]
 
 # ROUTE
-if {$changed > 0} {
-    detailed_route -output_drc $reports/eco_${mode}_drc.rpt -verbose 1
-    check_antennas -report_file $reports/eco_${mode}_antennas.rpt
+# Only the functional round routes, and it draws every net again from its guides: those of global
+# routing for the nets that kept their pins, and the incremental global route's for the rest. Drawing
+# only the changed nets over the others' wires does not work on a database read back in a new
+# session: the router finds markers on wires that it had ended clean (119 in one 60 um square of the
+# routed top, 186 in one of the slice, whose GDS passes the sign-off's DRC), and its first pass counted
+# 334,404 violations at a tenth of the way, where the whole route's first pass ends with 34,568.
+if {$mode eq "func"} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    puts "eco func: the wires of $destroyed nets taken up, every signal net to route again"
+    detailed_route \
+        -output_drc $reports/eco_drc.rpt \
+        -output_maze $build/logs/eco_maze.log \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    check_antennas -report_file $reports/eco_antennas.rpt
     if {![design_is_routed]} { error "some nets are left unrouted" }
-    extracted_timing $mode
+    extracted_timing func
+    puts "eco func: routed timing after repair"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -violators > $reports/eco_func_electrical_after.rpt
 }
-puts "eco $mode: routed timing after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_${mode}_electrical_after.rpt
 
-write_db $build/[dict get {func 9_eco_func shift 9_eco} $mode].odb
+write_db $build/[dict get {shift 9_eco_shift func 9_eco} $mode].odb

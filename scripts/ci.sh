@@ -2,8 +2,9 @@
 # Runs the CI steps, keeps going after a failure, and ends with a count. Steps that share no
 # inputs or outputs run side by side as five chains; the steps of a chain run in turn, since
 # each reads what the one before it built. Threads are pinned so that the chains together fit
-# the machine's 15 cores: four for each function run, four for the slice's placement, and the
-# rest for the model tests and the top's synthesis.
+# the machine's 15 cores. The top's function run is the longest chain (879 s on four cores, in a
+# fresh clone, with the other chains ending by 610 s), so it takes seven cores, the slice's three,
+# the slice's placement four, and the top's synthesis and the model tests one each.
 set -u
 cd "$(dirname "$0")/.."
 rm -rf build/ci
@@ -42,11 +43,11 @@ function_model() {
     step slice_clock make scripts-slice-clock
 }
 function_slice() {
-    step slice_function verdict build/ci/slice_function.out signoff run signoff/wb_slice.toml -j 4 \
+    step slice_function verdict build/ci/slice_function.out signoff run signoff/wb_slice.toml -j 3 \
         --only lock,design,bench,mutants,coverage --out build/signoff/ci_wb_slice_function
 }
 function_top() {
-    step top_function verdict build/ci/top_function.out signoff run signoff/kunzite_wb.toml -j 4 \
+    step top_function verdict build/ci/top_function.out signoff run signoff/kunzite_wb.toml -j 7 \
         --only lock,design,bench,mutants,coverage --out build/signoff/ci_kunzite_wb_function
 }
 
@@ -60,7 +61,7 @@ flow_slice() {
 
 # TOP CONSTRAINTS ON ITS NETLIST
 flow_top() {
-    step top_synth make top-synth TOP_THREADS=2
+    step top_synth make top-synth TOP_THREADS=1
     step top_early verdict build/ci/top_early.out signoff run signoff/kunzite_wb.toml -j 2 \
         --early build/top/1_synth.v --out build/signoff/ci_kunzite_wb_early
 }

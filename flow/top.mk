@@ -66,7 +66,7 @@ $(TOP_BUILD)/images/placed.png: $(TOP_BUILD)/6_detail_place.odb $(call stamp,flo
 	klayout -zz -r flow/common/layout_image.py -rd def_file=$(TOP_BUILD)/6_detail_place.def \
 		-rd "lefs_list=$(TOP_LEFS)" -rd image_file=$@ -rd width=1800 -rd height=640
 
-.PHONY: top-cts top-shift-hold top-groute top-route top-eco top-final top-gds top-route-image top-views
+.PHONY: top-cts top-shift-hold top-groute top-route top-eco top-swap top-final top-gds top-route-image top-views
 TOP_STAGE_COMMON = $(call stamp,flow/top/report.tcl) $(TOP_SDC) $(TOP_COMMON)
 
 top-cts: $(TOP_BUILD)/7_cts.odb
@@ -101,8 +101,16 @@ $(TOP_BUILD)/9_eco.odb: private override TOP_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco_shift.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/eco.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,eco,func)
 
+# Setup and slew misses left on the ECO's new wires are repaired by threshold swaps, which move no
+# wire: chosen in one session and applied to the routed database in another (flow/top/eco_swap.tcl).
+top-swap: $(TOP_BUILD)/9_swap.odb
+$(TOP_BUILD)/eco_swaps.txt: $(TOP_BUILD)/9_eco.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/eco_swap.tcl) $(TOP_SLICE_VIEWS)
+	$(call top_stage,eco_swap,choose)
+$(TOP_BUILD)/9_swap.odb: $(TOP_BUILD)/eco_swaps.txt
+	$(call top_stage,eco_swap,apply)
+
 top-final: $(TOP_BUILD)/final.odb
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_eco.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/final.tcl) $(TOP_SLICE_VIEWS)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_swap.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/final.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,final)
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 

@@ -1,7 +1,7 @@
 source flow/top/libraries.tcl
 source flow/top/report.tcl
 read_slice_corners {SS FF}
-read_db $build/9_eco.odb
+read_db $build/9_swap.odb
 set block [ord::get_db_block]
 
 # FILL

@@ -5,6 +5,23 @@ set mode $::env(ECO_MODE)
 read_db $build/[dict get {shift 9_route func 9_eco_shift} $mode].odb
 set block [ord::get_db_block]
 set reports $build/reports
+
+if {$mode eq "shift"} {
+    # Verilog and SPEF keep nets and instances in one name space, and the clock tree stage gave some
+    # buffers the name of another buffer's net (south_tree16168 is both). Read back from the SPEF,
+    # such a net's nodes were taken for pins of the buffer (STA-1652), and 87 clock nets lost their
+    # wires in the ECO's timing. Those buffers are renamed before the first extraction, as the final
+    # stage renames them.
+    set renamed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$block findNet $name] ne "NULL"} {
+            $inst rename ${name}_cell
+            incr renamed
+        }
+    }
+    puts "eco shift: renamed $renamed instances that shared a net's name"
+}
 set_cell_use
 set_wire_parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7

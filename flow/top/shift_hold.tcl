@@ -14,6 +14,12 @@ read_db $build/7_cts.odb
 # these paths only set_max_delay bounds, which the added delay keeps.
 set ::clock_tree_built 1
 read_sdc flow/top/shift.sdc
+# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, so with the shift constraints alone
+# the registers behind the 50 clock gates are untimed here, while the sign-off times them. Held at 0
+# by case analysis instead, SE lets the clock through with its enable free, as in the sign-off: on
+# the final database of 378e55a the configuration capture registers' hold then read -189.8 ps, as
+# the sign-off's shift mode did, where without it the flow found no path to them.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hier -filter "ref_name =~ ICG*"] -filter "name == SE"]
 set_propagated_clock [all_clocks]
 set_cell_use
 set_wire_parasitics

@@ -157,6 +157,11 @@ if {$mode eq "func"} {
         -verbose 1
     check_antennas -report_file $reports/eco_antennas.rpt
     if {![design_is_routed]} { error "some nets are left unrouted" }
+    # The routed database is written before extraction, which drops the router's patches: written
+    # after it, the database of 898b747 kept none of the 151,721 patches that the first route has,
+    # and the sign-off's DRC found 62,256 markers of V1.M2.EN.2 (enclosure of V1 by M2) and 603 and
+    # 4,535 of M2 and M3 corner spacing in a fifth of its windows.
+    write_db $build/9_eco.odb
     extracted_timing func
     puts "eco func: routed timing after repair"
     report_worst_slack -max
@@ -164,4 +169,4 @@ if {$mode eq "func"} {
     report_check_types -max_slew -max_capacitance -violators > $reports/eco_func_electrical_after.rpt
 }
 
-write_db $build/[dict get {shift 9_eco_shift func 9_eco} $mode].odb
+if {$mode eq "shift"} { write_db $build/9_eco_shift.odb }

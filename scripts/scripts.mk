@@ -15,7 +15,7 @@ scripts_logged = mkdir -p $(dir $(1)); $(2) > $(1) 2>&1; status=$$?; \
 .PHONY: scripts scripts-reset scripts-slvt scripts-scan scripts-timing
 .PHONY: scripts-faults scripts-fault-reset scripts-fault-slvt scripts-fault-scan scripts-fault-timing
 
-scripts: scripts-reset scripts-slvt scripts-scan scripts-timing scripts-power scripts-ir scripts-slice-clock
+scripts: scripts-reset scripts-slvt scripts-scan scripts-timing scripts-power scripts-ir scripts-slice-clock scripts-wells
 
 # FOUR-STATE RESET
 scripts-reset:
@@ -40,7 +40,7 @@ scripts-timing:
 # FAULTS
 # Each check is run once on a bad input and must fail for the reason that the input was made to show.
 scripts-faults: scripts-fault-reset scripts-fault-slvt scripts-fault-scan scripts-fault-timing scripts-fault-power \
-	scripts-fault-ir
+	scripts-fault-ir scripts-fault-wells
 
 scripts-fault-reset:
 	rm -rf $(SCRIPTS_FAULTS)/reset
@@ -138,3 +138,22 @@ scripts-fault-ir:
 .PHONY: scripts-slice-clock
 scripts-slice-clock:
 	@$(call scripts_logged,$(SCRIPTS_BUILD)/slice_clock.log,SLICE_CLOCK_WORK=$(SCRIPTS_BUILD)/slice_clock scripts/slice_clock_check.sh)
+
+# WELL TAPS IN THE MERGED GDS
+# The sign-off's lvs check counts the taps of the level that it runs on, so at the cluster it reports
+# every n-well of the slices as untapped. This check reads the cluster's merged GDS: each n-well of the
+# slice cell and of the whole cluster must share area with a tap cell.
+SCRIPTS_TOP_GDS   ?= build/top/final.gds
+SCRIPTS_SLICE_GDS ?= build/slice/final.gds
+
+.PHONY: scripts-wells scripts-fault-wells
+
+scripts-wells:
+	@$(call scripts_logged,$(SCRIPTS_BUILD)/well_taps.log,$(PYTHON_EXE) scripts/well_taps.py $(SCRIPTS_TOP_GDS) wb_slice kunzite_wb)
+
+# The slice's GDS loses the tap cells of its upper half.
+scripts-fault-wells:
+	mkdir -p $(SCRIPTS_FAULTS)
+	$(PYTHON_EXE) tests/cases/remove_taps.py $(SCRIPTS_SLICE_GDS) wb_slice $(SCRIPTS_FAULTS)/no_taps.gds
+	! $(PYTHON_EXE) scripts/well_taps.py $(SCRIPTS_FAULTS)/no_taps.gds wb_slice > $(SCRIPTS_FAULTS)/wells.log 2>&1
+	grep "^well taps: FAIL, wb_slice: [0-9]* n-wells without a tap" $(SCRIPTS_FAULTS)/wells.log

@@ -125,3 +125,79 @@ extracted wires:
 
 The cluster's latest arrival is now within 595 ps; its skew and the port registers are still
 over 100 ps and 30 ps. runs/kunzite_wb_routed.png is this final database (commit 378e55a).
+
+Sign-off run, stopped
+---------------------
+
+``make signoff-top`` (``signoff run signoff/kunzite_wb.toml -j 12``) ran on this final database
+from 02:15 and was stopped at 03:57, when 26 checks had ended: the ``routing`` check was then
+reading the routed wires back tile by tile and finding about 12,000 markers a tile (10,000 Min
+Area and 2,140 Corner Spacing in one), which the lost patches below explain, and the memory was
+needed for the ECO's next run. ``frozen``, ``routing``, ``antenna``, ``rebuilt``, ``levels``,
+``goals``, ``faults`` and ``record`` had not ended, so the run has no verdict.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, bench, design, placement, coverage, gatesim, grid, macros,
+         mutants, power, crossings, parasitics, corners, exceptions, constrained, sdc
+   FAIL  equiv        6 of 7: only its pending row, which nothing under it fails any more
+   FAIL  rtl          6 of 7: the same
+   OPEN  electrical   10 of 19: slew, 8 pins over 320 ps at SS (5 at TT and FF)
+   FAIL  slack        47 of 53 items passed, 1009 s
+           setup and removal: only their pending rows, which nothing under them fails
+           hold/shift/SS: -189.8 ps, u_ahb_regs/queue_q[15] to u_config_ctl/captured_config[183]/D,
+                          195 of 39065 endpoints (TT 199, FF 200)
+           output_hold/shift/FF: -12.0 ps on 10 of 3294 ports (ahb_hrdata)
+   FAIL  drc          2 of 10 items passed, 2643 s, on 492 of 2460 windows
+           gds/wires: 16 wires of the database missing from the GDS, all on M2
+           V1.M2.EN.2 62,256; M3.S.6 4,535; M4.W.3 2,443; M2.S.6 603; V1.S.3 43; M4.S.2 16; M2.S.2 1
+   OPEN  ir           VDD 3.20% at the clamp strip under slice 4, VDD_SW 2.02%, VSS 2.17%, against 2%
+   OPEN  clocks       18 of 21: clock slew 83.3 ps at TT on 4 pins against 60 ps
+   FAIL  lvs          5 of 8: gds/wires (the same 16), wells (2,624), and the shorts row, which
+                      nothing fails any more
+
+Setup and hold in the functional and slices-off modes pass at every corner, as do the removal
+checks, the LVS shorts (348 at 905eed4) and every item of ``clocks`` but the slew, port registers
+included. Electrical slew fell from 178 pins to 8. signoff/pending now carries this run's figures,
+and its rows for ``equiv``, ``rtl``, setup, removal and the shorts are gone.
+
+Shift hold into the configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 195 shift hold misses run from the AHB registers on ``hclk`` to the configuration capture
+registers behind ``u_config_ctl/u_capture_clock_gate``, both clocked by the one scan clock in
+shift. The flow's shift-hold stage and the ECO's shift round never saw them: with the scan enable
+held at 1, each clock gate's SE is 1, and OpenSTA then passes no clock edge through the gate, so
+the registers behind the 50 gates are untimed in the flow, while the sign-off times them. On the
+final database, in a session with the shift constraints, ``report_checks`` through
+``captured_config[183]/D`` found no path; with each gate's SE held at 0 by case analysis it read
+-189.8 ps, the sign-off's figure. Commit 66a66ed holds SE at 0 in both shift repairs. The clock
+tree stage's shift repair, run on the clock tree database of 84c3d02 with it, found 1,106
+endpoints under hold (267 before) and put in 1,216 buffers (275 before), to +9.9 ps on
+placement estimates. That build has not been routed.
+
+DRC: the router's patches
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first route's database holds 151,721 rect patches of the router (counted by decoding every
+signal net's wire); the ECO's database holds none. The ECO's functional round extracted the routed
+wires before it wrote its database, and extraction drops the patches, as the final stage's notes
+already said. The V1.M2.EN.2 markers (enclosure of V1 by M2) are of the kind that such patches
+mend; whether the M2 and M3 corner spacing markers, first reported around (386 to 394, 228 to 234)
+um in the crossbar, go with them too has not been checked. Commit 36043bd writes the routed
+database before extraction. The 16 M2 wires missing
+from the GDS match the GDS writer's warnings on M2 paths with short end segments
+(``Joining path ... because of short-edged begin or end segments``) at the same points; they were
+not traced further.
+
+Static IR drop on VDD
+~~~~~~~~~~~~~~~~~~~~~
+
+With the slices at 40.9 mW, VDD_SW and VSS fell from 2.99% and 3.20% (905eed4) to 2.02% and
+2.17%. VDD now binds, at 22.4 mV (3.20%) in the clamp strip. The VDD voltages of the sign-off,
+binned by 20 um of height and 100 um of width, show the cause: the drop grows steadily from the
+spine (under 4 mV at 200 um and above) down the channels to the top of the strip (11.4 mV at 20
+um under slice 4), and then steps to 22.4 mV inside the strip. VDD reaches the strip only through
+the M9 strap in each channel and the one M8 pair along the strip; over the slices M8 and M9 carry
+only VDD_SW and VSS, so the bumps above the slices feed no VDD. A VDD strap in the slices' M9
+pattern, and a second M8 pair in the strip, would each shorten that path; neither has been built.

@@ -11,25 +11,27 @@ the top `kunzite_wb`.
 <img src="runs/kunzite_wb_routed.png" alt="routed kunzite_wb" width="480">
 
 The routed cluster: fabric ports and crossbar in the spine at the top, the eight slices (grey,
-as their abstracts) in one row, and the clamp strips along the south edge (run "top, first
-detailed route" of runs/runs.rst, final stage of commit 905eed4). runs/kunzite_wb_placed.png shows
-the same run placed.
+as their abstracts) in one row, and the clamp strips along the south edge (final stage of commit
+378e55a, run "top, ECO with a second whole route" of runs/runs.rst). runs/kunzite_wb_placed.png
+shows an earlier run placed (905eed4).
 
 **Status: not signed off.** Both levels are at full size. The slice is signed off: rebuilt from
 synthesis at a015957 with its flip-flops keeping their RTL names, a tie cell for each constant
 load and its fanout bounded, its whole sign-off run gives SIGNOFF PASS with all 28 checks
 (runs/slice_signoff.rst, fifth whole run), and rebuilds from synthesis on new machines at a9d8807
 and 84c3d02 gave the same figures and SIGNOFF PASS with all 29 checks (runs/top_next_build.rst,
-runs/top_close.rst). The top's flow of 84c3d02 reaches global route with no overflow, setup
-+5.5 ps at SS, hold +10.0 ps at FF and 91.3 ps of cluster skew on estimates, and its detailed
-route ends with no violation after seven passes in 81.3 minutes (run "top, rail synchroniser
-with the sequencer" of runs/runs.rst). On its extracted wires setup holds (+0.8 ps at SS) and
-hold misses by 29.5 ps at FF on 24 endpoints. The top has no final database of this flow: its ECO
-stage on the routed database stops because the router, reading the routed wires back in a new
-session, counts about 334,000 violations (runs/top_close.rst). The top's last sign-off run
-(commit 905eed4, a route stopped after three passes) failed structure, equiv, rtl, electrical,
-slack, clocks, lvs, ir and drc (runs/top_signoff.rst); each miss stands in signoff/pending with
-the figure of that run, since no later run of the top has been judged by the sign-off command.
+runs/top_close.rst). The top's flow of 84c3d02 routes with no violation after seven passes
+(81.3 minutes); its ECO, which now routes the design again from its guides after the repairs
+(0 violations after eight passes, 74.7 minutes), and threshold swaps gave the top's first final
+database of a clean route at 378e55a: setup +11.1 ps at SS and hold +2.2 ps at FF on the flow's
+extracted wires (runs/top_eco.rst). A sign-off run on it, stopped after 26 of its checks to free
+memory, passed functional setup and hold at every corner, the equivalence checks, the LVS shorts
+and the port registers' clocks, and failed on shift hold into the configuration registers (-189.8
+ps, registers that the flow's shift repair could not see), DRC from router patches that the ECO
+dropped, 8 slew pins, 4 clock-slew pins, VDD drop in the clamp strip (3.20%) and a well count of
+the sign-off command that misses the slices' taps. The flow now repairs those shift paths and
+keeps the patches (66a66ed, 36043bd); that has not yet been routed and judged. Each miss stands in
+signoff/pending with its figure and cause.
 
 ## Targets
 
@@ -47,16 +49,16 @@ the figure of that run, since no later run of the top has been judged by the sig
 | top outline | about 690 x 290 um planned | 811.78 x 296.73 um | "top, first placement", 1a72bb0 |
 | slice placed WNS at SS | -62 ps or better | -0.3 ps placed, +0.7 ps after the clock tree | slice detailed placement and clock tree, 16667bf |
 | top placed WNS at SS | -62 ps or better | -3.3 ps, TNS -3.3 ps; +1.5 ps at global route, hold +10.0 ps at FF | "top, second global route", 33169a4 and 299d46f |
-| top routed setup at SS, hold at FF | 0 ps | +0.8 ps and -29.5 ps (24 endpoints), flow figures on the extracted wires before the ECO | run "top, rail synchroniser with the sequencer", 84c3d02 route stage |
+| top routed setup at SS, hold at FF | 0 ps | functional modes pass at every corner in the sign-off's slack check; shift hold -189.8 ps at SS on 195 endpoints (open); flow figures +11.1 ps and +2.2 ps | sign-off run on the final database of 378e55a, stopped after 26 checks, runs/top_eco.rst |
 | slice routed setup at SS, hold at FF | 0 ps | +10.1 ps and +8.3 ps at sign-off | slice sign-off, 5th whole run, a015957 |
-| SLVT share | at most 35% a level | slice 17.4% (a015957, again at 84c3d02), top 21.0% routed before the ECO (84c3d02) | scripts/slvt_share.tcl, runs/top_close.rst |
+| SLVT share | at most 35% a level | slice 17.4% (a015957, again at 84c3d02), top 21.0% (16,187 of 76,967 cells) on the final database of 378e55a | scripts/slvt_share.tcl, runs/top_eco.rst |
 | slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.133% (0.93 mV) on VDD, 0.159% on VSS | slice sign-off, 5th whole run, a015957 |
 | slice power at the peak workload | estimate only | 60.2 mW at TT, with the macros at their Liberty's 4.45 mW | slice sign-off, 5th whole run, a015957 |
 | ctl_clk insertion and skew in the slice | 290 ps planned | 202.2 to 236.1 ps at SS, skew 33.8 ps | slice route stage report, a015957 |
 | ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 449.1 to 556.4 ps, skew 107.3 ps at SS (open); 303.6 to 394.0 ps, skew 90.4 ps at FF; 63,573 registers | scripts/clock_insertion.tcl on the top's first whole sign-off run, runs/own_checks.rst |
-| DFI and fabric port registers from the mean arrival | within 30 ps | slice 14.8 ps; top up to +46.0 ps at SS, routed (open) | slice final stage; "top, first detailed route" |
+| DFI and fabric port registers from the mean arrival | within 30 ps | slice 14.8 ps; top -35.9 ps at SS and -39.2 ps at FF (open); the sign-off's `clocks` check, whose ASAP7 bound is 5% of the period, passes them | slice final stage; top final stage and sign-off run, 378e55a |
 | flat timing, both levels, func | 0 ps | setup -80.2 ps at SS, hold -19.6 ps at FF (open) | scripts/cluster_timing.py, runs/own_checks.rst |
-| top static IR drop | 2.0% at the peak | VDD within 2%, VDD_SW 2.99%, VSS 3.20% (open) | top's first whole sign-off run, 905eed4, runs/top_signoff.rst |
+| top static IR drop | 2.0% at the peak | VDD 3.20% in the clamp strip, VDD_SW 2.02%, VSS 2.17% (open), slices at 40.9 mW | sign-off run on the final database of 378e55a, runs/top_eco.rst |
 | slice coverage | 90% lines and branches | 100% and 100% | slice bench of runs/slice_mutants.rst, RTL of 00ac472 |
 | slice mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20, four survivors that change no output the specification allows | slice bench with the check of runs/slice_mutants.rst, RTL of 00ac472 |
 | top coverage | 90% lines and branches | 98.96% and 97.95% | top bench, 44c151d |
@@ -87,35 +89,42 @@ write, so no output changes.
 
 ## Open items
 
-- The top's ECO on the routed database. The stage compared nets by pins alone, so resized cells
-  kept their old wires, and the first ECO ended on signal 11 with 753 nets broken; it now compares
-  masters too, and only the changed nets keep guides. Its incremental route still counts about
-  334,000 violations on the wires read back. A fresh `drt::check_drc` finds 119 markers in one
-  60 x 60 um window of a database that the router ended clean, 114 of them notches within one net
-  (runs/top_close.rst). Until that is traced or the repair runs in the route's own session, the
-  top has no final database, hand-off views or sign-off run of its current flow.
-- The top's routed hold misses at FF (-29.5 ps) sit in the sequencer's status registers, whose
-  clock arrives about 74 ps after the top's mean on the extracted wires though not on estimates.
-- The top's clocks: on estimates at global route the cluster's skew is 91.3 ps and its latest
-  arrival 600.9 ps at SS, and the port registers stand up to +40.7 ps from the mean, after the
-  `pwr_rail_good` synchroniser was moved to the sequencer (runs/top_close.rst). On the extracted
-  routed wires the skew is 139.6 ps at SS and the port registers reach -62.6 ps, so the targets of
-  100 ps, 595 ps and 30 ps stay open. Four earlier tries on the port registers failed
-  (runs/top_route.rst, runs/top_next_build.rst); the leaf balancing of the fourth is taken out.
-- The top's flow now places each slice's chain ends on the south edge beside the slice, the
-  self-refresh hold registers in the clamp strip, and pads the fabric ports' cells; these were
-  judged at the global route only (run "top, chain pins in the channels" of runs/runs.rst).
-- The top's static IR drop (VDD_SW 2.99%, VSS 3.20% at 905eed4) has not been run again with the
-  slices at 40.9 mW. The IR sum of both levels at 1.25 times the peak (`make scripts-ir`) fails
-  until the top's report exists.
+- The top's flow from 66a66ed on has not been routed. Its shift-mode hold repairs now hold each
+  clock gate's SE at 0, so that the registers behind the 50 gates are timed as the sign-off times
+  them (at the clock tree stage of 84c3d02: 1,106 endpoints repaired with 1,216 buffers, against
+  267 and 275 before). Its ECO renames the clock buffers that share a net's name before it
+  extracts (the ECO of 898b747 lost 87 clock nets' wires to STA-1652 and repaired 209 hold
+  endpoints that were not there: with the wires, 1), and writes its routed database before
+  extraction, which dropped all 151,721 of the router's patches at 898b747 (runs/top_eco.rst).
+- The top's sign-off on the final database of 378e55a is incomplete: `routing`, `antenna`,
+  `frozen`, `rebuilt`, `levels`, `goals`, `faults` and `record` had not ended when the run was
+  stopped, and no run has given a verdict.
+- The top's clocks: on the final database of 378e55a the cluster's registers span 409.1 to
+  530.6 ps at SS (skew 121.5 ps, latest arrival 557.1 ps) and the port registers stand -35.9 ps
+  from the mean, so the skew target of 100 ps and the plan's 30 ps stay open; the latest arrival
+  is within 595 ps. Four clock pins in the band between the spine and the slices have 83.3 ps of
+  slew at TT against 60 ps. Five tries on the port registers are recorded (runs/top_route.rst,
+  runs/top_next_build.rst, runs/top_close.rst).
+- The top's static IR drop on VDD (3.20% in the clamp strip) binds: VDD reaches the strip only
+  through one M9 strap in each channel and one M8 pair along the strip. The IR sum of both levels
+  at 1.25 times the peak (`make scripts-ir`) fails until a whole top run writes its report.
+- Eight pins over the slew limit at SS, one of them (518.6 ps) behind a buffer that the ECO's slew
+  repair put 178 um from its load.
+- The sign-off command's well count at the cluster misses the taps inside the slices' layout and
+  reports all 2,624 of their n-wells untapped; `make scripts-wells` reads the merged GDS instead and
+  finds every n-well overlapping a tap cell. The item stays open as a fault of the command.
+- 16 M2 wires of the top's database are missing from its GDS where the GDS writer joined paths
+  with short end segments; not traced.
 - `make signoff` from a clean checkout has not been timed whole. Its stages on this machine: the
   slice to GDS and views in about 75 minutes on eight threads and its sign-off run in 13 with
   `-j 4`; the top placed on the slice's clock-tree views beside the slice's route, then its clock
-  tree (7 minutes) and global route (40 minutes on eight threads) and its detailed route (81
-  minutes on twelve). The top's last sign-off run took over two hours with `-j 12`.
-- The power cycle starts the slices' registers unknown. It passes on the synthesized netlists
-  and on the top's routed netlist of 84c3d02 with the slice's final netlist (840 cycles), but has
-  not run on the top's final netlist, which does not exist yet.
+  tree (7 minutes), global route (40 minutes on eight threads), detailed route (81 minutes on
+  twelve), ECO (86 minutes, its second whole route included), swaps, final stage, GDS and views
+  (about 8 minutes). The top's sign-off run had reached 26 checks after 102 minutes with `-j 12`.
+- The power cycle starts the slices' registers unknown and passes on both levels' final
+  netlists (the top's of 378e55a); the cluster's scan flush passes on them too (35 chains, longest
+  8,533 registers). These were run by hand on the final database of 378e55a, not by a whole
+  `make signoff`.
 - Both levels are larger than estimated (45,017 and 53,809 cells against 30,000 and 20,000),
   within the locked bars; runs/first_synthesis.rst says why.
 
@@ -133,13 +142,15 @@ The test command, which CI runs, is:
     make ci
 
 It runs the reference model's tests, the slice clock check (`make scripts-slice-clock`),
-`signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement with the floorplan check, the early
-sign-off checks of the slice on its placed database, and the top's synthesis with its early
-checks. CI builds no slice views, so the top's early checks there do not judge paths into the
-slices. In a fresh clone with HOME unset at commit 9db001f its steps took 1,177 s in all, most
-of it in the top's mutants (475 s) and the slice's placement (318 s); every step passed but the
-model tests, for which that machine lacked pytest until it was installed (12 passed then), as
-.ci/run installs it. Other targets:
+`signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through
+global placement with the floorplan check, the early sign-off checks of the slice on its placed
+database, and the top's synthesis with its early checks. CI builds no slice views, so the top's
+early checks there do not judge paths into the slices. scripts/ci.sh runs the steps as five chains
+side by side, with their threads pinned. In a fresh clone with HOME unset at commit 898b747 all
+nine steps passed in 879 s, against 1,177 s one after another at 9db001f; the top's function run
+(mutants included) was the longest chain, so it has taken seven cores since, which has not yet been
+timed. .ci/run installs pytest for the model tests.
+Other targets:
 
 | target | does |
 |---|---|

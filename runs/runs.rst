@@ -248,6 +248,16 @@ cells and macros over the core.
      - 0
      - not run
      - not read
+   * - top, ECO with a second whole route
+     - ``kunzite_wb``
+     - routed database of 84c3d02, ECO of 898b747, swaps of 378e55a
+     - final database; sign-off run stopped after 26 checks
+     - +11.1
+     - 0.0
+     - +2.2 at FF (func); -189.8 in shift at sign-off
+     - 0
+     - 0 router; sign-off DRC failed (patches dropped)
+     - 76,967, 21.0% SLVT
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL, except the slice's at 00ac472 and later, whose timers and entry index changed for
@@ -286,5 +296,8 @@ Records
   placement, and the top's clock tree and global route with the fixes.
 * *Top closure on the rebuilt flow*: the slice rebuilt to SIGNOFF PASS once more, the cause of
   the top's ECO crash, the late clock leaf that set the cluster's skew, and the top's global route.
+* *ECO and final database of the top*: the ECO that routes the design again from its guides,
+  the threshold swaps, the top's first final database of a clean route, and its sign-off run
+  stopped after 26 checks, with the causes of its shift hold, DRC and VDD drop misses.
 * *The project's own checks*: reset, power cycle, scan flush at both levels, SLVT share, flat
   timing, and each check failing on its bad input.

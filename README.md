@@ -164,7 +164,7 @@ Other targets:
 | `make signoff-slice`, `make signoff-top` | one level's whole sign-off run, kept in build/signoff_logs with its verdict |
 | `make flow-faults` | shows each flow check stopping on a bad input |
 | `make model`, `make model-faults` | the Murphi models, and their seeded faults |
-| `make scripts` | the project's own checks: four-state reset, SLVT share, scan flush, flat timing, power cycle on both levels' netlists, IR sum of both levels |
+| `make scripts` | the project's own checks: four-state reset, SLVT share, scan flush, flat timing, power cycle on both levels' netlists, IR sum of both levels, well taps in the merged GDS |
 | `make handoff` | each level's release views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, UPF) from its final database, each read back |
 
 `build/` holds every result; it may be a link to a cache folder. A stage is rebuilt when the

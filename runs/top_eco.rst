@@ -201,3 +201,42 @@ um under slice 4), and then steps to 22.4 mV inside the strip. VDD reaches the s
 the M9 strap in each channel and the one M8 pair along the strip; over the slices M8 and M9 carry
 only VDD_SW and VSS, so the bumps above the slices feed no VDD. A VDD strap in the slices' M9
 pattern, and a second M8 pair in the strip, would each shorten that path; neither has been built.
+
+Own checks and hand-off on the final database
+---------------------------------------------
+
+Run by hand on the final database of 378e55a with the slice's final database of 84c3d02:
+
+.. code-block:: text
+
+   power cycle: PASS, 840 cycles, 59 writes and 28 reads checked, slice registers unknown at
+   power-up, slice outputs unknown for 203 cycles with every functional output known, queues
+   empty at isolation, every DRAM held in self-refresh until its slice started, all four ports
+   taking commands from cycle 555
+   power cycle: FAIL, dfi0_wrdata_en is unknown past the clamps while slice 0 is unpowered (50 errors)   (bad input)
+   power cycle: FAIL, slice 0 holds 4 queued writes when isolation is applied (8 errors)                (bad input)
+   scan flush: PASS, 35 chains, longest 8533 registers, 96 bits each                                     (cluster)
+   slvt share: PASS, kunzite_wb final.odb, 16187 of 76967 cells SLVT, 21.0% against at most 35%
+   well taps: PASS, build/top/final.gds, every n-well of wb_slice, kunzite_wb overlaps a tap cell
+   well taps: FAIL, wb_slice: 168 n-wells without a tap                                                  (bad input)
+
+The power cycle and the cluster's scan flush thus pass on both levels' final netlists, and
+``make scripts-fault-power`` still fails on both of its bad inputs. The well-tap check reads 328
+n-wells and 2,031 tap cells in the slice cell and 5,805 n-wells and 36,058 tap cells in the whole
+cluster.
+
+``make handoff-top`` wrote every view of ``kunzite_wb`` from this final database and read each
+back:
+
+.. code-block:: text
+
+   kunzite_wb.v: PASS, 4880 ports, 76975 instances
+   kunzite_wb.spef: PASS, every driver with a load is annotated, 1028 drivers without a load
+   kunzite_wb.lef: PASS, 811.782 x 296.730 um, 4880 signal pins, supply pins VDD VDD_SW VSS
+   kunzite_wb_SS.lib: PASS, 6394 timing arc sets over every port
+   kunzite_wb_TT.lib: PASS, 6394 timing arc sets over every port
+   kunzite_wb_FF.lib: PASS, 6394 timing arc sets over every port
+   openroad read-back: PASS
+   kunzite_wb.gds: PASS, kunzite_wb 811.782 x 296.730 um, 285 cells
+
+These views are of a database that the sign-off has not passed; they are not a release.

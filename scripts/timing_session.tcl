@@ -43,4 +43,11 @@ if {[info exists ::env(TIMING_VARS)]} {
 foreach sdc $::env(TIMING_SDC) {
     read_sdc $sdc
 }
+# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, which then leaves the registers
+# behind the clock gates untimed in shift, where the scan enable holds SE at 1; the sign-off times
+# them. SE is held at 0 instead, in every mode (the functional modes already hold it there), so that
+# the clock passes as it does at the sign-off. Without this the flat shift hold at SS read +16.2 ps
+# on the final database of 378e55a, where the sign-off read -189.8 ps into the configuration
+# registers behind their gate.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
 set_propagated_clock [all_clocks]

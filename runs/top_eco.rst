@@ -240,3 +240,30 @@ back:
    kunzite_wb.gds: PASS, kunzite_wb 811.782 x 296.730 um, 285 cells
 
 These views are of a database that the sign-off has not passed; they are not a release.
+
+Flat timing and the cluster's clock
+-----------------------------------
+
+``make scripts-timing`` ran on one thread on the sign-off's netlists and parasitics of this final
+database and of the slice. It was stopped before the insertion check at FF, since the ECO's next
+route needed its memory:
+
+.. code-block:: text
+
+   flat timing: FAIL, func SS, setup -43.6 ps, hold 16.2 ps, 8 slices
+   flat timing: PASS, func FF, setup 271.3 ps, hold 2.2 ps, 8 slices
+   flat timing: PASS, shift SS, setup 6877.9 ps, hold 16.2 ps, 8 slices
+   flat timing: FAIL, shift FF, setup 7335.3 ps, hold -6.6 ps, 8 slices
+   flat timing: PASS, slices_off SS, setup 14.5 ps, hold 16.2 ps, 8 slices
+   flat timing: PASS, slices_off FF, setup 333.4 ps, hold 2.2 ps, 8 slices
+   clock insertion: FAIL, SS, 63565 registers, insertion 437.6 to 567.3 ps (at most 595), skew 129.7 ps (at most 100)
+
+The functional setup miss runs from the configuration registers (``u_config_ctl/working_q``)
+through six BUFx16f repeaters across the spine and the slice's own input hold buffers into slice
+7's ``u_ingress/cfg`` registers (-43.6 ps; -31.0 and -29.8 ps on the next two). The sign-off, which
+times the slices by their Liberty views, passes the same path. The shift hold miss at FF is AHB
+read data at ``ahb_hrdata[0]``.
+
+The flat shift mode read +16.2 ps of hold at SS where the sign-off read -189.8 ps: the check held
+the clock gates' SE at 1 as the flow did, so it too left the configuration registers untimed. From
+99dd37c it holds SE at 0 in every mode; it has not been run since.

@@ -55,9 +55,9 @@ signoff/pending with its figure and cause.
 | slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.133% (0.93 mV) on VDD, 0.159% on VSS | slice sign-off, 5th whole run, a015957 |
 | slice power at the peak workload | estimate only | 60.2 mW at TT, with the macros at their Liberty's 4.45 mW | slice sign-off, 5th whole run, a015957 |
 | ctl_clk insertion and skew in the slice | 290 ps planned | 202.2 to 236.1 ps at SS, skew 33.8 ps | slice route stage report, a015957 |
-| ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 449.1 to 556.4 ps, skew 107.3 ps at SS (open); 303.6 to 394.0 ps, skew 90.4 ps at FF; 63,573 registers | scripts/clock_insertion.tcl on the top's first whole sign-off run, runs/own_checks.rst |
+| ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 437.6 to 567.3 ps, skew 129.7 ps at SS (open), 63,565 registers; FF not run | scripts/clock_insertion.tcl on the sign-off's netlists and parasitics of the final database of 378e55a, runs/top_eco.rst |
 | DFI and fabric port registers from the mean arrival | within 30 ps | slice 14.8 ps; top -35.9 ps at SS and -39.2 ps at FF (open); the sign-off's `clocks` check, whose ASAP7 bound is 5% of the period, passes them | slice final stage; top final stage and sign-off run, 378e55a |
-| flat timing, both levels, func | 0 ps | setup -80.2 ps at SS, hold -19.6 ps at FF (open) | scripts/cluster_timing.py, runs/own_checks.rst |
+| flat timing, both levels, func | 0 ps | setup -43.6 ps at SS (configuration bus into slice 7), hold +2.2 ps at FF (open); shift hold -6.6 ps at FF, judged before the clock gates' SE was held at 0 | scripts/cluster_timing.py on the final database of 378e55a, runs/top_eco.rst |
 | top static IR drop | 2.0% at the peak | VDD 3.20% in the clamp strip, VDD_SW 2.02%, VSS 2.17% (open), slices at 40.9 mW | sign-off run on the final database of 378e55a, runs/top_eco.rst |
 | slice coverage | 90% lines and branches | 100% and 100% | slice bench of runs/slice_mutants.rst, RTL of 00ac472 |
 | slice mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20, four survivors that change no output the specification allows | slice bench with the check of runs/slice_mutants.rst, RTL of 00ac472 |

@@ -267,3 +267,31 @@ read data at ``ahb_hrdata[0]``.
 The flat shift mode read +16.2 ps of hold at SS where the sign-off read -189.8 ps: the check held
 the clock gates' SE at 1 as the flow did, so it too left the configuration registers untimed. From
 99dd37c it holds SE at 0 in every mode; it has not been run since.
+
+ECO of 36043bd on the same routed database
+------------------------------------------
+
+The ECO stage with the three fixes (clock buffers renamed before extraction, the clock gates' SE
+held at 0 in the shift round, the routed database written before extraction) ran on the same
+routed database of 84c3d02, in a scratch build folder and by its stage command, since the changed
+shift-hold stage would otherwise have rebuilt the top from its clock tree. Then the swap and final
+stages of the same commit ran on its result.
+
+* Shift round: 427 endpoints under hold, the worst -194.5 ps into the configuration registers;
+  357 hold buffers brought it to +5.0 ps on the routed wires; 1,061 nets to route (3.6 minutes,
+  5.9 GB).
+* Functional round, on parasitics in which no clock net lost its wires: setup +0.8 ps at SS and
+  hold -0.4 ps at FF before repair. 40 slew and 3 fanout misses (6 cells resized, 47 buffers in 43
+  nets), 13 setup endpoints (5 cells resized, 4 of them by threshold) and one hold endpoint (one
+  buffer): 107 nets changed, where the ECO of 898b747, whose timing lacked 87 clock nets' wires,
+  repaired 209 hold endpoints.
+* Whole route of 80,069 nets on twelve threads: 35,501 / 6,000 / 3,538 / 115 / 1 / 1 / 0
+  violations in 24.9 / 27.9 / 13.1 / 7.4 / 1.7 / 0.0 / 0.3 minutes, 75.5 minutes in all, 35.9 GB
+  at its peak; the stage took 84.4 minutes and 36.7 GB.
+* The routed database holds 153,017 of the router's rect patches (none at 898b747, 151,721 in the
+  first route's).
+* Routed timing, scan enable free: setup -6.2 ps at SS, hold +2.6 ps at FF. The swap stage read
+  the same -6.2 ps with the sign-off's case analysis, swapped 8 cells (3 of them slew drivers) and
+  read +11.4 ps. The same ``wire15137/A`` stays over the slew limit (506.1 ps): the functional
+  round's slew repair places its BUFx2 in the spine again, so the fault is in that repair's choice,
+  not in the route.

@@ -295,3 +295,19 @@ stages of the same commit ran on its result.
   read +11.4 ps. The same ``wire15137/A`` stays over the slew limit (506.1 ps): the functional
   round's slew repair places its BUFx2 in the spine again, so the fault is in that repair's choice,
   not in the route.
+
+Its final database (final stage in the scratch folder): setup +11.4 ps at SS, hold +16.5 ps at SS
+and +2.6 ps at FF, cluster registers 409.2 to 530.9 ps at SS (skew 121.7 ps, latest 557.5 ps), port
+registers -35.7 ps at SS and -39.0 ps at FF. ``signoff run --only slack,drc -j 12`` on it, with a
+copy of the configuration outside the repository that names the scratch folder's database and GDS:
+
+.. code-block:: text
+
+   OPEN  slack        49 of 51 items passed, 573 s
+           hold/shift/FF: -14.9 ps, u_ahb_regs/timing0_q[14] to u_config_ctl/captured_config[14]/D,
+                          3 of 39065 endpoints
+           output_hold/shift/FF: -8.1 ps to ahb_hrdata[18], 7 of 3294 ports
+
+Every functional and slices-off item passes, and the 195 shift hold misses into the configuration
+registers are down to 3 at FF. The shift round repairs on the first route's wires, and the whole
+second route then moves the last picoseconds.

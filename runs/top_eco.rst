@@ -311,3 +311,14 @@ copy of the configuration outside the repository that names the scratch folder's
 Every functional and slices-off item passes, and the 195 shift hold misses into the configuration
 registers are down to 3 at FF. The shift round repairs on the first route's wires, and the whole
 second route then moves the last picoseconds.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed, 2431 s, on 492 of 2460 windows
+           rule/M4.W.3: 2502 of 'M4 vertical width may not be an even integer multiple of its
+                        minimum width' from (414.70, 94.37) um
+           (its pending row for gds/wires asks to be removed: no wire is missing from this GDS)
+
+With the router's patches kept, the V1.M2.EN.2, M2 and M3 corner spacing, V1.S.3, M4.S.2 and M2.S.2
+markers and the 16 missing M2 wires are gone. The M4.W.3 markers over slice 4 remain (2,443 at
+378e55a, 2,850 over slice 3 at 905eed4); they have not been traced.

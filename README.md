@@ -33,7 +33,8 @@ the sign-off command that misses the slices' taps. The flow now repairs those sh
 keeps the patches (66a66ed, 36043bd). The ECO of 36043bd, run on the same routed database, routed
 clean again with the router's patches kept, and the sign-off's slack check on its final database
 (setup +11.4 ps at SS in the flow) passed 49 of 51 items: what is left is shift hold at FF, 14.9 ps
-on 3 endpoints, and AHB output hold in shift, 8.1 ps on 7 ports (runs/top_eco.rst). The top's
+on 3 endpoints, and AHB output hold in shift, 8.1 ps on 7 ports; its DRC check left only 2,502 M4.W.3 width
+markers over slice 4 (runs/top_eco.rst). The top's
 clock tree and route have not yet been rebuilt with the shift repair of 66a66ed. Each miss stands
 in signoff/pending with its figure and cause.
 

@@ -118,8 +118,9 @@ write, so no output changes.
 - The sign-off command's well count at the cluster misses the taps inside the slices' layout and
   reports all 2,624 of their n-wells untapped; `make scripts-wells` reads the merged GDS instead and
   finds every n-well overlapping a tap cell. The item stays open as a fault of the command.
-- 16 M2 wires of the top's database are missing from its GDS where the GDS writer joined paths
-  with short end segments; not traced.
+- 16 M2 wires of the database of 378e55a were missing from its GDS where the GDS writer joined
+  paths with short end segments; with the router's patches kept (36043bd) none is missing. 2,502
+  M4.W.3 width markers over slice 4 remain in the sign-off's DRC and have not been traced.
 - `make signoff` from a clean checkout has not been timed whole. Its stages on this machine: the
   slice to GDS and views in about 75 minutes on eight threads and its sign-off run in 13 with
   `-j 4`; the top placed on the slice's clock-tree views beside the slice's route, then its clock

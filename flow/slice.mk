@@ -106,14 +106,20 @@ slice-final: $(SLICE_BUILD)/final.odb
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/9_eco.odb $(SLICE_STAGE_COMMON) $(call stamp,flow/slice/final.tcl)
 	$(call slice_stage,final)
 
+# The register files have no layout in the kit. Their cell is drawn as the LEF's pin shapes, so that the
+# grid's via pads on their power pins land on metal, as they will on the real macro.
+$(SLICE_BUILD)/fakeregfile_64x64.gds: $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(call stamp,flow/common/pin_gds.py)
+	klayout -zz -rd lef=$< -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd out=$@ -r flow/common/pin_gds.py
+
 # The layer map's LEF paths count from the DEF's folder, so the technology file is written beside it.
-SLICE_GDS_CELLS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
+SLICE_GDS_CELLS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds) \
+	$(SLICE_BUILD)/fakeregfile_64x64.gds
 slice-gds: $(SLICE_BUILD)/final.gds
-$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/fakeregfile_64x64.gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(SLICE_BUILD)/klayout.lyt \
 		--lef-files $(SLICE_LEFS) --reference-dir $(SLICE_BUILD)
-	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f "gds: %e s, %M kB" -a -o $(SLICE_BUILD)/logs/runtime.txt \
+	/usr/bin/time -f "gds: %e s, %M kB" -a -o $(SLICE_BUILD)/logs/runtime.txt \
 		klayout -zz -rd design_name=wb_slice -rd in_def=$(SLICE_BUILD)/final.def \
 		-rd in_files="$(SLICE_GDS_CELLS)" -rd seal_file= -rd out_file=$@ \
 		-rd tech_file=$(SLICE_BUILD)/klayout.lyt -rd layer_map= \

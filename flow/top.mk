@@ -114,7 +114,7 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_swap.odb $(TOP_STAGE_COMMON) $(call stamp
 	$(call top_stage,final)
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 
-# The slice goes in as its own routed GDS. Its register files have no layout, as in the slice's GDS.
+# The slice goes in as its own routed GDS, with its register files drawn as their pins.
 SLICE_GDS ?= build/slice/final.gds
 TOP_GDS_FILES = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds) \
 	$(SLICE_GDS)
@@ -123,7 +123,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_GDS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP_BUILD)/klayout.lyt \
 		--lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
-	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f "gds: %e s, %M kB" -a -o $(TOP_BUILD)/logs/runtime.txt \
+	/usr/bin/time -f "gds: %e s, %M kB" -a -o $(TOP_BUILD)/logs/runtime.txt \
 		klayout -zz -rd design_name=kunzite_wb -rd in_def=$(TOP_BUILD)/final.def \
 		-rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd out_file=$@ \
 		-rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \

@@ -94,6 +94,125 @@ proc eco_round {name repairs} {
     return $changed
 }
 
+# LONG REPAIR LEGS
+# Timing here reads the routed SPEF with no parasitics estimate, so a net that repair_design creates has
+# no wire load, and a BUFx2 looks strong enough for any length (the ECO of 36043bd left one 178 um from
+# its load at 518 ps). A new buffer whose output reaches further than the limit takes the given cell
+# and a second one halfway to its loads, moved into the nearer channel if that point lies over a slice.
+proc slice_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "wb_slice"} { lappend boxes [$inst getBBox] }
+    }
+    return $boxes
+}
+
+proc into_channel {x y} {
+    set half_channel [ord::microns_to_dbu 5.0]
+    foreach box [slice_boxes] {
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        if {$x - [$box xMin] < [$box xMax] - $x} {
+            return [list [expr {[$box xMin] - $half_channel}] $y]
+        }
+        return [list [expr {[$box xMax] + $half_channel}] $y]
+    }
+    return [list $x $y]
+}
+
+proc timer_pins {iterms} {
+    lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+}
+
+proc stretch_repeaters {before limit cell} {
+    set stretched 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$inst findITerm A] eq "NULL" || [$output getNet] eq "NULL"} continue
+        lassign [$output getAvgXY] found x0 y0
+        set loads {}
+        set far 0
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {$iterm eq $output} continue
+            lassign [$iterm getAvgXY] found x y
+            set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend loads $iterm
+        }
+        if {[llength $loads] == 0 || [ord::dbu_to_microns $far] <= $limit} continue
+        replace_cell [get_cells [$inst getName]] $cell
+        set count [llength $loads]
+        lassign [into_channel [expr {($x0 + $sum_x / $count) / 2}] [expr {($y0 + $sum_y / $count) / 2}]] x y
+        insert_buffer -buffer_cell $cell -load_pins [timer_pins $loads] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name repeater -net_name repeater
+        puts [format "eco repeaters: %s to %s, %.1f um to its farthest load, a second one at (%.1f, %.1f)" \
+            [$inst getName] $cell [ord::dbu_to_microns $far] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr stretched
+    }
+    puts "eco repeaters: $stretched repair buffers with long outputs"
+}
+
+# CLOCK LEAVES
+# The clock tree stage works to the Liberty's 320 ps, and a few leaves that reach registers scattered
+# in the band beside the slices gave them up to 83 ps at TT against the specification's 60 ps. Their
+# wire dominates, so a larger leaf buffer takes off only 4 ps. Register clock pins over the bound at
+# the slow corner get a clock buffer beside them, one for each group within 20 um.
+proc corner_slew {pin corner} {
+    sta::redirect_string_begin
+    catch { report_slews -corner $corner $pin }
+    set text [sta::redirect_string_end]
+    set worst 0.0
+    foreach {match value} [regexp -all -inline {[-0-9.]+:([-0-9.]+)} $text] { set worst [expr {max($worst, $value)}] }
+    return $worst
+}
+
+proc clock_pins_over {bound corner} {
+    set over {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {[corner_slew $pin $corner] > $bound} { dict lappend over [$net getName] $iterm }
+        }
+    }
+    return $over
+}
+
+proc split_clock_leaves {over cell} {
+    set added 0
+    set reach [ord::microns_to_dbu 20.0]
+    dict for {net_name iterms} $over {
+        set groups {}
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            set placed 0
+            for {set i 0} {$i < [llength $groups]} {incr i} {
+                lassign [lindex $groups $i] group_x group_y members
+                if {abs($x - $group_x) + abs($y - $group_y) > $reach} continue
+                lappend members $iterm
+                lset groups $i [list $group_x $group_y $members]
+                set placed 1
+                break
+            }
+            if {!$placed} { lappend groups [list $x $y [list $iterm]] }
+        }
+        foreach group $groups {
+            lassign $group x y members
+            insert_buffer -buffer_cell $cell -load_pins [timer_pins $members] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clock_split -net_name clock_split
+            incr added
+        }
+        puts "eco clock: $net_name, [llength $iterms] register pins over the bound, [llength $groups] buffers"
+    }
+    puts "eco clock: $added clock buffers added"
+}
+
 # REPAIR
 # Shift hold is repaired first, in a session of its own, since the two modes' port delays crashed the
 # timer when read into one session. It extracts the routed wires once, and leaves its changed nets
@@ -108,8 +227,13 @@ if {$mode eq "func"} {
     unset_case_analysis [get_ports test_mode]
     set_max_fanout 24 [current_design]
     set_max_transition 320 [current_design]
+    # Two nets that repair_design left at exactly 320 ps read 323 to 331 ps once routed again, so
+    # it works to 288 ps here.
     set repairs {
-        repair_design -slew_margin 5
+        set before_repair [instance_names]
+        repair_design -slew_margin 10
+        stretch_repeaters $before_repair 100.0 BUFx12f_ASAP7_75t_SL
+        split_clock_leaves [clock_pins_over 60.0 SS] BUFx12f_ASAP7_75t_SL
         repair_timing -setup -skip_pin_swap -setup_margin 5
         repair_hold 5
     }

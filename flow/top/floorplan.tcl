@@ -160,5 +160,14 @@ add_region crossbar [list $crossbar_x0 $crossbar_y0 $crossbar_x1 $crossbar_y1] [
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 1.0 -halo_width_y 0.0
 
+# STRIP TOP ROW
+# The strip's top row has its VDD rail on the slices' south edge, where the grid is cut, so under a
+# slice its cells drew VDD along the rail from the channels (18.9 mV at (442.3, 8.64) um, against 8.2 mV
+# one rail lower). That row takes no cells under the slices. Its taps stay, for the fill.
+foreach entry $slices {
+    set box [[lindex $entry 1] getBBox]
+    odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu $row_height]}] [$box xMax] [$box yMin]
+}
+
 report_design_area
 write_db $build/2_floorplan.odb

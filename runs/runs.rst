@@ -258,6 +258,16 @@ cells and macros over the core.
      - 0
      - 0 router; sign-off DRC failed (patches dropped)
      - 76,967, 21.0% SLVT
+   * - slice, register files drawn as their pins
+     - ``wb_slice``
+     - final database of 84c3d02, GDS of db621f5
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - +10.1
+     - 0.0
+     - +8.3
+     - 0
+     - 0
+     - unchanged
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL, except the slice's at 00ac472 and later, whose timers and entry index changed for
@@ -299,5 +309,8 @@ Records
 * *ECO and final database of the top*: the ECO that routes the design again from its guides,
   the threshold swaps, the top's first final database of a clean route, and its sign-off run
   stopped after 26 checks, with the causes of its shift hold, DRC and VDD drop misses.
+* *Power grid, register-file GDS and ECO slew repair*: where the top's static drop lay, why
+  the cluster's DRC found M4.W.3 in every slice, the ECO's blind spot for new nets, and the
+  partial runs that judged the fixes before the next build.
 * *The project's own checks*: reset, power cycle, scan flush at both levels, SLVT share, flat
   timing, and each check failing on its bad input.

@@ -1,0 +1,115 @@
+Power grid, register-file GDS and ECO slew repair
+=================================================
+
+The sign-off run on the final database of 378e55a and the partial runs on the ECO of 36043bd
+(*ECO and final database of the top*) left three classes that no flow change had touched: static
+drop on every net, M4.W.3 in the DRC, and slew on data and clock pins. This record gives the cause
+of each, the fix, and what was run to judge it before the top was built again from its floorplan.
+
+Static drop
+-----------
+
+On the final database of 378e55a the sign-off read VDD 3.20%, VDD_SW 2.02% and VSS 2.17%, against
+2.0%. The cell voltages in its VDD report split the drop into three parts:
+
+* the spine, about 3 mV at the top of each channel;
+* the channels, 8.7 mV more down the one VDD strap on M9 (1.6 um) and the M7 straps beside it;
+* the strip, up to 10 mV more half-way between two channels (22.4 mV at (442.3, 8.6) um).
+
+VDD_SW and VSS were worst at mid-height in the end slices, fed through the slices' M8 and M9 straps
+at 1.6 um on a 7.2 um pitch.
+
+Commit 4bfaf8c widens the slices' M8 and M9 straps to 2.0 um, the deck's maximum, on the same
+pitch. pdngen keeps only one strap set a layer in a grid (a second add_pdn_stripe on M8 or M9 drew
+nothing, with no message), so the extra VDD is drawn by the pdn stage itself: the strip's VDD strap
+on M8 grows to 2.0 um, a second one of 1.96 um lies above the VSS strap and joins the strip's 73
+VDD stubs on M9, and each channel and end margin takes a further 2.0 um VDD strap on M9, joined to
+the channel's M8 stubs. A spacing scan of every M8 and M9 shape on 3_pdn.odb found no pair of
+different nets nearer than 1 um.
+
+To judge the grid without a new route, we copied the new grid's special wires into the routed
+ECO of 36043bd and ran the sign-off's ir check alone on it (``signoff run --only ir``, 1,522 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - 378e55a
+     - new grid on the ECO of 36043bd
+   * - VDD
+     - 3.20%
+     - 2.70%
+   * - VDD_SW
+     - 2.02%
+     - 1.63%
+   * - VSS
+     - 2.17%
+     - 1.78%
+
+VDD improved only at the feet of the channels (11.7 to 8.1 mV). The worst cell, at (442.3, 8.64) um,
+still read 18.9 mV, and every rail of the strip at x = 430 to 450 um read 8.1 to 8.6 mV except the
+one at y = 8.64 um. That rail lies on the slices' south edge. The slices cut the top grid there, so
+no via stack reaches it under a slice, and the cells of the strip's top row draw VDD along their own
+M1 rails from the channels, up to 45 um away. The current along the strip's M8 straps at x = 425 um
+was under 10 uA, so widening them had not been the lever.
+
+Commit 4397bdf puts a placement blockage on the strip's top row under each slice. Its taps stay,
+for the fill. The spine's bottom rail at y = 186.57 um is VSS and shows the same effect at 3.5 mV
+against 2.7 mV on the rails beside it, well inside the limit, so it is left as it is.
+
+M4.W.3 in the DRC
+-----------------
+
+The 2,502 markers of M4.W.3 on the ECO of 36043bd (and 2,443 on 378e55a) lie in all eight slices,
+not in slice 4 alone: 358, 190, 728, 305, 308, 50, 370 and 193 from slice 0 to 7, in the 492 of
+2,460 windows that the deck reads. Each marker touches one shape: the 216 by 96 nm M4 pad of a
+via from the slice's M5 macro straps to a register file's M4 power pin (VIARULE
+M5_M4widePWR0p864). The register files have no layout in the kit, so their cell in the GDS was
+empty and each pad stood alone, 96 nm tall, an even multiple of M4's 24 nm minimum width. The
+slice's own run passed because none of its 36 sampled windows held a register-file column, and its
+DRC takes a black box as its LEF pins, while the cluster's does not look inside the slice's GDS for
+them.
+
+Commit db621f5 draws the register files' cell as the LEF's 245 pin shapes on M4
+(flow/common/pin_gds.py) and merges it into the slice's GDS, which the top takes whole. With the
+pins drawn, each pad joins an 8.17 um pin and no narrow island is left. The slice's GDS was streamed
+again and its whole sign-off run gave SIGNOFF PASS (29 passed) at db621f5. The cluster's DRC has not
+yet been run on a GDS with the drawn pins.
+
+The same trace found that the slice's LEF obstructs 0 to 88.938 um of its 89.478 um width. Five top
+wires and eight vias on M3 and M4 lie in that 0.54 um strip inside slice 4. The slice's layout has
+no metal there, and the LVS shorts item passed on 378e55a, so this was left as it is.
+
+Slew on data and clock pins
+---------------------------
+
+The ECO's functional round times on the routed SPEF with no parasitics estimate, so a net that
+repair_design creates has no wire load (EST-0027). A BUFx2 then looks strong enough for any
+length: net22472 ran 265 um routed from such a buffer at the top of slice 1 to a BUFx16f in the
+strip, and gave wire15137/A 518 ps at SS. Resizing that buffer alone reached only 422 ps. Two other
+nets, one from the port register port_q[0] and one from wire8888 in crossbar output 5, were left at
+exactly 320 ps in the repair's own timing and read 323 to 331 ps once routed again.
+
+The four clock pins at 83.3 ps of slew at TT hang on two leaves of 137 um in the band beside the
+slices (clknet_leaf_151 and _170 of ctl_clk_regs, BUFx12f, 44 fF). Their wire dominates: with both
+leaf buffers at BUFx24 the worst pin still read 79.0 ps.
+
+Commit 4397bdf changes the ECO's functional round:
+
+* repair_design works to 288 ps (a 10% margin) instead of 304 ps;
+* a repair buffer whose output reaches over 100 um takes a BUFx12f and a second one halfway to its
+  loads, moved into the nearer channel where that point lies over a slice;
+* register clock pins over 60 ps at SS get a BUFx12f beside them, one for each group within 20 um.
+
+Run on the routed ECO of 36043bd up to the end of its repairs, the round stretched two repair buffers
+(146.7 and 156.7 um) and added four clock buffers on the two leaves, and 214 nets changed their
+pins. With placement parasitics the worst data pin fell from 292 to 126 ps and the worst clock pin
+from 52.4 to 8.7 ps at TT, but placement estimates read well below routed wires (292 against 506 ps
+on the data leg), so these figures only show the direction. The split registers' clock arrives 15 to
+20 ps later.
+
+Not run
+-------
+
+The fixes were not routed in this record: the next build of the top, from its floorplan, carries
+all three. Neither the DRC nor the electrical and clock checks have been run on them.

@@ -110,17 +110,23 @@ write, so no output changes.
   is within 595 ps. Four clock pins in the band between the spine and the slices have 83.3 ps of
   slew at TT against 60 ps. Five tries on the port registers are recorded (runs/top_route.rst,
   runs/top_next_build.rst, runs/top_close.rst).
-- The top's static IR drop on VDD (3.20% in the clamp strip) binds: VDD reaches the strip only
-  through one M9 strap in each channel and one M8 pair along the strip. The IR sum of both levels
-  at 1.25 times the peak (`make scripts-ir`) fails until a whole top run writes its report.
+- The top's static IR drop (VDD 3.20%, VDD_SW 2.02%, VSS 2.17% on the final database of 378e55a)
+  has a new grid at 4bfaf8c and a placement blockage at 4397bdf on the strip's top row, whose VDD
+  rail lies on the slices' cut edge. The grid alone, copied into the routed ECO of 36043bd, read
+  2.70%, 1.63% and 1.78% in the sign-off's ir check; the blockage has not been judged on a routed
+  database (runs/top_grid_and_gds.rst). The IR sum of both levels at 1.25 times the peak
+  (`make scripts-ir`) fails until a whole top run writes its report.
 - Eight pins over the slew limit at SS, one of them (518.6 ps) behind a buffer that the ECO's slew
-  repair put 178 um from its load.
+  repair put 178 um from its load, and four clock pins at 83.3 ps at TT. The ECO at 4397bdf
+  repairs slew to 288 ps, stretches long repair legs and splits the two clock leaves; not routed.
 - The sign-off command's well count at the cluster misses the taps inside the slices' layout and
   reports all 2,624 of their n-wells untapped; `make scripts-wells` reads the merged GDS instead and
   finds every n-well overlapping a tap cell. The item stays open as a fault of the command.
 - 16 M2 wires of the database of 378e55a were missing from its GDS where the GDS writer joined
-  paths with short end segments; with the router's patches kept (36043bd) none is missing. 2,502
-  M4.W.3 width markers over slice 4 remain in the sign-off's DRC and have not been traced.
+  paths with short end segments; with the router's patches kept (36043bd) none is missing. The
+  2,502 M4.W.3 width markers of the sign-off's DRC lie in all eight slices, on via pads that met the
+  register files' empty cell; from db621f5 that cell is drawn as its LEF pins, and the slice's
+  whole run on its new GDS gave SIGNOFF PASS. The cluster's DRC has not been run on it.
 - `make signoff` from a clean checkout has not been timed whole. Its stages on this machine: the
   slice to GDS and views in about 75 minutes on eight threads and its sign-off run in 13 with
   `-j 4`; the top placed on the slice's clock-tree views beside the slice's route, then its clock

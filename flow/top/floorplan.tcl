@@ -156,18 +156,36 @@ set crossbar_y1 [expr {$row_height * floor(($die_height - $fabric_depth - 2.0) /
 add_region crossbar [list $crossbar_x0 $crossbar_y0 $crossbar_x1 $crossbar_y1] [module_cells $crossbar]
 
 
-# TAPS
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x 1.0 -halo_width_y 0.0
-
 # STRIP TOP ROW
 # The strip's top row has its VDD rail on the slices' south edge, where the grid is cut, so under a
 # slice its cells drew VDD along the rail from the channels (18.9 mV at (442.3, 8.64) um, against 8.2 mV
-# one rail lower). That row takes no cells under the slices. Its taps stay, for the fill.
+# one rail lower). That row is kept only in the channels and end margins. A placement blockage there
+# made global placement diverge in every region (GPL-0304), since it counts each blockage in each one.
+set strip_row [lindex [lmap row [$block getRows] {
+    if {[[$row getBBox] yMax] != [ord::microns_to_dbu $strip_height]} continue
+    set row
+}] 0]
+set site [$strip_row getSite]
+set orient [$strip_row getOrient]
+set row_y [[$strip_row getBBox] yMin]
+odb::dbRow_destroy $strip_row
+set edges [list [[$block getCoreArea] xMin]]
 foreach entry $slices {
     set box [[lindex $entry 1] getBBox]
-    odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu $row_height]}] [$box xMax] [$box yMin]
+    lappend edges [$box xMin] [$box xMax]
 }
+lappend edges [[$block getCoreArea] xMax]
+set part 0
+foreach {west east} $edges {
+    set sites [expr {($east - $west) / [$site getWidth]}]
+    if {$sites < 1} continue
+    odb::dbRow_create $block strip_top_$part $site $west $row_y $orient HORIZONTAL $sites [$site getWidth]
+    incr part
+}
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 1.0 -halo_width_y 0.0
 
 report_design_area
 write_db $build/2_floorplan.odb

@@ -53,8 +53,9 @@ no via stack reaches it under a slice, and the cells of the strip's top row draw
 M1 rails from the channels, up to 45 um away. The current along the strip's M8 straps at x = 425 um
 was under 10 uA, so widening them had not been the lever.
 
-Commit 4397bdf puts a placement blockage on the strip's top row under each slice. Its taps stay,
-for the fill. The spine's bottom rail at y = 186.57 um is VSS and shows the same effect at 3.5 mV
+Commit fc425af cuts the strip's top row back to the channels and end margins, so that no cell sits
+under a slice on that rail. A placement blockage there (4397bdf) made global placement diverge in
+the crossbar's region (GPL-0304), since the placer counts every blockage in every region. The spine's bottom rail at y = 186.57 um is VSS and shows the same effect at 3.5 mV
 against 2.7 mV on the rails beside it, well inside the limit, so it is left as it is.
 
 M4.W.3 in the DRC

@@ -111,9 +111,9 @@ write, so no output changes.
   slew at TT against 60 ps. Five tries on the port registers are recorded (runs/top_route.rst,
   runs/top_next_build.rst, runs/top_close.rst).
 - The top's static IR drop (VDD 3.20%, VDD_SW 2.02%, VSS 2.17% on the final database of 378e55a)
-  has a new grid at 4bfaf8c and a placement blockage at 4397bdf on the strip's top row, whose VDD
-  rail lies on the slices' cut edge. The grid alone, copied into the routed ECO of 36043bd, read
-  2.70%, 1.63% and 1.78% in the sign-off's ir check; the blockage has not been judged on a routed
+  has a new grid at 4bfaf8c, and from fc425af the strip's top row, whose VDD rail lies on the
+  slices' cut edge, is kept only in the channels. The grid alone, copied into the routed ECO of 36043bd, read
+  2.70%, 1.63% and 1.78% in the sign-off's ir check; the cut row has not been judged on a routed
   database (runs/top_grid_and_gds.rst). The IR sum of both levels at 1.25 times the peak
   (`make scripts-ir`) fails until a whole top run writes its report.
 - Eight pins over the slew limit at SS, one of them (518.6 ps) behind a buffer that the ECO's slew

@@ -245,7 +245,10 @@ if {$mode eq "func"} {
     # the final database of 378e55a the configuration capture registers' hold then read -189.8 ps, as
     # the sign-off's shift mode did, where without it the flow found no path to them.
     set_case_analysis 0 [get_pins -of_objects [get_cells -hier -filter "ref_name =~ ICG*"] -filter "name == SE"]
-    set repairs { repair_hold 5 }
+    # The functional round routes every net again after this one, which cost shift paths up to 20 ps
+    # (the ECO of 36043bd, repaired here with a 5 ps margin, read -14.9 ps at FF in the sign-off on
+    # three configuration capture registers and -8.1 ps on seven AHB read data outputs).
+    set repairs { repair_hold 20 }
 }
 set_propagated_clock [all_clocks]
 if {$mode eq "shift"} {

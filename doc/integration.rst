@@ -351,8 +351,8 @@ These figures are estimates:
   ``fakeregfile_64x64`` macro, read at every corner, and so does every top figure that passes
   through the slices' timing views.
 * Power is an estimate at every level. The plan counts 2.5 mW a macro and about 267 mW a
-  cluster (*Plan of kunzite-wb*, section Power and IR drop). The slice's own run reads 60.44 mW
-  at TT with the macros at their view's 4.45 mW, and the top counts each slice at 40.9 mW with
+  cluster (*Plan of kunzite-wb*, section Power and IR drop). The slice's own run reads 60.18 mW
+  at TT with the macros at their view's 4.45 mW, and the top counts each slice at 40.65 mW with
   the macros at 2.5 mW. No top run has read that figure yet, so the top's IR drop above predates
   it.
 * Every figure of the top marked as global route or placement above, and every routed one.

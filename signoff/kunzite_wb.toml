@@ -107,5 +107,5 @@ reason = "status bits, each on its own synchroniser; a read during a change may 
 [power]
 workload = "test=workload"
 # Each slice counts its own run's power with its ten register files at the 2.5 mW a macro that the
-# requirements set, where their Liberty view gives 4.45 mW: 60.44 - 44.53 + 10 x 2.5 mW at TT.
-macro_mw.wb_slice = 40.9
+# requirements set, where their Liberty view gives 4.45 mW: 60.18 - 44.53 + 10 x 2.5 mW at TT.
+macro_mw.wb_slice = 40.65

@@ -74,7 +74,8 @@ outputs, fixed by the specification, hold about 13,000 flops; runs/first_synthes
 the counts by unit. In the slice's own run the macros' power is what their Liberty view states,
 4.45 mW each at the workload, which is more than the 2.5 mW that the requirements set
 (runs/slice_signoff.rst). The top counts each slice at its own run's power with the macros at
-2.5 mW each, 40.9 mW (`power.macro_mw` in the top's configuration); no top run has read it yet.
+2.5 mW each, 40.65 mW (`power.macro_mw` in the top's configuration); the sign-off run on
+378e55a read it at 40.9 mW, from an older slice run's 60.44 mW.
 
 ## RTL freeze
 

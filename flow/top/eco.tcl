@@ -245,10 +245,20 @@ if {$mode eq "func"} {
     # the final database of 378e55a the configuration capture registers' hold then read -189.8 ps, as
     # the sign-off's shift mode did, where without it the flow found no path to them.
     set_case_analysis 0 [get_pins -of_objects [get_cells -hier -filter "ref_name =~ ICG*"] -filter "name == SE"]
-    # The functional round routes every net again after this one, which cost shift paths up to 20 ps
-    # (the ECO of 36043bd, repaired here with a 5 ps margin, read -14.9 ps at FF in the sign-off on
-    # three configuration capture registers and -8.1 ps on seven AHB read data outputs).
-    set repairs { repair_hold 20 }
+
+    # The functional round changes the ctl_clk tree and routes every net again after this one. On the
+    # ECO of 36043bd, repaired here with a 5 ps margin, paths between the hclk and ctl_clk trees lost up
+    # to 20 ps by the sign-off (-14.9 ps at FF into three configuration capture registers, -8.1 ps on
+    # seven AHB read data outputs, whose budget counts from the mean of both trees), while paths within
+    # one tree held. A 20 ps margin on every endpoint found 15,251 of them, most of them chain links, so
+    # for this repair alone the hclk pin gets a clock of its own and paths between the two clocks get
+    # 15 ps more hold uncertainty.
+    create_clock -name scan_hclk -period 10000 [get_ports hclk]
+    set_clock_uncertainty -setup 30 [get_clocks scan_hclk]
+    set_clock_uncertainty -hold 10 [get_clocks scan_hclk]
+    set_clock_uncertainty -hold 25 -from [get_clocks scan_hclk] -to [get_clocks scan_clk]
+    set_clock_uncertainty -hold 25 -from [get_clocks scan_clk] -to [get_clocks scan_hclk]
+    set repairs { repair_hold 5 }
 }
 set_propagated_clock [all_clocks]
 if {$mode eq "shift"} {

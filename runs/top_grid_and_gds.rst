@@ -109,8 +109,68 @@ from 52.4 to 8.7 ps at TT, but placement estimates read well below routed wires 
 on the data leg), so these figures only show the direction. The split registers' clock arrives 15 to
 20 ps later.
 
-Not run
--------
+Shift hold across the two clock trees
+-------------------------------------
 
-The fixes were not routed in this record: the next build of the top, from its floorplan, carries
-all three. Neither the DRC nor the electrical and clock checks have been run on them.
+On the ECO of 36043bd the shift round repaired hold with a 5 ps margin, and the sign-off still read
+-14.9 ps at FF into three configuration capture registers and -8.1 ps on seven AHB read data
+outputs. Both lie between the hclk and ctl_clk trees, which share one scan clock in shift, and the
+functional round that follows changes the ctl_clk tree and routes every net again. A 20 ps margin
+on every endpoint (006fe5a) found 15,251 endpoints on the new route, most of them chain links
+within one tree, and was stopped before it repaired. From 01fb4c5 the shift round gives the hclk pin
+a clock of its own for its repair alone, with 15 ps more hold uncertainty between the two clocks
+and the 5 ps margin elsewhere: it found 111 endpoints (worst -29.5 ps with the added uncertainty,
+-14.5 ps without) and put in 13 hold buffers.
+
+Build of fc425af
+----------------
+
+The top was built again from its floorplan with all of the above (commits 4bfaf8c to 01fb4c5;
+the slice is its final database of 84c3d02 with the GDS of db621f5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - clock tree, SS
+     - cluster registers 449.8 to 569.9 ps, skew 120.1 ps; 3,570 hold buffers
+   * - shift hold stage
+     - 1,201 endpoints, 1,437 hold buffers
+   * - global route
+     - overflow 0 on every layer; setup +14.1 ps at SS, hold +9.7 ps at FF; 33.3 minutes
+   * - detailed route, twelve threads
+     - 0 violations after 8 passes; router 66.7 minutes, peak 30.6 GB; stage 69.8 minutes
+
+The detailed route's passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - violations
+     - 34,347
+     - 5,655
+     - 3,464
+     - 81
+     - 13
+     - 10
+     - 10
+     - 0
+   * - minutes
+     - 22.0
+     - 25.0
+     - 11.9
+     - 5.9
+     - 0.5
+     - 0.1
+     - 0.1
+     - 1.1

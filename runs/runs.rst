@@ -268,6 +268,16 @@ cells and macros over the core.
      - 0
      - 0
      - unchanged
+   * - top, grid, strip row and ECO slew repair
+     - ``kunzite_wb``
+     - 01fb4c5 (floorplan of fc425af)
+     - final database; sign-off run, 30 checks ended
+     - +11.2
+     - 0.0
+     - +4.0 at FF; shift passes at sign-off
+     - 0
+     - 0 router; sign-off DRC passes
+     - port register skew 158.4 ps (open)
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL, except the slice's at 00ac472 and later, whose timers and entry index changed for

@@ -174,3 +174,65 @@ The detailed route's passes:
      - 0.1
      - 0.1
      - 1.1
+
+ECO, final database and sign-off run
+------------------------------------
+
+The ECO of 01fb4c5 on that route: the shift round as above; the functional round read setup +0.3 ps
+at SS and hold +2.4 ps at FF on the extracted wires, found no repair leg over 100 um, split three
+clock leaves with six BUFx12f, changed 219 nets, took up the wires of all 81,221 signal nets and
+routed them again: 34,678, 5,773, 3,347, 70, 17, 17 and 0 violations, router 68.6 minutes, peak
+37.8 GB (stage 76.0 minutes). After it: setup +9.6 ps, hold +4.0 ps. The threshold swaps changed
+three cells. The final stage read setup +11.2 ps at SS and hold +20.8 ps at SS and +4.0 ps at FF.
+runs/kunzite_wb_routed.png is this final database (commit 01fb4c5).
+
+``make signoff-top`` (``-j 12``) on it, from 10:57; at the time of writing 30 checks had ended and
+``routing``, ``levels``, ``goals``, ``faults`` and ``record`` had not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 378e55a (and the ECO of 36043bd)
+     - 01fb4c5
+   * - shift hold, FF
+     - -189.8 ps, 195 endpoints (-14.9 ps, 3)
+     - passes
+   * - output hold in shift, FF
+     - -12.0 ps, 10 ports (-8.1 ps, 7)
+     - passes
+   * - static drop VDD, VDD_SW, VSS
+     - 3.20%, 2.02%, 2.17%
+     - 1.28%, 1.62%, 1.77%
+   * - DRC
+     - M4.W.3, 2,502 markers (ECO of 36043bd)
+     - passes, 492 of 2,460 windows
+   * - LVS gds/wires
+     - 16 M2 wires missing
+     - passes
+   * - clock slew at TT
+     - 83.3 ps, 4 pins
+     - passes
+   * - data slew at SS
+     - 8 pins, worst 518.6 ps
+     - 4 pins, worst 345.6 ps
+   * - ctl_clk port register skew, func SS
+     - passes
+     - 158.4 ps against 62.5 ps, 163 of 1,497
+   * - LVS wells
+     - 2,624 n-wells inside the slices
+     - the same, tried again with signoff 1.6d
+
+Every slack item, equiv, rtl, gatesim, power, grid, macros, corners, crossings, sdc, constrained
+and exceptions pass.
+
+The new miss is the port registers' clock. The cluster's latest registers are in the band between
+the spine and the slices: u_iso_handshake7's isolate register arrives at 619.0 ps at SS against a
+mean of 460.7 ps, at the end of clknet_leaf_142 (six loads over 180 um, behind clknet_4_13 with
+eleven loads over 186 um), and the power sequencer's slice_state registers and crossbar output 7's
+beat register arrive at 594 to 599 ps. The clock tree stage had them at 569.9 ps, with placement
+estimates; global routing already read 663.8 ps. Fabric port 3's input registers follow at 543 ps.
+The cluster's skew by the flow's report is 215.0 ps at SS and its latest late arrival 650.0 ps,
+against 121.5 and 557.1 ps at 378e55a. The clock tree stage clusters these scattered band registers
+into a few long leaves; its settings were not changed in this build, and the next build needs
+sink groups for the band.

@@ -61,9 +61,9 @@ in signoff/pending with its figure and cause.
 | slice power at the peak workload | estimate only | 60.2 mW at TT, with the macros at their Liberty's 4.45 mW | slice sign-off, 5th whole run, a015957 |
 | ctl_clk insertion and skew in the slice | 290 ps planned | 202.2 to 236.1 ps at SS, skew 33.8 ps | slice route stage report, a015957 |
 | ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 437.6 to 567.3 ps, skew 129.7 ps at SS (open), 63,565 registers; FF not run | scripts/clock_insertion.tcl on the sign-off's netlists and parasitics of the final database of 378e55a, runs/top_eco.rst |
-| DFI and fabric port registers from the mean arrival | within 30 ps | slice 14.8 ps; top -35.9 ps at SS and -39.2 ps at FF (open); the sign-off's `clocks` check, whose ASAP7 bound is 5% of the period, passes them | slice final stage; top final stage and sign-off run, 378e55a |
+| DFI and fabric port registers from the mean arrival | within 30 ps | slice 14.8 ps; top +158.4 ps at SS (open; the band's isolation registers), fabric port 3 +83 ps; the sign-off's `clocks` check (5% of the period, 62.5 ps) fails them | slice final stage; top final stage and sign-off run, 01fb4c5 |
 | flat timing, both levels, func | 0 ps | setup -43.6 ps at SS (configuration bus into slice 7), hold +2.2 ps at FF (open); shift hold -6.6 ps at FF, judged before the clock gates' SE was held at 0 | scripts/cluster_timing.py on the final database of 378e55a, runs/top_eco.rst |
-| top static IR drop | 2.0% at the peak | VDD 3.20% in the clamp strip, VDD_SW 2.02%, VSS 2.17% (open), slices at 40.9 mW | sign-off run on the final database of 378e55a, runs/top_eco.rst |
+| top static IR drop | 2.0% at the peak | VDD 1.28%, VDD_SW 1.62%, VSS 1.77%, slices at 40.65 mW | sign-off run on the final database of 01fb4c5, runs/top_grid_and_gds.rst |
 | slice coverage | 90% lines and branches | 100% and 100% | slice bench of runs/slice_mutants.rst, RTL of 00ac472 |
 | slice mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20, four survivors that change no output the specification allows | slice bench with the check of runs/slice_mutants.rst, RTL of 00ac472 |
 | top coverage | 90% lines and branches | 98.96% and 97.95% | top bench, 44c151d |
@@ -95,39 +95,25 @@ write, so no output changes.
 
 ## Open items
 
-- The top's flow from 66a66ed on has not been routed. Its shift-mode hold repairs now hold each
-  clock gate's SE at 0, so that the registers behind the 50 gates are timed as the sign-off times
-  them (at the clock tree stage of 84c3d02: 1,106 endpoints repaired with 1,216 buffers, against
-  267 and 275 before). Its ECO renames the clock buffers that share a net's name before it
-  extracts (the ECO of 898b747 lost 87 clock nets' wires to STA-1652 and repaired 209 hold
-  endpoints that were not there: with the wires, 1), and writes its routed database before
-  extraction, which dropped all 151,721 of the router's patches at 898b747 (runs/top_eco.rst).
-- The top's sign-off on the final database of 378e55a is incomplete: `routing`, `antenna`,
-  `frozen`, `rebuilt`, `levels`, `goals`, `faults` and `record` had not ended when the run was
-  stopped, and no run has given a verdict.
-- The top's clocks: on the final database of 378e55a the cluster's registers span 409.1 to
-  530.6 ps at SS (skew 121.5 ps, latest arrival 557.1 ps) and the port registers stand -35.9 ps
-  from the mean, so the skew target of 100 ps and the plan's 30 ps stay open; the latest arrival
-  is within 595 ps. Four clock pins in the band between the spine and the slices have 83.3 ps of
-  slew at TT against 60 ps. Five tries on the port registers are recorded (runs/top_route.rst,
-  runs/top_next_build.rst, runs/top_close.rst).
-- The top's static IR drop (VDD 3.20%, VDD_SW 2.02%, VSS 2.17% on the final database of 378e55a)
-  has a new grid at 4bfaf8c, and from fc425af the strip's top row, whose VDD rail lies on the
-  slices' cut edge, is kept only in the channels. The grid alone, copied into the routed ECO of 36043bd, read
-  2.70%, 1.63% and 1.78% in the sign-off's ir check; the cut row has not been judged on a routed
-  database (runs/top_grid_and_gds.rst). The IR sum of both levels at 1.25 times the peak
-  (`make scripts-ir`) fails until a whole top run writes its report.
-- Eight pins over the slew limit at SS, one of them (518.6 ps) behind a buffer that the ECO's slew
-  repair put 178 um from its load, and four clock pins at 83.3 ps at TT. The ECO at 4397bdf
-  repairs slew to 288 ps, stretches long repair legs and splits the two clock leaves; not routed.
+- The top's final database of 01fb4c5 (built from its floorplan with the new grid, the strip's cut
+  row, the register files' pin GDS and the ECO's slew and shift repairs) has a sign-off run that
+  had ended 30 checks when this was written: static drop, DRC, shift hold, output hold, clock slew
+  and gds/wires now pass, and the run's verdict is not recorded here (runs/top_grid_and_gds.rst).
+- The top's clocks: on the final database of 01fb4c5 the cluster's registers span 404.0 to
+  619.0 ps at SS by the flow's report (skew 215.0 ps, latest late arrival 650.0 ps), where
+  378e55a read 409.1 to 530.6 ps. The latest are the isolation and sequencer registers in the band
+  between the spine and the slices, on clock leaves of up to 186 um, and they also fail the
+  sign-off's port-register skew (158.4 ps against 62.5 ps). The skew target of 100 ps, the latest
+  arrival of 595 ps and the plan's 30 ps for port registers are open. Five earlier tries on the port
+  registers are recorded (runs/top_route.rst, runs/top_next_build.rst, runs/top_close.rst).
+- Four pins over the slew limit at SS (worst 345.6 ps in crossbar outputs 5 and 7) on 01fb4c5:
+  the ECO repairs slew before its whole second route, and nothing repairs after it. The IR sum of
+  both levels (`make scripts-ir`) needs the top's report of a run that has ended.
 - The sign-off command's well count at the cluster misses the taps inside the slices' layout and
   reports all 2,624 of their n-wells untapped; `make scripts-wells` reads the merged GDS instead and
   finds every n-well overlapping a tap cell. The item stays open as a fault of the command.
-- 16 M2 wires of the database of 378e55a were missing from its GDS where the GDS writer joined
-  paths with short end segments; with the router's patches kept (36043bd) none is missing. The
-  2,502 M4.W.3 width markers of the sign-off's DRC lie in all eight slices, on via pads that met the
-  register files' empty cell; from db621f5 that cell is drawn as its LEF pins, and the slice's
-  whole run on its new GDS gave SIGNOFF PASS. The cluster's DRC has not been run on it.
+- The sign-off's DRC passes on 01fb4c5 in its 492 sampled windows, with the register files drawn as
+  their LEF pins in the GDS (db621f5), and no wire of the database is missing from the GDS.
 - `make signoff` from a clean checkout has not been timed whole. Its stages on this machine: the
   slice to GDS and views in about 75 minutes on eight threads and its sign-off run in 13 with
   `-j 4`; the top placed on the slice's clock-tree views beside the slice's route, then its clock

@@ -12,7 +12,7 @@ the top `kunzite_wb`.
 
 The routed cluster: fabric ports and crossbar in the spine at the top, the eight slices (grey,
 as their abstracts) in one row, and the clamp strips along the south edge (final stage of commit
-378e55a, run "top, ECO with a second whole route" of runs/runs.rst). runs/kunzite_wb_placed.png
+01fb4c5, run "top, grid, strip row and ECO slew repair" of runs/runs.rst). runs/kunzite_wb_placed.png
 shows an earlier run placed (905eed4).
 
 **Status: not signed off.** Both levels are at full size. The slice is signed off: rebuilt from
@@ -20,22 +20,15 @@ synthesis at a015957 with its flip-flops keeping their RTL names, a tie cell for
 load and its fanout bounded, its whole sign-off run gives SIGNOFF PASS with all 28 checks
 (runs/slice_signoff.rst, fifth whole run), and rebuilds from synthesis on new machines at a9d8807
 and 84c3d02 gave the same figures and SIGNOFF PASS with all 29 checks (runs/top_next_build.rst,
-runs/top_close.rst). The top's flow of 84c3d02 routes with no violation after seven passes
-(81.3 minutes); its ECO, which now routes the design again from its guides after the repairs
-(0 violations after eight passes, 74.7 minutes), and threshold swaps gave the top's first final
-database of a clean route at 378e55a: setup +11.1 ps at SS and hold +2.2 ps at FF on the flow's
-extracted wires (runs/top_eco.rst). A sign-off run on it, stopped after 26 of its checks to free
-memory, passed functional setup and hold at every corner, the equivalence checks, the LVS shorts
-and the port registers' clocks, and failed on shift hold into the configuration registers (-189.8
-ps, registers that the flow's shift repair could not see), DRC from router patches that the ECO
-dropped, 8 slew pins, 4 clock-slew pins, VDD drop in the clamp strip (3.20%) and a well count of
-the sign-off command that misses the slices' taps. The flow now repairs those shift paths and
-keeps the patches (66a66ed, 36043bd). The ECO of 36043bd, run on the same routed database, routed
-clean again with the router's patches kept, and the sign-off's slack check on its final database
-(setup +11.4 ps at SS in the flow) passed 49 of 51 items: what is left is shift hold at FF, 14.9 ps
-on 3 endpoints, and AHB output hold in shift, 8.1 ps on 7 ports; its DRC check left only 2,502 M4.W.3 width
-markers over slice 4 (runs/top_eco.rst). The top's
-clock tree and route have not yet been rebuilt with the shift repair of 66a66ed. Each miss stands
+runs/top_close.rst); its GDS with the register files drawn as their pins passed again at db621f5.
+The top was built again from its floorplan at 01fb4c5, with a denser grid, the strip's top row cut
+back to the channels, the register files' pins in the GDS and the ECO's slew and cross-tree shift
+hold repairs. It routes with no violation after eight passes (69.8 minutes), its ECO routes clean
+again (68.6 minutes), and its final stage reads setup +11.2 ps at SS and hold +4.0 ps at FF. Its
+sign-off run had ended 30 checks at the time of writing: every slack item, static drop (VDD 1.28%,
+VDD_SW 1.62%, VSS 1.77%), DRC, gds/wires and clock slew pass, while four slew pins (345.6 ps), the
+port registers' clock skew (158.4 ps against 62.5 ps, from long clock leaves in the band between
+the spine and the slices) and the command's well count stay open (runs/top_grid_and_gds.rst). Each miss stands
 in signoff/pending with its figure and cause.
 
 ## Targets

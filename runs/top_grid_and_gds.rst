@@ -236,3 +236,11 @@ The cluster's skew by the flow's report is 215.0 ps at SS and its latest late ar
 against 121.5 and 557.1 ps at 378e55a. The clock tree stage clusters these scattered band registers
 into a few long leaves; its settings were not changed in this build, and the next build needs
 sink groups for the band.
+
+The run ended with SIGNOFF FAIL (21 passed). Beyond the items above (whose ir, drc, slack and lvs
+failures are only pending rows that nothing fails under, since removed), it failed on ``routing``
+(8 shorts of VSS to the obstruction of each slice on M2 at y = 186.565 um, the spine's bottom VSS
+rail on the slices' north edge), ``goals`` (die area 240,880 um2 at its bar, a rounding of the same
+figure) and ``record`` (runs/signoff.csv has no row for kunzite_wb yet). ``levels`` passed. Own
+checks on this final database: SLVT 20.8% (16,221 of 77,861), scan flush PASS on 35 chains
+(longest 8,486), power cycle PASS with the slices' registers unknown at power-up, well taps PASS.

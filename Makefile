@@ -27,9 +27,11 @@ SIGNOFF_LOGS   = build/signoff_logs
 SIGNOFF_INPUTS = $(call stamp,$(filter-out runs/% doc/% README.md,$(shell git ls-files)))
 SIGNOFF_JOBS_SLICE ?= 2
 SIGNOFF_JOBS_TOP   ?= 12
+# --record writes the run's figures into runs/signoff.csv, for the check 'record' of later runs.
+SIGNOFF_FLAGS      ?=
 define signoff_verdict
 	mkdir -p $(SIGNOFF_LOGS)
-	signoff run $(1) -j $(2) > $@.part 2>&1; tail -1 $@.part
+	signoff run $(1) -j $(2) $(SIGNOFF_FLAGS) > $@.part 2>&1; tail -1 $@.part
 	grep -q "^SIGNOFF " $@.part || (echo "no verdict in $@.part"; exit 1)
 	mv $@.part $@
 endef

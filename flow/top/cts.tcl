@@ -62,9 +62,28 @@ foreach iterm [$clock_net getITerms] {
 set south_taps [lsort -real -index 0 $south_taps]
 puts "cts: [llength $south_taps] registers below the spine"
 
-# Both kinds of tap stay off ctl_clk while the register tree is built, so that the tree builder
-# gives neither a tree of its own.
-foreach tap [concat $slice_taps $south_taps] {
+# BAND REGISTERS
+# The band between the slices and the crossbar holds the sequencer and the isolation handshakes, whose
+# registers stand far apart. The tree builder hung them on leaves up to 186 um long, so they came up to
+# 158 ps after the mean at SS (u_iso_handshake7 at 619 ps on the final database of 01fb4c5). They get
+# a tree of their own along the band.
+set band_top [expr {$spine_bottom + 12.0}]
+set band_y [expr {$spine_bottom + 3.0}]
+set band_pins {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    set y [ord::dbu_to_microns $y]
+    if {$y >= $spine_bottom && ($y < $band_top || [regexp {^u_(iso_handshake[0-9]+|power_seq)/} [$inst getName]])} {
+        lappend band_pins [list [ord::dbu_to_microns $x] $y $iterm]
+    }
+}
+
+
+# Every tap stays off ctl_clk while the register tree is built, so that the tree builder gives
+# none of them a tree of its own. A tap is {x y clock pins}.
+foreach tap [concat $slice_taps $south_taps $band_pins] {
     set iterm [lindex $tap 2]
     if {[$iterm getNet] ne $clock_net} { error "[[$iterm getInst] getName] is not clocked from ctl_clk" }
     $iterm disconnect
@@ -78,6 +97,66 @@ clock_tree_synthesis \
     -buf_list $clock_buffer \
     -sink_clustering_enable \
     -repair_clock_nets
+
+# LATE REGISTERS
+# The tree builder balances its tree before it repairs long nets, and sparse registers on long leaves
+# came 70 to 80 ps after the mean at SS (config_ctl in the spine's west end, and fabric port 0's
+# in_wdata[57] on the same leaf). Registers over 30 ps late leave their leaves for the band tree.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [::clock_arrival::measure ctl_clk] name arrivals means
+set late_bound [expr {[sta::time_sta_ui [dict get $means SS]] + 30.0}]
+set late_count 0
+
+# Whether a clock pin hangs on the register tree through buffers alone, and not behind a clock gate
+proc on_register_tree {iterm} {
+    global clock_net
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {$net eq $clock_net} { return 1 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+dict for {pin times} $arrivals {
+    if {[sta::time_sta_ui [dict get $times SS]] <= $late_bound} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]] || ![on_register_tree $iterm]} continue
+    lassign [$iterm getAvgXY] found x y
+    $iterm disconnect
+    lappend band_pins [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+    incr late_count
+}
+puts [format "cts: %d registers later than %.1f ps at SS join the band tree" $late_count $late_bound]
+
+# One leaf for each group of band registers within 20 um
+proc group_tap {group} {
+    set count [llength $group]
+    list [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / $count}] [lmap member $group {lindex $member 2}]
+}
+set groups {}
+foreach pin [lsort -real -index 0 $band_pins] {
+    lassign $pin x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i 0] first_x first_y
+        if {abs($x - $first_x) + abs($y - $first_y) > 20.0} continue
+        lset groups $i [concat [lindex $groups $i] [list $pin]]
+        set placed 1
+        break
+    }
+    if {!$placed} { lappend groups [list $pin] }
+}
+set band_taps [lsort -real -index 0 [lmap group $groups {group_tap $group}]]
+puts "cts: [llength $band_pins] registers on the band tree, [llength $band_taps] leaves"
 
 # BUFFER LEGS
 # Points at equal steps of at most step um along the path from one point to another, first along x and
@@ -114,6 +193,19 @@ proc timer_pin {iterm} {
     get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
+proc tap_pins {taps} {
+    set pins {}
+    foreach tap $taps {
+        foreach iterm [lindex $tap 2] { lappend pins [timer_pin $iterm] }
+    }
+    return $pins
+}
+
+# A tap's first clock pin, which stands for its arrival
+proc tap_first {tap} {
+    lindex $tap 2 0
+}
+
 # A buffer at each point, the last one driving the loads. Returns the first buffer's input pin.
 proc buffer_leg {loads points cell name} {
     set pins $loads
@@ -128,7 +220,10 @@ proc buffer_leg {loads points cell name} {
 # One buffer at the pin feeds the register tree, the slice trunk and the south tree. The register
 # tree's heads are what the pin drives once the tree is built.
 set register_loads [net_loads $clock_net]
-foreach tap [concat $slice_taps $south_taps] { [lindex $tap 2] connect $clock_net }
+foreach tap [concat $slice_taps $south_taps $band_taps] {
+    foreach iterm [lindex $tap 2] { $iterm connect $clock_net }
+}
+estimate_parasitics -placement
 buffer_leg [net_loads $clock_net] [list [list $port_x $trunk_y]] $clock_buffer clock_root
 
 # STRIP TREES
@@ -139,35 +234,38 @@ buffer_leg [net_loads $clock_net] [list [list $port_x $trunk_y]] $clock_buffer c
 # kept for the padding below.
 set trunk_step 120.0
 set leaf_heads {}
-proc strip_tree {x taps name} {
-    global trunk_y trunk_step clock_buffer leaf_heads
+proc strip_tree {x y taps name} {
+    global trunk_step clock_buffer leaf_heads
     if {[llength $taps] == 1} {
-        lassign [lindex $taps 0] tap_x tap_y iterm
-        dict set leaf_heads [[$iterm getInst] getName] [buffer_leg [list [timer_pin $iterm]] \
-            [leg_points [list $x $trunk_y] [list $tap_x $tap_y] $trunk_step] $clock_buffer $name]
+        lassign [lindex $taps 0] tap_x tap_y
+        dict set leaf_heads [[[tap_first [lindex $taps 0]] getInst] getName] [buffer_leg [tap_pins $taps] \
+            [leg_points [list $x $y] [list $tap_x $tap_y] $trunk_step] $clock_buffer $name]
         return
     }
     set half [expr {[llength $taps] / 2}]
     foreach part [list [lrange $taps 0 $half-1] [lrange $taps $half end]] {
         set branch_x [expr {([lindex $part 0 0] + [lindex $part end 0]) / 2}]
-        set loads [lmap tap $part {timer_pin [lindex $tap 2]}]
-        buffer_leg $loads [leg_points [list $x $trunk_y] [list $branch_x $trunk_y] $trunk_step] $clock_buffer $name
-        strip_tree $branch_x $part $name
+        buffer_leg [tap_pins $part] [leg_points [list $x $y] [list $branch_x $y] $trunk_step] $clock_buffer $name
+        strip_tree $branch_x $y $part $name
     }
 }
 
-# Builds the tree from a leg that leaves the root, and returns the leg's head pin.
-proc strip_root {taps name} {
+# Builds the tree at height y from a leg that leaves the root, and returns the leg's head pin. The
+# leg rises first, in the centre channel, so that no buffer of it stands over a slice.
+proc strip_root {taps y name} {
     global port_x trunk_y trunk_step clock_buffer
     set centre_x [expr {([lindex $taps 0 0] + [lindex $taps end 0]) / 2}]
-    set head [buffer_leg [lmap tap $taps {timer_pin [lindex $tap 2]}] \
-        [leg_points [list $port_x $trunk_y] [list $centre_x $trunk_y] $trunk_step] $clock_buffer $name]
-    strip_tree $centre_x $taps $name
+    set points [leg_points [list $port_x $trunk_y] [list $port_x $y] $trunk_step]
+    if {$y == $trunk_y} { set points {} }
+    lappend points {*}[leg_points [list $port_x $y] [list $centre_x $y] $trunk_step]
+    set head [buffer_leg [tap_pins $taps] $points $clock_buffer $name]
+    strip_tree $centre_x $y $taps $name
     return $head
 }
 
-set slice_head [strip_root $slice_taps slice_trunk]
-set south_head [strip_root $south_taps south_tree]
+set slice_head [strip_root $slice_taps $trunk_y slice_trunk]
+set south_head [strip_root $south_taps $trunk_y south_tree]
+set band_head [strip_root $band_taps $band_y band_tree]
 
 # BALANCE
 # Arrivals are compared at SS, each midway between early and late. Delay is added with small buffers
@@ -197,13 +295,13 @@ proc pad_leaves {taps} {
     global leaf_heads step_delay
     for {set pass 0} {$pass < 4} {incr pass} {
         estimate_parasitics -placement
-        set arrivals [lmap tap $taps {pin_arrival [timer_pin [lindex $tap 2]] SS}]
+        set arrivals [lmap tap $taps {pin_arrival [timer_pin [tap_first $tap]] SS}]
         set latest [tcl::mathfunc::max {*}$arrivals]
         set added 0
         foreach tap $taps arrival $arrivals {
             set count [expr {round(($latest - $arrival) / $step_delay)}]
             if {$count <= 0} continue
-            set key [[[lindex $tap 2] getInst] getName]
+            set key [[[tap_first $tap] getInst] getName]
             dict set leaf_heads $key [lindex [add_delay [list [dict get $leaf_heads $key]] $count] 0]
             incr added $count
         }
@@ -214,20 +312,21 @@ proc pad_leaves {taps} {
 
 puts [format "cts: slice clock gates %.1f to %.1f ps at SS" {*}[pad_leaves $slice_taps]]
 puts [format "cts: south registers %.1f to %.1f ps at SS" {*}[pad_leaves $south_taps]]
+puts [format "cts: band registers %.1f to %.1f ps at SS" {*}[pad_leaves $band_taps]]
 
 # TOP REGISTERS AND SLICES
 # The top's registers must see the edge when the slices' registers do, at the slice pin arrival plus
 # the slice's own insertion. Whichever side is early gets the delay, the first buffer's delay setting
 # how many follow.
 proc lag {side} {
-    global south_taps
     estimate_parasitics -placement
     set figures [clock_figures SS]
     switch $side {
         top { return [expr {[dict get $figures slice_mean] - [dict get $figures top_mean]}] }
         slices { return [expr {[dict get $figures top_mean] - [dict get $figures slice_mean]}] }
-        south {
-            set times [lmap tap $south_taps {pin_arrival [timer_pin [lindex $tap 2]] SS}]
+        south - band {
+            upvar #0 ${side}_taps taps
+            set times [lmap tap $taps {pin_arrival [timer_pin [tap_first $tap]] SS}]
             return [expr {[dict get $figures top_mean] - [tcl::mathop::+ {*}$times] / [llength $times]}]
         }
     }
@@ -261,8 +360,9 @@ if {$first >= 0} {
     balance slices [list $slice_head] [expr {-$first}]
 }
 
-# SOUTH REGISTERS
+# SOUTH AND BAND REGISTERS
 balance south [list $south_head]
+balance band [list $band_head]
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE

@@ -156,6 +156,53 @@ proc stretch_repeaters {before limit cell} {
     puts "eco repeaters: $stretched repair buffers with long outputs"
 }
 
+# SLOW NETS
+# repair_design buffers a net by its own wire estimate, so a net that reads slow only on its routed wires
+# is left as it is. Crossbar select net9025 read 315 ps at its loads on the first route of 01fb4c5,
+# from a BUFx16f 95 um away, and 345.6 ps after the second route. Every net still over the bound after
+# repair_design gets a buffer halfway from its driver to its loads.
+proc slow_net_repeaters {bound limit cell} {
+    set_max_transition $bound [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set_max_transition $limit [current_design]
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts "eco slow nets: $name is a port or was not found, and is left"
+            continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+        dict set nets [$net getName] $net
+    }
+    foreach net [dict values $nets] {
+        lassign [[$net getFirstOutput] getAvgXY] found x0 y0
+        set loads {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend loads $iterm
+        }
+        if {[llength $loads] == 0} continue
+        set count [llength $loads]
+        lassign [into_channel [expr {($x0 + $sum_x / $count) / 2}] [expr {($y0 + $sum_y / $count) / 2}]] x y
+        insert_buffer -buffer_cell $cell -load_pins [timer_pins $loads] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name repeater -net_name repeater
+        puts [format "eco slow nets: %s, %d loads, a buffer at (%.1f, %.1f)" [$net getName] $count \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    puts "eco slow nets: [dict size $nets] nets over $bound ps after repair"
+}
+
 # CLOCK LEAVES
 # The clock tree stage works to the Liberty's 320 ps, and a few leaves that reach registers scattered
 # in the band beside the slices gave them up to 83 ps at TT against the specification's 60 ps. Their
@@ -233,6 +280,7 @@ if {$mode eq "func"} {
         set before_repair [instance_names]
         repair_design -slew_margin 10
         stretch_repeaters $before_repair 100.0 BUFx12f_ASAP7_75t_SL
+        slow_net_repeaters 288 320 BUFx12f_ASAP7_75t_SL
         split_clock_leaves [clock_pins_over 60.0 SS] BUFx12f_ASAP7_75t_SL
         repair_timing -setup -skip_pin_swap -setup_margin 5
         repair_hold 5

@@ -28,7 +28,11 @@ set strip_height $y_grid
 set spine_height 110.0
 set end_margin [expr {ceil(10.0 / $x_grid) * $x_grid}]
 set slice_pitch [expr {ceil(($slice_width + 10.0) / $x_grid) * $x_grid}]
-set die_width [expr {2 * $end_margin + ($slice_count - 1) * $slice_pitch + $slice_width}]
+# The outline is fixed at 811.78 um wide, so the east margin is what the row leaves of it.
+set die_width 811.78
+if {$end_margin + ($slice_count - 1) * $slice_pitch + $slice_width + 10.0 > $die_width} {
+    error "the slice row does not fit the outline's $die_width um"
+}
 set die_height [expr {ceil(($strip_height + $slice_height + $spine_height) / 0.27) * 0.27}]
 set spine_bottom [expr {$strip_height + $slice_height}]
 set centre_x [expr {$die_width / 2}]
@@ -156,32 +160,42 @@ set crossbar_y1 [expr {$row_height * floor(($die_height - $fabric_depth - 2.0) /
 add_region crossbar [list $crossbar_x0 $crossbar_y0 $crossbar_x1 $crossbar_y1] [module_cells $crossbar]
 
 
-# STRIP TOP ROW
+# ROWS ON THE SLICE EDGES
 # The strip's top row has its VDD rail on the slices' south edge, where the grid is cut, so under a
 # slice its cells drew VDD along the rail from the channels (18.9 mV at (442.3, 8.64) um, against 8.2 mV
-# one rail lower). That row is kept only in the channels and end margins. A placement blockage there
-# made global placement diverge in every region (GPL-0304), since it counts each blockage in each one.
-set strip_row [lindex [lmap row [$block getRows] {
-    if {[[$row getBBox] yMax] != [ord::microns_to_dbu $strip_height]} continue
-    set row
-}] 0]
-set site [$strip_row getSite]
-set orient [$strip_row getOrient]
-set row_y [[$strip_row getBBox] yMin]
-odb::dbRow_destroy $strip_row
-set edges [list [[$block getCoreArea] xMin]]
-foreach entry $slices {
-    set box [[lindex $entry 1] getBBox]
-    lappend edges [$box xMin] [$box xMax]
+# one rail lower). The spine's bottom row has its VSS rail on the slices' north edge, where the rail's
+# lower half lies on each slice's M2 obstruction and the sign-off counts a short. Both rows are kept
+# only in the channels and end margins. A placement blockage there made global placement diverge in
+# every region (GPL-0304), since it counts each blockage in each one.
+proc cut_row_over_slices {edge_y side prefix} {
+    global slices
+    set block [ord::get_db_block]
+    set edge [ord::microns_to_dbu $edge_y]
+    set row [lindex [lmap row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box [dict get {below yMax above yMin} $side]] != $edge} continue
+        set row
+    }] 0]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set row_y [[$row getBBox] yMin]
+    odb::dbRow_destroy $row
+    set edges [list [[$block getCoreArea] xMin]]
+    foreach entry $slices {
+        set box [[lindex $entry 1] getBBox]
+        lappend edges [$box xMin] [$box xMax]
+    }
+    lappend edges [[$block getCoreArea] xMax]
+    set part 0
+    foreach {west east} $edges {
+        set sites [expr {($east - $west) / [$site getWidth]}]
+        if {$sites < 1} continue
+        odb::dbRow_create $block ${prefix}_$part $site $west $row_y $orient HORIZONTAL $sites [$site getWidth]
+        incr part
+    }
 }
-lappend edges [[$block getCoreArea] xMax]
-set part 0
-foreach {west east} $edges {
-    set sites [expr {($east - $west) / [$site getWidth]}]
-    if {$sites < 1} continue
-    odb::dbRow_create $block strip_top_$part $site $west $row_y $orient HORIZONTAL $sites [$site getWidth]
-    incr part
-}
+cut_row_over_slices $strip_height below strip_top
+cut_row_over_slices $spine_bottom above spine_bottom
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -278,6 +278,16 @@ cells and macros over the core.
      - 0
      - 0 router; sign-off DRC passes
      - port register skew 158.4 ps (open)
+   * - top, band clock tree, spine row and outline
+     - ``kunzite_wb``
+     - 0ac5730
+     - global route
+     - +14.8
+     - 0.0
+     - +9.1 at FF
+     - 0
+     - not run
+     - cluster skew 74.0 ps, port registers -37.7 ps
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL, except the slice's at 00ac472 and later, whose timers and entry index changed for
@@ -322,5 +332,8 @@ Records
 * *Power grid, register-file GDS and ECO slew repair*: where the top's static drop lay, why
   the cluster's DRC found M4.W.3 in every slice, the ECO's blind spot for new nets, and the
   partial runs that judged the fixes before the next build.
+* *Band clock tree, spine row and outline*: the causes of the port-register skew, the spine
+  rail's shorts, the die area and the slew pins on 01fb4c5, and the band tree that serves the
+  sequencer, the isolation handshakes and the tree builder's late registers.
 * *The project's own checks*: reset, power cycle, scan flush at both levels, SLVT share, flat
   timing, and each check failing on its bad input.

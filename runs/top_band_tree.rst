@@ -1,0 +1,98 @@
+Band clock tree, spine row and outline
+======================================
+
+The sign-off run on the final database of 01fb4c5 ended SIGNOFF FAIL with 21 checks passed. Its
+open and failed items after the pending rows were cleared were the port registers' clock skew,
+four slew pins, eight routing shorts, the die-area goal and the missing record row. This record
+gives the cause of each and the fix in commit 0ac5730, which the top was built again with from
+its floorplan.
+
+Port-register skew
+------------------
+
+The sign-off read 158.4 ps against 62.5 ps at SS in ``func``, at
+``u_iso_handshake7/isolate_q`` (619.0 ps against a mean of 460.7 ps), and fabric port 3's input
+registers at +83 ps in ``slices_off``. Tracing the clock path on the final database showed that
+the tree builder had hung the band's few registers on long leaves. For example,
+``clknet_leaf_142_ctl_clk_regs`` drove five registers from x = 508 to 643 um. The ECO's leaf split
+then put a further buffer ahead of each of them for clock slew. The same trace on the clock tree
+of the new floorplan found a second group. Sparse registers at the spine's west end
+(``u_config_ctl`` state and synchroniser, fabric port 0's ``in_wdata[57]``) hung on leaves whose
+buffer input already arrived at 544 ps. Those leaves had a wire buffer from the tree's net repair,
+which comes after the tree builder's balancing.
+
+The clock tree stage now builds a third tree of its own, beside the slice trunk and the south
+tree, along the band above the slices (y = spine bottom + 3 um). Its root leg rises in the centre
+channel. It serves the sequencer, the isolation handshakes and every register in the band below
+the crossbar. It also takes every register that the tree builder leaves over 30 ps later than the
+mean at SS. Registers within 20 um share a leaf, and the tree is padded to the top's mean like the
+south tree. On the placement of 0ac5730 it took 88 registers on 28 leaves, 49 of them late ones,
+and needed 8 delay buffers of 18.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at SS, flow report
+     - global route, 01fb4c5
+     - clock tree, band registers only
+     - clock tree, 0ac5730
+     - global route, 0ac5730
+   * - top registers
+     - 466.6 to 663.8 ps, skew 197.3 ps
+     - 468.5 to 568.9 ps, skew 100.4 ps
+     - 470.1 to 519.9 ps, skew 49.7 ps
+     - 482.8 to 556.4 ps, skew 73.6 ps
+   * - cluster skew, latest late arrival
+     - 197.3 ps, 697.0 ps
+     - 113.8 ps, 597.4 ps
+     - 64.6 ps, 545.9 ps
+     - 74.0 ps, 584.6 ps
+   * - port registers from the mean
+     - +83.8 ps
+     - +74.1 ps
+     - +29.9 ps
+     - -37.7 ps (``u_iso_clamp3``)
+
+The middle two columns are of the same placement. The first clock tree run of this build had the
+band tree for the 28 registers of the band alone, and the late registers still on the tree
+builder's leaves. The hold repair after the tree put 3,287 hold buffers on 2,455 endpoints. Global
+route of 0ac5730 took 37.6 minutes on eight threads with no overflow, and read setup +14.8 ps at
+SS, hold +21.6 ps at SS and +9.1 ps at FF.
+
+Routing shorts
+--------------
+
+The eight shorts were VSS to each slice's M2 obstruction at y = 186.565 um. The spine's bottom
+row starts on the slices' north edge (y = 186.57 um), and its VSS rail, 18 nm wide, is centred
+on that edge. Half of it lies on the obstruction, which covers the slice up to its edge. The strip's
+top row had the same geometry on the south edge until fc425af. The floorplan now cuts the spine's
+bottom row back to the channels and end margins, as it does the strip's top row, so the rail stands
+only where no slice is.
+
+Die area
+--------
+
+The goal reads 240,880.07 um2 against 240,880 um2. The floorplan derived the width from the slice
+pitch and two end margins of 10.368 um, which gives 811.782 um where the outline fixed at RTL
+freeze is 811.78 um. The width is now set to the outline's, and the east margin is what the row
+leaves (10.366 um). The rows end at 811.728 um on the site grid, and the bumps' sources did not
+move.
+
+Slew
+----
+
+The four pins (345.6 ps at SS) are the loads of one net, ``u_crossbar/net9025``, a select line
+driven by a BUFx16f about 95 um from loads in crossbar outputs 4 to 7. On the first route's
+parasitics the pins read 315.2 ps, over the ECO's 288 ps target, yet repair_design left the net
+as it was. It buffers a net by its own wire estimate, which for this net stays under the limit.
+After the second route the same net read 345.6 ps. The ECO now finds every data net still over
+288 ps after repair_design and puts a BUFx12f halfway from the driver to the loads' centre, moved
+into a channel if that point is over a slice. On the routed ECO of 01fb4c5 this found 12 nets, this
+one among them. Two further pins over 288 ps are the output ports ``scan_out[26]`` and
+``scan_out[32]``, which the step leaves, as it reports.
+
+Record
+------
+
+runs/signoff.csv had no row for the top. ``make signoff-top SIGNOFF_FLAGS=--record`` now writes
+it, and the row is committed with the run.

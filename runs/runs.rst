@@ -281,12 +281,12 @@ cells and macros over the core.
    * - top, band clock tree, spine row and outline
      - ``kunzite_wb``
      - 0ac5730
-     - global route
+     - detailed route (global route figures)
      - +14.8
      - 0.0
      - +9.1 at FF
      - 0
-     - not run
+     - 0 router, after 8 passes
      - cluster skew 74.0 ps, port registers -37.7 ps
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it

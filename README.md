@@ -21,15 +21,18 @@ load and its fanout bounded, its whole sign-off run gives SIGNOFF PASS with all 
 (runs/slice_signoff.rst, fifth whole run), and rebuilds from synthesis on new machines at a9d8807
 and 84c3d02 gave the same figures and SIGNOFF PASS with all 29 checks (runs/top_next_build.rst,
 runs/top_close.rst); its GDS with the register files drawn as their pins passed again at db621f5.
-The top was built again from its floorplan at 01fb4c5, with a denser grid, the strip's top row cut
-back to the channels, the register files' pins in the GDS and the ECO's slew and cross-tree shift
-hold repairs. It routes with no violation after eight passes (69.8 minutes), its ECO routes clean
-again (68.6 minutes), and its final stage reads setup +11.2 ps at SS and hold +4.0 ps at FF. Its
-sign-off run had ended 30 checks at the time of writing: every slack item, static drop (VDD 1.28%,
-VDD_SW 1.62%, VSS 1.77%), DRC, gds/wires and clock slew pass, while four slew pins (345.6 ps), the
-port registers' clock skew (158.4 ps against 62.5 ps, from long clock leaves in the band between
-the spine and the slices) and the command's well count stay open (runs/top_grid_and_gds.rst). Each miss stands
-in signoff/pending with its figure and cause.
+The top was built again from its floorplan at 0ac5730. The outline is held at its fixed 811.78 um
+width, the spine's bottom row is cut back to the channels (its VSS rail lay on the slices'
+obstruction), and a clock tree of its own along the band above the slices serves the sequencer,
+the isolation handshakes and the registers that the tree builder left late. At global route the
+cluster's skew is 74.0 ps and its latest late arrival 584.6 ps at SS, against 197.3 and 697.0 ps
+at 01fb4c5, and it routes with no violation after eight passes (100.2 minutes,
+runs/top_band_tree.rst). The sign-off run on the build of 01fb4c5 ended SIGNOFF FAIL with 21
+checks passed: every slack item, static drop (VDD 1.28%, VDD_SW 1.62%, VSS 1.77%), DRC,
+gds/wires and clock slew passed, while the port registers' clock skew (158.4 ps against 62.5 ps),
+four slew pins (345.6 ps), eight shorts of the spine's VSS rail, the die area (0.07 um2 over its
+bar) and the record row failed (runs/top_grid_and_gds.rst). Each miss stands in signoff/pending
+with its figure and cause.
 
 ## Targets
 
@@ -88,20 +91,15 @@ write, so no output changes.
 
 ## Open items
 
-- The top's final database of 01fb4c5 (built from its floorplan with the new grid, the strip's cut
-  row, the register files' pin GDS and the ECO's slew and shift repairs) has a sign-off run that
-  had ended 30 checks when this was written: static drop, DRC, shift hold, output hold, clock slew
-  and gds/wires now pass, and the run's verdict is not recorded here (runs/top_grid_and_gds.rst).
-- The top's clocks: on the final database of 01fb4c5 the cluster's registers span 404.0 to
-  619.0 ps at SS by the flow's report (skew 215.0 ps, latest late arrival 650.0 ps), where
-  378e55a read 409.1 to 530.6 ps. The latest are the isolation and sequencer registers in the band
-  between the spine and the slices, on clock leaves of up to 186 um, and they also fail the
-  sign-off's port-register skew (158.4 ps against 62.5 ps). The skew target of 100 ps, the latest
-  arrival of 595 ps and the plan's 30 ps for port registers are open. Five earlier tries on the port
-  registers are recorded (runs/top_route.rst, runs/top_next_build.rst, runs/top_close.rst).
-- Four pins over the slew limit at SS (worst 345.6 ps in crossbar outputs 5 and 7) on 01fb4c5:
-  the ECO repairs slew before its whole second route, and nothing repairs after it. The IR sum of
-  both levels (`make scripts-ir`) needs the top's report of a run that has ended.
+- The build of 0ac5730 has its fixes for the clock skew, the shorts, the die area and the slew pins
+  of 01fb4c5 in place, and none of them has yet been judged by a sign-off run on its final
+  database. Their rows stay in signoff/pending until one has.
+- The top's clocks: at global route of 0ac5730 the cluster's skew (74.0 ps) and latest late
+  arrival (584.6 ps) at SS are within the 100 ps and 595 ps targets by the flow's report, and the
+  port registers are within 37.7 ps of the mean, over the plan's 30 ps. scripts/clock_insertion.tcl
+  has not been run on its routed database.
+- The IR sum of both levels (`make scripts-ir`) needs the top's report of a finished sign-off run
+  of the released database.
 - The sign-off command's well count at the cluster misses the taps inside the slices' layout and
   reports all 2,624 of their n-wells untapped; `make scripts-wells` reads the merged GDS instead and
   finds every n-well overlapping a tap cell. The item stays open as a fault of the command.
@@ -110,13 +108,13 @@ write, so no output changes.
 - `make signoff` from a clean checkout has not been timed whole. Its stages on this machine: the
   slice to GDS and views in about 75 minutes on eight threads and its sign-off run in 13 with
   `-j 4`; the top placed on the slice's clock-tree views beside the slice's route, then its clock
-  tree (7 minutes), global route (40 minutes on eight threads), detailed route (81 minutes on
-  twelve), ECO (86 minutes, its second whole route included), swaps, final stage, GDS and views
-  (about 8 minutes). The top's sign-off run had reached 26 checks after 102 minutes with `-j 12`.
+  tree (12 minutes at 0ac5730), global route (38 minutes on eight threads), detailed route
+  (103 minutes on twelve), ECO (about 80 minutes, its second whole route included), swaps, final
+  stage, GDS and views (about 10 minutes). The top's sign-off run on 01fb4c5 took 67 minutes with
+  `-j 12`, most of it in the routing check.
 - The power cycle starts the slices' registers unknown and passes on both levels' final
-  netlists (the top's of 378e55a); the cluster's scan flush passes on them too (35 chains, longest
-  8,533 registers). These were run by hand on the final database of 378e55a, not by a whole
-  `make signoff`.
+  netlists (the top's of 01fb4c5); the cluster's scan flush passes on them too (35 chains, longest
+  8,486 registers). These were run by hand, not by a whole `make signoff`.
 - Both levels are larger than estimated (45,017 and 53,809 cells against 30,000 and 20,000),
   within the locked bars; runs/first_synthesis.rst says why.
 

@@ -135,3 +135,45 @@ same.
      - 1.1
      - 0.2
      - 3.9
+
+ECO and final database
+----------------------
+
+The routed database read setup -37.2 ps at SS before the ECO's functional round, 52 ps worse than
+at global route, and hold +5.1 ps. The round's slew repair found 114 violations and inserted 144
+buffers in 110 nets. The slow-net step then buffered 7 nets still over 288 ps, and the leaf split
+added 2 clock buffers on one leaf. Timing repair found 51 setup endpoints and stopped with
+makeBufferedNet failures (RSZ-0075) on the drivers of the worst path. The whole second route
+reached 0 violations after seven passes (36,512, 5,531, 3,420, 74, 7, 7, 0) in 93.2 minutes at a
+peak of 36.6 GB, and the stage took 102.5 minutes. The swap stage changed 18 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - final stage, flow report
+     - SS
+     - FF
+   * - setup WNS, TNS
+     - -28.8 ps, -138.9 ps
+     - +274.7 ps
+   * - hold WNS
+     - +16.9 ps
+     - +2.8 ps
+   * - top registers
+     - 409.4 to 514.9 ps, skew 105.5 ps
+     - 270.3 to 361.0 ps, skew 90.6 ps
+   * - cluster skew, latest late arrival
+     - 105.5 ps, 540.7 ps
+     - 90.6 ps, 379.0 ps
+   * - port registers from the mean
+     - -39.4 ps (``u_fabric_port1/in_wdata[292]``)
+     - -41.4 ps (``u_iso_clamp5``)
+
+The setup miss is new. Its ten worst endpoints are all in fabric port 0 (``data_count``,
+``cmd_count``, ``head_slice_q`` and ``head_write_q``), launched by slice 0's ``req_ready`` and
+reached through the isolation handshake, crossbar output 0 and the crossbar's port multiplexer.
+The slice pin is clocked at 292.2 ps. The capturing leaf (``clknet_leaf_4_ctl_clk_regs``) arrives
+at 403.7 ps, 63 ps before the top's mean, at the early end of a register tree whose spread grew
+from 73.6 ps at global route to 105.5 ps once routed. What moved that leaf early has not been
+traced. Delaying it, or bringing the path's registers and buffers nearer the crossbar, needs
+another ECO round with its whole route, and was not started this session.

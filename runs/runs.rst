@@ -281,13 +281,13 @@ cells and macros over the core.
    * - top, band clock tree, spine row and outline
      - ``kunzite_wb``
      - 0ac5730
-     - detailed route (global route figures)
-     - +14.8
-     - 0.0
-     - +9.1 at FF
+     - final database
+     - -28.8
+     - -138.9
+     - +2.8 at FF
      - 0
-     - 0 router, after 8 passes
-     - cluster skew 74.0 ps, port registers -37.7 ps
+     - 0 router, after 8 passes and the ECO's 7
+     - cluster skew 105.5 ps, port registers -39.4 ps (74.0 and -37.7 at global route)
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL, except the slice's at 00ac472 and later, whose timers and entry index changed for

@@ -12,7 +12,7 @@ the top `kunzite_wb`.
 
 The routed cluster: fabric ports and crossbar in the spine at the top, the eight slices (grey,
 as their abstracts) in one row, and the clamp strips along the south edge (final stage of commit
-01fb4c5, run "top, grid, strip row and ECO slew repair" of runs/runs.rst). runs/kunzite_wb_placed.png
+0ac5730, run "top, band clock tree, spine row and outline" of runs/runs.rst). runs/kunzite_wb_placed.png
 shows an earlier run placed (905eed4).
 
 **Status: not signed off.** Both levels are at full size. The slice is signed off: rebuilt from
@@ -27,7 +27,10 @@ obstruction), and a clock tree of its own along the band above the slices serves
 the isolation handshakes and the registers that the tree builder left late. At global route the
 cluster's skew is 74.0 ps and its latest late arrival 584.6 ps at SS, against 197.3 and 697.0 ps
 at 01fb4c5, and it routes with no violation after eight passes (100.2 minutes,
-runs/top_band_tree.rst). The sign-off run on the build of 01fb4c5 ended SIGNOFF FAIL with 21
+runs/top_band_tree.rst). Its final database misses setup by 28.8 ps at SS (TNS -138.9 ps) on
+fabric port 0's registers that slice 0's req_ready reaches through the crossbar, whose clock leaf
+is 63 ps before the mean, and holds at FF by +2.8 ps. Routed, the cluster's skew at SS is 105.5 ps
+and its latest late arrival 540.7 ps by the flow's report. The sign-off run on the build of 01fb4c5 ended SIGNOFF FAIL with 21
 checks passed: every slack item, static drop (VDD 1.28%, VDD_SW 1.62%, VSS 1.77%), DRC,
 gds/wires and clock slew passed, while the port registers' clock skew (158.4 ps against 62.5 ps),
 four slew pins (345.6 ps), eight shorts of the spine's VSS rail, the die area (0.07 um2 over its
@@ -94,10 +97,13 @@ write, so no output changes.
 - The build of 0ac5730 has its fixes for the clock skew, the shorts, the die area and the slew pins
   of 01fb4c5 in place, and none of them has yet been judged by a sign-off run on its final
   database. Their rows stay in signoff/pending until one has.
-- The top's clocks: at global route of 0ac5730 the cluster's skew (74.0 ps) and latest late
-  arrival (584.6 ps) at SS are within the 100 ps and 595 ps targets by the flow's report, and the
-  port registers are within 37.7 ps of the mean, over the plan's 30 ps. scripts/clock_insertion.tcl
-  has not been run on its routed database.
+- The top's setup at SS: -28.8 ps on the final database of 0ac5730 (-37.2 ps routed before the
+  ECO, +14.8 ps at global route). The ECO's timing repair stopped on the worst path's drivers
+  (RSZ-0075). The cause of the capturing leaf's early clock is not traced.
+- The top's clocks: on the final database of 0ac5730 the cluster's skew at SS is 105.5 ps by the
+  flow's report (74.0 ps at global route) against 100 ps, its latest late arrival 540.7 ps against
+  595 ps, and the port registers are within 39.4 ps of the mean, over the plan's 30 ps.
+  scripts/clock_insertion.tcl has not been run on it.
 - The IR sum of both levels (`make scripts-ir`) needs the top's report of a finished sign-off run
   of the released database.
 - The sign-off command's well count at the cluster misses the taps inside the slices' layout and

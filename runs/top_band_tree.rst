@@ -177,3 +177,13 @@ at 403.7 ps, 63 ps before the top's mean, at the early end of a register tree wh
 from 73.6 ps at global route to 105.5 ps once routed. What moved that leaf early has not been
 traced. Delaying it, or bringing the path's registers and buffers nearer the crossbar, needs
 another ECO round with its whole route, and was not started this session.
+
+The routed arrivals at SS (midway between early and late, read from final.spef) show where the
+spread lies. The latest registers, up to 514.9 ps, are on the gated data clock leaves of crossbar
+outputs 5 and 7. The earliest, 409.4 to 423.9 ps, are on the south tree: the slice clock enables,
+and sequencer and isolation handshake registers that the placer moved into the channels, below the
+spine's bottom edge, so that the south tree and not the band tree took them. The clock tree stage
+had balanced the south tree to the top's mean on placement estimates. At global route it was
+already 37.7 ps early, and once routed 43 to 58 ps. The next build needs the south and band trees
+balanced against the routed register tree, or a later target for them, and the ECO's clock split
+taken off the path to these registers.

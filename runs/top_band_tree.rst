@@ -185,5 +185,17 @@ and sequencer and isolation handshake registers that the placer moved into the c
 spine's bottom edge, so that the south tree and not the band tree took them. The clock tree stage
 had balanced the south tree to the top's mean on placement estimates. At global route it was
 already 37.7 ps early, and once routed 43 to 58 ps. The next build needs the south and band trees
-balanced against the routed register tree, or a later target for them, and the ECO's clock split
-taken off the path to these registers.
+balanced against the routed register tree, or given a later target.
+
+Own checks on the final database
+--------------------------------
+
+Run by hand with make on the final databases of 0ac5730 (top) and of the slice:
+
+* ``make scripts-slvt``: top 21.1% SLVT (16,518 of 78,415 cells), slice 17.4%, PASS.
+* ``make scripts-scan``: cluster 35 chains, longest 8,541 registers, slice 4 chains, PASS.
+* ``make scripts-power``: PASS, 840 cycles, slices' registers unknown at power-up, queues empty at
+  isolation, every DRAM held in self-refresh until its slice started, all four ports taking
+  commands from cycle 555.
+* ``make scripts-wells``: every n-well of the merged GDS, the slices' included, overlaps a tap
+  cell, PASS.

@@ -30,12 +30,13 @@ at 01fb4c5, and it routes with no violation after eight passes (100.2 minutes,
 runs/top_band_tree.rst). Its final database misses setup by 28.8 ps at SS (TNS -138.9 ps) on
 fabric port 0's registers that slice 0's req_ready reaches through the crossbar, whose clock leaf
 is 63 ps before the mean, and holds at FF by +2.8 ps. Routed, the cluster's skew at SS is 105.5 ps
-and its latest late arrival 540.7 ps by the flow's report. The sign-off run on the build of 01fb4c5 ended SIGNOFF FAIL with 21
-checks passed: every slack item, static drop (VDD 1.28%, VDD_SW 1.62%, VSS 1.77%), DRC,
-gds/wires and clock slew passed, while the port registers' clock skew (158.4 ps against 62.5 ps),
-four slew pins (345.6 ps), eight shorts of the spine's VSS rail, the die area (0.07 um2 over its
-bar) and the record row failed (runs/top_grid_and_gds.rst). Each miss stands in signoff/pending
-with its figure and cause.
+and its latest late arrival 540.7 ps by the flow's report.
+In its sign-off run (`make signoff-top SIGNOFF_FLAGS=--record`), every check that had ended when
+this was written, all but routing, goals and record, passed except three slack items and the well
+count. Electrical (the slew pins of 01fb4c5 are gone), clocks (port-register skew within 62.5 ps),
+static drop, DRC and gds/wires pass. The slack misses are setup -28.8 ps at SS in func, and in
+shift hold -18.6 ps and output hold -26.0 ps at FF. The command's well count stays open as its own fault
+(runs/top_band_tree.rst). Each miss stands in signoff/pending with its figure and cause.
 
 ## Targets
 
@@ -94,9 +95,9 @@ write, so no output changes.
 
 ## Open items
 
-- The build of 0ac5730 has its fixes for the clock skew, the shorts, the die area and the slew pins
-  of 01fb4c5 in place, and none of them has yet been judged by a sign-off run on its final
-  database. Their rows stay in signoff/pending until one has.
+- The top's shift hold on 0ac5730: -18.6 ps at FF on two configuration capture registers and
+  -26.0 ps on scan_out[34], both from AHB registers on the hclk tree. The ECO's shift round, with
+  15 ps of hold uncertainty between the two trees, held them on 01fb4c5.
 - The top's setup at SS: -28.8 ps on the final database of 0ac5730 (-37.2 ps routed before the
   ECO, +14.8 ps at global route). The ECO's timing repair stopped on the worst path's drivers
   (RSZ-0075). The cause of the capturing leaf's early clock is not traced.

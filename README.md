@@ -31,9 +31,10 @@ runs/top_band_tree.rst). Its final database misses setup by 28.8 ps at SS (TNS -
 fabric port 0's registers that slice 0's req_ready reaches through the crossbar, whose clock leaf
 is 63 ps before the mean, and holds at FF by +2.8 ps. Routed, the cluster's skew at SS is 105.5 ps
 and its latest late arrival 540.7 ps by the flow's report.
-In its sign-off run (`make signoff-top SIGNOFF_FLAGS=--record`), every check that had ended when
-this was written, all but routing, goals and record, passed except three slack items and the well
-count. Electrical (the slew pins of 01fb4c5 are gone), clocks (port-register skew within 62.5 ps),
+Its sign-off run (`make signoff-top SIGNOFF_FLAGS=--record`, 90 minutes with `-j 12`) ended
+SIGNOFF FAIL with 23 checks passed, and its only misses are three slack items and the well count.
+The routing check finds no short, the die area is within its bar, and the run's figures are in
+runs/signoff.csv. Electrical (the slew pins of 01fb4c5 are gone), clocks (port-register skew within 62.5 ps),
 static drop, DRC and gds/wires pass. The slack misses are setup -28.8 ps at SS in func, and in
 shift hold -18.6 ps and output hold -26.0 ps at FF. The command's well count stays open as its own fault
 (runs/top_band_tree.rst). Each miss stands in signoff/pending with its figure and cause.

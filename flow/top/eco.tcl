@@ -2,11 +2,11 @@ source flow/top/libraries.tcl
 source flow/top/report.tcl
 read_slice_corners {SS FF}
 set mode $::env(ECO_MODE)
-read_db $build/[dict get {shift 9_route func 9_eco_shift} $mode].odb
+read_db $build/[dict get {clock 9_route shift 9_eco_clock func 9_eco_shift} $mode].odb
 set block [ord::get_db_block]
 set reports $build/reports
 
-if {$mode eq "shift"} {
+if {$mode eq "clock"} {
     # Verilog and SPEF keep nets and instances in one name space, and the clock tree stage gave some
     # buffers the name of another buffer's net (south_tree16168 is both). Read back from the SPEF,
     # such a net's nodes were taken for pins of the buffer (STA-1652), and 87 clock nets lost their
@@ -260,15 +260,100 @@ proc split_clock_leaves {over cell} {
     puts "eco clock: $added clock buffers added"
 }
 
+# EARLY CLOCK LEAVES
+# The clock tree stage balances its trees on placement estimates, and the routed wires move them
+# apart. On the final database of 0ac5730 the top's registers spread over 105.5 ps at SS (73.6 ps
+# at global route): the south tree came 43 to 58 ps early, and a leaf of the register tree 63 ps
+# early, whose fabric port 0 registers then missed setup by 28.8 ps. A leaf whose earliest register
+# is more than the bound before the top's mean, on the routed parasitics, gets delay buffers ahead
+# of its driver, up to the target before the mean and no further than the allowance after it.
+proc clock_input {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
+    return [$inst findITerm A]
+}
+
+# Earliest and latest SS arrival of the top's registers on each leaf, by the leaf's driver, and the mean
+proc leaf_arrivals {} {
+    lassign [::clock_arrival::measure ctl_clk] name arrivals means
+    set leaves {}
+    dict for {pin times} $arrivals {
+        set iterm [sta::sta_to_db_pin $pin]
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        dict lappend leaves [[$driver getInst] getName] [sta::time_sta_ui [dict get $times SS]]
+    }
+    set leaves [dict map {name times} $leaves { list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times] }]
+    return [list [sta::time_sta_ui [dict get $means SS]] $leaves]
+}
+
+proc raise_leaves_once {bound target allowance step cell} {
+    set block [ord::get_db_block]
+    lassign [leaf_arrivals] mean leaves
+    set raised {}
+    set added 0
+    dict for {driver_name figures} $leaves {
+        lassign $figures earliest latest count
+        if {$earliest >= $mean - $bound} continue
+        set wanted [expr {min($mean - $target - $earliest, $mean + $allowance - $latest)}]
+        set buffers [expr {int(round($wanted / $step))}]
+        set driver [$block findInst $driver_name]
+        set input [clock_input $driver]
+        if {$buffers < 1 || $input eq "NULL"} {
+            puts [format "eco clock leaves: %s, %d registers at %.1f to %.1f ps, left" $driver_name $count $earliest $latest]
+            continue
+        }
+        lassign [$driver getLocation] x y
+        set point [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set loads [timer_pins [list $input]]
+        for {set i 0} {$i < $buffers} {incr i} {
+            set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $point \
+                -buffer_name clock_delay -net_name clock_delay]
+            set loads [list [get_pins [get_full_name $buffer]/A]]
+        }
+        dict set raised $driver_name [list $earliest $latest $count $buffers]
+        incr added $buffers
+    }
+
+    # The new arrivals, with no wire on the delay buffers' nets
+    lassign [leaf_arrivals] new_mean new_leaves
+    dict for {driver_name figures} $raised {
+        lassign $figures earliest latest count buffers
+        lassign [dict get $new_leaves $driver_name] new_earliest new_latest
+        puts [format "eco clock leaves: %s, %d registers at %.1f to %.1f ps, %d delay buffers, now %.1f to %.1f ps" \
+            $driver_name $count $earliest $latest $buffers $new_earliest $new_latest]
+    }
+    set all_earliest [tcl::mathfunc::min {*}[lmap {name figures} $new_leaves {lindex $figures 0}]]
+    set all_latest [tcl::mathfunc::max {*}[lmap {name figures} $new_leaves {lindex $figures 1}]]
+    puts [format "eco clock leaves: top mean %.1f ps at SS, %d leaves raised with %d buffers, registers now %.1f to %.1f ps, mean %.1f ps" \
+        $mean [dict size $raised] $added $all_earliest $all_latest $new_mean]
+    return $added
+}
+
+# A delay buffer loads the leaf's parent less than the leaf driver did, so the other leaves on that
+# parent come a little earlier. A second pass takes those that it leaves over the bound.
+proc raise_early_leaves {bound target allowance step cell} {
+    for {set pass 0} {$pass < 2} {incr pass} {
+        if {[raise_leaves_once $bound $target $allowance $step $cell] == 0} break
+    }
+}
+
 # REPAIR
-# Shift hold is repaired first, in a session of its own, since the two modes' port delays crashed the
+# Early clock leaves are raised first, in a session of their own, so that both later rounds repair
+# hold against the new clock arrivals. Shift hold is repaired next, in a session of its own, since the two modes' port delays crashed the
 # timer when read into one session. It extracts the routed wires once, and leaves its changed nets
 # without wires. The functional round then reads the same parasitics (the nets that the shift round
 # changed have none, so their wire load is left out of its timing), repairs slew, setup and hold on
 # them, and routes the design again. The slices' views carry no slew limit, so the Liberty's limit is
 # set on the design, as at global route.
 set ::clock_tree_built 1
-if {$mode eq "func"} {
+if {$mode eq "clock"} {
+    read_sdc flow/top/func.sdc
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    set repairs { raise_early_leaves 25.0 10.0 25.0 15.0 BUFx2_ASAP7_75t_SL }
+} elseif {$mode eq "func"} {
     read_sdc flow/top/func.sdc
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
@@ -300,16 +385,22 @@ if {$mode eq "func"} {
     # seven AHB read data outputs, whose budget counts from the mean of both trees), while paths within
     # one tree held. A 20 ps margin on every endpoint found 15,251 of them, most of them chain links, so
     # for this repair alone the hclk pin gets a clock of its own and paths between the two clocks get
-    # 15 ps more hold uncertainty.
+    # more hold uncertainty. With 15 ps more, the ECO of 0ac5730 still lost 38.6 ps by the sign-off
+    # (-18.6 ps at FF into two configuration capture registers), so they get 45 ps more. The chain
+    # ends and AHB outputs, which lost 31 ps there (scan_out[34] at -26.0 ps), get 35 ps on their
+    # minimum output delay.
     create_clock -name scan_hclk -period 10000 [get_ports hclk]
     set_clock_uncertainty -setup 30 [get_clocks scan_hclk]
     set_clock_uncertainty -hold 10 [get_clocks scan_hclk]
-    set_clock_uncertainty -hold 25 -from [get_clocks scan_hclk] -to [get_clocks scan_clk]
-    set_clock_uncertainty -hold 25 -from [get_clocks scan_clk] -to [get_clocks scan_hclk]
+    set_clock_uncertainty -hold 55 -from [get_clocks scan_hclk] -to [get_clocks scan_clk]
+    set_clock_uncertainty -hold 55 -from [get_clocks scan_clk] -to [get_clocks scan_hclk]
+    set_output_delay {*}$::scan_outside -min 35 [get_ports -filter "direction == output" {scan_out* ahb_*}]
     set repairs { repair_hold 5 }
 }
 set_propagated_clock [all_clocks]
-if {$mode eq "shift"} {
+if {$mode eq "clock"} {
+    extracted_timing clock
+} elseif {$mode eq "shift"} {
     extracted_timing route
 } else {
     read_routed_spef $build/eco_route.spef
@@ -354,4 +445,9 @@ if {$mode eq "func"} {
     report_check_types -max_slew -max_capacitance -violators > $reports/eco_func_electrical_after.rpt
 }
 
+if {$mode eq "clock"} {
+    puts "eco clock: clock arrivals after the delay buffers, without wires on their nets"
+    report_stage eco_clock {SS FF}
+    write_db $build/9_eco_clock.odb
+}
 if {$mode eq "shift"} { write_db $build/9_eco_shift.odb }

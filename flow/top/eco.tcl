@@ -267,6 +267,8 @@ proc split_clock_leaves {over cell} {
 # early, whose fabric port 0 registers then missed setup by 28.8 ps. A leaf whose earliest register
 # is more than the bound before the top's mean, on the routed parasitics, gets delay buffers ahead
 # of its driver, up to the target before the mean and no further than the allowance after it.
+# A buffer smaller than the driver unloads the parent, and on a clock tree database the other
+# leaves on it then came up to 3 ps earlier.
 proc clock_input {inst} {
     if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
     return [$inst findITerm A]
@@ -304,11 +306,14 @@ proc raise_leaves_once {bound target allowance step cell} {
             puts [format "eco clock leaves: %s, %d registers at %.1f to %.1f ps, left" $driver_name $count $earliest $latest]
             continue
         }
+        # A delay buffer of the driver's own size keeps the parent's load, and the other leaves' arrivals
+        set master [[$driver getMaster] getName]
+        set delay_cell [expr {[string match BUF* $master] ? $master : $cell}]
         lassign [$driver getLocation] x y
         set point [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         set loads [timer_pins [list $input]]
         for {set i 0} {$i < $buffers} {incr i} {
-            set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $point \
+            set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $loads -location $point \
                 -buffer_name clock_delay -net_name clock_delay]
             set loads [list [get_pins [get_full_name $buffer]/A]]
         }
@@ -331,8 +336,7 @@ proc raise_leaves_once {bound target allowance step cell} {
     return $added
 }
 
-# A delay buffer loads the leaf's parent less than the leaf driver did, so the other leaves on that
-# parent come a little earlier. A second pass takes those that it leaves over the bound.
+# A second pass takes the leaves that the first leaves over the bound.
 proc raise_early_leaves {bound target allowance step cell} {
     for {set pass 0} {$pass < 2} {incr pass} {
         if {[raise_leaves_once $bound $target $allowance $step $cell] == 0} break
@@ -352,7 +356,7 @@ if {$mode eq "clock"} {
     read_sdc flow/top/func.sdc
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
-    set repairs { raise_early_leaves 25.0 10.0 25.0 15.0 BUFx2_ASAP7_75t_SL }
+    set repairs { raise_early_leaves 25.0 10.0 25.0 15.0 BUFx12f_ASAP7_75t_SL }
 } elseif {$mode eq "func"} {
     read_sdc flow/top/func.sdc
     unset_case_analysis [get_ports scan_en]

@@ -288,6 +288,16 @@ cells and macros over the core.
      - 0
      - 0 router, after 8 passes and the ECO's 7
      - cluster skew 105.5 ps, port registers -39.4 ps (74.0 and -37.7 at global route)
+   * - top, rebuild with the ECO's clock round
+     - ``kunzite_wb``
+     - 8434897 (clock tree and global route on the slice's early views)
+     - detailed route, under way
+     - -4.0 (global route)
+     - -4.0
+     - +9.7 at FF
+     - 0
+     - 37,647 after the first pass
+     - cluster skew 97.8 ps, latest late arrival 609.5 ps, port registers -33.7 ps at global route
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL, except the slice's at 00ac472 and later, whose timers and entry index changed for
@@ -337,3 +347,6 @@ Records
   sequencer, the isolation handshakes and the tree builder's late registers.
 * *The project's own checks*: reset, power cycle, scan flush at both levels, SLVT share, flat
   timing, and each check failing on its bad input.
+* *Rebuild on a slower machine and the ECO's clock round*: stage times on a machine about twice
+  as slow, the slice rebuilt again to SIGNOFF PASS, the top's global route on the slice's early
+  views, and the ECO's round that delays early clock leaves.

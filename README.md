@@ -39,6 +39,15 @@ static drop, DRC and gds/wires pass. The slack misses are setup -28.8 ps at SS i
 shift hold -18.6 ps and output hold -26.0 ps at FF. The command's well count stays open as its own fault
 (runs/top_band_tree.rst). Each miss stands in signoff/pending with its figure and cause.
 
+The machine was replaced after that run. The slice was rebuilt once more and its sign-off run gave
+SIGNOFF PASS with all 29 checks and the same figures. The top was rebuilt to its detailed route
+with an ECO that now starts with a clock round on the routed wires, which delays every leaf whose
+registers arrive over 25 ps before the top's mean, for the early leaves behind 0ac5730's setup
+miss, and with wider hold margins in the ECO's shift round (commits d918c09 and 8434897). Its
+ECO, final stage and sign-off run have not run, because every stage took about twice as long on
+this machine, so the figures above and in signoff/pending are still those of 0ac5730
+(runs/top_clock_round.rst).
+
 ## Targets
 
 | target | limit | measured | run, commit |
@@ -98,10 +107,13 @@ write, so no output changes.
 
 - The top's shift hold on 0ac5730: -18.6 ps at FF on two configuration capture registers and
   -26.0 ps on scan_out[34], both from AHB registers on the hclk tree. The ECO's shift round, with
-  15 ps of hold uncertainty between the two trees, held them on 01fb4c5.
+  15 ps of hold uncertainty between the two trees, held them on 01fb4c5. It now works with 45 ps
+  of extra uncertainty between the trees and 35 ps of minimum output delay on the chain ends and
+  AHB outputs, not yet judged.
 - The top's setup at SS: -28.8 ps on the final database of 0ac5730 (-37.2 ps routed before the
   ECO, +14.8 ps at global route). The ECO's timing repair stopped on the worst path's drivers
-  (RSZ-0075). The cause of the capturing leaf's early clock is not traced.
+  (RSZ-0075). The capturing leaf came 63 ps before the mean once routed, and the ECO's new clock
+  round delays such leaves on the routed parasitics; it has not yet run on a whole ECO.
 - The top's clocks: on the final database of 0ac5730 the cluster's skew at SS is 105.5 ps by the
   flow's report (74.0 ps at global route) against 100 ps, its latest late arrival 540.7 ps against
   595 ps, and the port registers are within 39.4 ps of the mean, over the plan's 30 ps.
@@ -113,13 +125,18 @@ write, so no output changes.
   finds every n-well overlapping a tap cell. The item stays open as a fault of the command.
 - The sign-off's DRC passes on 01fb4c5 in its 492 sampled windows, with the register files drawn as
   their LEF pins in the GDS (db621f5), and no wire of the database is missing from the GDS.
-- `make signoff` from a clean checkout has not been timed whole. Its stages on this machine: the
-  slice to GDS and views in about 75 minutes on eight threads and its sign-off run in 13 with
-  `-j 4`; the top placed on the slice's clock-tree views beside the slice's route, then its clock
-  tree (12 minutes at 0ac5730), global route (38 minutes on eight threads), detailed route
-  (103 minutes on twelve), ECO (about 80 minutes, its second whole route included), swaps, final
-  stage, GDS and views (about 10 minutes). The top's sign-off run on 01fb4c5 took 67 minutes with
-  `-j 12`, most of it in the routing check.
+- `make signoff` from a clean checkout has not been timed whole. On the machine of the last
+  rebuild every stage took about twice its earlier time (runs/top_clock_round.rst): the slice to
+  GDS and views in about 2.5 hours with its detailed route at 90.6 minutes on eight threads (40.7
+  before), its sign-off run in 34 minutes with `-j 4`, the top's global route in 78 minutes on six
+  threads and its first routing pass in 57 minutes on twelve (26 before). At those times the whole
+  run would take about twelve hours, three of them in the ECO's second whole route. On the earlier
+  machines: the slice to GDS and views in about 75 minutes on eight threads and its sign-off run
+  in 13 with `-j 4`; the top placed on the slice's clock-tree views beside the slice's route, then
+  its clock tree (12 minutes at 0ac5730), global route (38 minutes on eight threads), detailed
+  route (103 minutes on twelve), ECO (about 100 minutes, its second whole route included), swaps,
+  final stage, GDS and views (about 10 minutes), and the top's sign-off run (90 minutes with
+  `-j 12` at 0ac5730, most of it in the routing check).
 - The power cycle starts the slices' registers unknown and passes on both levels' final
   netlists (the top's of 01fb4c5); the cluster's scan flush passes on them too (35 chains, longest
   8,486 registers). These were run by hand, not by a whole `make signoff`.
@@ -146,8 +163,8 @@ database, and the top's synthesis with its early checks. CI builds no slice view
 early checks there do not judge paths into the slices. scripts/ci.sh runs the steps as five chains
 side by side, with their threads pinned. In a fresh clone with HOME unset at commit 898b747 all
 nine steps passed in 879 s, against 1,177 s one after another at 9db001f; the top's function run
-(mutants included) was the longest chain, so it has taken seven cores since, which has not yet been
-timed. .ci/run installs pytest for the model tests.
+(mutants included) was the longest chain, so it has taken seven cores since. CI passed in 611 s on
+commit 9f4e3d4. .ci/run installs pytest for the model tests.
 Other targets:
 
 | target | does |

@@ -296,7 +296,7 @@ cells and macros over the core.
      - -4.0
      - +9.7 at FF
      - 0
-     - 37,647 after the first pass
+     - 3,485 after the third pass
      - cluster skew 97.8 ps, latest late arrival 609.5 ps, port registers -33.7 ps at global route
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it

@@ -11,9 +11,9 @@ Stage times
 
 Every stage on this machine took about twice as long as on the machines of the earlier rebuilds.
 The slice's detailed route, on eight threads as before, took 90.6 minutes against 40.7, and the
-top's first routing pass 57 minutes against 26.2. Part of the slice's time was spent beside the
-top's placement (six threads) and a trial clock tree (four threads), so up to 18 threads shared
-the 15 cores for about 40 minutes. The top's detailed route ran alone.
+top's first three routing passes 149 minutes against 85. Part of the slice's time was spent
+beside the top's placement (six threads) and a trial clock tree (four threads), so up to 18
+threads shared the 15 cores for about 40 minutes. The top's detailed route ran alone.
 
 .. list-table::
    :header-rows: 1
@@ -62,10 +62,10 @@ the 15 cores for about 40 minutes. The top's detailed route ran alone.
      - 6
      - 77.8 min (23.1 in the router)
      - 37.6 min on 8 (0ac5730)
-   * - top detailed route, first pass
+   * - top detailed route, first three passes
      - 12
-     - 57 min
-     - 26.2 min (0ac5730)
+     - 149 min
+     - 85 min (0ac5730)
 
 At these times a ``make signoff`` from a clean checkout would take about twelve hours here, of
 which the ECO's second whole route is about three.
@@ -175,14 +175,26 @@ The detailed route of this build ran on twelve threads, alone.
 
    * - pass
      - 0
+     - 1
+     - 2
    * - violations, this build
      - 37,647
+     - 5,540
+     - 3,485
    * - minutes, this build
-     - 57
+     - 54.4
+     - 59.6
+     - 35.4
    * - violations, 0ac5730
      - 36,298
+     - 5,447
+     - 3,348
    * - minutes, 0ac5730
      - 26.2
+     - 39.9
+     - 18.7
+
+The counts follow those of 0ac5730 within 4%, and the passes took 1.5 to 2.1 times as long.
 
 Not run
 -------

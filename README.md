@@ -131,8 +131,8 @@ write, so no output changes.
   before), its sign-off run in 34 minutes with `-j 4`, the top's global route in 78 minutes on six
   threads and its first three routing passes in 149 minutes on twelve (85 before). At those times
   the whole run would take about twelve hours, three of them in the ECO's second whole route. On
-  the earlier machines: the slice to GDS and views in about 75 minutes on eight threads and its sign-off run
-  in 13 with `-j 4`; the top placed on the slice's clock-tree views beside the slice's route, then
+  the earlier machines: the slice to GDS and views in about 75 minutes on eight threads and its
+  sign-off run in 13 with `-j 4`; the top placed on the slice's clock-tree views beside the slice's route, then
   its clock tree (12 minutes at 0ac5730), global route (38 minutes on eight threads), detailed
   route (103 minutes on twelve), ECO (about 100 minutes, its second whole route included), swaps,
   final stage, GDS and views (about 10 minutes), and the top's sign-off run (90 minutes with

@@ -268,26 +268,47 @@ proc split_clock_leaves {over cell} {
 # is more than the bound before the top's mean, on the routed parasitics, gets delay buffers ahead
 # of its driver, up to the target before the mean and no further than the allowance after it.
 # A buffer smaller than the driver unloads the parent, and on a clock tree database the other
-# leaves on it then came up to 3 ps earlier.
+# leaves on it then came up to 3 ps earlier. The registers also launch paths, and on the routed
+# database of 8434897 the delayed configuration registers' paths into slice 7 and isolation
+# register 3's paths to the DFI outputs then failed by up to 70 ps, so a leaf is delayed by no
+# more than the worst setup slack of the paths that it launches, less 5 ps.
 proc clock_input {inst} {
     if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
     return [$inst findITerm A]
 }
 
-# Earliest and latest SS arrival of the top's registers on each leaf, by the leaf's driver, and the mean
+# Earliest and latest SS arrival of the top's registers on each leaf, by the leaf's driver, the worst
+# setup slack of the paths that they launch, and the mean
 proc leaf_arrivals {} {
     lassign [::clock_arrival::measure ctl_clk] name arrivals means
+    set mean [sta::time_sta_ui [dict get $means SS]]
     set leaves {}
+    set launch {}
     dict for {pin times} $arrivals {
         set iterm [sta::sta_to_db_pin $pin]
-        set master [[$iterm getInst] getMaster]
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
         if {![$master isSequential] || [string match ICG* [$master getName]]} continue
         set driver [[$iterm getNet] getFirstOutput]
         if {$driver eq "NULL"} continue
-        dict lappend leaves [[$driver getInst] getName] [sta::time_sta_ui [dict get $times SS]]
+        set driver_name [[$driver getInst] getName]
+        set arrival [sta::time_sta_ui [dict get $times SS]]
+        dict lappend leaves $driver_name $arrival
+        if {$arrival > $mean - 10.0} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set slack [get_property [timer_pins [list $output]] slack_max]
+            if {![string is double -strict $slack]} continue
+            if {![dict exists $launch $driver_name] || $slack < [dict get $launch $driver_name]} {
+                dict set launch $driver_name $slack
+            }
+        }
     }
-    set leaves [dict map {name times} $leaves { list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times] }]
-    return [list [sta::time_sta_ui [dict get $means SS]] $leaves]
+    set leaves [dict map {name times} $leaves {
+        list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times] \
+            [expr {[dict exists $launch $name] ? [dict get $launch $name] : 1e6}]
+    }]
+    return [list $mean $leaves]
 }
 
 proc raise_leaves_once {bound target allowance step cell} {
@@ -296,14 +317,15 @@ proc raise_leaves_once {bound target allowance step cell} {
     set raised {}
     set added 0
     dict for {driver_name figures} $leaves {
-        lassign $figures earliest latest count
+        lassign $figures earliest latest count launch_slack
         if {$earliest >= $mean - $bound} continue
         set wanted [expr {min($mean - $target - $earliest, $mean + $allowance - $latest)}]
-        set buffers [expr {int(round($wanted / $step))}]
+        set buffers [expr {min(int(round($wanted / $step)), int(floor(($launch_slack - 5.0) / $step)))}]
         set driver [$block findInst $driver_name]
         set input [clock_input $driver]
         if {$buffers < 1 || $input eq "NULL"} {
-            puts [format "eco clock leaves: %s, %d registers at %.1f to %.1f ps, left" $driver_name $count $earliest $latest]
+            puts [format "eco clock leaves: %s, %d registers at %.1f to %.1f ps, launch slack %.1f ps, left" \
+                $driver_name $count $earliest $latest $launch_slack]
             continue
         }
         # A delay buffer of the driver's own size keeps the parent's load, and the other leaves' arrivals
@@ -336,11 +358,11 @@ proc raise_leaves_once {bound target allowance step cell} {
     return $added
 }
 
-# A second pass takes the leaves that the first leaves over the bound.
+# One pass only. A parent net whose pins change loses its extracted parasitics in this session, so
+# its other leaves read up to 18 ps early until the route, and a second pass on the routed database
+# of 8434897 delayed 43 more leaves on that reading alone.
 proc raise_early_leaves {bound target allowance step cell} {
-    for {set pass 0} {$pass < 2} {incr pass} {
-        if {[raise_leaves_once $bound $target $allowance $step $cell] == 0} break
-    }
+    raise_leaves_once $bound $target $allowance $step $cell
 }
 
 # REPAIR

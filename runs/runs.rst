@@ -290,14 +290,14 @@ cells and macros over the core.
      - cluster skew 105.5 ps, port registers -39.4 ps (74.0 and -37.7 at global route)
    * - top, rebuild with the ECO's clock round
      - ``kunzite_wb``
-     - 8434897 (clock tree and global route on the slice's early views)
-     - detailed route, under way
-     - -4.0 (global route)
-     - -4.0
-     - +9.7 at FF
+     - 7b97592 (clock tree and global route on the slice's early views)
+     - ECO clock and shift rounds
+     - -61.4 routed, -55.9 after the clock round
+     - -62.3
+     - -6.8 routed; +5.3 at SS, -3.1 at FF after the clock round
      - 0
-     - 3,485 after the third pass
-     - cluster skew 97.8 ps, latest late arrival 609.5 ps, port registers -33.7 ps at global route
+     - 0 router, after 9 passes
+     - top register skew 128.4 ps routed, 109.5 ps after the clock round; latest late arrival 566.4 ps
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL, except the slice's at 00ac472 and later, whose timers and entry index changed for

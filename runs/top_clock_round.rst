@@ -162,13 +162,18 @@ The sign-off of 0ac5730 read shift hold -18.6 ps at FF into two configuration ca
 where the ECO's shift round had left them at +5 ps with 15 ps of extra hold uncertainty between
 the hclk and ctl_clk trees, so they lost 38.6 ps in the functional round and its second route.
 The extra uncertainty is now 45 ps. The chain ends and AHB outputs, whose worst lost 31 ps
-(``scan_out[34]`` at -26.0 ps), get 35 ps of minimum output delay in that round. Neither has
-been judged yet.
+(``scan_out[34]`` at -26.0 ps), get 35 ps of minimum output delay in that round. On this build's
+routed database, after the clock round, the shift round read hold -98.0 ps with these margins,
+found 886 endpoints under them and inserted 562 hold buffers, with none left (6.2 minutes on
+twelve threads). Whether the margins hold through the functional round is not known yet.
 
 Detailed route
 --------------
 
 The detailed route of this build ran on twelve threads, alone.
+
+The detailed route reached 0 violations after nine passes. The router took 183.6 minutes and the
+stage 192 minutes, at a peak of 33.3 GB.
 
 .. list-table::
    :header-rows: 1
@@ -177,24 +182,124 @@ The detailed route of this build ran on twelve threads, alone.
      - 0
      - 1
      - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
    * - violations, this build
      - 37,647
      - 5,540
      - 3,485
+     - 87
+     - 19
+     - 18
+     - 17
+     - 17
+     - 0
    * - minutes, this build
      - 54.4
      - 59.6
      - 35.4
+     - 19.9
+     - 2.0
+     - 0.7
+     - 0.8
+     - 1.1
+     - 8.9
    * - violations, 0ac5730
      - 36,298
      - 5,447
      - 3,348
+     - 74
+     - 15
+     - 14
+     - 14
+     - 0
+     -
    * - minutes, 0ac5730
      - 26.2
      - 39.9
      - 18.7
+     - 8.9
+     - 1.1
+     - 1.1
+     - 0.2
+     - 3.9
+     -
 
-The counts follow those of 0ac5730 within 4%, and the passes took 1.5 to 2.1 times as long.
+Clock round on the routed database
+----------------------------------
+
+Extracted, the routed database reads setup -61.4 ps at SS and hold -6.8 ps before any repair.
+The top's registers arrive from 411.0 to 539.4 ps at SS around a mean of 465.5 ps (skew 128.4 ps,
+73.6 ps at global route). The early end is the south tree again: the slice clock enable registers
+at 411.0 to 426.4 ps, and the sequencer, isolation handshake and clamp registers at 414.2 to
+438.2 ps. Leaves 58, 63 and 27 of the register tree come at 430 to 435 ps, and the working
+configuration's leaves at 432 to 439 ps. The late end, 539.4 ps, is the branch of
+``clkbuf_4_11__f_ctl_clk_regs`` that was already late at global route. The slices' pins arrive at
+260.3 to 266.2 ps, so the top's mean stands 22.6 ps after the slices' registers' mean.
+
+The worst path is a configuration bit into slice 7: ``u_config_ctl/working_q[188]`` through six
+BUFx16f repeaters to ``u_slice7/cfg_*``, about 700 um, at -61.4 ps. It read about -4 ps at global
+route.
+
+The first version of the round (8434897) delayed 84 leaves with 120 buffers, and then 43 more
+with 44 buffers in a second pass. It made setup worse, -69.9 ps, because it delayed registers that
+launch critical paths: the configuration leaves, whose paths go to slice 7, and isolation clamp 3,
+whose paths go to the DFI outputs (-14.8 ps). Its second pass was wrong as well. A parent net
+whose pins change loses its extracted parasitics in that session, so its other leaves read up to
+18 ps early (leaf 23 read 436.8 ps after a delay buffer, against 440.1 ps before it), and the pass
+delayed leaves on that reading alone.
+
+The round now makes one pass, and it delays a leaf by no more than the worst setup slack of the
+paths that its registers launch, less 5 ps (7b97592). On this database it delayed 80 leaves with
+115 buffers and left four, whose launch slack was -61.4 to 12.7 ps. The session's figures after
+it, with no wires yet on the changed nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow report
+     - routed, before the round
+     - after the round, first version
+     - after the round, 7b97592
+   * - setup WNS, TNS at SS
+     - -61.4 ps
+     - -69.9 ps, -182.4 ps
+     - -55.9 ps, -62.3 ps
+   * - hold WNS at SS, FF
+     - -6.8 ps (worst)
+     - +5.3 ps, -10.0 ps
+     - +5.3 ps, -3.1 ps
+   * - top registers at SS
+     - 411.0 to 539.4 ps, skew 128.4 ps
+     - 433.4 to 539.4 ps, skew 106.1 ps
+     - 429.9 to 539.4 ps, skew 109.5 ps
+   * - cluster skew, latest late arrival at SS
+     -
+     - 122.7 ps, 566.4 ps
+     - 122.7 ps, 566.4 ps
+
+The worst path's gain from -61.4 to -55.9 ps is the lost parasitics of its leaf's parent, not
+the round, whose rule left that leaf. The cluster's skew is now set by the slices' earliest
+registers (416.7 ps) and the late branch (539.4 ps). The round cannot move the late end, and the
+configuration path into slice 7 needs a repair of its own: the functional round's timing repair
+has not run on it.
+
+Next
+----
+
+* The configuration bus into slice 7 (-61.4 ps routed, about -4 ps at global route): its six
+  repeaters stand about 115 um apart and each drives 33 to 39 fF at SS, 125 to 150 ps a stage.
+  Either closer repeaters on the routed length, or a register stage of the working configuration
+  beside each group of slices, which the specification would have to allow.
+* The late branch of ``clkbuf_4_11__f_ctl_clk_regs`` (539.4 ps routed, 580.4 ps at global route):
+  its net to 13 leaf buffers over about 80 um needs to be split or given a wider wire at the
+  clock tree stage, which needs a new route.
+* The clock round's launch-slack rule leaves the leaves that launch the worst paths; the
+  functional round's timing repair then has to mend those paths.
 
 Not run
 -------
@@ -202,4 +307,5 @@ Not run
 The ECO's functional round routes the whole design again, which took 93 minutes at 0ac5730 and
 would take about three hours here. It, the final stage, the GDS, the views and the top's sign-off
 run did not fit in this session, so the figures of 0ac5730 stand in signoff/pending and the
-README. The clock round's effect on the routed arrivals is below, where the route ended in time.
+README. The clock round's figures above come from its own session, before its changes were
+routed.

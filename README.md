@@ -40,13 +40,16 @@ shift hold -18.6 ps and output hold -26.0 ps at FF. The command's well count sta
 (runs/top_band_tree.rst). Each miss stands in signoff/pending with its figure and cause.
 
 The machine was replaced after that run. The slice was rebuilt once more and its sign-off run gave
-SIGNOFF PASS with all 29 checks and the same figures. The top was rebuilt to its detailed route
-with an ECO that now starts with a clock round on the routed wires, which delays every leaf whose
-registers arrive over 25 ps before the top's mean, for the early leaves behind 0ac5730's setup
-miss, and with wider hold margins in the ECO's shift round (commits d918c09 and 8434897). Its
-ECO, final stage and sign-off run have not run, because every stage took about twice as long on
-this machine, so the figures above and in signoff/pending are still those of 0ac5730
-(runs/top_clock_round.rst).
+SIGNOFF PASS with all 29 checks and the same figures. The top was rebuilt through its detailed
+route (0 violations after nine passes) and the ECO's first two rounds. The ECO now starts with a
+clock round on the routed wires, which delays every leaf whose registers arrive over 25 ps before
+the top's mean, by no more than the setup slack of the paths that they launch, and its shift round
+works with wider hold margins (commits d918c09 to 7b97592). On this build the routed database
+reads setup -61.4 ps at SS on the configuration bus into slice 7, and the clock round brought the
+top's register skew from 128.4 to 109.5 ps; the late end is one branch of the register tree. The
+ECO's functional round, the final stage and the sign-off run have not run, because every stage
+took about twice as long on this machine, so the figures above and in signoff/pending are still
+those of 0ac5730 (runs/top_clock_round.rst).
 
 ## Targets
 

@@ -293,8 +293,13 @@ Next
 
 * The configuration bus into slice 7 (-61.4 ps routed, about -4 ps at global route): its six
   repeaters stand about 115 um apart and each drives 33 to 39 fF at SS, 125 to 150 ps a stage.
-  Either closer repeaters on the routed length, or a register stage of the working configuration
-  beside each group of slices, which the specification would have to allow.
+  A trial session read the shift round's database with the functional constraints and the routed
+  SPEF (no wires on the nets that the two rounds changed) and ran the functional round's
+  ``repair_timing -setup -setup_margin 5`` alone. It found 3 setup endpoints and met them at
+  +6.8 ps by resizing 3 cells (one up, two to a faster threshold), with TNS 0. Nothing was
+  written, and only the whole functional round with its route shows whether this holds. If it
+  doesn't, the remedy is closer repeaters or a register stage of the working configuration beside
+  each group of slices, which the specification would have to allow.
 * The late branch of ``clkbuf_4_11__f_ctl_clk_regs`` (539.4 ps routed, 580.4 ps at global route):
   its net to 13 leaf buffers over about 80 um needs to be split or given a wider wire at the
   clock tree stage, which needs a new route.

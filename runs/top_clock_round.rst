@@ -310,7 +310,7 @@ Not run
 -------
 
 The ECO's functional round routes the whole design again, which took 93 minutes at 0ac5730 and
-would take about three hours here. It, the final stage, the GDS, the views and the top's sign-off
-run did not fit in this session, so the figures of 0ac5730 stand in signoff/pending and the
-README. The clock round's figures above come from its own session, before its changes were
-routed.
+would take about three hours here. It, the final stage, the GDS, the views, the own checks and
+the top's sign-off run have not been run on this build, so the figures of 0ac5730 stand in
+signoff/pending and the README. The clock round's figures above come from its own OpenROAD
+session, before its changes were routed.

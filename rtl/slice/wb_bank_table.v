@@ -17,6 +17,7 @@ module wb_bank_table (
   input  wire        col_write,
   input  wire [4:0]  col_bank,
   input  wire        autoprecharge,
+  output wire        col_tras_clear,    // a precharge tWR after this cycle's WR keeps tRAS
 
   // READ HEAD LOOKUP
   input  wire [4:0]  head_bank,
@@ -67,6 +68,11 @@ module wb_bank_table (
     later = (load > running) ? load : running;
   endfunction
 
+  function [6:0] at_least_two;
+    input [6:0] value;
+    at_least_two = (value > 7'd2) ? value : 7'd2;
+  endfunction
+
   // The configuration is static while traffic flows, so the load values are kept in flops to
   // keep the adders out of the counter paths.
   reg [6:0] trcd_load;
@@ -76,6 +82,7 @@ module wb_bank_table (
   reg [6:0] trtp_load;
   reg [6:0] twr_load;
   reg [6:0] twr_trp_load;
+  reg [6:0] twr_clear_limit;
 
   always @(posedge clk) begin
     trcd_load    <= less_two({1'b0, cfg_trcd});
@@ -84,7 +91,8 @@ module wb_bank_table (
     trc_load     <= less_two({1'b0, cfg_trc});
     trtp_load    <= less_two({1'b0, cfg_trtp});
     twr_load     <= less_two({1'b0, cfg_twr});
-    twr_trp_load <= less_two({1'b0, cfg_twr} + {1'b0, cfg_trp});
+    twr_trp_load <= less_two(at_least_two({1'b0, cfg_twr}) + at_least_two({1'b0, cfg_trp}));
+    twr_clear_limit <= less_two({1'b0, cfg_twr}) + 7'd1;
   end
 
   reg  [31:0] active;
@@ -96,6 +104,7 @@ module wb_bank_table (
   wire [31:0] col_ready;
   wire [31:0] pre_clear;
   wire [31:0] rcd_event;
+  reg  [31:0] tras_clear;
 
   // BANKS
   genvar b;
@@ -174,6 +183,15 @@ module wb_bank_table (
           open_row[b] <= row_row;
       end
 
+      // An auto-precharge falls tWR after its WR. This bit says that the tRAS wait left in the
+      // next cycle ends by then, so the WR of that cycle may take auto-precharge.
+      always @(posedge clk) begin
+        if (reset)
+          tras_clear[b] <= 1'b1;
+        else
+          tras_clear[b] <= pre_next <= twr_clear_limit;
+      end
+
       assign act_ready[b] = !active[b] && act_wait == 7'd0;
       assign pre_clear[b] = pre_wait == 7'd0;
       assign pre_ready[b] = active[b] && used[b] && pre_clear[b];
@@ -196,6 +214,7 @@ module wb_bank_table (
   assign candidate_pre_ready = pre_ready[candidate_bank];
   assign arrival_open_hit     = active[arrival_bank] && open_row[arrival_bank] == arrival_row;
   assign arrival_column_ready = col_ready[arrival_bank];
+  assign col_tras_clear       = tras_clear[col_bank];
 
   // TRCD EVENT
   // ACT commands are at least two cycles apart and share one tRCD, so at most one bank

@@ -58,8 +58,8 @@ module wb_dfi_out (
       end
       ROW_PRE:   row_first = {3'b000, row_bank[4:2], row_bank[1:0], 1'b0, 5'b11011};
       ROW_PREAB: row_first = {9'd0, 5'b01011};
-      ROW_REFAB: row_first = {9'd0, 5'b10011};
-      ROW_SRE:   row_first = {3'b000, 2'b11, 4'd0, 5'b10111};
+      ROW_REFAB: row_first = {4'd0, 1'b1, 4'd0, 5'b10011};
+      ROW_SRE:   row_first = {3'b000, 2'b01, 4'd0, 5'b10111};
       ROW_NOP:   row_first = 14'h3fff;
       default:   row_first = 14'd0;
     endcase

@@ -165,6 +165,7 @@ module wb_slice #(
   wire         blocker_valid;
   wire [5:0]   blocker_entry;
   wire         autoprecharge;
+  wire         col_tras_clear;
 
   wire [2:0]   row_kind_next;
   wire [4:0]   row_bank_next;
@@ -316,6 +317,7 @@ module wb_slice #(
     .col_write_next         (col_write_next),
     .col_bank_next          (col_bank_next),
     .col_slot_next          (col_slot_next),
+    .col_tras_clear         (col_tras_clear),
     .autoprecharge          (autoprecharge),
     .group_write_ready      (group_write_ready),
     .head_block_valid       (head_block_valid),
@@ -357,6 +359,7 @@ module wb_slice #(
     .col_valid           (col_valid),
     .col_write           (col_write),
     .col_bank            (col_bank),
+    .col_tras_clear      (col_tras_clear),
     .autoprecharge       (autoprecharge),
     .head_bank           (head_bank),
     .head_row            (head_row),

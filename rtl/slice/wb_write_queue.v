@@ -49,6 +49,7 @@ module wb_write_queue #(
   input  wire        col_write_next,
   input  wire [4:0]  col_bank_next,
   input  wire [3:0]  col_slot_next,
+  input  wire        col_tras_clear,
   output wire        autoprecharge,
 
   // COLUMN PICK
@@ -372,7 +373,8 @@ module wb_write_queue #(
   // AUTO-PRECHARGE
   // Evaluated one cycle after the pick against the column broadcast copies. The picked entry is
   // already ISSUED, and every other pending write to the open row of that bank is page-open.
-  assign autoprecharge = ~|row_sibling;
+  // The bank table withholds it while the row is younger than tRAS allows at tWR.
+  assign autoprecharge = ~|row_sibling && col_tras_clear;
 
   // READ DEPENDENCY
   assign arrival_write_wait = |line_tail;

@@ -162,7 +162,7 @@ module kunzite_wb (
   localparam [21:0] TIMING4_RESET = {10'd328, 12'd3120};
   localparam [17:0] TIMING5_RESET = {4'd10, 4'd8, 10'd336};
   localparam [31:0] POLICY_RESET = {16'd1000, 16'd500};
-  localparam [15:0] QUEUE_RESET = {8'd64, 6'd4, 2'd0};
+  localparam [15:0] QUEUE_RESET = {8'd64, 6'd15, 2'd0};
   localparam [11:0] DRAIN_RESET = {6'd4, 6'd8};
   localparam [195:0] CONFIG_RESET = {DRAIN_RESET, QUEUE_RESET, POLICY_RESET, TIMING5_RESET, TIMING4_RESET,
                                      TIMING3_RESET, TIMING2_RESET, TIMING1_RESET, TIMING0_RESET};
@@ -183,12 +183,16 @@ module kunzite_wb (
   wire         config_acknowledge;
   wire         load_wanted;
   wire [21:0]  power_status;
+  wire [21:0]  status_word;
+  wire         status_toggle;
+  wire         status_taken;
 
   kw_ahb_regs #(
     .CONFIG_RESET (CONFIG_RESET)
   ) u_ahb_regs (
     .hclk          (hclk),
     .hresetn       (hresetn),
+    .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_htrans    (ahb_htrans),
     .ahb_hwrite    (ahb_hwrite),
@@ -204,7 +208,9 @@ module kunzite_wb (
     .config_image  (config_image),
     .acknowledge   (config_acknowledge),
     .load_wanted   (load_wanted),
-    .status        (power_status)
+    .status_word   (status_word),
+    .status_toggle (status_toggle),
+    .status_taken  (status_taken)
   );
 
   // WORKING COPY OF THE CONFIGURATION
@@ -225,6 +231,10 @@ module kunzite_wb (
     .config_image       (config_image),
     .acknowledge        (config_acknowledge),
     .load_wanted        (load_wanted),
+    .status_taken       (status_taken),
+    .status_word        (status_word),
+    .status_toggle      (status_toggle),
+    .status             (power_status),
     .working_config     (working_config),
     .config_valid       (config_valid),
     .start_command      (start_command),

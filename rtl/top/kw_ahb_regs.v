@@ -4,6 +4,7 @@ module kw_ahb_regs #(
 ) (
   input  wire         hclk,
   input  wire         hresetn,
+  input  wire         scan_en,
 
   // AHB-LITE SUBORDINATE
   input  wire         ahb_hsel,
@@ -26,7 +27,9 @@ module kw_ahb_regs #(
   output wire [195:0] config_image,
   input  wire         acknowledge,       // ctl_clk
   input  wire         load_wanted,       // ctl_clk
-  input  wire [21:0]  status             // ctl_clk
+  input  wire [21:0]  status_word,       // ctl_clk, held until taken
+  input  wire         status_toggle,     // ctl_clk
+  output wire         status_taken
 );
 
   localparam [31:0] BLOCK_ID = 32'h4B570100;
@@ -52,7 +55,7 @@ module kw_ahb_regs #(
   // SYNCHRONISERS
   wire        acknowledge_sync;
   wire        load_wanted_sync;
-  wire [21:0] status_sync;
+  wire        status_toggle_sync;
 
   kw_sync u_sync_acknowledge (
     .clk      (hclk),
@@ -66,16 +69,36 @@ module kw_ahb_regs #(
     .data_out (load_wanted_sync)
   );
 
-  genvar bit_index;
-  generate
-    for (bit_index = 0; bit_index < 22; bit_index = bit_index + 1) begin : g_status
-      kw_sync u_sync (
-        .clk      (hclk),
-        .data_in  (status[bit_index]),
-        .data_out (status_sync[bit_index])
-      );
-    end
-  endgenerate
+  kw_sync u_sync_status_toggle (
+    .clk      (hclk),
+    .data_in  (status_toggle),
+    .data_out (status_toggle_sync)
+  );
+
+  // STATUS WORD
+  // A new word is taken whole when the toggle changes, while the controller
+  // side holds it. The toggle is returned as the acknowledge.
+  reg         status_taken_q;
+  reg  [21:0] status_q;
+  wire        status_capture = status_toggle_sync ^ status_taken_q;
+  wire        status_clk;
+
+  always @(posedge hclk) begin
+    status_taken_q <= status_toggle_sync;
+  end
+
+  kw_clock_gate u_status_clock_gate (
+    .clk         (hclk),
+    .enable      (status_capture),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always @(posedge status_clk) begin
+    status_q <= status_word;
+  end
+
+  assign status_taken = status_taken_q;
 
   // DATA PHASE
   reg        data_valid;
@@ -236,7 +259,9 @@ module kw_ahb_regs #(
         end
       endcase
 
-      if (write_strobe & hit_config) begin
+      // While the controller side asks for a LOAD, its working copy is at the
+      // reset values, whatever an abandoned handshake reported.
+      if ((write_strobe & hit_config) | load_wanted_sync) begin
         loaded_q <= 1'b0;
       end
     end
@@ -252,7 +277,7 @@ module kw_ahb_regs #(
     read_data = 32'd0;
     case (data_addr)
       ADDR_ID: read_data = BLOCK_ID;
-      ADDR_STATUS: read_data = {8'd0, status_sync, loaded_q, busy};
+      ADDR_STATUS: read_data = {8'd0, status_q, loaded_q, busy};
       ADDR_TIMING0: read_data = {2'd0, timing0_q[23:18], 2'd0, timing0_q[17:12], 2'd0, timing0_q[11:6], 2'd0, timing0_q[5:0]};
       ADDR_TIMING1: read_data = {2'd0, timing1_q[23:18], 2'd0, timing1_q[17:12], 2'd0, timing1_q[11:6], 2'd0, timing1_q[5:0]};
       ADDR_TIMING2: read_data = {2'd0, timing2_q[23:18], 2'd0, timing2_q[17:12], 2'd0, timing2_q[11:6], 2'd0, timing2_q[5:0]};

@@ -173,7 +173,9 @@ module kw_fabric_port (
     end
   end
 
-  assign cmd_ready = ready_q;
+  // The reset synchroniser asserts rst_n at once, while ready_q clears only
+  // at the next edge, so the pin is gated to drop with the reset.
+  assign cmd_ready = ready_q & rst_n;
   assign idle = ~ready_q & ~cmd_push & ~head_valid;
 
   // WRITE DATA FIFO
@@ -271,6 +273,6 @@ module kw_fabric_port (
     end
   end
 
-  assign wdata_credit = credit_q;
+  assign wdata_credit = credit_q & rst_n;
 
 endmodule

@@ -46,8 +46,8 @@ First review
      - high
      - In each cycle that rank timing allows, the drain opens the oldest write that is not
        page-open and whose bank is idle, blocking writes first. A WR goes with auto-precharge
-       when no other queued write matches its row. The plan shows the peak schedule legal at
-       DDR5-6400 values.
+       when no other queued write matches its row and its bank's tRAS allows it. The plan shows
+       the peak schedule legal at DDR5-6400 values.
      - ``slice test=workload``, ``slice test=read_wait``
    * - R4
      - A PRE to bank 6 and a WR to bank 2 issue in one cycle. With one broadcast register the

@@ -8,9 +8,10 @@ clamps. The chip places three clusters for 24 DDR5 subchannels. What each port d
 in *Interface of kunzite-wb*, and the sizes and budgets are derived in *Plan of kunzite-wb*.
 
 The cluster is not signed off. Each measured figure below names its run and commit, and figures
-from a global route or from placement parasitics are estimates. No final routed figure exists
-yet, because the only detailed route of the top (commit 905eed4) stopped after three
-router passes with 7,932 violations left (*Routing of the top*, section Detailed route).
+from a global route or from placement parasitics are estimates. The slice gives SIGNOFF PASS.
+The top's latest layout, the final database of commit 0ac5730, routes with no violation and
+misses setup and shift hold by up to 28.8 ps (Sign-off status below). Both layouts were built
+from the RTL before commit a04e5fc.
 
 Placement
 ---------
@@ -124,25 +125,26 @@ insertion).
    * - run, commit, parasitics
      - SS
      - FF
-   * - second global route, 299d46f, global route estimate
-     - 469.7 to 582.3 ps, skew 112.6 ps, latest 611.4 ps with the 5% derate
+   * - global route, 0ac5730, global route estimate
+     - cluster skew 74.0 ps, latest late arrival 584.6 ps
      - not recorded
-   * - first detailed route, final stage of 905eed4, extracted from the route stopped after three
-       passes
-     - 414.1 to 520.1 ps, skew 106.1 ps, latest 546.1 ps with the derate
-     - 284.0 to 367.3 ps, skew 83.2 ps, latest 385.6 ps with the derate
-   * - project's script on the top's first whole sign-off run (905eed4), flat over both levels,
-       63,573 registers
-     - 449.1 to 556.4 ps, skew 107.3 ps (fails)
-     - 303.6 to 394.0 ps, skew 90.4 ps (passes)
+   * - final database of 0ac5730, extracted
+     - cluster skew 105.5 ps, latest late arrival 540.7 ps
+     - cluster skew 90.6 ps, latest late arrival 379.0 ps
+   * - project's script on the final database of 378e55a, flat over both levels, 63,565
+       registers
+     - 437.6 to 567.3 ps, skew 129.7 ps (fails)
+     - not run
 
-The first two rows come from *Routing of the top* (sections Second global route and Routed
-timing). The flow reads each slice's registers there as its clock pin arrival plus the insertion
-that the slice's Liberty view carries on its clock pin. The cluster's own views carry it too.
-The third comes from *The project's own checks*, section Flat timing, and is the figure the target
-is held to. Skew misses at SS because the slices' clock pins come ahead of the top's registers
-(37 ps at 33169a4). The DFI and fabric port registers also stand up to +46.2 ps from the mean at
-SS against 30 ps (33169a4, global route), and +46.0 ps on the route of 905eed4.
+The first two rows are the flow's reports (*Band clock tree, spine row and outline*). The flow
+reads each slice's registers there as its clock pin arrival plus the insertion that the slice's
+Liberty view carries on its clock pin. The cluster's own views carry it too. The third comes
+from *ECO and final database of the top*, section Flat timing and the cluster's clock, and is
+the figure the target is held to. The script has not been run on 0ac5730. There the skew misses
+at SS because the top's south tree came 43 to 58 ps early once routed, against its balance on
+placement estimates, and the DFI and fabric port registers stand within 39.4 ps of the mean at
+SS and 41.4 ps at FF, over the plan's 30 ps and within the 62.5 ps of the sign-off's clock
+check.
 
 ``hclk`` enters at the west end of the north edge, clocks only the AHB block and is not balanced
 with ``ctl_clk``. The runs record no functional insertion figure for it.
@@ -225,8 +227,9 @@ Power sequencer:
 * Bit K rises when slice K reports self-refresh, a few cycles after its SRE. The slice itself
   drives CS_n low with NOP from the cycle after the SRE, and isolation comes later, so the DRAM
   never sees CS_n rise in between.
-* Bit K falls when slice K starts (``pwr_state`` 1). The slice then drives 16 cycles of CS_n
-  high, which begins the self-refresh exit, one NOP, ``cfg_txs`` cycles of nothing, and PREab.
+* Bit K falls two cycles after slice K's ``pwr_state`` turns 1, while the starting slice drives
+  CS_n high. The DRAM then sees 15 cycles of CS_n high, which begin the self-refresh exit, one
+  NOP, ``cfg_txs`` cycles of nothing, and PREab.
 * Every bit is set after ``ctl_rst_n``, because the DRAM may then be in self-refresh.
 
 Power domains and the regulator
@@ -306,44 +309,37 @@ and ``test_mode`` low.
 Sign-off status
 ---------------
 
-The slice is SIGNOFF OPEN on its layout of 00ac472 (run at cab0745), with 28 checks passing and
-``rtl`` open (*First whole sign-off run of the slice*, third whole run). The top's first whole
-sign-off run, on the route of 905eed4, passed ``design``, ``bench``, ``coverage``, ``crossings``,
-``gatesim``, ``power``, ``mutants`` and ``grid``. Nine checks failed, and ``routing`` had not
-ended when its record was written (*First whole sign-off run of the top*). The flow has changed
-since, and its second global route (299d46f) meets setup at +1.5 ps at SS and hold at +10.0 ps
-at FF on the route's parasitics, but it has not been routed in detail. Each miss stands in the
-pending list, the top's with the figures of its first whole run:
+The slice gives SIGNOFF PASS, built from the files of a015957. Its fifth whole run passed all
+28 checks of the time (*First whole sign-off run of the slice*), and three rebuilds on later
+machines passed all 29 with the same figures, setup +10.1 ps at SS and hold +8.3 ps at FF
+(*Rebuild on a slower machine and the ECO's clock round*).
+
+The top's sign-off run on the final database of 0ac5730 ended SIGNOFF FAIL with 23 checks
+passed. Routing (no short), the die area, electrical, clocks, static drop, DRC and the GDS wires
+pass. Each miss stands in the pending list with its figure:
 
 .. list-table::
    :header-rows: 1
 
    * - pending item
      - figure
-   * - ``wb_slice:rtl``
-     - 23 outputs and 334 of 5,645 register next states not proved against the RTL
-   * - ``kunzite_wb:equiv``, ``kunzite_wb:rtl``
-     - configuration entries added after the run and not rerun, 13 unpaired registers in ``rtl``
-   * - ``kunzite_wb:electrical:slew/*``
-     - 178 pins over 320 ps at SS, worst 403 ps
    * - ``kunzite_wb:slack:setup/*``
-     - -51.8 ps at SS on 3 endpoints (chain inputs to slices 7 and 6, a configuration register)
+     - -28.8 ps at SS in ``func`` on 15 endpoints (TNS -138.9 ps), fabric port 0 registers reached
+       from slice 0's ``req_ready`` through the crossbar
    * - ``kunzite_wb:slack:hold/*``
-     - -19.6 ps at FF in ``func``, 182 ps short in ``shift``
-   * - ``kunzite_wb:slack:removal/*``, ``kunzite_wb:slack:output_hold/*``
-     - in ``shift``, reset synchroniser removal -66 ps at SS, AHB read data output hold -62 ps at TT
-   * - ``kunzite_wb:lvs:shorts``, ``kunzite_wb:lvs:wells``
-     - 348 router shorts, 2,624 n-wells counted as untapped inside the slices
-   * - ``kunzite_wb:ir:drop/*``
-     - VDD_SW 2.99% and VSS 3.20% against 2.0%, VDD within it
-   * - ``kunzite_wb:clocks:slew/*``
-     - four clock pins at 121 ps against 60 ps at TT
-   * - ``kunzite_wb:drc:rule/*``
-     - 11 rules in 492 of 2,460 windows, mostly M4 along the north edge and over slice 3
+     - -18.6 ps at FF in ``shift`` on 2 endpoints, AHB registers to configuration capture
+       registers
+   * - ``kunzite_wb:slack:output_hold/*``
+     - -26.0 ps at FF in ``shift`` on 7 endpoints, worst to ``scan_out[34]``
+   * - ``kunzite_wb:lvs:wells``
+     - a fault of the sign-off command, which counts no tap inside the slices' layout and reports
+       their 2,624 n-wells as untapped; the project's well-tap check finds every n-well of the
+       merged GDS tapped
 
-On the same route the project's own checks add flat timing, which fails at -80.2 ps of setup at
-SS and -19.6 ps of hold at FF, and the cluster skew above. The reset, power-cycle, scan flush and
-SLVT checks pass.
+On the same database the project's SLVT share (21.1%), scan flush (35 chains, longest 8,541
+registers), power cycle and well-tap checks pass. Flat timing and the cluster's insertion have
+not been run on it. On the final database of 378e55a flat timing read -43.6 ps of setup at SS on
+the configuration bus into slice 7.
 
 These figures are estimates:
 
@@ -353,10 +349,9 @@ These figures are estimates:
 * Power is an estimate at every level. The plan counts 2.5 mW a macro and about 267 mW a
   cluster (*Plan of kunzite-wb*, section Power and IR drop). The slice's own run reads 60.18 mW
   at TT with the macros at their view's 4.45 mW, and the top counts each slice at 40.65 mW with
-  the macros at 2.5 mW. No top run has read that figure yet, so the top's IR drop above predates
-  it.
-* Every figure of the top marked as global route or placement above, and every routed one.
+  the macros at 2.5 mW, so the top's static drop rests on that figure.
+* Every figure of the top marked as global route or placement above.
 
 The last hand-off views of the top (GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF) were
-built from that route of 905eed4. They serve floorplanning and early timing at the chip, not
-sign-off.
+written from the final database of 378e55a and each read back (*ECO and final database of the
+top*). They serve floorplanning and early timing at the chip, not sign-off.

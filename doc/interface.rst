@@ -35,6 +35,10 @@ Clocks and resets
      - slice
      - active low, synchronous to ``ctl_clk``, driven by the top's power sequencer
 
+``fabN_cmd_ready`` and ``fabN_wdata_credit`` fall with the asynchronous assertion of
+``ctl_rst_n``, so no port takes a transfer or returns a credit at the edge after it. The other
+``ctl_clk`` outputs take their reset values at the first ``ctl_clk`` edge with ``ctl_rst_n`` low.
+
 In the ``shift`` mode both clock pins carry the 100 MHz scan clock.
 
 Address map and hash
@@ -123,7 +127,7 @@ Slice ports
    * - ``req_ready``
      - out
      - 1
-     - the slice can take one more read
+     - high while fewer than 16 reads are stored or allowed
    * - ``wr_credit``
      - out
      - 1
@@ -147,7 +151,8 @@ Slice ports
    * - ``pwr_idle``
      - out
      - 1
-     - both queues are empty and no write data is outstanding
+     - both queues are empty and no write data is outstanding. It rises 1 cycle after the last
+       RD and max(1, 13 - ``cfg_wrlat``) cycles after the last write data cycle.
    * - ``dfi_address``
      - out
      - 56
@@ -326,6 +331,10 @@ DFI cycles that carry the two commands.
 
 With ``WQ_DEPTH`` below 64, "64 entries" means ``WQ_DEPTH`` entries.
 
+The fields must keep the relations of every DDR5 speed bin: each _L field at least its _S field,
+tWR at least tCCD_L_WR, tCCD_S_WR, tWTR_L and tWTR_S, tRTP at least tCCD_L and tCCD_S, and tRAS
+at least tRCD.
+
 DFI commands
 ~~~~~~~~~~~~
 
@@ -368,11 +377,11 @@ because the subchannel has one rank and one die.
      -
    * - REFab
      - 1
-     - ``CA[4:0]=10011``, others 0
+     - ``CA[4:0]=10011``, ``CA[9]=1``, others 0 (``CA[13:0]=0213h``)
      -
    * - SRE
      - 1
-     - ``CA[4:0]=10111``, ``CA[9]=1``, ``CA[10]=1``, others 0
+     - ``CA[4:0]=10111``, ``CA[9]=1``, ``CA[10]=0``, others 0 (``CA[13:0]=0217h``)
      -
    * - NOP
      - 1
@@ -407,33 +416,38 @@ Where a rule leaves a choice, the order is free.
 * No lost write. Every write accepted issues exactly one WR, with its own data.
 * Reads issue their RD commands in arrival order.
 * Auto-precharge. A WR goes with auto-precharge when no other queued write to the same bank and
-  row is present in that cycle. A write that arrives in the cycle of a WR with auto-precharge to
-  its row is not taken as page-open.
+  row is present in that cycle and the bank's tRAS from its ACT ends no later than tWR after the
+  WR. Otherwise the row stays open until a PRE. The auto-precharge counts as a PRE to the bank
+  tWR after the WR. A write that arrives in the cycle of a WR with auto-precharge to its row is
+  not taken as page-open.
 * Forced drain. A drain starts when the occupied entries reach the watermark (enabled size less
   ``cfg_wm_margin``), when the read at the head of the read queue waits on a write, when a queued
   write has aged past its limit, or while self-refresh is requested. The age is counted in steps
   of ``4 x cfg_age_limit`` cycles, and a write is over age after five steps, so between 16 and 20
   times ``cfg_age_limit`` cycles after it was queued.
   A watermark drain ends when the occupancy falls to half the enabled size, an age drain when no
-  write is over age, and a read-wait drain when the blocking writes have issued.
+  write is over age, and a read-wait drain when the blocking writes have issued. With the
+  watermark at or below half the size, the drain runs while the occupancy is at or above the
+  watermark.
 * Reads under a drain. While a read waits and the drain is a watermark or age drain, at most
   ``cfg_drain_batch`` WR commands issue before up to ``cfg_read_batch`` reads are served, with
   their own row commands. Reads therefore make progress under a steady write stream.
 * Refresh. A REFab is due every ``cfg_trefi`` cycles from the start of the running state, and a
   second one that falls due while the first is pending merges with it. While a refresh is pending
   the slice sends no ACT and no column command. It issues PREab once every open bank allows it,
-  REFab once every bank is idle, and no command for ``cfg_trfc``. No refresh falls due while the
-  slice is halted or starting.
+  REFab once every bank is idle (tRP after its precharge and tRC after its ACT), and no command
+  for ``cfg_trfc``. No refresh falls due while the slice is halted or starting.
 * Ordinary traffic. Outside a drain, the head read takes the column slot, and a page-open write
   takes it when the head read cannot. A page-open write is never sent to a closed row.
 * Rows for a drain. During a forced drain the row slot opens rows only for writes that wait for
   no older read. When the oldest such write that is not page-open finds its bank open on another
-  row, and no page-open write of that bank can issue, the row slot sends PRE to that bank as soon
-  as its timing allows. The drain never closes the row that its own candidate needs. During the
-  write batch of a drain, the head read gives up the column slot and its row command when its
-  bank is the one that the drain is opening, and takes them again in its read batch. No write
-  therefore waits on a row that page hits keep open, and the drain and the head read never take
-  turns opening and closing one bank.
+  row, and no page-open write of that bank can issue in that cycle, the row slot sends PRE to that
+  bank as soon as its timing allows. This PRE may close the row that the head read needs. The
+  drain never closes the row that its own candidate needs. During the write batch of a drain,
+  the head read gives up the column slot and its row command when its bank is the one that the
+  drain is opening, and takes them again in its read batch. No write therefore waits on a row
+  that page hits keep open, and the drain and the head read never take turns opening and closing
+  one bank.
 
 * Slots. A PRE never shares a cycle with a column command, and never follows a column command to
   its bank in the next cycle. A timing field below 2 acts as 2.
@@ -447,12 +461,12 @@ Occupancy policy
 ~~~~~~~~~~~~~~~~
 
 With ``cfg_size_mode`` = 0, the slice counts cycles (saturating at 65,535) and closes a window
-at every tenth RD or WR command. A window shorter than ``cfg_thr_low`` cycles enables 64
-entries, one shorter than ``cfg_thr_high`` enables 32, and a longer one 16. Entries sit in
-groups of 16, 16 and ``WQ_DEPTH``-32. A disabled group takes no new write, except one against a
-credit handed out before the shrink, but keeps draining and matching. A group's clock is gated
-once it is disabled and empty. After ``rst_n`` the size is that of ``cfg_size_mode``, or 64 in
-adaptive mode.
+at every tenth RD or WR command. The first window starts when ``rst_n`` is released. A window
+shorter than ``cfg_thr_low`` cycles enables 64 entries, one shorter than ``cfg_thr_high``
+enables 32, and a longer one 16. Entries sit in groups of 16, 16 and ``WQ_DEPTH``-32. A
+disabled group takes no new write, except one against a credit handed out before the shrink,
+but keeps draining and matching. A group's clock is gated once it is disabled and empty. After
+``rst_n`` the size is that of ``cfg_size_mode``, or 64 in adaptive mode.
 
 Power and self-refresh
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -462,13 +476,21 @@ phase idle. When ``pwr_run`` rises it starts (``pwr_state`` 1): 16 cycles with `
 high, one NOP on phase 0, ``cfg_txs`` cycles of no command, then PREab, then ``cfg_trp`` cycles,
 and it is running (``pwr_state`` 2). The same start is legal whether the DRAM was in
 self-refresh, idle, or had rows open or a refresh in progress, so the slice needs no memory of
-the DRAM's state. Requests may arrive while the slice is halted or starting, and wait.
+the DRAM's state. Requests may arrive while the slice is halted, starting or in self-refresh,
+and wait.
 
 When ``pwr_sr_req`` is high and the slice is running, it drains both queues, issues PREab when
 the bank timing allows, then SRE after ``cfg_trp``, and enters self-refresh (``pwr_state`` 3).
 From the cycle after the SRE, every phase has ``dfi_cs_n`` low and a NOP on ``dfi_address``,
 because a DDR5 device leaves self-refresh when CS_n rises. The slice issues nothing else until
-``pwr_sr_req`` falls and ``pwr_run`` is high, and then starts as above, which begins the exit. ``pwr_run`` low in the running state stops new commands after those already picked.
+``pwr_sr_req`` falls and ``pwr_run`` is high, and then starts as above, which begins the exit.
+If ``pwr_sr_req`` falls during the drain, the slice keeps running. Once the drain has emptied
+both queues, the entry goes on to its PREab and SRE and completes, whatever ``pwr_sr_req`` and
+``pwr_run`` do.
+
+``pwr_run`` low in the running state stops new commands after those already picked, and the
+slice is halted (``pwr_state`` 0). The same holds while the slice is starting or draining for
+self-refresh.
 
 Top ports
 ---------
@@ -571,16 +593,16 @@ Fabric command channel
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A command transfers in a cycle with ``fabN_cmd_valid`` and ``fabN_cmd_ready`` both high. The
-port registers every input at the pin, so ``fabN_cmd_ready`` is a registered output and the
-command FIFO keeps room for the commands in flight. ``fabN_cmd_ready`` stays low while the
-``ctl_clk`` logic is in reset, until the configuration has been loaded after ``ctl_rst_n``,
-while the slices are not running, and from a power-down request until the slices run again.
+port registers every input at the pin, so ``fabN_cmd_ready`` comes from a register, gated only
+by the reset, and the command FIFO keeps room for the commands in flight. ``fabN_cmd_ready`` is
+low from the assertion of ``ctl_rst_n`` until the configuration has been loaded after it, while
+the slices are not running, and from a power-down request until the slices run again.
 
 Each port serves its commands in order and moves one transfer a cycle towards the crossbar: a
 read, or one beat of a write. A port that streams writes alone therefore carries one beat a
-cycle, and a read between writes takes one cycle of that port's write data. A read command goes
-to its slice's read queue in the order it arrived at its port. Between
-ports the order is free, except that two requests to one line from one port keep their order.
+cycle outside refresh, and a read between writes takes one cycle of that port's write data. A
+read command goes to its slice's read queue in the order it arrived at its port. Between ports
+the order is free, except that two requests to one line from one port keep their order.
 Requests to one line from different ports have no defined order between them.
 
 Fabric write data channel
@@ -618,9 +640,11 @@ The rail can also fail while the slices are powered (sequencer states SLICE_RESE
 The clamps then hold from the third ``ctl_clk`` edge after ``pwr_rail_good`` falls. The
 sequencer stops the slices, holds them in reset with their clocks gated and returns to
 RAIL_WAIT with ``pwr_rail_req`` still high, and the fabric ports are not ready. Requests that
-have reached a slice are lost with it, while commands and data beats still held in a fabric
-port wait there. When the rail is good again the slices go through SLICE_RESET to HALTED and
-stay halted until START, because the state of the DRAM is not known.
+the crossbar granted before that edge have reached the slice and are lost with it (a write
+whole, once its beat 0 is granted). Requests still in the crossbar wait with those in the ports:
+every command and data beat not yet granted waits in its fabric port. When the rail is good
+again the slices go through SLICE_RESET to HALTED and stay halted until START, because the state
+of the DRAM is not known.
 
 AHB-Lite registers
 ------------------
@@ -654,9 +678,9 @@ register to its reset value and leaves the ``ctl_clk`` working copy alone.
    * - 0x008
      - STATUS
      - [0] busy, [1] loaded, [4:2] sequencer state, [5] rail good, [6] isolated, [7] fabric ready, [23:8] slice K state in bits 2K+9 to 2K+8
-     - 0
+     - 0 in [1:0]
      - RO
-     - synchronised status
+     - [23:2] taken from the ``ctl_clk`` side as one word (see below)
    * - 0x010
      - TIMING0
      - [5:0] tRCD, [13:8] tRP, [21:16] tRAS, [29:24] tRC
@@ -702,7 +726,7 @@ register to its reset value and leaves the ``ctl_clk`` working copy alone.
    * - 0x034
      - QUEUE
      - [1:0] size_mode, [13:8] wm_margin, [23:16] age_limit
-     - 0, 4, 64
+     - 0, 15, 64
      - RW
      -
    * - 0x038
@@ -723,14 +747,31 @@ drives every ``cfg_`` input, and takes a new copy only on LOAD. A CONTROL write 
 four-phase handshake to the ``ctl_clk`` side; STATUS.busy is set until it completes. A write to
 CONTROL or to a configuration register while busy is held with wait states until busy clears.
 LOAD copies every configuration register into the working copy. START starts halted slices.
-POWER_DOWN and POWER_UP start the power sequences below. STATUS.loaded is set when a LOAD
-completes and cleared by any write to a configuration register.
+POWER_DOWN and POWER_UP start the power sequences below. Bits written together act in the
+order LOAD, START, POWER_DOWN, POWER_UP. START, POWER_DOWN and POWER_UP reach the sequencer in
+one cycle and are judged against its state in that cycle, so at most one of them acts.
+STATUS.loaded is set when a LOAD completes, cleared by any write to a configuration register,
+and reads 0 while the ``ctl_clk`` side asks for a LOAD after ``ctl_rst_n``.
 
-After ``ctl_rst_n`` alone the working copy returns to the reset values and the ``ctl_clk``
-side requests a LOAD by itself. The fabric ports stay not ready until that LOAD is done. After
-``hresetn`` alone the registers return to their reset values, a handshake in progress is
-abandoned on both sides without changing the working copy, and the working copy keeps the
-values it had. An access in the first cycle after ``hresetn`` is released is served normally.
+After ``ctl_rst_n`` the working copy returns to the reset values and the ``ctl_clk`` side asks
+for a LOAD by itself. The AHB side sends that LOAD once ``hclk`` runs and ``hresetn`` is
+released, so ``hclk`` need not run before ``ctl_rst_n`` is released. The fabric ports stay not
+ready until that LOAD is done. After ``ctl_rst_n`` the ``ctl_clk`` side takes a request only
+once it has seen it low. A request that is already high, such as a command under way when the
+reset came, is acknowledged without effect.
+
+After ``hresetn`` alone the registers return to their reset values and a handshake in progress
+is abandoned on both sides. A LOAD that ``hresetn`` interrupts leaves the old or the new copy,
+never a mix, and the working copy otherwise keeps the values it had. An access in the first
+cycle after ``hresetn`` is released is served normally.
+
+STATUS[23:2] is taken on ``ctl_clk`` as one word and passed to ``hclk`` on a handshake, so a
+read returns the sequencer state, the flags and the slice states as the sequencer held them
+together in one ``ctl_clk`` cycle. A new word is taken once the last has been taken over, a
+round trip of two to three cycles of each clock, so a read lags the state by up to two round
+trips. The word is held while the ``ctl_clk`` logic is in reset and for 15 ``ctl_clk`` cycles
+after. These bits have no reset value, and after power-up they are unknown until the first word
+has crossed.
 
 Power sequencer
 ---------------
@@ -776,12 +817,13 @@ sequencer's own enable register load the same next state in the same cycle, so t
 start and stop in the cycles that the states above give, and all eight copies always equal the
 sequencer's register.
 
-``pwr_sr_hold`` bit K is set when slice K enters self-refresh and cleared when slice K starts
-(``pwr_state`` 1), and is set after ``ctl_rst_n``. While it is set, the PHY holds the DRAM's
-CS_n low and its CA bus at NOP (all ones), so that the DRAM stays in self-refresh while the
-clamps drive ``dfiK_cs_n`` high and while the slice is unpowered. The bit rises a few cycles
-after the SRE, while the slice itself still drives CS_n low, and isolation comes later, so the
-DRAM never sees CS_n rise in between.
+``pwr_sr_hold`` bit K is set when slice K enters self-refresh (``pwr_state`` 3) and at
+``ctl_rst_n``. While it is set, the PHY holds the DRAM's CS_n low and its CA bus at NOP (all
+ones), so that the DRAM stays in self-refresh while the clamps drive ``dfiK_cs_n`` high and
+while the slice is unpowered. The bit rises a few cycles after the SRE, while the slice itself
+still drives CS_n low, and isolation comes later, so the DRAM never sees CS_n rise in between.
+Bit K falls two cycles after slice K's ``pwr_state`` turns 1, so the DRAM sees 15 cycles of
+CS_n high before the NOP of the start.
 
 Requests that meet
 ------------------

@@ -246,7 +246,8 @@ Scheduling and ordering
 In normal traffic reads pass straight through. The head read takes the column slot and may send
 PRE and ACT for its row. A page-open write takes the column slot in any cycle that the head read
 cannot use it. A write goes with auto-precharge when no other QUEUED write matches its bank and
-row in that cycle, which is what lets the peak workload below run without explicit PREs.
+row in that cycle and the bank's tRAS has run out by the precharge, tWR after the WR. This is
+what lets the peak workload below run without explicit PREs.
 
 The ordering rules are met by three mechanisms:
 
@@ -287,9 +288,11 @@ cycles and keeps the data bus about half used while both streams press. The age 
 (1,024 cycles, 1.28 us) is about a third of tREFI. A write held longer gains little, because a
 refresh closes all rows and the write then needs an ACT anyway.
 
-The benches check the following bounds with the default registers, counted outside a refresh. A
-refresh that falls due in the interval adds at most 378 cycles (tWR 38 to close the last bank,
-tRP 12 and tRFC 328).
+The benches check the following bounds with the default registers, counted outside a refresh.
+Each refresh that falls due in the interval adds at most 378 cycles (tWR 38 to close the last
+bank, tRP 12 and tRFC 328). A row turn in one bank, from an ACT through its WR with
+auto-precharge to the next ACT, takes tRCD 11, tWR 38 and tRP 12 with any scheduler, and 64
+cycles here with the pick.
 
 .. list-table::
    :header-rows: 1
@@ -298,16 +301,20 @@ tRP 12 and tRFC 328).
      - bound
      - made of
    * - head read that waits on no write, under a drain
-     - 160 cycles to its RD
-     - 8 WRs in one bank group at 8 cycles, tWR 38 and tRP 12 to close its bank, tRCD 11, plus the pick pipeline
+     - 640 cycles from reaching the head to its RD
+     - a row turn of its bank for each of the 8 WRs of the batch, since each may open another row
+       of that bank, and one more to open its own row (9 at 64 cycles, 576), tWTR_L 21 in place
+       of tRCD where a WR to its bank group delays the RD, plus the pick pipeline
    * - over-age write to an idle bank or to an open row
-     - 1,536 cycles after it passes the age limit
-     - 63 older writes at 8 cycles, 7 read batches of about 61 cycles, and 49 cycles to open its row
+     - 5,400 cycles after it passes the age limit
+     - 63 older writes, at 64 cycles each where they go to other rows of its bank (4,032) and at
+       8 cycles otherwise, 7 read batches of 4 reads at up to 40 cycles each (tRC 38 where a read
+       turns a row of its bank, 1,120), and 64 cycles to open its row
 
 A bank can be held open by a steady stream of page hits to another row. During a drain, when
 the oldest write that is not page-open finds its bank open on another row, the row slot sends PRE
-to that bank once its timing allows, unless the head read needs that row. The write then opens
-its own row like any other, so the bounds above cover it too.
+to that bank once its timing allows. The write then opens its own row like any other, so the
+bounds above cover it too.
 
 Peak workload
 ~~~~~~~~~~~~~
@@ -415,9 +422,14 @@ after ``ctl_rst_n``. The slice bench also applies ``rst_n`` alone in mid-traffic
      - kept
      - after release
    * - ``ctl_rst_n``
-     - all ``ctl_clk`` registers of the top, the working copy, and through the sequencer all slices
+     - all ``ctl_clk`` registers of the top, the working copy, and through the sequencer all
+       slices. ``fabN_cmd_ready`` and ``fabN_wdata_credit`` fall with the asynchronous assertion,
+       and the other ``ctl_clk`` outputs take their reset values at the first ``ctl_clk`` edge with
+       ``ctl_rst_n`` low.
      - the AHB registers
-     - rail requested on, slices reset and halted with ``pwr_sr_hold`` set, an automatic LOAD, fabric ready after the LOAD, commands only after START
+     - rail requested on, slices reset and halted with ``pwr_sr_hold`` set, an automatic LOAD
+       once ``hclk`` runs and ``hresetn`` is released, fabric ready after the LOAD, commands only
+       after START
    * - ``hresetn``
      - the AHB registers and any handshake in progress
      - the working copy, the slices and all traffic
@@ -492,16 +504,23 @@ Write queue entries
 
 At the peak workload a write is occupied for about 19 cycles from its ACT (11 to the WR and 8 to
 the read-out of beat 1), so about 10 entries are in the drain pipeline at one write every two
-cycles. The watermark margin of 4 is the room left for credits in flight, which covers the
-credit loop of about four cycles between ``wr_credit`` and the slice input register. The rest of
-the queue holds page-miss writes waiting for a page hit.
+cycles.
 
-* With 64 entries about 50 writes can wait. The macros have 64 rows, so going from 32 to 64
+The watermark margin is the room for the writes that arrive after the watermark is reached and
+before the drain frees its first entry, so that the credits never run dry. The drain's first WR
+comes about 16 cycles after the watermark, and beat 1 of that write is read out about 10 cycles
+later, which frees its entry after about 26 cycles. The credit loop between ``wr_credit`` and the
+slice input register adds about four. In those 30 cycles one port can bring one write every two
+cycles, so the margin is 15 entries (``cfg_wm_margin`` default). The rest of the queue holds
+page-miss writes waiting for a page hit.
+
+* With 64 entries about 39 writes can wait. The macros have 64 rows, so going from 32 to 64
   entries costs tags and comparators but no macro area.
-* With 32 entries about 18 can wait. The drain rate holds and the page-hit rate falls, which the
+* With 32 entries about 7 can wait. The drain rate holds and the page-hit rate falls, which the
   paper's results in Section V.C also show.
-* With 16 entries the waiting room is nearly gone and the queue behaves as a FIFO. We therefore
-  accept ``WQ_DEPTH`` of 32 to 64 and use 16 only as a policy setting at low throughput.
+* With 16 entries the margin leaves a watermark of one entry, so the queue drains whatever it
+  holds and behaves as a FIFO. We therefore accept ``WQ_DEPTH`` of 32 to 64 and use 16 only as a
+  policy setting at low throughput.
 
 Read queue
 ~~~~~~~~~~
@@ -516,10 +535,10 @@ Fabric write data FIFO
 A credit leaves the port at edge n, the fabric sends a beat at n+1, the input register takes it
 at n+2 or n+3, the FIFO at n+4, and it can be popped at n+5. One beat a cycle therefore needs
 about six credits in flight, and we use eight so that one more register on either side still
-keeps the rate. Four ports at one beat a cycle give 102.4 GB/s, half of the 204.8 GB/s that
-eight draining slices can take. The peak at the top is therefore a drain from full queues.
-Filling eight queues of 64 writes through four ports takes 256 cycles, and the drain of the
-full queues is the power window of the top.
+keeps the rate. Four ports at one beat a cycle outside refresh give 102.4 GB/s, half of the
+204.8 GB/s that eight draining slices can take. The peak at the top is therefore a drain from
+full queues. Filling eight queues of 64 writes through four ports takes 256 cycles, and the
+drain of the full queues is the power window of the top.
 
 Page-hit read latency
 ~~~~~~~~~~~~~~~~~~~~~
@@ -766,7 +785,7 @@ The models found three ways in which the plan as first written could stall. Each
 
 * A write that holds a bank open, a read waiting on a write to another row of that bank, and
   that write blocked one another for good. A drain may therefore precharge a bank open to
-  another row when none of its page-open writes can issue.
+  another row when none of its page-open writes can issue in that cycle.
 * A steady read stream to another row kept a bank open and an aged write starved. The head read
   now gives up the column slot in the write batch of a drain when its bank is the one the drain
   opens.

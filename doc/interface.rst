@@ -416,8 +416,8 @@ Where a rule leaves a choice, the order is free.
 * No lost write. Every write accepted issues exactly one WR, with its own data.
 * Reads issue their RD commands in arrival order.
 * Auto-precharge. A WR goes with auto-precharge when no other queued write to the same bank and
-  row is present in that cycle and the bank's tRAS from its ACT ends no later than tWR after the
-  WR. Otherwise the row stays open until a PRE. The auto-precharge counts as a PRE to the bank
+  row is present in that cycle, and both the bank's tRAS from its ACT and the tRTP of its last RD
+  end no later than tWR after the WR. Otherwise the row stays open until a PRE. The auto-precharge counts as a PRE to the bank
   tWR after the WR. A write that arrives in the cycle of a WR with auto-precharge to its row is
   not taken as page-open.
 * Forced drain. A drain starts when the occupied entries reach the watermark (enabled size less

@@ -63,6 +63,11 @@ class Timing:
     rdlat: int = 10
 
 
+def at_least_two(value):
+    """A timing field below 2 acts as 2."""
+    return max(value, 2)
+
+
 # TRACE
 
 
@@ -88,10 +93,45 @@ class Command:
     row: int = 0
     col: int = 0
     ap: bool = False
+    ca: int = None                      # first half CA[13:0] of a one-cycle command, when seen
+
+
+# ONE-CYCLE ENCODINGS
+# CA[4:0] of REF and SRE, with CA0 in bit 0. CA9 and CA10 tell the variants apart.
+
+REF_OPCODE = 0b10011
+SRE_OPCODE = 0b10111
+CA9 = 1 << 9
+CA10 = 1 << 10
+ENCODING = {"REFab": 0x0213, "SRE": 0x0217}
+
+
+def one_cycle_command(ca):
+    """Name the DDR5 command that a device takes from the first half CA of REF or SRE."""
+    opcode = ca & 0x1F
+    if opcode == REF_OPCODE:
+        if not ca & CA9:
+            return "RFMsb" if ca & CA10 else "RFMab"
+        return "REFsb" if ca & CA10 else "REFab"
+    if opcode == SRE_OPCODE:
+        if ca & CA10:
+            return "PDE"
+        return "SRE" if ca & CA9 else "SREF"
+    return None
+
+
+def check_encoding(command):
+    """Errors for a REFab or SRE whose CA the device would take as another command."""
+    if command.ca is None or command.name not in ENCODING or command.ca == ENCODING[command.name]:
+        return []
+    taken = one_cycle_command(command.ca)
+    if taken != command.name:
+        return [f"cycle {command.cycle}: {command.name} sent as {command.ca:04x}h, which the device takes as {taken}"]
+    return [f"cycle {command.cycle}: {command.name} sent as {command.ca:04x}h, expected {ENCODING[command.name]:04x}h"]
 
 
 def read_trace(lines):
-    """Parse 'CYCLE REQ RD|WR BANK ROW COL [TAG]' and 'CYCLE CMD NAME [BANK [ROW|COL [AP]]]'."""
+    """Parse 'CYCLE REQ RD|WR BANK ROW COL [TAG]' and 'CYCLE CMD NAME [BANK [ROW|COL [AP]]] [CA=HEX]'."""
     requests, commands = [], []
     for text in lines:
         text = text.split("#")[0].strip()
@@ -104,8 +144,11 @@ def read_trace(lines):
             requests.append(Request(cycle, words[2] == "WR", *values))
         elif words[1] == "CMD":
             name = words[2]
-            values = [int(word, 0) for word in words[3:] if word != "AP"]
+            values = [int(word, 0) for word in words[3:] if word != "AP" and not word.startswith("CA=")]
             command = Command(cycle, name, ap="AP" in words)
+            for word in words[3:]:
+                if word.startswith("CA="):
+                    command.ca = int(word[3:], 16)
             if values:
                 command.bank = values[0]
             if name == "ACT" and len(values) > 1:
@@ -190,6 +233,7 @@ def check_order(requests, commands):
 
 def check_timing(commands, timing=None):
     timing = timing or Timing()
+    limit = Timing(**{name: at_least_two(value) for name, value in vars(timing).items()})
     errors = []
     last = {}                           # (kind, bank or group or None) -> cycle
     open_row = {}
@@ -212,17 +256,18 @@ def check_timing(commands, timing=None):
         slot.add(cycle)
         if cycle < busy_until and command.name != "NOP":
             errors.append(f"cycle {cycle}: {command.name} inside tRFC or tXS")
+        errors += check_encoding(command)
 
         if command.name == "ACT":
             if bank in open_row:
                 errors.append(f"cycle {cycle}: ACT to open bank {bank}")
             if cycle < ready_act.get(bank, 0):
                 errors.append(f"cycle {cycle}: tRP or tWR+tRP to bank {bank}")
-            since(("ACT", bank), cycle, timing.trc, "tRC")
-            since(("ACT", ("group", group)), cycle, timing.trrd_l, "tRRD_L")
-            since(("ACT", None), cycle, timing.trrd_s, "tRRD_S")
-            if len(acts) >= 4 and cycle - acts[-4] < timing.tfaw:
-                errors.append(f"cycle {cycle}: tFAW {cycle - acts[-4]} < {timing.tfaw}")
+            since(("ACT", bank), cycle, limit.trc, "tRC")
+            since(("ACT", ("group", group)), cycle, limit.trrd_l, "tRRD_L")
+            since(("ACT", None), cycle, limit.trrd_s, "tRRD_S")
+            if len(acts) >= 4 and cycle - acts[-4] < limit.tfaw:
+                errors.append(f"cycle {cycle}: tFAW {cycle - acts[-4]} < {limit.tfaw}")
             acts.append(cycle)
             open_row[bank] = command.row
             for key in (("ACT", bank), ("ACT", ("group", group)), ("ACT", None)):
@@ -232,21 +277,28 @@ def check_timing(commands, timing=None):
             write = command.name == "WR"
             if bank not in open_row:
                 errors.append(f"cycle {cycle}: {command.name} to closed bank {bank}")
-            since(("ACT", bank), cycle, timing.trcd, "tRCD")
+            since(("ACT", bank), cycle, limit.trcd, "tRCD")
             if write:
-                since(("WR", ("group", group)), cycle, timing.tccd_l_wr, "tCCD_L_WR")
-                since(("WR", None), cycle, timing.tccd_s_wr, "tCCD_S_WR")
-                since(("RD", None), cycle, timing.trtw, "tRTW")
+                since(("WR", ("group", group)), cycle, limit.tccd_l_wr, "tCCD_L_WR")
+                since(("WR", None), cycle, limit.tccd_s_wr, "tCCD_S_WR")
+                since(("RD", None), cycle, limit.trtw, "tRTW")
             else:
-                since(("RD", ("group", group)), cycle, timing.tccd_l, "tCCD_L")
-                since(("RD", None), cycle, timing.tccd_s, "tCCD_S")
-                since(("WR", ("group", group)), cycle, timing.twtr_l, "tWTR_L")
-                since(("WR", None), cycle, timing.twtr_s, "tWTR_S")
+                since(("RD", ("group", group)), cycle, limit.tccd_l, "tCCD_L")
+                since(("RD", None), cycle, limit.tccd_s, "tCCD_S")
+                since(("WR", ("group", group)), cycle, limit.twtr_l, "tWTR_L")
+                since(("WR", None), cycle, limit.twtr_s, "tWTR_S")
             for key in ((command.name, bank), (command.name, ("group", group)), (command.name, None)):
                 last[key] = cycle
+            # the auto-precharge falls tWR after the WR and keeps tRAS and tRTP like a PRE, since
+            # the slice may not lean on a device that holds it back
             if write and command.ap:
                 open_row.pop(bank, None)
-                ready_act[bank] = max(cycle + timing.twr, last[("ACT", bank)] + timing.tras) + timing.trp
+                precharge = cycle + limit.twr
+                for kind, rule, needed in (("ACT", "tRAS", limit.tras), ("RD", "tRTP", limit.trtp)):
+                    if (kind, bank) in last and precharge - last[(kind, bank)] < needed:
+                        errors.append(f"cycle {cycle}: {rule} bank {bank} auto-precharge "
+                                      f"{precharge - last[(kind, bank)]} < {needed}")
+                ready_act[bank] = precharge + limit.trp
 
         elif command.name in ("PRE", "PREab", "REFab", "SRE"):
             banks = [bank] if command.name == "PRE" else range(BANKS)
@@ -254,18 +306,18 @@ def check_timing(commands, timing=None):
                 errors.append(f"cycle {cycle}: {command.name} with banks open")
             for target in banks:
                 if command.name in ("PRE", "PREab"):
-                    since(("ACT", target), cycle, timing.tras, f"tRAS bank {target}")
-                    since(("WR", target), cycle, timing.twr, f"tWR bank {target}")
-                    since(("RD", target), cycle, timing.trtp, f"tRTP bank {target}")
+                    since(("ACT", target), cycle, limit.tras, f"tRAS bank {target}")
+                    since(("WR", target), cycle, limit.twr, f"tWR bank {target}")
+                    since(("RD", target), cycle, limit.trtp, f"tRTP bank {target}")
                     open_row.pop(target, None)
-                    ready_act[target] = cycle + timing.trp
+                    ready_act[target] = cycle + limit.trp
                 elif cycle < ready_act.get(target, 0):
                     errors.append(f"cycle {cycle}: {command.name} inside tRP of bank {target}")
             if command.name == "REFab":
-                busy_until = cycle + timing.trfc
+                busy_until = cycle + limit.trfc
 
         elif command.name == "NOP":
-            busy_until = cycle + timing.txs
+            busy_until = cycle + limit.txs
 
     return errors
 
@@ -288,6 +340,7 @@ def peak_write_interval(timing=None):
     so one bank group recurs every 8 writes and one bank every 32.
     """
     timing = timing or Timing()
+    timing = Timing(**{name: at_least_two(value) for name, value in vars(timing).items()})
     bound = [
         timing.tccd_s_wr,
         timing.trrd_s,

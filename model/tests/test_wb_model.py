@@ -91,3 +91,43 @@ def test_trace_text_round_trip():
     assert requests[0].line == (4, 0x20, 7)
     assert commands[1].ap and commands[1].col == 7
     assert model.check_order(requests, commands) == []
+
+
+def test_auto_precharge_is_held_to_tras_from_its_act():
+    timing = model.Timing(tras=40, trcd=5, twr=10)
+    early = [model.Command(0, "ACT", 3, 0x11), model.Command(9, "WR", 3, col=1, ap=True)]
+    assert any("tRAS bank 3 auto-precharge 19 < 40" in error for error in model.check_timing(early, timing))
+    late = [model.Command(0, "ACT", 3, 0x11), model.Command(30, "WR", 3, col=1, ap=True)]
+    assert model.check_timing(late, timing) == []
+
+
+def test_auto_precharge_keeps_trtp_after_a_read():
+    timing = model.Timing(tras=2, trtp=21, twr=4)
+    for gap, legal in ((16, False), (17, True)):
+        commands = [model.Command(0, "ACT", 6, 0x21), model.Command(20, "RD", 6, col=0),
+                    model.Command(20 + gap, "WR", 6, col=1, ap=True)]
+        errors = model.check_timing(commands, timing)
+        assert (errors == []) == legal, (gap, errors)
+
+
+def test_fields_below_two_act_as_two_after_auto_precharge():
+    for twr, trp in ((4, 1), (1, 2)):
+        timing = model.Timing(twr=twr, trp=trp)
+        ready = 40 + max(twr, 2) + max(trp, 2)
+        for act, legal in ((ready - 1, False), (ready, True)):
+            commands = [model.Command(0, "ACT", 3, 0x11), model.Command(40, "WR", 3, col=1, ap=True),
+                        model.Command(act, "ACT", 3, 0x12)]
+            errors = model.check_timing(commands, timing)
+            assert (errors == []) == legal, (twr, trp, act, errors)
+
+
+def test_refab_and_sre_encodings():
+    cases = {"REFab CA=0213": None, "REFab CA=0013": "RFMab", "REFab CA=0613": "REFsb",
+             "SRE CA=0217": None, "SRE CA=0617": "PDE", "SRE CA=0017": "SREF"}
+    for text, taken in cases.items():
+        _, commands = model.read_trace([f"100 CMD {text}"])
+        errors = model.check_timing(commands)
+        if taken is None:
+            assert errors == [], text
+        else:
+            assert any(f"takes as {taken}" in error for error in errors), (text, errors)

@@ -97,9 +97,14 @@ module ddr5_checker (
     $error("%s cycle %0d: %s", instance_name, now, message);
   endtask
 
+  // a timing field below 2 acts as 2
+  function automatic integer at_least_two(input integer value);
+    return (value < 2) ? 2 : value;
+  endfunction
+
   task automatic require_gap(input longint earlier, input integer gap, input string rule);
-    if (now - earlier < gap)
-      violation($sformatf("%s: %0d cycles, needs %0d", rule, now - earlier, gap));
+    if (now - earlier < at_least_two(gap))
+      violation($sformatf("%s: %0d cycles, needs %0d", rule, now - earlier, at_least_two(gap)));
   endtask
 
   task automatic forget_dram();
@@ -262,11 +267,17 @@ module ddr5_checker (
       require_gap(last_any_rd, cfg_trtw, "tRTW: WR after RD");
       last_wr[col_bank] = now;
       group_wr[col_bank[4:2]] = now;
+      // The auto-precharge falls tWR after the WR and must keep tRAS and tRTP like a PRE. A
+      // device may hold it back, but the slice may not rely on that.
       if (col_ap) begin
         open_bank[col_bank] = 1'b0;
-        precharge_at[col_bank] = now + cfg_twr;
-        if (precharge_at[col_bank] < last_act[col_bank] + cfg_tras)
-          precharge_at[col_bank] = last_act[col_bank] + cfg_tras;
+        precharge_at[col_bank] = now + at_least_two(cfg_twr);
+        if (precharge_at[col_bank] - last_act[col_bank] < at_least_two(cfg_tras))
+          violation($sformatf("tRAS: auto-precharge of WR to bank %0d falls %0d cycles after its ACT, needs %0d",
+                              col_bank, precharge_at[col_bank] - last_act[col_bank], at_least_two(cfg_tras)));
+        if (precharge_at[col_bank] - last_rd[col_bank] < at_least_two(cfg_trtp))
+          violation($sformatf("tRTP: auto-precharge of WR to bank %0d falls %0d cycles after a RD, needs %0d",
+                              col_bank, precharge_at[col_bank] - last_rd[col_bank], at_least_two(cfg_trtp)));
       end
       if (wr_due[cfg_wrlat-1] || wr_due[cfg_wrlat])
         violation("write data bursts overlap");
@@ -336,11 +347,19 @@ module ddr5_checker (
           violation($sformatf("PREab encoding (CA %h %h)", ca0, ca1));
       end else if (ca0[4:0] == 5'b10011) begin
         row_kind = CMD_REFAB;
-        if (ca0[13:5] != 0 || ca1 != 0)
+        if (!ca0[9])
+          violation($sformatf("REFab with CA9 low, an RFM on a device with refresh management (CA %h %h)", ca0, ca1));
+        if (ca0[10])
+          violation($sformatf("REFab with CA10 high, a same-bank command (CA %h %h)", ca0, ca1));
+        if (ca0[13:11] != 0 || ca0[8:5] != 0 || ca1 != 0)
           violation($sformatf("REFab encoding (CA %h %h)", ca0, ca1));
       end else if (ca0[4:0] == 5'b10111) begin
         row_kind = CMD_SRE;
-        if (ca0[13:5] != 9'b000110000 || ca1 != 0)
+        if (ca0[10])
+          violation($sformatf("SRE with CA10 high, which is Power Down Entry (CA %h %h)", ca0, ca1));
+        else if (!ca0[9])
+          violation($sformatf("SRE with CA9 and CA10 low, which is SRE with frequency change (CA %h %h)", ca0, ca1));
+        if (ca0[13:11] != 0 || ca0[8:5] != 0 || ca1 != 0)
           violation($sformatf("SRE encoding (CA %h %h)", ca0, ca1));
       end else begin
         row_valid = 1'b0;

@@ -289,6 +289,9 @@ module wb_slice_tb;
   integer pre_with_wr = 0;
   integer act_with_wr = 0;
   longint bank_last_act [0:31];
+  longint bank_last_pre [0:31];
+  integer ref_count = 0;
+  integer sre_count = 0;
   logic [1:0] previous_state = 2'd0;
   integer reset_cycles = 0;
   longint release_cycle = NONE;
@@ -422,8 +425,9 @@ module wb_slice_tb;
         if (i != found && request_write[i] && !request_dropped[i] && request_issued[i] == NONE && request_sent[i] != NONE &&
             request_sent[i] < at && request_bank[i] == column_bank && request_row[i] == column_row)
           others = others + 1;
-      if (others == 0)
-        report_error($sformatf("WR of write %0d without auto-precharge and no other write to its row", found));
+      if (others == 0 && at + timing(cfg_twr) >= bank_precharge_due[column_bank])
+        report_error($sformatf("WR of write %0d without auto-precharge, no other write to its row and tRAS and tRTP over",
+                               found));
     end
 
     if (trace)
@@ -601,6 +605,8 @@ module wb_slice_tb;
         act_with_rd = act_with_rd + 1;
       bank_unused[row_bank_of] = 1'b1;
     end
+    if (row_is_pre)
+      bank_last_pre[row_bank_of] = now;
     if (row_is_pre && bank_unused[row_bank_of]) begin
       bank_wasted[row_bank_of] = bank_wasted[row_bank_of] + 1;
       if (bank_wasted[row_bank_of] == 2)
@@ -644,8 +650,10 @@ module wb_slice_tb;
     // ordering and data
     if ((row_is_pre || row_is_preab) && column_command && column_write)
       pre_with_wr = pre_with_wr + 1;
-    if (row_is_ref)
+    if (row_is_ref) begin
       last_ref_cycle = now;
+      ref_count = ref_count + 1;
+    end
     if (row_is_preab && refresh_count < 256) begin
       refresh_log[refresh_count] = now;
       refresh_count = refresh_count + 1;
@@ -656,6 +664,7 @@ module wb_slice_tb;
       last_preab_cycle = NONE;
     if (row_is_sre) begin
       sre_cycle = now;
+      sre_count = sre_count + 1;
       sr_hold_due = 1'b1;
       sr_release = NONE;
       if (open_requests != 0 || open_write_data != 0 || beat_one_due)
@@ -1014,6 +1023,7 @@ module wb_slice_tb;
     $display("row and column command in one cycle: ACT with WR %0d, ACT with RD %0d, PRE or PREab with WR %0d",
              act_with_wr, act_with_rd, pre_with_wr);
     $display("start PREab: %0d checked, %0d of them held by the bank timing", start_preab_count, start_preab_late);
+    $display("REFab %0d, SRE %0d", ref_count, sre_count);
     if (bench_errors == 0 && checker_violations == 0)
       $display("BENCH PASS");
     else
@@ -1285,6 +1295,170 @@ module wb_slice_tb;
       push_write(5'd14, 17'd240, 7'd0);
       wait_quiet(cfg_age_limit * 16 + 2000);
     end
+  endtask
+
+  // AUTO-PRECHARGE TIMING
+  // A lone page-open write closes its row by auto-precharge, and a read of another row of that
+  // bank follows. Its ACT must wait tWR and tRP after the WR, each field taken as at least 2.
+  task automatic autoprecharge_then_act(input logic [5:0] twr, input logic [5:0] trp);
+    integer offset;
+    integer write_id;
+    integer bound;
+    integer closed;
+    integer reached;
+    longint gap;
+    logic [4:0] bank;
+    logic [5:0] saved_twr;
+    logic [5:0] saved_trp;
+    wait_quiet(400);
+    saved_twr = cfg_twr;
+    saved_trp = cfg_trp;
+    cfg_twr <= twr;
+    cfg_trp <= trp;
+    wait_cycles(4);
+    bound = timing(twr) + timing(trp);
+    closed = 0;
+    reached = 0;
+    for (offset = 0; offset < 8; offset = offset + 1) begin
+      bank = rotating_bank(offset + 3);
+      push_read(bank, 17'd3300 + offset, 7'd0);
+      wait_quiet(400);
+      wait_cycles(40);
+      write_id = pushed;
+      push_write(bank, 17'd3300 + offset, 7'd1);
+      push_request(1'b0, bank, 17'd3400 + offset, 7'd0, cycle + offset);
+      wait_quiet(cfg_age_limit * 20 + 600);
+      if (request_ap[write_id] && bank_last_act[bank] > request_issued[write_id]) begin
+        closed = closed + 1;
+        gap = bank_last_act[bank] - request_issued[write_id];
+        if (gap == bound)
+          reached = reached + 1;
+        if (gap < bound)
+          report_error($sformatf("ACT to bank %0d %0d cycles after a WR with auto-precharge, tWR %0d and tRP %0d need %0d",
+                                 bank, gap, twr, trp, bound));
+      end
+    end
+    $display("tWR %0d, tRP %0d: %0d of 8 rounds closed the row by auto-precharge, %0d with the ACT %0d cycles after the WR",
+             twr, trp, closed, reached, bound);
+    if (reached == 0)
+      report_error($sformatf("no round put the ACT %0d cycles after a WR with auto-precharge", bound));
+    wait_cycles(64);
+    cfg_twr <= saved_twr;
+    cfg_trp <= saved_trp;
+    wait_cycles(4);
+  endtask
+
+  // With tRAS longer than tRCD plus tWR a lone write that follows the opening read may not
+  // close the row by auto-precharge before tRAS. The read of another row then needs a PRE.
+  task automatic precharge_within_tras();
+    integer offset;
+    integer write_id;
+    integer held;
+    integer early_pre;
+    integer closed;
+    longint act;
+    longint precharge;
+    logic [4:0] bank;
+    logic [5:0] saved_tras;
+    logic [5:0] saved_trcd;
+    logic [5:0] saved_twr;
+    wait_quiet(400);
+    saved_tras = cfg_tras;
+    saved_trcd = cfg_trcd;
+    saved_twr = cfg_twr;
+    cfg_tras <= 6'd40;
+    cfg_trcd <= 6'd5;
+    cfg_twr <= 6'd10;
+    wait_cycles(4);
+    held = 0;
+    early_pre = 0;
+    closed = 0;
+    // coarse steps, then single cycles across tRAS less tWR
+    for (offset = 0; offset < 14; offset = offset + 1) begin
+      bank = rotating_bank(offset + 11);
+      push_read(bank, 17'd3500 + offset, 7'd0);
+      write_id = pushed;
+      push_request(1'b1, bank, 17'd3500 + offset, 7'd1, cycle + (offset < 6 ? 4 * offset : 18 + offset));
+      wait_issued(write_id, cfg_age_limit * 20 + 400);
+      act = bank_last_act[bank];
+      push_read(bank, 17'd3600 + offset, 7'd0);
+      wait_quiet(cfg_age_limit * 20 + 600);
+      if (request_ap[write_id]) begin
+        precharge = request_issued[write_id] + timing(cfg_twr);
+        closed = closed + 1;
+      end else begin
+        precharge = bank_last_pre[bank];
+        if (precharge <= request_issued[write_id])
+          report_error($sformatf("no PRE to bank %0d after write %0d left its row open", bank, write_id));
+        if (precharge == act + timing(cfg_tras))
+          early_pre = early_pre + 1;
+        held = held + 1;
+      end
+      if (precharge - act < timing(cfg_tras))
+        report_error($sformatf("precharge of bank %0d %0d cycles after its ACT, tRAS %0d (write %0d, WR %0d cycles after the ACT%s)",
+                               bank, precharge - act, cfg_tras, write_id, request_issued[write_id] - act,
+                               request_ap[write_id] ? ", auto-precharge" : ""));
+    end
+    $display("tRAS %0d: %0d of 14 WRs left the row open (%0d PREs at ACT + tRAS), %0d closed it by auto-precharge",
+             cfg_tras, held, early_pre, closed);
+    if (held == 0 || closed == 0)
+      report_error("the lone writes did not fall both before and after tRAS less tWR");
+    wait_cycles(64);
+    cfg_tras <= saved_tras;
+    cfg_trcd <= saved_trcd;
+    cfg_twr <= saved_twr;
+    wait_cycles(4);
+  endtask
+
+  // A lone write right behind a RD of its row keeps its auto-precharge off until tWR after it
+  // also meets tRTP, because the auto-precharge is a precharge like any other.
+  task automatic autoprecharge_after_read();
+    integer offset;
+    integer read_id;
+    integer write_id;
+    integer held;
+    integer closed;
+    longint gap;
+    logic [4:0] bank;
+    logic [5:0] saved_tras;
+    logic [5:0] saved_trtp;
+    logic [5:0] saved_twr;
+    wait_quiet(400);
+    saved_tras = cfg_tras;
+    saved_trtp = cfg_trtp;
+    saved_twr = cfg_twr;
+    cfg_tras <= 6'd2;
+    cfg_trtp <= 6'd21;
+    cfg_twr <= 6'd4;
+    wait_cycles(4);
+    held = 0;
+    closed = 0;
+    for (offset = 0; offset < 14; offset = offset + 1) begin
+      bank = rotating_bank(offset + 21);
+      read_id = pushed;
+      push_read(bank, 17'd3700 + offset, 7'd0);
+      write_id = pushed;
+      push_request(1'b1, bank, 17'd3700 + offset, 7'd1, cycle + (offset < 5 ? 8 + 3 * offset : 20 + offset));
+      wait_quiet(cfg_age_limit * 20 + 600);
+      gap = request_issued[write_id] + timing(cfg_twr) - request_issued[read_id];
+      if (request_ap[write_id]) begin
+        closed = closed + 1;
+        if (gap < timing(cfg_trtp))
+          report_error($sformatf("auto-precharge of write %0d falls %0d cycles after the RD to bank %0d, tRTP %0d",
+                                 write_id, gap, bank, cfg_trtp));
+      end else begin
+        held = held + 1;
+      end
+    end
+    $display("tRTP %0d: %0d of 14 WRs behind a RD of their row left it open, %0d closed it by auto-precharge", cfg_trtp,
+             held, closed);
+    if (held == 0 || closed == 0)
+      report_error("the lone writes did not fall both before and after tRTP less tWR");
+    wait_cycles(64);
+    cfg_tras <= saved_tras;
+    cfg_trtp <= saved_trtp;
+    cfg_twr <= saved_twr;
+    wait_cycles(4);
   endtask
 
   // MODEL CASES: DRAINS
@@ -1575,6 +1749,10 @@ module wb_slice_tb;
     row_and_read_in_one_cycle();
     if (act_with_rd == 0)
       report_error("no ACT issued in the cycle of a RD");
+    autoprecharge_then_act(6'd4, 6'd1);
+    autoprecharge_then_act(6'd1, 6'd2);
+    precharge_within_tras();
+    autoprecharge_after_read();
     finish_test();
   endtask
 
@@ -2073,6 +2251,7 @@ module wb_slice_tb;
     trace = $test$plusargs("trace");
     for (int b = 0; b < 32; b = b + 1) begin
       bank_last_act[b] = NONE;
+      bank_last_pre[b] = NONE;
       bank_precharge_due[b] = NONE;
       bank_unused[b] = 1'b0;
       bank_wasted[b] = 0;

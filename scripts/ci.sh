@@ -34,13 +34,14 @@ verdict() {
 }
 
 # Every step, in the order of the report. A step that leaves no result counts as failed.
-STEPS=(model_tests slice_clock slice_function top_function slice_place slice_floorplan_check
+STEPS=(model_tests slice_clock status_crossing slice_function top_function slice_place slice_floorplan_check
     slice_early top_synth top_early)
 
 # FUNCTION
 function_model() {
     step model_tests python3 -m pytest -q model/tests
     step slice_clock make scripts-slice-clock
+    step status_crossing make scripts-status-crossing
 }
 function_slice() {
     step slice_function verdict build/ci/slice_function.out signoff run signoff/wb_slice.toml -j 3 \

@@ -15,7 +15,8 @@ scripts_logged = mkdir -p $(dir $(1)); $(2) > $(1) 2>&1; status=$$?; \
 .PHONY: scripts scripts-reset scripts-slvt scripts-scan scripts-timing
 .PHONY: scripts-faults scripts-fault-reset scripts-fault-slvt scripts-fault-scan scripts-fault-timing
 
-scripts: scripts-reset scripts-slvt scripts-scan scripts-timing scripts-power scripts-ir scripts-slice-clock scripts-wells
+scripts: scripts-reset scripts-slvt scripts-scan scripts-timing scripts-power scripts-ir scripts-slice-clock scripts-wells \
+	scripts-status-crossing
 
 # FOUR-STATE RESET
 scripts-reset:
@@ -138,6 +139,13 @@ scripts-fault-ir:
 .PHONY: scripts-slice-clock
 scripts-slice-clock:
 	@$(call scripts_logged,$(SCRIPTS_BUILD)/slice_clock.log,SLICE_CLOCK_WORK=$(SCRIPTS_BUILD)/slice_clock scripts/slice_clock_check.sh)
+
+# STATUS CROSSING
+# STATUS is read over AHB-Lite while the status word crosses from ctl_clk, with a synchroniser model
+# that resolves a change near its edge one cycle early or late.
+.PHONY: scripts-status-crossing
+scripts-status-crossing:
+	STATUS_CROSSING_WORK=$(SCRIPTS_BUILD)/status_crossing scripts/status_crossing.sh
 
 # WELL TAPS IN THE MERGED GDS
 # The sign-off's lvs check counts the taps of the level that it runs on, so at the cluster it reports

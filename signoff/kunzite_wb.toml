@@ -100,9 +100,13 @@ reason = "register contents are held while the request is high and captured behi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_power_seq.*"]
-to = ["u_ahb_regs.g_status*"]
-reason = "status bits, each on its own synchroniser; a read during a change may mix old and new bits"
+from = ["u_config_ctl.status_toggle_q", "u_ahb_regs.status_taken_q"]
+reason = "toggle handshake of the status word: the ctl_clk side flips its toggle with each new word, the hclk side returns the toggle once it has taken the word, and each ends in a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ctl.status_word_q"]
+reason = "the ctl_clk side loads a new status word only once the hclk side has returned the last toggle, and holds it while the hclk side captures it behind a clock gate enabled from the synchronised toggle, so every read returns one whole word"
 
 [power]
 workload = "test=workload"

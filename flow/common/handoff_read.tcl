@@ -17,9 +17,9 @@ proc port_names {} {
 }
 
 # FILES
-# Every file of the set must be there and hold something. The LVS netlist, the SDC and the UPF get no
-# reader of their own, since the netlist comes from the same command as the one read below and the
-# others are copies of committed files.
+# Every file of the set must be there and hold something. The LVS netlist gets no reader of its own,
+# since it comes from the same command as the netlist read below. The SDCs and the UPF are read back
+# apart, in a folder without the checkout (flow/common/handoff_constraints.tcl).
 foreach file $::env(HANDOFF_FILES) {
     if {![file exists $out/$file] || [file size $out/$file] == 0} {
         puts "$file: FAIL, missing or empty"

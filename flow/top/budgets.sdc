@@ -20,6 +20,13 @@ set_input_delay {*}$ctl_outside -min 0 $fabric_inputs
 set_output_delay {*}$ctl_outside -max 500 $fabric_outputs
 set_output_delay {*}$ctl_outside -min 0 $fabric_outputs
 
+# The reset synchroniser's output gates both outputs, so that they fall as soon as ctl_rst_n is
+# asserted, without a clock edge. Its only clocked transition is the rise at release, and the ready and
+# credit registers, which that reset clears, are low through that cycle, so the rise never reaches the
+# pins and the path from its clock is false. The top testbench checks that both pins stay low for eight
+# cycles after every release.
+set_false_path -from [get_pins {u_reset_sync/release_out*/CLK}] -to $fabric_outputs
+
 # CTL_CLK DFI, READ ISSUE RECORDS AND SELF-REFRESH HOLD
 set phy_outputs [get_ports {dfi* rtag* pwr_sr_hold*}]
 set_output_delay {*}$ctl_outside -max 625 $phy_outputs
@@ -32,7 +39,9 @@ set_output_delay {*}$ctl_outside -min 0 [get_ports pwr_rail_req]
 
 # CTL_CLK ASYNCHRONOUS INPUTS
 # Both inputs go only to synchronisers, so the bound keeps their wire short and hold means nothing. The
-# zero input delay only gives the paths a start.
+# zero input delay only gives the paths a start. ctl_rst_n also drops the fabric ready and credit pins
+# through the reset synchroniser's asynchronous clear. The timer has no arc from the clear to the flop's
+# output, so that assertion is not timed, and it is asynchronous to the fabric in any case.
 set async_inputs [get_ports {ctl_rst_n pwr_rail_good}]
 set_input_delay {*}$ctl_outside 0 $async_inputs
 set_max_delay 1250 -ignore_clock_latency -from $async_inputs
@@ -49,8 +58,9 @@ set_output_delay {*}$hclk_outside -max 900 $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 
 # HCLK AND CTL_CLK CROSSINGS
-# The clocks are asynchronous. The handshake holds the configuration and status words for several
-# destination cycles, so each path only needs to settle within one ctl_clk period and has no hold check.
+# The clocks are asynchronous. Every single bit that crosses enters a two-flop synchroniser, and the
+# configuration and status words are held for several destination cycles by their handshakes, so each
+# path only needs to settle within one ctl_clk period and has no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks ctl_clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks ctl_clk]

@@ -79,7 +79,8 @@
       "+test=crossbar",
       "+test=random",
       "+test=policy",
-      "+test=drain"
+      "+test=drain",
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/interface.rst",

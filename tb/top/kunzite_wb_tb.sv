@@ -9,6 +9,7 @@ module kunzite_wb_tb;
   real    period_ns;
   logic   ctl_clk;
   logic   hclk;
+  logic   hclk_enable = 1'b1;
   logic   ctl_rst_n;
   logic   hresetn;
   longint cycle = 0;
@@ -20,10 +21,15 @@ module kunzite_wb_tb;
     forever #(period_ns / 2.0) ctl_clk = ~ctl_clk;
   end
 
+  // With hclk_enable low the clock stops low, and it starts again on the same grid.
   initial begin
     hclk = 1'b0;
     #(HCLK_START);
-    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+    forever begin
+      #(HCLK_PERIOD / 2.0);
+      if (hclk_enable || hclk)
+        hclk = ~hclk;
+    end
   end
 
   always @(posedge ctl_clk) cycle <= cycle + 1;
@@ -427,7 +433,7 @@ module kunzite_wb_tb;
       8:       return 32'h01480C30;
       9:       return 32'h0A080150;
       12:      return 32'h03E801F4;
-      13:      return 32'h00400400;
+      13:      return 32'h00400F00;
       14:      return 32'h00000408;
       default: return 32'h0;
     endcase
@@ -1032,7 +1038,7 @@ module kunzite_wb_tb;
         if (expect_not_ready && fab_cmd_ready[p] !== 1'b0)
           report_error($sformatf("fab%0d_cmd_ready is %b while the port must not take commands", p, fab_cmd_ready[p]));
         if (expect_no_credit && fab_wdata_credit[p] !== 1'b0)
-          report_error($sformatf("fab%0d_wdata_credit is %b during ctl_rst_n", p, fab_wdata_credit[p]));
+          report_error($sformatf("fab%0d_wdata_credit is %b while the port must return no credit", p, fab_wdata_credit[p]));
       end
 
       for (int s = 0; s < slice_count; s++) begin
@@ -1050,6 +1056,26 @@ module kunzite_wb_tb;
           write_beat(s, dfi_wrdata[s]);
       end
     end
+  end
+
+  // PORTS AFTER CTL_RST_N
+  // The constraints take the reset synchroniser's release as reaching fabN_cmd_ready and
+  // fabN_wdata_credit no sooner than eight cycles later, so both must be low until then. Each
+  // value is judged at the falling edge and just before the rising edge of every cycle from the
+  // release to the end of cycle 8.
+  int release_edges = 9;
+
+  always @(posedge ctl_rst_n)
+    release_edges = 0;
+
+  always @(posedge ctl_clk or negedge ctl_clk) begin
+    if (armed && release_edges <= 8)
+      for (int p = 0; p < port_count; p++)
+        if (fab_cmd_ready[p] !== 1'b0 || fab_wdata_credit[p] !== 1'b0)
+          report_error($sformatf("port %0d: fab%0d_cmd_ready %b and fab%0d_wdata_credit %b in cycle %0d after ctl_rst_n was released",
+                                 p, p, fab_cmd_ready[p], p, fab_wdata_credit[p], release_edges));
+    if (ctl_clk && release_edges <= 8)
+      release_edges++;
   end
 
   function automatic int reads_outstanding();
@@ -1322,9 +1348,10 @@ module kunzite_wb_tb;
     expect_not_ready = 1'b0;
   endtask
 
-  // STATUS is read in every hclk cycle, with the reads pipelined, so that a slice state held for a
-  // single cycle is seen. A slice that starts shows 1 until it runs and never falls back from 2 to
-  // 1. Each status bit has its own synchroniser, so a change of both bits may show a mixed value.
+  // STATUS is read in every hclk cycle, with the reads pipelined. A slice that starts shows 1 until
+  // it runs and never falls back from 2 to 1. A state held for a single cycle shows only when the
+  // STATUS word happens to be taken in that cycle, so the reads go on for 32 hclk cycles after every
+  // slice first shows 2, which covers the tRP that follows the PREab of the start.
   task automatic wait_running(input string label, input bit check_credits = 1);
     logic [31:0] expected;
     logic [31:0] value;
@@ -1332,11 +1359,13 @@ module kunzite_wb_tb;
     logic [1:0]  seen [8];
     bit          done;
     int          cycles;
+    int          after;
 
     expected = status_value(STATE_RUNNING, 1, 0, 1, 16'hAAAA);
     seen = '{default: 2'd0};
     done = 1'b0;
     cycles = 0;
+    after = 0;
     @(negedge hclk);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
@@ -1344,9 +1373,11 @@ module kunzite_wb_tb;
     ahb_hsize = 3'b010;
     ahb_haddr = STATUS_ADDRESS;
     @(posedge hclk);
-    while (!done && cycles < 2000) begin
+    while (after < 32 && cycles < 2000) begin
       @(posedge hclk);
       cycles++;
+      if (done)
+        after++;
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
         report_error($sformatf("%s: STATUS read with HREADYOUT %b HRESP %b", label, ahb_hreadyout, ahb_hresp));
       value = ahb_hrdata;
@@ -1357,15 +1388,16 @@ module kunzite_wb_tb;
         if (slice_state != 2'd0 && slice_state != 2'd3)
           seen[s] = slice_state;
       end
-      done = (value & STATUS_MASK) === (expected & STATUS_MASK);
+      if ((value & STATUS_MASK) === (expected & STATUS_MASK))
+        done = 1'b1;
     end
     @(negedge hclk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_haddr = 12'h0;
     @(posedge hclk);
-    if (!done)
-      report_error($sformatf("%s: STATUS still %h after %0d hclk cycles, waiting for %h under mask %h",
+    if ((value & STATUS_MASK) !== (expected & STATUS_MASK))
+      report_error($sformatf("%s: STATUS %h after %0d hclk cycles, waiting for %h under mask %h",
                              label, value, cycles, expected, STATUS_MASK));
     for (int p = 0; p < 4 && check_credits; p++)
       if (credits[p] != 8)
@@ -1677,8 +1709,9 @@ module kunzite_wb_tb;
       report_error($sformatf("workload: slowest slice drains at %.2f GB/s, below 25.6", slowest));
   endtask
 
-  // A port moves one transfer a cycle, a read or one beat, so reads count with the beats.
-  task automatic measure_transfers(input int cycles, input bit with_reads, input string label);
+  // A port moves one transfer a cycle, a read or one beat, so reads count with the beats. The slowest
+  // port's beat rate is returned.
+  task automatic measure_transfers(input int cycles, input bit with_reads, input string label, output real slowest);
     longint first_beats [4];
     longint first_reads [4];
     for (int p = 0; p < port_count; p++) begin
@@ -1686,6 +1719,7 @@ module kunzite_wb_tb;
       first_reads[p] = reads_sent[p];
     end
     wait_cycles(cycles);
+    slowest = 1.0e9;
     for (int p = 0; p < port_count; p++) begin
       longint beats;
       longint reads;
@@ -1695,6 +1729,8 @@ module kunzite_wb_tb;
       reads = reads_sent[p] - first_reads[p];
       beat_rate = beats / real'(cycles);
       transfer_rate = (beats + reads) / real'(cycles);
+      if (beat_rate < slowest)
+        slowest = beat_rate;
       $display("stream: port %0d carries %.3f beats and %.3f transfers a cycle over %0d cycles (%0d reads), %s",
                p, beat_rate, transfer_rate, cycles, reads, label);
       if (beat_queue[p].size() == 0)
@@ -1703,36 +1739,77 @@ module kunzite_wb_tb;
         report_error($sformatf("stream: port %0d took no read in the window %s", p, label));
       if (!with_reads && reads != 0)
         report_error($sformatf("stream: port %0d took %0d reads in the window %s", p, reads, label));
-      if (transfer_rate < 0.98)
+      if (with_reads && transfer_rate < 0.98)
         report_error($sformatf("stream: port %0d below one transfer a cycle, %s", p, label));
     end
   endtask
 
+  // Port p streams page-miss writes to slices 2p and 2p+1 in turn, each slice's banks in bank group
+  // order and a new row for every write, so each slice takes half its drain rate. The feed keeps
+  // every command FIFO full and the driver sends a beat for every credit.
+  bit stream_feed = 1'b0;
+  bit stream_reads = 1'b0;                // a read to slice 2p+1 after every eighth write
+
+  task automatic feed_stream();
+    int written [4] = '{default: 0};
+    while (stream_feed) begin
+      for (int p = 0; p < port_count; p++)
+        while (command_queue[p].size() < 16) begin
+          int slice = 2 * p + written[p] % 2;
+          int index = written[p] / 2;
+          void'(queue_write(p, slice, bank_in_group_order(index), 8192 + index % 4096, $urandom_range(127)));
+          written[p]++;
+          if (stream_reads && written[p] % 8 == 0)
+            void'(queue_read(p, 2 * p + 1, (written[p] / 8 % 4) * 9, 600 + p, $urandom_range(127)));
+        end
+      @(posedge ctl_clk);
+    end
+  endtask
+
   task automatic test_stream();
+    localparam int SETTLE = 64;
+    longint refresh_end;
+    longint refab_before [8];
+    real    slowest;
+
     apply_resets();
-    register_write(QUEUE_ADDRESS, 32'h0008_0400);
     load_configuration();
     start_slices();
     wait_running("stream start");
+    set_idle(0, 0);
+    stream_feed = 1'b1;
+    fork
+      feed_stream();
+    join_none
 
-    // port p writes to slice 2p, first alone and then with a read of slice 2p+1 after every eighth write
-    for (int i = 0; i < 480; i++)
-      for (int p = 0; p < port_count; p++) begin
-        void'(queue_write(p, 2 * p, bank_in_group_order(i), 8192 + i, $urandom_range(127)));
-        if (i >= 280 && i % 8 == 7)
-          void'(queue_read(p, 2 * p + 1, (i / 8 % 4) * 9, 600 + p, $urandom_range(127)));
-      end
-
-    // The ports stall for a while when the queues first reach the watermark and the drain starts, so the
-    // first window opens 260 cycles after the first beat. Reads start after beat 560 of each port.
-    while (beats_sent[0] == 0)
+    // Each slice's first refresh stops its drain and fills its queue. The window opens SETTLE cycles
+    // after the last of them ends, once the restarted drains free entries again.
+    refresh_end = -1;
+    while (refresh_end < 0 || cycle < refresh_end + SETTLE) begin
       @(posedge ctl_clk);
-    wait_cycles(260);
-    measure_transfers(256, 1'b0, "writes only");
-    while (beats_sent[0] < 624)
-      @(posedge ctl_clk);
-    measure_transfers(256, 1'b1, "with reads");
+      refresh_end = 0;
+      for (int s = 0; s < slice_count; s++)
+        if (refab_count[s] == 0)
+          refresh_end = -1;
+        else if (refresh_end >= 0 && last_refresh[s] + cfg_trfc > refresh_end)
+          refresh_end = last_refresh[s] + cfg_trfc;
+    end
+    for (int s = 0; s < slice_count; s++)
+      refab_before[s] = refab_count[s];
+    note($sformatf("stream: the first refresh of every slice has ended by cycle %0d", refresh_end));
+    measure_transfers(1600, 1'b0, "writes only", slowest);
+    $display("FIGURE stream_beats_per_cycle %.4f", slowest);
+    if (slowest < 1.0)
+      report_error($sformatf("stream: the slowest port carries %.4f beats a cycle, below one", slowest));
 
+    // Reads between the writes take transfers from the beats, so the transfers are counted.
+    stream_reads = 1'b1;
+    wait_cycles(100);
+    measure_transfers(256, 1'b1, "with reads", slowest);
+    for (int s = 0; s < slice_count; s++)
+      if (refab_count[s] != refab_before[s])
+        report_error($sformatf("stream: slice %0d refreshed inside the windows", s));
+    stream_feed = 1'b0;
     wait_traffic_done(5000, "stream");
   endtask
 
@@ -1922,6 +1999,27 @@ module kunzite_wb_tb;
     for (int shift = 0; shift < 2; shift++)
       rail_loss_under_writes(shift);
     restart_at_shortest_timing();
+    restarts_against_status();
+  endtask
+
+  // A slice that starts shows 1 in STATUS until it runs, and 2 from then on. STATUS crosses as one
+  // word every few cycles, so a state held for a single cycle shows only at some phases of that
+  // sampling. The start is repeated at tXS 4 to 13, which moves it one cycle at a time against the
+  // sampling, with tRP at its default so that the state after the PREab lasts for several samples.
+  task automatic restarts_against_status();
+    for (int txs = 4; txs < 14; txs++) begin
+      power_down($sformatf("power: before a restart at tXS %0d", txs));
+      register_write(TIMING0_ADDRESS, register_reset(4));
+      register_write(TIMING4_ADDRESS, register_reset(8));
+      register_write(TIMING5_ADDRESS, {4'b0, 4'd10, 4'b0, 4'd8, 6'b0, 10'(txs)});
+      load_configuration();
+
+      // The checker holds the start's PREab to the last REFab by the tRFC now loaded, while that
+      // REFab went at tRFC 2, so the first start waits out the default tRFC.
+      if (txs == 4)
+        wait_cycles(int'(cfg_trfc));
+      power_up($sformatf("power: restart at tXS %0d", txs));
+    end
   endtask
 
   // A power-up at tXS, tRP, tRFC and tREFI of 2 runs the start sequence in about 20 cycles and
@@ -2041,6 +2139,7 @@ module kunzite_wb_tb;
     int     ids [4][$];
     int     credits_before [4];
     longint sent_before [4];
+    longint left [4];
     int     lost = 0;
 
     note($sformatf("power: writes from every port to slice 2, then the rail fails (shift %0d)", shift));
@@ -2067,14 +2166,17 @@ module kunzite_wb_tb;
     wait_cycles(60);
     credit_watch = 1'b0;
 
-    // writes that left a port are lost with the slice, the rest wait in the ports
+    // Writes that left a port are lost with the slice, and the rest wait in the ports. The beats
+    // that left are counted by their credits before the rail returns, because the slice takes
+    // writes again as soon as it is out of reset, halted.
+    for (int p = 0; p < port_count; p++)
+      left[p] = credits[p] - credits_before[p] + beats_sent[p] - sent_before[p];
     rail_fault = 1'b0;
     wait_status(status_value(STATE_HALTED, 1, 0, 0, 16'h0), STATUS_MASK, 400, "power: halted after the rail returned");
     checker_enable = 1'b1;
     for (int p = 0; p < port_count; p++) begin
-      longint left = credits[p] - credits_before[p] + beats_sent[p] - sent_before[p];
       foreach (ids[p][i])
-        if (2 * (i + 1) <= left && write_table.exists(ids[p][i])) begin
+        if (2 * (i + 1) <= left[p] && write_table.exists(ids[p][i])) begin
           write_table.delete(ids[p][i]);
           lost++;
         end
@@ -2087,19 +2189,19 @@ module kunzite_wb_tb;
     wait_traffic_done(4000, "power: writes held in the ports across the rail loss");
   endtask
 
-  // The reset is asserted between edges and acts at the next one, so the outputs are judged two cycles on.
+  // The reset is asserted between edges. Command ready and credits fall with it, and the DFI is
+  // judged from three cycles on, when the slices are held in reset.
   task automatic ctl_reset_pulse(input string label);
     @(posedge ctl_clk);
     #0.3;
     note({label, ": ctl_rst_n asserted"});
     ctl_rst_n = 1'b0;
     checker_enable = 1'b0;
-    drop_traffic();
-    wait_cycles(2);
     expect_not_ready = 1'b1;
-    wait_cycles(1);
-    expect_quiet = 1'b1;
     expect_no_credit = 1'b1;
+    drop_traffic();
+    wait_cycles(3);
+    expect_quiet = 1'b1;
     wait_cycles(4);
     #0.45;
     ctl_rst_n = 1'b1;
@@ -2111,6 +2213,61 @@ module kunzite_wb_tb;
     void'(queue_read(0, 6, 2, 99, 3));
     register_check(TIMING0_ADDRESS, register_shadow[4], {label, ": TIMING0 read right after release"});
     register_check(ID_ADDRESS, register_reset(0), {label, ": ID read right after release"});
+  endtask
+
+  // Every port offers a write with fabN_cmd_ready high and a credit on its pin when ctl_rst_n falls,
+  // phase ns after an edge. At the next edge the fabric would count a command transfer and a credit
+  // that the port, already in reset, drops, so both pins must be low from the assertion.
+  task automatic reset_under_offers(input real phase, input string label);
+    bit found = 1'b0;
+    int waited = 0;
+
+    set_idle(0, 0);
+    for (int i = 0; i < 48; i++)
+      for (int p = 0; p < port_count; p++)
+        void'(queue_write(p, 2 * p + i % 2, bank_in_group_order(i / 2), 7000 + i, i % 128));
+    while (!found && waited < 300) begin
+      @(posedge ctl_clk);
+      #(phase);
+      found = fab_cmd_valid === 4'hF && fab_cmd_ready === 4'hF && fab_wdata_credit === 4'hF;
+      waited++;
+    end
+    if (!found)
+      report_error($sformatf("%s: no cycle in %0d with every port offering a command, ready and returning a credit",
+                             label, waited));
+
+    ctl_rst_n = 1'b0;
+    checker_enable = 1'b0;
+    expect_not_ready = 1'b1;
+    expect_no_credit = 1'b1;
+    note($sformatf("%s: ctl_rst_n asserted %.2f ns after an edge", label, phase));
+    #0.01;
+    for (int p = 0; p < port_count; p++)
+      if (fab_cmd_ready[p] !== 1'b0 || fab_wdata_credit[p] !== 1'b0)
+        report_error($sformatf("%s: port %0d keeps fab%0d_cmd_ready %b and fab%0d_wdata_credit %b after ctl_rst_n fell",
+                               label, p, p, fab_cmd_ready[p], p, fab_wdata_credit[p]));
+
+    // the commands stay offered through the next edge
+    #(period_ns - phase - 0.02);
+    for (int p = 0; p < port_count; p++)
+      if (fab_cmd_ready[p] !== 1'b0 || fab_wdata_credit[p] !== 1'b0)
+        report_error($sformatf("%s: port %0d shows fab%0d_cmd_ready %b and fab%0d_wdata_credit %b at the first edge in reset",
+                               label, p, p, fab_cmd_ready[p], p, fab_wdata_credit[p]));
+    @(posedge ctl_clk);
+    #0.1;
+    drop_traffic();
+    wait_cycles(2);
+    expect_quiet = 1'b1;
+    wait_cycles(4);
+    #0.45;
+    ctl_rst_n = 1'b1;
+    checker_enable = 1'b1;
+    expect_no_credit = 1'b0;
+    note({label, ": ctl_rst_n released"});
+    wait_status(status_value(STATE_HALTED, 1, 0, 0, 16'h0), STATUS_MASK | 32'h1, 400, {label, ": halted"});
+    apply_working_copy();
+    start_slices();
+    wait_running(label);
   endtask
 
   task automatic after_ctl_reset(input string label);
@@ -2151,7 +2308,9 @@ module kunzite_wb_tb;
   task automatic test_ctlreset();
     longint base;
     int     waited;
+    real    offer_phase [6];
 
+    offer_phase = '{0.04, 0.24, 0.44, 0.56, 0.76, 0.96};
     apply_resets();
     program_slow_timing();
     load_configuration();
@@ -2185,12 +2344,67 @@ module kunzite_wb_tb;
     ctl_reset_pulse("reset after REFab");
     after_ctl_reset("reset after REFab");
 
+    // RESETS WITH EVERY PORT OFFERING A COMMAND
+    wait_traffic_done(4000, "ctl reset: traffic before the resets under offers");
+    foreach (offer_phase[i])
+      reset_under_offers(offer_phase[i] * period_ns, $sformatf("reset under offers %0d", i));
+    set_idle(30, 10);
+    random_traffic(16, 50, 8, 8, 4, 8);
+    wait_traffic_done(4000, "ctl reset: traffic after the resets under offers");
+
     // RESET WHILE OFF
     note("ctl reset: power-down, then a reset while off");
     wait_traffic_done(4000, "ctl reset: traffic before power-down");
     power_down("ctl reset power-down");
     ctl_reset_pulse("reset while off");
     after_ctl_reset("reset while off");
+  endtask
+
+  // At power-up ctl_clk runs and hclk does not, so the AHB block holds whatever its flops came up
+  // with, a request to the ctl_clk side among them. After ctl_rst_n the working copy must still be at
+  // its reset values, and the automatic LOAD must follow once hclk runs and hresetn is released. The
+  // run takes random power-up values from +verilator+rand+reset+2.
+  task automatic test_powerup();
+    logic [11:0] config_address [9];
+
+    config_address = '{TIMING0_ADDRESS, TIMING1_ADDRESS, TIMING2_ADDRESS, TIMING3_ADDRESS, TIMING4_ADDRESS,
+                       TIMING5_ADDRESS, POLICY_ADDRESS, QUEUE_ADDRESS, DRAIN_ADDRESS};
+    ctl_rst_n = 1'b0;
+    hresetn = 1'b0;
+    reset_register_shadow();
+    apply_working_copy();
+    repeat (8) @(posedge ctl_clk);
+    #0.2;
+    armed = 1'b1;
+    checker_enable = 1'b1;
+    expect_quiet = 1'b1;
+    expect_not_ready = 1'b1;
+    expect_no_credit = 1'b1;
+    repeat (4) @(posedge ctl_clk);
+    #0.45;
+    ctl_rst_n = 1'b1;
+    note("powerup: ctl_rst_n released with hclk stopped");
+
+    // No LOAD can complete before hresetn is released, so no credit may come before then.
+    wait_cycles(2000);
+    if (pwr_rail_req !== 1'b1 || pwr_sr_hold !== 8'hFF)
+      report_error($sformatf("powerup: pwr_rail_req %b and pwr_sr_hold %b before hclk runs", pwr_rail_req, pwr_sr_hold));
+    hclk_enable = 1'b1;
+    repeat (20) @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    expect_no_credit = 1'b0;
+    note("powerup: hclk started, hresetn released");
+
+    wait_status(status_value(STATE_HALTED, 1, 0, 0, 16'h0) | 32'h2, 32'h00FF_FFFE, 400, "powerup: HALTED and loaded");
+    foreach (config_address[i])
+      register_check(config_address[i], register_reset(int'(config_address[i][5:2])), "powerup: reset value");
+
+    // the checker judges every command against the default timing
+    start_slices();
+    wait_running("powerup start");
+    random_traffic(24, 50, 8, 32, 4, 8);
+    wait_traffic_done(5000, "powerup: traffic at the default registers");
   endtask
 
   task automatic hclk_reset_assert();
@@ -2796,15 +3010,19 @@ module kunzite_wb_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     test_name = name;
+    if (name == "powerup")
+      hclk_enable = 1'b0;
     #0.1;
 
     case (name)
       "workload":           watchdog_ns = 6000;
-      "stream", "policy":   watchdog_ns = 8000;
+      "stream":             watchdog_ns = 12000;
+      "policy":             watchdog_ns = 8000;
       "latency":            watchdog_ns = 14000;
       "crossbar":           watchdog_ns = 10000;
       "hreset":             watchdog_ns = 12000;
-      "power":              watchdog_ns = 16000;
+      "powerup":            watchdog_ns = 12000;
+      "power":              watchdog_ns = 22000;
       default:              watchdog_ns = 15000;
     endcase
     $display("test %s, seed %0d, ctl_clk period %.3f ns", name, seed, period_ns);
@@ -2816,6 +3034,7 @@ module kunzite_wb_tb;
       "ctlreset": test_ctlreset();
       "hreset":   test_hreset();
       "ahb":      test_ahb();
+      "powerup":  test_powerup();
       "crossbar": test_crossbar();
       "random":   test_random();
       "policy":   test_policy();

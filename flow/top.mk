@@ -92,16 +92,17 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_global_route.odb $(TOP_COMMON) $(call s
 
 # The last misses are repaired on the routed wires with their extracted parasitics: a round that
 # delays early clock leaves, and one for shift hold, both leaving their changed nets unrouted, then
-# one for the functional mode, which routes every net again from its guides (flow/top/eco.tcl says why).
+# one for the functional mode, which routes the changed nets beside the kept wires. Each round's
+# parasitics come from a session of its own (flow/top/eco_extract.tcl; flow/top/eco.tcl says why).
 top-eco: $(TOP_BUILD)/9_eco.odb
 $(TOP_BUILD)/9_eco_clock.odb: private override TOP_THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_BUILD)/9_eco_clock.odb: $(TOP_BUILD)/9_route.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/eco.tcl) $(TOP_SLICE_VIEWS)
+$(TOP_BUILD)/9_eco_clock.odb: $(TOP_BUILD)/9_route.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/eco.tcl flow/top/eco_extract.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,eco,clock)
 $(TOP_BUILD)/9_eco_shift.odb: private override TOP_THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_BUILD)/9_eco_shift.odb: $(TOP_BUILD)/9_eco_clock.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/eco.tcl flow/top/shift.sdc) $(TOP_SLICE_VIEWS)
+$(TOP_BUILD)/9_eco_shift.odb: $(TOP_BUILD)/9_eco_clock.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/eco.tcl flow/top/eco_extract.tcl flow/top/shift.sdc) $(TOP_SLICE_VIEWS)
 	$(call top_stage,eco,shift)
 $(TOP_BUILD)/9_eco.odb: private override TOP_THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco_shift.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/eco.tcl) $(TOP_SLICE_VIEWS)
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco_shift.odb $(TOP_STAGE_COMMON) $(call stamp,flow/top/eco.tcl flow/top/eco_extract.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,eco,func)
 
 # Setup and slew misses left on the ECO's new wires are repaired by threshold swaps, which move no

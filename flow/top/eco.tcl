@@ -2,7 +2,8 @@ source flow/top/libraries.tcl
 source flow/top/report.tcl
 read_slice_corners {SS FF}
 set mode $::env(ECO_MODE)
-read_db $build/[dict get {clock 9_route shift 9_eco_clock func 9_eco_shift} $mode].odb
+set source_db $build/[dict get {clock 9_route shift 9_eco_clock func 9_eco_shift} $mode].odb
+read_db $source_db
 set block [ord::get_db_block]
 set reports $build/reports
 
@@ -20,7 +21,9 @@ if {$mode eq "clock"} {
             incr renamed
         }
     }
-    puts "eco shift: renamed $renamed instances that shared a net's name"
+    puts "eco clock: renamed $renamed instances that shared a net's name"
+    set source_db $build/eco_clock_input.odb
+    write_db $source_db
 }
 set_cell_use
 set_wire_parasitics
@@ -30,10 +33,15 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 
 # Extracted parasitics for both corners, read back from the SPEF, as the final stage reads them.
-proc extracted_timing {name} {
-    global build platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build/eco_$name.spef
+# Extraction rewrites every routed wire of the database in place and drops most of the router's
+# patches, and a router that later reads those wires takes them for broken (thousands of markers in
+# the first pass and signal 11 in a trial on the stock gcd, none with the extraction left out). So
+# the parasitics come from a session of their own on the database as written, and no round extracts.
+proc extracted_timing {name database} {
+    global build
+    set ::env(ECO_EXTRACT_DB) $database
+    set ::env(ECO_EXTRACT_SPEF) $build/eco_$name.spef
+    exec openroad -no_init -no_splash -exit flow/top/eco_extract.tcl > $build/logs/eco_extract_$name.log 2>@1
     read_routed_spef $build/eco_$name.spef
 }
 proc read_routed_spef {spef} {
@@ -425,9 +433,9 @@ if {$mode eq "clock"} {
 }
 set_propagated_clock [all_clocks]
 if {$mode eq "clock"} {
-    extracted_timing clock
+    extracted_timing clock $source_db
 } elseif {$mode eq "shift"} {
-    extracted_timing route
+    extracted_timing route $source_db
 } else {
     read_routed_spef $build/eco_route.spef
 }
@@ -438,25 +446,106 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_${mode}_
 set changed [eco_round $mode $repairs]
 
 # ROUTE
-# Only the functional round routes, and it draws every net again from its guides: those of global
-# routing for the nets that kept their pins, and the incremental global route's for the rest. Drawing
-# only the changed nets over the others' wires does not work on a database read back in a new
-# session: the router finds markers on wires that it had ended clean (119 in one 60 um square of the
-# routed top, 186 in one of the slice, whose GDS passes the sign-off's DRC), and its first pass counted
-# 334,404 violations at a tenth of the way, where the whole route's first pass ends with 34,568.
-if {$mode eq "func"} {
-    set destroyed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+# Only the functional round routes. The nets that the three rounds changed have no wires and keep
+# the guides of the incremental global route, and every other net keeps its wires. Those lose their
+# guides, so that the router leaves them as they are, and their non-default rules for the route,
+# since a kept clock root net with its rule drew spacing markers at its pin vias that the router
+# could not mend without routing it again. The guides are kept aside. The router can stop with
+# DRT-1231 on a pin of a kept net that the new wires left without an access point: that net gets its
+# guides back, loses its wires and the route runs again. After four such stops, or any other error,
+# every net gets its guides back, loses its wires and is routed again, as a whole route would.
+proc net_guides {net} {
+    lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]
     }
-    puts "eco func: the wires of $destroyed nets taken up, every signal net to route again"
-    detailed_route \
-        -output_drc $reports/eco_drc.rpt \
-        -output_maze $build/logs/eco_maze.log \
-        -drc_report_iter_step 5 \
-        -verbose 1
+}
+proc restore_guides {net guides} {
+    $net clearGuides
+    foreach guide $guides {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+}
+proc run_detailed_route {} {
+    global reports build
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc $reports/eco_drc.rpt \
+            -output_maze $build/logs/eco_maze.log \
+            -drc_report_iter_step 5 \
+            -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} { return {} }
+    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {set pin}]
+    if {$pins eq ""} { return [list error $message] }
+    return [list access $pins]
+}
+
+if {$mode eq "func"} {
+    set rules {}
+    set saved {}
+    set open 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {[$net getWire] eq "NULL"} {
+            incr open
+            continue
+        }
+        dict set saved [$net getName] [net_guides $net]
+        $net clearGuides
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            dict set rules [$net getName] [$net getNonDefaultRule]
+            $net setNonDefaultRule NULL
+        }
+    }
+    puts "eco func: [dict size $saved] nets keep their wires, $open are routed"
+    set attempt 0
+    while {1} {
+        set result [run_detailed_route]
+        if {$result eq ""} break
+        incr attempt
+        lassign $result kind detail
+        if {$kind eq "access" && $attempt < 5} {
+            foreach pin $detail {
+                set pin [string map {\\ ""} $pin]
+                set slash [string last / $pin]
+                set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+                set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco func: DRT-1231 names $pin, which is no pin of a net" }
+                set net [$iterm getNet]
+                if {[dict exists $saved [$net getName]]} {
+                    restore_guides $net [dict get $saved [$net getName]]
+                    dict unset saved [$net getName]
+                }
+                if {[dict exists $rules [$net getName]]} {
+                    $net setNonDefaultRule [dict get $rules [$net getName]]
+                    dict unset rules [$net getName]
+                }
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                puts "eco func: [$net getName] is routed again for its pin $pin"
+            }
+            continue
+        }
+        puts "eco func: the route of the changed nets stopped ($detail), so every net is routed again"
+        dict for {name guides} $saved { restore_guides [$block findNet $name] $guides }
+        dict for {name rule} $rules { [$block findNet $name] setNonDefaultRule $rule }
+        set saved {}
+        set rules {}
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+        }
+        detailed_route \
+            -output_drc $reports/eco_drc.rpt \
+            -output_maze $build/logs/eco_maze.log \
+            -drc_report_iter_step 5 \
+            -verbose 1
+        break
+    }
+    dict for {name rule} $rules { [$block findNet $name] setNonDefaultRule $rule }
     check_antennas -report_file $reports/eco_antennas.rpt
     if {![design_is_routed]} { error "some nets are left unrouted" }
     # The routed database is written before extraction, which drops the router's patches: written
@@ -464,7 +553,7 @@ if {$mode eq "func"} {
     # and the sign-off's DRC found 62,256 markers of V1.M2.EN.2 (enclosure of V1 by M2) and 603 and
     # 4,535 of M2 and M3 corner spacing in a fifth of its windows.
     write_db $build/9_eco.odb
-    extracted_timing func
+    extracted_timing func $build/9_eco.odb
     puts "eco func: routed timing after repair"
     report_worst_slack -max
     report_worst_slack -min

@@ -1,0 +1,148 @@
+Design defects, the slice's sign-off and the top's rebuild
+==========================================================
+
+A review of the RTL at 95ed825 against the specification and the DDR5 command truth table found
+eight defects. Each was mended at its cause in a04e5fc (RTL), 7d6c647 (constraints and hand-off)
+and 70f8b46 (documents), and each has a test that fails on 95ed825 and passes now. The layout was
+then rebuilt from synthesis on a new machine with an empty build folder: the slice to a sign-off
+run, the top as far as the session allowed.
+
+Defects and their tests
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - cause and mend
+     - test, result on 95ed825
+   * - SRE sent as Power Down Entry
+     - CA10 was high (0617h); SRE is now 0217h, CA9 high and CA10 low
+     - DDR5 checker in both benches: nine of twelve slice runs fail (``SRE with CA10 high, which is
+       Power Down Entry (CA 0617 0000)`` or the REFab line below)
+   * - REFab sent with CA9 low, an RFMab on a device with refresh management
+     - REFab is now 0213h
+     - DDR5 checker: ``REFab with CA9 low, an RFM on a device with refresh management (CA 0013 0000)``
+   * - ACT after an auto-precharge too early with a field below 2
+     - the bank table loaded the raw sum tWR + tRP; each field is now taken as at least 2
+     - slice ``broadcast``: ``ACT to bank 16 5 cycles after a WR with auto-precharge, tWR 4 and tRP 1
+       need 6`` and the same with 3 for 4
+   * - auto-precharge inside tRAS
+     - the WR took auto-precharge from the queued writes alone; the bank table now clears it only
+       when tRAS and the last RD's tRTP end by tWR after the WR, and the row otherwise stays open
+     - slice ``broadcast``: ``tRAS: auto-precharge of WR to bank 13 falls 19 cycles after its ACT,
+       needs 40`` and ``tRTP: auto-precharge of WR to bank 22 falls 7 cycles after a RD, needs 21``
+   * - power-up noise committed as a LOAD after ctl_rst_n with hclk stopped
+     - the controller side took any request after its reset; it now takes one only once it has seen
+       the request low, acknowledges one already high without effect, and keeps its LOAD request
+       until a LOAD begun after the reset; STATUS.loaded reads 0 meanwhile
+     - top ``powerup`` (random start, seed 5; 9 of 24 seeds fail): ``fab0_wdata_credit is 1 while
+       the port must return no credit``
+   * - fabric ready and credit high at the first edge in reset
+     - both registers reset at the next edge; both pins are now gated by the reset synchroniser's
+       output, and the path from its clock is false (proof in flow/top/budgets.sdc)
+     - top ``ctlreset``: ``reset under offers 0: port 0 keeps fab0_cmd_ready 1 and
+       fab0_wdata_credit 1 after ctl_rst_n fell`` on every port
+   * - four ports streaming to two slices each carry 0.93 beats a cycle
+     - a watermark margin of 4 covered the credit loop only; the default is now 15, for the drain's
+       start-up of about 26 cycles plus the credit loop at one write every two cycles
+     - top ``stream`` on the default registers: ``FIGURE stream_beats_per_cycle 0.9325``; 1.0000 now
+   * - STATUS state fields read as codes never held
+     - 22 bits crossed on their own synchronisers; the word now crosses whole on a toggle handshake
+     - ``make scripts-status-crossing`` (synchroniser model that resolves early or late): every
+       seed fails, 138 to 227 reads of words never held (state 111, and 000 during RUNNING to
+       DRAIN); seeds 1 to 5 and 101 to 130 pass now
+   * - hand-off SDCs not readable outside the checkout
+     - they sourced a repository path and the sign-off command's helper; handoff_sdc.tcl now writes
+       one SDC for each mode and corner with the budgets inside and the mean arrival as numbers
+     - ``make handoff-faults``: the read-back in an empty folder fails on the old sourced form, an
+       unmatched port and a UPF supply that is not a LEF pin
+
+Both benches pass whole on the mended RTL: the slice's twelve runs in 1.7 s with 100% of lines
+and branches and mutants 27 of 30 and 19 of 20, the top's twelve in 9.2 s of CPU with 99.28% and
+98.44% and mutants 28 of 30 and 19 of 20. The slice's four survivors change no output (the
+mutant record's reasons stand); the top's two are the sequencer's eight-cycle idle wait before
+self-refresh, for which the interface gives no figure, and the tRRD_S timer's reset, which the start
+sequence outlasts. The rail-failure part of the top's ``power`` run had counted its lost writes
+after it read HALTED, by which time the recovered slice takes writes again; with the slower STATUS
+word the read moved 37 cycles later, so the count now comes before the rail returns (15 writes,
+as on 95ed825).
+
+The slice
+---------
+
+Rebuilt from synthesis on eight threads: synthesis to the clock tree in 11 minutes, global route
+18.1 minutes, detailed route 53.6 minutes (0 violations), ECO, final, GDS and views 6 minutes. Its
+sign-off run (``make signoff-slice``, ``-j 6``, 18.6 minutes) gave SIGNOFF PASS with 28 checks::
+
+    figures: bench_drain_gbps=25.6 synth_cells=46381 ... power_mw=60.542 period_ns=1.25
+    setup_slack_ns=0.011396 hold_slack_ns=0.008733 timed_endpoints=25750
+    SIGNOFF PASS wb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - a015957 (5th whole run)
+     - a04e5fc
+   * - cells synthesised
+     - 45,017
+     - 46,381
+   * - setup at SS, hold at FF (sign-off)
+     - +10.1 ps, +8.3 ps
+     - +11.4 ps, +8.7 ps
+   * - power at the workload, TT
+     - 60.2 mW
+     - 60.5 mW
+   * - static drop, VDD and VSS
+     - 0.133%, 0.159%
+     - 0.134%, 0.159%
+   * - port registers from the mean, SS
+     - 14.8 ps
+     - 17.7 ps
+
+The top
+-------
+
+The top was placed, clock-tree built and globally routed on the slice's clock-tree views while
+the slice routed (identical LEF), on six threads, and routed on twelve. The first start was stopped
+after its clock tree because a comment in the budgets that the floorplan stamps was found false (it
+said the asynchronous input's bound covered the ready and credit pins, where the timer has no arc
+from the synchroniser's clear), so the floorplan and everything after it ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - time
+   * - floorplan to detailed placement
+     - 6
+     - 13.1 min
+   * - clock tree
+     - 6
+     - 14.1 min
+   * - shift hold
+     - 6
+     - 1.7 min
+   * - global route with repair
+     - 6
+     - 60.0 min
+
+At the clock tree (SS) the top's registers spread over 54.9 ps, the cluster's skew is 57.9 ps and
+its latest late arrival 547.2 ps, with 3,051 hold buffers. At global route::
+
+    global_route SS: setup WNS -76.0 ps, TNS -1452.1 ps, hold WNS 23.2 ps
+    global_route SS: cluster registers 481.6 to 581.5 ps, skew 99.9 ps, latest late arrival 610.6 ps
+    global_route SS: 1493 port registers, farthest from the top mean -29.9 ps
+
+The worst paths (52 endpoints after repair, -63.6 ps at the repair's end) all start at a slice's
+``req_ready`` and run through the slice's isolation handshake and the crossbar's output to fabric
+port 0's head registers (``u_fabric_port0/head_slice_q[4]`` at -76.0 ps): the slice's view puts
+``req_ready`` 525 ps after its clock pin, the crossbar output for slice 0 lies about 300 um east, and
+the capturing leaf (``clkbuf_leaf_3_ctl_clk_regs``) arrives 486 ps after the edge, 37 ps before the
+top's mean. This is the path family that cost 0ac5730 its setup (-28.8 ps at sign-off). At
+0ac5730's global route the worst slack was +14.8 ps and at 7b97592's -4.0 ps; the new RTL adds no
+logic on it, so the spread is the placement's and the tree's. The ECO's clock round delays such
+early capturing leaves within the launch slack of their registers, and its functional round repairs
+what is left on the routed parasitics.

@@ -67,14 +67,14 @@ those of 0ac5730 (runs/top_clock_round.rst).
 | top outline | about 690 x 290 um planned | 811.78 x 296.73 um | "top, first placement", 1a72bb0 |
 | slice placed WNS at SS | -62 ps or better | -0.3 ps placed, +0.7 ps after the clock tree | slice detailed placement and clock tree, 16667bf |
 | top placed WNS at SS | -62 ps or better | -3.3 ps, TNS -3.3 ps; +1.5 ps at global route, hold +10.0 ps at FF | "top, second global route", 33169a4 and 299d46f |
-| top routed setup at SS, hold at FF | 0 ps | functional modes pass at every corner in the sign-off's slack check; shift hold -189.8 ps at SS on 195 endpoints (open); flow figures +11.1 ps and +2.2 ps | sign-off run on the final database of 378e55a, stopped after 26 checks, runs/top_eco.rst |
+| top routed setup at SS, hold at FF | 0 ps | setup -28.8 ps at SS in func on 15 endpoints, TNS -138.9 ps (open); func hold passes at every corner, +2.8 ps at FF by the flow; shift hold -18.6 ps and shift output hold -26.0 ps at FF (open) | sign-off run on the final database of 0ac5730 (SIGNOFF FAIL, 23 passed), runs/signoff.csv, signoff/pending |
 | slice routed setup at SS, hold at FF | 0 ps | +10.1 ps and +8.3 ps at sign-off | slice sign-off, 5th whole run, a015957 |
-| SLVT share | at most 35% a level | slice 17.4% (a015957, again at 84c3d02), top 21.0% (16,187 of 76,967 cells) on the final database of 378e55a | scripts/slvt_share.tcl, runs/top_eco.rst |
+| SLVT share | at most 35% a level | slice 17.4% (a015957, again at 84c3d02), top 21.1% (16,518 of 78,415 cells) on the final database of 0ac5730 | scripts/slvt_share.tcl, runs/top_band_tree.rst |
 | slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.133% (0.93 mV) on VDD, 0.159% on VSS | slice sign-off, 5th whole run, a015957 |
 | slice power at the peak workload | estimate only | 60.2 mW at TT, with the macros at their Liberty's 4.45 mW | slice sign-off, 5th whole run, a015957 |
 | ctl_clk insertion and skew in the slice | 290 ps planned | 202.2 to 236.1 ps at SS, skew 33.8 ps | slice route stage report, a015957 |
 | ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 437.6 to 567.3 ps, skew 129.7 ps at SS (open), 63,565 registers; FF not run | scripts/clock_insertion.tcl on the sign-off's netlists and parasitics of the final database of 378e55a, runs/top_eco.rst |
-| DFI and fabric port registers from the mean arrival | within 30 ps | slice 14.8 ps; top +158.4 ps at SS (open; the band's isolation registers), fabric port 3 +83 ps; the sign-off's `clocks` check (5% of the period, 62.5 ps) fails them | slice final stage; top final stage and sign-off run, 01fb4c5 |
+| DFI and fabric port registers from the mean arrival | within 30 ps | slice 14.8 ps; top -39.4 ps at SS and -41.4 ps at FF (open against 30 ps); the sign-off's clocks check (5% of the period, 62.5 ps) passes | slice final stage; top final stage and sign-off run, 0ac5730 |
 | flat timing, both levels, func | 0 ps | setup -43.6 ps at SS (configuration bus into slice 7), hold +2.2 ps at FF (open); shift hold -6.6 ps at FF, judged before the clock gates' SE was held at 0 | scripts/cluster_timing.py on the final database of 378e55a, runs/top_eco.rst |
 | top static IR drop | 2.0% at the peak | VDD 1.28%, VDD_SW 1.62%, VSS 1.77%, slices at 40.65 mW | sign-off run on the final database of 01fb4c5, runs/top_grid_and_gds.rst |
 | slice coverage | 90% lines and branches | 100% and 100% | slice bench of runs/slice_mutants.rst, RTL of 00ac472 |
@@ -105,6 +105,13 @@ depth needs. Neither changes what the slice does. A second, at e01981d, gives th
 blocking entry a reset and clears it while the head is empty, because in a netlist simulation from
 unknown it reached the write queue's row pick; the pick reads it only while the head waits on a
 write, so no output changes.
+
+A third, at a04e5fc, mends eight defects that a review of the RTL against the specification and
+the DDR5 command truth table found: the SRE and REFab encodings, auto-precharge against tRAS and
+tRTP, a timing field below 2 after an auto-precharge, the configuration handshake after ctl_rst_n
+with hclk stopped, the fabric ready and credit at the assertion of ctl_rst_n, the watermark margin's
+default, and the STATUS crossing; the hand-off SDCs are mended in the flow. Each has a test that
+fails on 95ed825 (runs/design_defects.rst). The layout of both levels is rebuilt from it.
 
 ## Open items
 
@@ -159,7 +166,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the slice clock check (`make scripts-slice-clock`),
+It runs the reference model's tests, the slice clock check (`make scripts-slice-clock`), the
+STATUS crossing bench (`make scripts-status-crossing`),
 `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through
 global placement with the floorplan check, the early sign-off checks of the slice on its placed
 database, and the top's synthesis with its early checks. CI builds no slice views, so the top's
@@ -182,8 +190,8 @@ Other targets:
 | `make signoff-slice`, `make signoff-top` | one level's whole sign-off run, kept in build/signoff_logs with its verdict |
 | `make flow-faults` | shows each flow check stopping on a bad input |
 | `make model`, `make model-faults` | the Murphi models, and their seeded faults |
-| `make scripts` | the project's own checks: four-state reset, SLVT share, scan flush, flat timing, power cycle on both levels' netlists, IR sum of both levels, well taps in the merged GDS |
-| `make handoff` | each level's release views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, UPF) from its final database, each read back |
+| `make scripts` | the project's own checks: four-state reset, SLVT share, scan flush, flat timing, power cycle on both levels' netlists, IR sum of both levels, well taps in the merged GDS, and the STATUS crossing with a synchroniser model |
+| `make handoff` | each level's release views from its final database: GDS, LEF, Liberty at three corners, netlists, SPEF, UPF, and an SDC for each mode and corner with the budgets inside and the mean clock arrival as numbers; each is read back, the SDCs and the UPF in an empty folder without the checkout or the sign-off command |
 
 `build/` holds every result; it may be a link to a cache folder. A stage is rebuilt when the
 content of one of its sources changes, not its date: each source has a checksum stamp under

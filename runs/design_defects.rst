@@ -128,6 +128,15 @@ from the synchroniser's clear), so the floorplan and everything after it ran aga
    * - global route with repair
      - 6
      - 60.0 min
+   * - detailed route
+     - 12
+     - 112.0 min (router 107.8 min, peak 31.1 GB)
+   * - ECO clock round, its extraction included
+     - 12
+     - 5.4 min
+   * - ECO shift round
+     - 12
+     - 3.9 min
 
 At the clock tree (SS) the top's registers spread over 54.9 ps, the cluster's skew is 57.9 ps and
 its latest late arrival 547.2 ps, with 3,051 hold buffers. At global route::
@@ -146,3 +155,51 @@ top's mean. This is the path family that cost 0ac5730 its setup (-28.8 ps at sig
 logic on it, so the spread is the placement's and the tree's. The ECO's clock round delays such
 early capturing leaves within the launch slack of their registers, and its functional round repairs
 what is left on the routed parasitics.
+
+The detailed route ended with 0 violations after eight passes (37,353, 5,646, 3,336, 86, 26, 24,
+24, 0). Routed, with extracted parasitics, setup reads -40.7 ps at SS (TNS -291.8 ps) and hold
+-15.8 ps. The ECO's clock round raised 161 leaves with 247 delay buffers, each within the launch
+slack of its registers: the top's registers went from 414.3 to 435.0 ps at their early end, the
+late end stayed at 544.2 ps, so their skew went from 129.9 to 109.2 ps, and the cluster's to 117.6
+ps with its latest late arrival at 571.4 ps (session figures, before the new nets are routed). The
+late end is again a few branches of the register tree that the round cannot move. The shift round
+found shift hold at -46.6 ps with its wider margins and put in 363 hold buffers.
+
+ECO without the second whole route
+----------------------------------
+
+The ECO's functional round used to take up every wire and route the whole top again (about 100
+minutes), because an incremental route of a read-back database found markers on wires that the
+router had ended clean. The cause is the extraction, not the read-back: ``extract_parasitics``
+rewrites each routed wire of the database in place and drops most of the router's patches, and
+each round extracted in the session that then wrote the next round's database. On the stock gcd
+(ASAP7, 430 cells, two threads), with 6 cells resized and 3 buffers inserted (16 nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first pass
+     - end
+   * - in the route's own session
+     - 51
+     - 0
+   * - read back, kept nets' guides cleared
+     - 18
+     - 0
+   * - in the route's own session, extracted, then the edit
+     - 65
+     - 0
+   * - read back after extraction in that session
+     - 5,259
+     - signal 11
+   * - read back, timing from a SPEF of another session
+     - 18
+     - 0
+
+From 6ad6367 each round reads its parasitics from a SPEF that a session of its own extracts
+(flow/top/eco_extract.tcl), and the functional round keeps every wire that still reaches its
+pins, clears those nets' guides and their non-default rules for the route, and routes only the
+changed nets. A DRT-1231 stop (a kept net's pin left without an access point, seen once on a
+trial ECO of the slice) routes that net again from its saved guides, and any other error falls
+back to the whole route; both were shown on gcd with the stop injected.

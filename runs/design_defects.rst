@@ -60,8 +60,11 @@ Defects and their tests
 
 Both benches pass whole on the mended RTL: the slice's twelve runs in 1.7 s with 100% of lines
 and branches and mutants 27 of 30 and 19 of 20, the top's twelve in 9.2 s of CPU with 99.28% and
-98.44% and mutants 28 of 30 and 19 of 20. The slice's four survivors change no output (the
-mutant record's reasons stand); the top's two are the sequencer's eight-cycle idle wait before
+98.44% and mutants 28 of 30 and 19 of 20. The slice's four survivors change no output: the
+scheduler's ``head_active`` stuck at 1 blocks writes to a bank only in the cycle after its ACT, when
+tRCD blocks them anyway; an inverted clock-gate test enable only stops the gating; and the reset
+values of bank 23's precharge timer and of the tRRD_L timer run out within the start sequence. The
+top's two are the sequencer's eight-cycle idle wait before
 self-refresh, for which the interface gives no figure, and the tRRD_S timer's reset, which the start
 sequence outlasts. The rail-failure part of the top's ``power`` run had counted its lost writes
 after it read HALTED, by which time the recovered slice takes writes again; with the slower STATUS

@@ -15,51 +15,45 @@ as their abstracts) in one row, and the clamp strips along the south edge (final
 0ac5730, run "top, band clock tree, spine row and outline" of runs/runs.rst). runs/kunzite_wb_placed.png
 shows an earlier run placed (905eed4).
 
-**Status: not signed off.** Both levels are at full size. The slice is signed off: rebuilt from
-synthesis at a015957 with its flip-flops keeping their RTL names, a tie cell for each constant
-load and its fanout bounded, its whole sign-off run gives SIGNOFF PASS with all 28 checks
-(runs/slice_signoff.rst, fifth whole run), and rebuilds from synthesis on new machines at a9d8807
-and 84c3d02 gave the same figures and SIGNOFF PASS with all 29 checks (runs/top_next_build.rst,
-runs/top_close.rst); its GDS with the register files drawn as their pins passed again at db621f5.
-The top was built again from its floorplan at 0ac5730. The outline is held at its fixed 811.78 um
-width, the spine's bottom row is cut back to the channels (its VSS rail lay on the slices'
-obstruction), and a clock tree of its own along the band above the slices serves the sequencer,
-the isolation handshakes and the registers that the tree builder left late. At global route the
-cluster's skew is 74.0 ps and its latest late arrival 584.6 ps at SS, against 197.3 and 697.0 ps
-at 01fb4c5, and it routes with no violation after eight passes (100.2 minutes,
-runs/top_band_tree.rst). Its final database misses setup by 28.8 ps at SS (TNS -138.9 ps) on
-fabric port 0's registers that slice 0's req_ready reaches through the crossbar, whose clock leaf
-is 63 ps before the mean, and holds at FF by +2.8 ps. Routed, the cluster's skew at SS is 105.5 ps
-and its latest late arrival 540.7 ps by the flow's report.
-Its sign-off run (`make signoff-top SIGNOFF_FLAGS=--record`, 90 minutes with `-j 12`) ended
-SIGNOFF FAIL with 23 checks passed, and its only misses are three slack items and the well count.
-The routing check finds no short, the die area is within its bar, and the run's figures are in
-runs/signoff.csv. Electrical (the slew pins of 01fb4c5 are gone), clocks (port-register skew within 62.5 ps),
-static drop, DRC and gds/wires pass. The slack misses are setup -28.8 ps at SS in func, and in
-shift hold -18.6 ps and output hold -26.0 ps at FF. The command's well count stays open as its own fault
-(runs/top_band_tree.rst). Each miss stands in signoff/pending with its figure and cause.
+**Status: not signed off.** Both levels are at full size. The RTL changed at a04e5fc to mend
+eight defects (see RTL freeze below), so both layouts were built again from synthesis. The slice is
+signed off at that RTL: its whole sign-off run gives SIGNOFF PASS with 28 checks, setup +11.4 ps
+at SS and hold +8.7 ps (runs/design_defects.rst), as every earlier rebuild of it did
+(runs/slice_signoff.rst, runs/top_close.rst). The top at that RTL has no sign-off run yet: this
+build routed it with 0 violations (setup -40.7 ps at SS and hold -15.8 ps before the ECO, against
++0.7 ps at its clock tree and -76.0 ps at global route on slice 0's req_ready into fabric port 0),
+and ran the ECO's clock and shift rounds; its functional round was still routing when this was
+written, and its final stage and sign-off run have not run. The top's figures below and in signoff/pending are therefore still those
+of 0ac5730, the last top with a whole sign-off run.
 
-The machine was replaced after that run. The slice was rebuilt once more and its sign-off run gave
-SIGNOFF PASS with all 29 checks and the same figures. The top was rebuilt through its detailed
-route (0 violations after nine passes) and the ECO's first two rounds. The ECO now starts with a
-clock round on the routed wires, which delays every leaf whose registers arrive over 25 ps before
-the top's mean, by no more than the setup slack of the paths that they launch, and its shift round
-works with wider hold margins (commits d918c09 to 7b97592). On this build the routed database
-reads setup -61.4 ps at SS on the configuration bus into slice 7, and the clock round brought the
-top's register skew from 128.4 to 109.5 ps; the late end is one branch of the register tree. The
-ECO's functional round, the final stage and the sign-off run have not run, because every stage
-took about twice as long on this machine, so the figures above and in signoff/pending are still
-those of 0ac5730 (runs/top_clock_round.rst).
+On 0ac5730 the outline is held at its fixed 811.78 um width, the spine's bottom row is cut back to
+the channels, and a clock tree of its own along the band above the slices serves the sequencer,
+the isolation handshakes and the registers that the tree builder left late. Its final database
+misses setup by 28.8 ps at SS (TNS -138.9 ps) on fabric port 0's registers that slice 0's
+req_ready reaches through the crossbar, whose clock leaf is 63 ps before the mean, and holds at FF
+by +2.8 ps. Its sign-off run (`make signoff-top SIGNOFF_FLAGS=--record`, 90 minutes with `-j 12`)
+ended SIGNOFF FAIL with 23 checks passed; its only misses are setup -28.8 ps at SS in func, shift
+hold -18.6 ps and output hold -26.0 ps at FF, and the command's well count, which stays open as its
+own fault (runs/top_band_tree.rst). Routing, die area, electrical, clocks (port-register skew
+within 62.5 ps), static drop, DRC and gds/wires pass, and the run's figures are in runs/signoff.csv.
+Each miss stands in signoff/pending with its figure and cause.
+
+The ECO starts with a clock round on the routed wires, which delays every leaf whose registers
+arrive over 25 ps before the top's mean, by no more than the setup slack of the paths that they
+launch, and its shift round works with wider hold margins (runs/top_clock_round.rst). Since
+6ad6367 each round takes its parasitics from a session of its own, because extraction rewrites the
+routed wires in place and the router then takes them for broken, and the functional round routes
+only the changed nets beside the kept wires instead of every net again (runs/design_defects.rst).
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice drain rate, peak workload | at least 25.6 GB/s | 25.60 GB/s | slice sign-off, 5th whole run, a015957 |
-| top drain rate, drain from full queues | at least 25.6 GB/s | 25.60 GB/s, slowest slice | top bench `test=workload`, 44c151d |
-| fabric port rate | one beat a cycle | 1.000 beats a cycle, writes alone | top bench `test=stream`, 44c151d |
+| slice drain rate, peak workload | at least 25.6 GB/s | 25.60 GB/s | slice sign-off at a04e5fc, runs/design_defects.rst |
+| top drain rate, drain from full queues | at least 25.6 GB/s | 25.60 GB/s, slowest slice | top bench `test=workload`, 9308593 |
+| fabric port rate | one beat a cycle outside refresh | 1.000 beats a cycle on every port, each feeding two slices on the default registers | top bench `test=stream`, 9308593 |
 | page-hit read, fabric port to DFI command | at most 8 cycles | 7 cycles | top bench `test=latency`, 44c151d |
-| slice cells | 30,000 planned, 60,000 locked | 45,017 synthesised at `WQ_DEPTH` 32 | slice sign-off, 5th whole run, a015957 |
+| slice cells | 30,000 planned, 60,000 locked | 46,381 synthesised at `WQ_DEPTH` 32 | slice sign-off at a04e5fc |
 | top cells, own logic | 20,000 planned, 40,000 locked | 53,809 synthesised, 65,669 placed | "top, placement timing", 36686d8 |
 | `WQ_DEPTH` | 32 to 64 | 32 | first synthesis, cf26c53 |
 | slice utilisation | 53% at the outline | 58.3% routed | slice sign-off, 2nd whole run, 80da280 |
@@ -68,19 +62,19 @@ those of 0ac5730 (runs/top_clock_round.rst).
 | slice placed WNS at SS | -62 ps or better | -0.3 ps placed, +0.7 ps after the clock tree | slice detailed placement and clock tree, 16667bf |
 | top placed WNS at SS | -62 ps or better | -3.3 ps, TNS -3.3 ps; +1.5 ps at global route, hold +10.0 ps at FF | "top, second global route", 33169a4 and 299d46f |
 | top routed setup at SS, hold at FF | 0 ps | setup -28.8 ps at SS in func on 15 endpoints, TNS -138.9 ps (open); func hold passes at every corner, +2.8 ps at FF by the flow; shift hold -18.6 ps and shift output hold -26.0 ps at FF (open) | sign-off run on the final database of 0ac5730 (SIGNOFF FAIL, 23 passed), runs/signoff.csv, signoff/pending |
-| slice routed setup at SS, hold at FF | 0 ps | +10.1 ps and +8.3 ps at sign-off | slice sign-off, 5th whole run, a015957 |
+| slice routed setup at SS, hold at FF | 0 ps | +11.4 ps and +8.7 ps at sign-off | slice sign-off at a04e5fc |
 | SLVT share | at most 35% a level | slice 17.4% (a015957, again at 84c3d02), top 21.1% (16,518 of 78,415 cells) on the final database of 0ac5730 | scripts/slvt_share.tcl, runs/top_band_tree.rst |
-| slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.133% (0.93 mV) on VDD, 0.159% on VSS | slice sign-off, 5th whole run, a015957 |
-| slice power at the peak workload | estimate only | 60.2 mW at TT, with the macros at their Liberty's 4.45 mW | slice sign-off, 5th whole run, a015957 |
-| ctl_clk insertion and skew in the slice | 290 ps planned | 202.2 to 236.1 ps at SS, skew 33.8 ps | slice route stage report, a015957 |
+| slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.134% (0.94 mV) on VDD, 0.159% on VSS | slice sign-off at a04e5fc |
+| slice power at the peak workload | estimate only | 60.5 mW at TT, with the macros at their Liberty's figures | slice sign-off at a04e5fc |
+| ctl_clk insertion and skew in the slice | 290 ps planned | 205.5 to 239.4 ps at SS, skew 33.9 ps | slice route stage report, a04e5fc |
 | ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 437.6 to 567.3 ps, skew 129.7 ps at SS (open), 63,565 registers; FF not run | scripts/clock_insertion.tcl on the sign-off's netlists and parasitics of the final database of 378e55a, runs/top_eco.rst |
 | DFI and fabric port registers from the mean arrival | within 30 ps | slice 14.8 ps; top -39.4 ps at SS and -41.4 ps at FF (open against 30 ps); the sign-off's clocks check (5% of the period, 62.5 ps) passes | slice final stage; top final stage and sign-off run, 0ac5730 |
 | flat timing, both levels, func | 0 ps | setup -43.6 ps at SS (configuration bus into slice 7), hold +2.2 ps at FF (open); shift hold -6.6 ps at FF, judged before the clock gates' SE was held at 0 | scripts/cluster_timing.py on the final database of 378e55a, runs/top_eco.rst |
 | top static IR drop | 2.0% at the peak | VDD 1.28%, VDD_SW 1.62%, VSS 1.77%, slices at 40.65 mW | sign-off run on the final database of 01fb4c5, runs/top_grid_and_gds.rst |
-| slice coverage | 90% lines and branches | 100% and 100% | slice bench of runs/slice_mutants.rst, RTL of 00ac472 |
-| slice mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20, four survivors that change no output the specification allows | slice bench with the check of runs/slice_mutants.rst, RTL of 00ac472 |
-| top coverage | 90% lines and branches | 98.96% and 97.95% | top bench, 44c151d |
-| top mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20, three survivors that no test from the specification reaches | top bench with the checks of runs/mutants.rst, RTL of 00ac472 |
+| slice coverage | 90% lines and branches | 100% and 100% | slice bench, 5e6cdd3 |
+| slice mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20, four survivors that change no output the specification allows | slice bench, 5e6cdd3 (runs/design_defects.rst gives the reasons) |
+| top coverage | 90% lines and branches | 99.28% and 98.44% | top bench, 9308593 |
+| top mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20, two survivors that no test from the specification reaches | top bench, 9308593 (runs/design_defects.rst) |
 
 The top is larger than its estimate because its four write data FIFOs and eight crossbar
 outputs, fixed by the specification, hold about 13,000 flops; runs/first_synthesis.rst gives

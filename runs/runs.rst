@@ -298,13 +298,34 @@ cells and macros over the core.
      - 0
      - 0 router, after 9 passes
      - top register skew 128.4 ps routed, 109.5 ps after the clock round; latest late arrival 566.4 ps
+   * - slice, design defects mended
+     - ``wb_slice``
+     - a04e5fc
+     - sign-off run, SIGNOFF PASS (28 checks)
+     - +11.4 at sign-off
+     - 0.0
+     - +8.7 at FF
+     - 0
+     - 0 router, after the route's passes
+     - 46,381 synthesised
+   * - top, design defects mended
+     - ``kunzite_wb``
+     - a04e5fc (stages of 6ad6367; clock tree and global route on the slice's early views)
+     - ECO clock and shift rounds; functional round unfinished
+     - -76.0 at global route, -40.7 routed
+     - -1,452.1 at global route, -291.8 routed
+     - +23.2 at global route, -15.8 routed
+     - 0
+     - 0 router, after 8 passes
+     - top register skew 129.9 ps routed, 109.2 ps after the clock round; latest late arrival 571.4 ps
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL, except the slice's at 00ac472 and later, whose timers and entry index changed for
 the ``rtl`` check (*First whole sign-off run of the slice*, third whole run), and at e01981d and
 later, whose read queue resets its blocking entry (fourth whole run). The top's RTL changed at
 febc9b6, where each slice clock gate got its own enable register (*Top rebuild with the closure
-fixes*).
+fixes*). Both levels' RTL changed at a04e5fc, which mends the defects of *Design defects, the
+slice's sign-off and the top's rebuild*.
 
 Records
 -------
@@ -350,3 +371,6 @@ Records
 * *Rebuild on a slower machine and the ECO's clock round*: stage times on a machine about twice
   as slow, the slice rebuilt again to SIGNOFF PASS, the top's global route on the slice's early
   views, and the ECO's round that delays early clock leaves.
+* *Design defects, the slice's sign-off and the top's rebuild*: the eight defects and the tests
+  that fail on 95ed825, the slice's SIGNOFF PASS at the mended RTL, the top's route and ECO rounds,
+  and why the ECO had to route the whole top again.

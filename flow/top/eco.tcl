@@ -510,9 +510,11 @@ if {$mode eq "func"} {
         lassign $result kind detail
         if {$kind eq "access" && $attempt < 5} {
             foreach pin $detail {
-                set pin [string map {\\ ""} $pin]
+                # The database keeps the escapes of bus brackets in its names, as the message does.
                 set slash [string last / $pin]
-                set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+                set inst_name [string range $pin 0 [expr {$slash - 1}]]
+                set inst [$block findInst $inst_name]
+                if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
                 set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
                 if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco func: DRT-1231 names $pin, which is no pin of a net" }
                 set net [$iterm getNet]

@@ -206,3 +206,25 @@ pins, clears those nets' guides and their non-default rules for the route, and r
 changed nets. A DRT-1231 stop (a kept net's pin left without an access point, seen once on a
 trial ECO of the slice) routes that net again from its saved guides, and any other error falls
 back to the whole route; both were shown on gcd with the stop injected.
+
+On the routed top of this build the functional round repaired setup from -40.7 to -17.5 ps at SS
+(9 endpoints left, fabric port 0's ``head_slice_q`` behind slice 0's ``req_ready``, the drivers
+refusing more buffers with RSZ-0075) and cleared hold, resizing 39 cells; with the two earlier
+rounds, 1,383 nets were left to route and 81,174 kept their wires. Pin access took 3 minutes on
+twelve threads. The first pass stood at 640 violations at 10% and 5,508 at 90%, where the router
+stopped with::
+
+    [ERROR DRT-1231] Pin u_fabric_port2/g_data_entry\[1\].entry_data\[145\]$_DFF_P_/SE does not have access point
+
+The round's handler then failed to find that cell, because it stripped the escapes of the bus
+brackets that the database keeps in its names, so the stage ended with an error and wrote no
+database. The lookup is mended in the next commit and was checked on this database (the name as
+given finds the cell and its net); the round has not run again. Whether the route of the changed
+nets converges on the top, and how long it takes against the whole route's 108 minutes, is still
+open, as are the final stage, the top's views and its sign-off run at a04e5fc.
+
+Not run on this build: the top's final stage, GDS and views, its sign-off run, flat timing,
+scripts/clock_insertion.tcl, the IR sum, the power cycle and scan flush on the new netlists, the
+well-tap check, and ``make handoff`` on final databases (the hand-off SDC generator and read-back
+ran only on the slice's clock-tree database, outside the build, while they were written). A whole
+``make signoff`` was not run.

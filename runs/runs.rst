@@ -311,7 +311,7 @@ cells and macros over the core.
    * - top, design defects mended
      - ``kunzite_wb``
      - a04e5fc (stages of 6ad6367; clock tree and global route on the slice's early views)
-     - ECO clock and shift rounds; functional round unfinished
+     - ECO clock and shift rounds; the functional round stopped in its route (DRT-1231)
      - -76.0 at global route, -40.7 routed
      - -1,452.1 at global route, -291.8 routed
      - +23.2 at global route, -15.8 routed

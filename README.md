@@ -22,8 +22,9 @@ at SS and hold +8.7 ps (runs/design_defects.rst), as every earlier rebuild of it
 (runs/slice_signoff.rst, runs/top_close.rst). The top at that RTL has no sign-off run yet: this
 build routed it with 0 violations (setup -40.7 ps at SS and hold -15.8 ps before the ECO, against
 +0.7 ps at its clock tree and -76.0 ps at global route on slice 0's req_ready into fabric port 0),
-and ran the ECO's clock and shift rounds; its functional round was still routing when this was
-written, and its final stage and sign-off run have not run. The top's figures below and in signoff/pending are therefore still those
+and ran the ECO's clock and shift rounds. Its functional round repaired setup to -17.5 ps and
+stopped in its route of the changed nets on a DRT-1231 pin that its handler could not find (mended
+since, not run again), so the top has no final database, views or sign-off run at this RTL. The top's figures below and in signoff/pending are therefore still those
 of 0ac5730, the last top with a whole sign-off run.
 
 On 0ac5730 the outline is held at its fixed 811.78 um width, the spine's bottom row is cut back to
@@ -129,18 +130,14 @@ fails on 95ed825 (runs/design_defects.rst). The layout of both levels is rebuilt
   finds every n-well overlapping a tap cell. The item stays open as a fault of the command.
 - The sign-off's DRC passes on 01fb4c5 in its 492 sampled windows, with the register files drawn as
   their LEF pins in the GDS (db621f5), and no wire of the database is missing from the GDS.
-- `make signoff` from a clean checkout has not been timed whole. On the machine of the last
-  rebuild every stage took about twice its earlier time (runs/top_clock_round.rst): the slice to
-  GDS and views in about 2.5 hours with its detailed route at 90.6 minutes on eight threads (40.7
-  before), its sign-off run in 34 minutes with `-j 4`, the top's global route in 78 minutes on six
-  threads and its first three routing passes in 149 minutes on twelve (85 before). At those times
-  the whole run would take about twelve hours, three of them in the ECO's second whole route. On
-  the earlier machines: the slice to GDS and views in about 75 minutes on eight threads and its
-  sign-off run in 13 with `-j 4`; the top placed on the slice's clock-tree views beside the slice's route, then
-  its clock tree (12 minutes at 0ac5730), global route (38 minutes on eight threads), detailed
-  route (103 minutes on twelve), ECO (about 100 minutes, its second whole route included), swaps,
-  final stage, GDS and views (about 10 minutes), and the top's sign-off run (90 minutes with
-  `-j 12` at 0ac5730, most of it in the routing check).
+- `make signoff` from a clean checkout has not been timed whole. On the machine of the rebuild at
+  a04e5fc (runs/design_defects.rst): the slice to GDS and views in 90 minutes on eight threads
+  (detailed route 53.6), its sign-off run in 18.6 minutes with `-j 6`; the top placed on the
+  slice's clock-tree views beside the slice's route in 13 minutes, its clock tree in 14, global
+  route in 60 on six threads and detailed route in 112 on twelve, the ECO's clock and shift rounds
+  in 9. The ECO no longer routes the whole top again, but its route of the changed nets has not
+  yet ended on the top. The top's final stage, GDS and views took about 10 minutes and its sign-off
+  run 90 minutes with `-j 12` on an earlier machine (0ac5730).
 - The power cycle starts the slices' registers unknown and passes on both levels' final
   netlists (the top's of 01fb4c5); the cluster's scan flush passes on them too (35 chains, longest
   8,486 registers). These were run by hand, not by a whole `make signoff`.

@@ -8,10 +8,10 @@ clamps. The chip places three clusters for 24 DDR5 subchannels. What each port d
 in *Interface of kunzite-wb*, and the sizes and budgets are derived in *Plan of kunzite-wb*.
 
 The cluster is not signed off. Each measured figure below names its run and commit, and figures
-from a global route or from placement parasitics are estimates. The slice gives SIGNOFF PASS.
-The top's latest layout, the final database of commit 0ac5730, routes with no violation and
-misses setup and shift hold by up to 28.8 ps (Sign-off status below). Both layouts were built
-from the RTL before commit a04e5fc.
+from a global route or from placement parasitics are estimates. The slice gives SIGNOFF PASS at
+the RTL of commit a04e5fc. The top's latest final layout, the database of commit 0ac5730, is of
+the RTL before that commit; it routes with no violation and misses setup and shift hold by up to
+28.8 ps (Sign-off status below). The top at a04e5fc has been routed but has no final database yet.
 
 Placement
 ---------
@@ -309,10 +309,10 @@ and ``test_mode`` low.
 Sign-off status
 ---------------
 
-The slice gives SIGNOFF PASS, built from the files of a015957. Its fifth whole run passed all
-28 checks of the time (*First whole sign-off run of the slice*), and three rebuilds on later
-machines passed all 29 with the same figures, setup +10.1 ps at SS and hold +8.3 ps at FF
-(*Rebuild on a slower machine and the ECO's clock round*).
+The slice gives SIGNOFF PASS at the RTL of a04e5fc, with 28 checks, setup +11.4 ps at SS and hold
++8.7 ps at FF (*Design defects, the slice's sign-off and the top's rebuild*). Every earlier
+rebuild of it passed too (*First whole sign-off run of the slice*, *Rebuild on a slower machine
+and the ECO's clock round*).
 
 The top's sign-off run on the final database of 0ac5730 ended SIGNOFF FAIL with 23 checks
 passed. Routing (no short), the die area, electrical, clocks, static drop, DRC and the GDS wires

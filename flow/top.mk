@@ -92,7 +92,7 @@ $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_global_route.odb $(TOP_COMMON) $(call s
 
 # The last misses are repaired on the routed wires with their extracted parasitics: a round that
 # delays early clock leaves, and one for shift hold, both leaving their changed nets unrouted, then
-# one for the functional mode, which routes the changed nets beside the kept wires. Each round's
+# one for the functional mode, which routes every net again on the new guides. Each round's
 # parasitics come from a session of its own (flow/top/eco_extract.tcl; flow/top/eco.tcl says why).
 top-eco: $(TOP_BUILD)/9_eco.odb
 $(TOP_BUILD)/9_eco_clock.odb: private override TOP_THREADS = $(TOP_ROUTE_THREADS)

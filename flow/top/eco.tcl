@@ -446,108 +446,21 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_${mode}_
 set changed [eco_round $mode $repairs]
 
 # ROUTE
-# Only the functional round routes. The nets that the three rounds changed have no wires and keep
-# the guides of the incremental global route, and every other net keeps its wires. Those lose their
-# guides, so that the router leaves them as they are, and their non-default rules for the route,
-# since a kept clock root net with its rule drew spacing markers at its pin vias that the router
-# could not mend without routing it again. The guides are kept aside. The router can stop with
-# DRT-1231 on a pin of a kept net that the new wires left without an access point: that net gets its
-# guides back, loses its wires and the route runs again. After four such stops, or any other error,
-# every net gets its guides back, loses its wires and is routed again, as a whole route would.
-proc net_guides {net} {
-    lmap guide [$net getGuides] {
-        set box [$guide getBox]
-        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]
-    }
-}
-proc restore_guides {net guides} {
-    $net clearGuides
-    foreach guide $guides {
-        lassign $guide layer via_layer x0 y0 x1 y1 congested
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-    }
-}
-proc run_detailed_route {} {
-    global reports build
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc $reports/eco_drc.rpt \
-            -output_maze $build/logs/eco_maze.log \
-            -drc_report_iter_step 5 \
-            -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} { return {} }
-    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {set pin}]
-    if {$pins eq ""} { return [list error $message] }
-    return [list access $pins]
-}
-
+# Only the functional round routes, and it routes every signal net again on the guides of the
+# incremental global route. Routed beside the kept wires, with the kept nets' guides cleared, the
+# changed nets did not converge on the top: the router still ripped up kept nets inside its windows,
+# stopped on DRT-1231 at pins of theirs that had no access point, and on its second try had over
+# 9,000 violations at 70% of its first pass.
 if {$mode eq "func"} {
-    set rules {}
-    set saved {}
-    set open 0
     foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        if {[$net getWire] eq "NULL"} {
-            incr open
-            continue
-        }
-        dict set saved [$net getName] [net_guides $net]
-        $net clearGuides
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            dict set rules [$net getName] [$net getNonDefaultRule]
-            $net setNonDefaultRule NULL
-        }
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
     }
-    puts "eco func: [dict size $saved] nets keep their wires, $open are routed"
-    set attempt 0
-    while {1} {
-        set result [run_detailed_route]
-        if {$result eq ""} break
-        incr attempt
-        lassign $result kind detail
-        if {$kind eq "access" && $attempt < 5} {
-            foreach pin $detail {
-                # The database keeps the escapes of bus brackets in its names, as the message does.
-                set slash [string last / $pin]
-                set inst_name [string range $pin 0 [expr {$slash - 1}]]
-                set inst [$block findInst $inst_name]
-                if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
-                set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
-                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco func: DRT-1231 names $pin, which is no pin of a net" }
-                set net [$iterm getNet]
-                if {[dict exists $saved [$net getName]]} {
-                    restore_guides $net [dict get $saved [$net getName]]
-                    dict unset saved [$net getName]
-                }
-                if {[dict exists $rules [$net getName]]} {
-                    $net setNonDefaultRule [dict get $rules [$net getName]]
-                    dict unset rules [$net getName]
-                }
-                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-                puts "eco func: [$net getName] is routed again for its pin $pin"
-            }
-            continue
-        }
-        puts "eco func: the route of the changed nets stopped ($detail), so every net is routed again"
-        dict for {name guides} $saved { restore_guides [$block findNet $name] $guides }
-        dict for {name rule} $rules { [$block findNet $name] setNonDefaultRule $rule }
-        set saved {}
-        set rules {}
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-        }
-        detailed_route \
-            -output_drc $reports/eco_drc.rpt \
-            -output_maze $build/logs/eco_maze.log \
-            -drc_report_iter_step 5 \
-            -verbose 1
-        break
-    }
-    dict for {name rule} $rules { [$block findNet $name] setNonDefaultRule $rule }
+    detailed_route \
+        -output_drc $reports/eco_drc.rpt \
+        -output_maze $build/logs/eco_maze.log \
+        -drc_report_iter_step 5 \
+        -verbose 1
     check_antennas -report_file $reports/eco_antennas.rpt
     if {![design_is_routed]} { error "some nets are left unrouted" }
     # The routed database is written before extraction, which drops the router's patches: written

@@ -69,7 +69,7 @@ only the changed nets beside the kept wires instead of every net again (runs/des
 | slice power at the peak workload | estimate only | 60.5 mW at TT, with the macros at their Liberty's figures | slice sign-off at a04e5fc |
 | ctl_clk insertion and skew in the slice | 290 ps planned | 205.5 to 239.4 ps at SS, skew 33.9 ps | slice route stage report, a04e5fc |
 | ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 437.6 to 567.3 ps, skew 129.7 ps at SS (open), 63,565 registers; FF not run | scripts/clock_insertion.tcl on the sign-off's netlists and parasitics of the final database of 378e55a, runs/top_eco.rst |
-| DFI and fabric port registers from the mean arrival | within 30 ps | slice 14.8 ps; top -39.4 ps at SS and -41.4 ps at FF (open against 30 ps); the sign-off's clocks check (5% of the period, 62.5 ps) passes | slice final stage; top final stage and sign-off run, 0ac5730 |
+| DFI and fabric port registers from the mean arrival | within 30 ps | slice 17.7 ps at SS and 15.7 ps at FF; top -39.4 ps at SS and -41.4 ps at FF (open against 30 ps); the sign-off's clocks check (5% of the period, 62.5 ps) passes | slice final stage; top final stage and sign-off run, 0ac5730 |
 | flat timing, both levels, func | 0 ps | setup -43.6 ps at SS (configuration bus into slice 7), hold +2.2 ps at FF (open); shift hold -6.6 ps at FF, judged before the clock gates' SE was held at 0 | scripts/cluster_timing.py on the final database of 378e55a, runs/top_eco.rst |
 | top static IR drop | 2.0% at the peak | VDD 1.28%, VDD_SW 1.62%, VSS 1.77%, slices at 40.65 mW | sign-off run on the final database of 01fb4c5, runs/top_grid_and_gds.rst |
 | slice coverage | 90% lines and branches | 100% and 100% | slice bench, 5e6cdd3 |
@@ -141,7 +141,7 @@ fails on 95ed825 (runs/design_defects.rst). The layout of both levels is rebuilt
 - The power cycle starts the slices' registers unknown and passes on both levels' final
   netlists (the top's of 01fb4c5); the cluster's scan flush passes on them too (35 chains, longest
   8,486 registers). These were run by hand, not by a whole `make signoff`.
-- Both levels are larger than estimated (45,017 and 53,809 cells against 30,000 and 20,000),
+- Both levels are larger than estimated (46,381 and 53,809 cells against 30,000 and 20,000),
   within the locked bars; runs/first_synthesis.rst says why.
 
 ## Tools

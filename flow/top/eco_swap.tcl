@@ -60,6 +60,19 @@ if {$mode eq "choose"} {
     global_route -start_incremental
     repair_timing -setup -sequence vt_swap -setup_margin 10
 
+    # The swap sequence can also size a cell up, which would move pins under the routed wires, so
+    # those cells take back their own master.
+    set sized 0
+    foreach inst [$block getInsts] {
+        set old [[ord::get_db] findMaster [dict get $before [$inst getName]]]
+        set master [$inst getMaster]
+        if {$master eq $old} continue
+        if {[$old getWidth] == [$master getWidth] && [$old getHeight] == [$master getHeight]} continue
+        $inst swapMaster $old
+        incr sized
+    }
+    puts "eco swap: $sized resized cells kept at their own size"
+
     # The driver of each pin over the slew limit takes the SLVT cell of its outline.
     set slew_report $build/reports/eco_swap_slew.rpt
     report_check_types -max_slew -violators > $slew_report

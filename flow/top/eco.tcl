@@ -421,14 +421,15 @@ if {$mode eq "clock"} {
     # for this repair alone the hclk pin gets a clock of its own and paths between the two clocks get
     # more hold uncertainty. With 15 ps more, the ECO of 0ac5730 still lost 38.6 ps by the sign-off
     # (-18.6 ps at FF into two configuration capture registers), so they get 45 ps more. The chain
-    # ends and AHB outputs, which lost 31 ps there (scan_out[34] at -26.0 ps), get 35 ps on their
-    # minimum output delay.
+    # ends and AHB outputs, which lost 31 ps there (scan_out[34] at -26.0 ps), get 35 ps more hold.
+    # A positive minimum output delay relaxes an output's hold check, so the margin is given as a
+    # negative one.
     create_clock -name scan_hclk -period 10000 [get_ports hclk]
     set_clock_uncertainty -setup 30 [get_clocks scan_hclk]
     set_clock_uncertainty -hold 10 [get_clocks scan_hclk]
     set_clock_uncertainty -hold 55 -from [get_clocks scan_hclk] -to [get_clocks scan_clk]
     set_clock_uncertainty -hold 55 -from [get_clocks scan_clk] -to [get_clocks scan_hclk]
-    set_output_delay {*}$::scan_outside -min 35 [get_ports -filter "direction == output" {scan_out* ahb_*}]
+    set_output_delay {*}$::scan_outside -min -35 [get_ports -filter "direction == output" {scan_out* ahb_*}]
     set repairs { repair_hold 5 }
 }
 set_propagated_clock [all_clocks]

@@ -8,10 +8,10 @@ clamps. The chip places three clusters for 24 DDR5 subchannels. What each port d
 in *Interface of kunzite-wb*, and the sizes and budgets are derived in *Plan of kunzite-wb*.
 
 The cluster is not signed off. Each measured figure below names its run and commit, and figures
-from a global route or from placement parasitics are estimates. The slice gives SIGNOFF PASS at
-the RTL of commit a04e5fc. The top's latest final layout, the database of commit 0ac5730, is of
-the RTL before that commit; it routes with no violation and misses setup and shift hold by up to
-28.8 ps (Sign-off status below). The top at a04e5fc has been routed but has no final database yet.
+from a global route or from placement parasitics are estimates. Both levels are built from the
+RTL of commit a04e5fc. The slice gives SIGNOFF PASS. The top's final database, from the flow at
+commit 0943789, routes with no violation and misses setup by 19.7 ps, hold by 1.8 ps and shift
+output hold by 14.6 ps (Sign-off status below).
 
 Placement
 ---------
@@ -125,26 +125,21 @@ insertion).
    * - run, commit, parasitics
      - SS
      - FF
-   * - global route, 0ac5730, global route estimate
-     - cluster skew 74.0 ps, latest late arrival 584.6 ps
-     - not recorded
-   * - final database of 0ac5730, extracted
-     - cluster skew 105.5 ps, latest late arrival 540.7 ps
-     - cluster skew 90.6 ps, latest late arrival 379.0 ps
-   * - project's script on the final database of 378e55a, flat over both levels, 63,565
+   * - final database of 0943789, extracted
+     - cluster skew 126.5 ps, latest late arrival 573.9 ps
+     - cluster skew 102.6 ps, latest late arrival 403.7 ps
+   * - project's script on the final database of 0943789, flat over both levels, 63,907
        registers
-     - 437.6 to 567.3 ps, skew 129.7 ps (fails)
-     - not run
+     - 460.5 to 586.2 ps, skew 125.7 ps (fails)
+     - 304.0 to 410.7 ps, skew 106.8 ps (fails)
 
-The first two rows are the flow's reports (*Band clock tree, spine row and outline*). The flow
-reads each slice's registers there as its clock pin arrival plus the insertion that the slice's
-Liberty view carries on its clock pin. The cluster's own views carry it too. The third comes
-from *ECO and final database of the top*, section Flat timing and the cluster's clock, and is
-the figure the target is held to. The script has not been run on 0ac5730. There the skew misses
-at SS because the top's south tree came 43 to 58 ps early once routed, against its balance on
-placement estimates, and the DFI and fabric port registers stand within 39.4 ps of the mean at
-SS and 41.4 ps at FF, over the plan's 30 ps and within the 62.5 ps of the sign-off's clock
-check.
+The first row is the flow's final report, which reads each slice's registers as its clock pin
+arrival plus the insertion that the slice's Liberty view carries on its clock pin. The second
+comes from *Design defects, the slice's sign-off and the top's rebuild* and is the figure the
+target is held to. The skew misses because the slices' registers arrive about 30 ps before the
+top's mean at SS, while the top's register tree spreads over 107.3 ps. The DFI and fabric port
+registers stand within 27.0 ps of the mean at SS and 32.3 ps at FF, against the plan's 30 ps and
+within the 62.5 ps of the sign-off's clock check.
 
 ``hclk`` enters at the west end of the north edge, clocks only the AHB block and is not balanced
 with ``ctl_clk``. The runs record no functional insertion figure for it.
@@ -310,13 +305,11 @@ Sign-off status
 ---------------
 
 The slice gives SIGNOFF PASS at the RTL of a04e5fc, with 28 checks, setup +11.4 ps at SS and hold
-+8.7 ps at FF (*Design defects, the slice's sign-off and the top's rebuild*). Every earlier
-rebuild of it passed too (*First whole sign-off run of the slice*, *Rebuild on a slower machine
-and the ECO's clock round*).
++8.7 ps at FF (*Design defects, the slice's sign-off and the top's rebuild*).
 
-The top's sign-off run on the final database of 0ac5730 ended SIGNOFF FAIL with 23 checks
-passed. Routing (no short), the die area, electrical, clocks, static drop, DRC and the GDS wires
-pass. Each miss stands in the pending list with its figure:
+The top's sign-off run on its final database (flow of 0943789, RTL of a04e5fc) ended SIGNOFF OPEN
+with 27 checks passed. Routing (no short), the die area, electrical, clocks, static drop, DRC,
+equivalence and the GDS wires pass. Each miss stands in the pending list with its figure:
 
 .. list-table::
    :header-rows: 1
@@ -324,22 +317,23 @@ pass. Each miss stands in the pending list with its figure:
    * - pending item
      - figure
    * - ``kunzite_wb:slack:setup/*``
-     - -28.8 ps at SS in ``func`` on 15 endpoints (TNS -138.9 ps), fabric port 0 registers reached
-       from slice 0's ``req_ready`` through the crossbar
+     - -19.7 ps at SS in ``func`` on 9 endpoints (TNS -88.4 ps), fabric port 0's head registers
+       reached from slice 1's ``req_ready`` through the crossbar
    * - ``kunzite_wb:slack:hold/*``
-     - -18.6 ps at FF in ``shift`` on 2 endpoints, AHB registers to configuration capture
-       registers
+     - -1.8 ps at FF in every mode on one endpoint inside fabric port 3's write data buffer
    * - ``kunzite_wb:slack:output_hold/*``
-     - -26.0 ps at FF in ``shift`` on 7 endpoints, worst to ``scan_out[34]``
+     - -14.6 ps at FF in ``shift`` on 8 AHB read data outputs, worst ``ahb_hrdata[30]``
    * - ``kunzite_wb:lvs:wells``
      - a fault of the sign-off command, which counts no tap inside the slices' layout and reports
        their 2,624 n-wells as untapped; the project's well-tap check finds every n-well of the
        merged GDS tapped
 
-On the same database the project's SLVT share (21.1%), scan flush (35 chains, longest 8,541
-registers), power cycle and well-tap checks pass. Flat timing and the cluster's insertion have
-not been run on it. On the final database of 378e55a flat timing read -43.6 ps of setup at SS on
-the configuration bus into slice 7.
+On the same database the project's SLVT share (21.9%), scan flush (35 chains, longest 8,572
+registers), well-tap check and IR sum of both levels (worst VSS 2.41% against 3.0%) pass. Flat
+timing over both levels reads -44.2 ps of setup at SS on the configuration bus into slice 7 and
+-1.8 ps of hold at FF. The power cycle fails on STATUS reads in the first 41 cycles after
+power-up, which return unknown data (*Design defects, the slice's sign-off and the top's
+rebuild*).
 
 These figures are estimates:
 
@@ -352,6 +346,7 @@ These figures are estimates:
   the macros at 2.5 mW, so the top's static drop rests on that figure.
 * Every figure of the top marked as global route or placement above.
 
-The last hand-off views of the top (GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF) were
-written from the final database of 378e55a and each read back (*ECO and final database of the
-top*). They serve floorplanning and early timing at the chip, not sign-off.
+The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, UPF and an
+SDC for each mode and corner) were written by ``make handoff`` from the final databases of this
+build and each read back, the SDCs and UPFs in an empty folder. The top's views carry its misses
+above, so they serve floorplanning and timing at the chip, not sign-off.

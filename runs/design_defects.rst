@@ -223,8 +223,137 @@ given finds the cell and its net); the round has not run again. Whether the rout
 nets converges on the top, and how long it takes against the whole route's 108 minutes, is still
 open, as are the final stage, the top's views and its sign-off run at a04e5fc.
 
-Not run on this build: the top's final stage, GDS and views, its sign-off run, flat timing,
-scripts/clock_insertion.tcl, the IR sum, the power cycle and scan flush on the new netlists, the
-well-tap check, and ``make handoff`` on final databases (the hand-off SDC generator and read-back
-ran only on the slice's clock-tree database, outside the build, while they were written). A whole
-``make signoff`` was not run.
+The top's ECO on the slice's final views
+----------------------------------------
+
+The ECO was run again from the routed database of this build (stages of 6ad6367), with the
+slice's views from its routed final database in place of its clock-tree views. The clock-tree
+views, on placement estimates, give ``req_ready`` a clock-to-output 36 ps longer than the routed
+views (487.1 against 450.9 ps at SS at the smallest load) and the clock pin 3 to 4 ps more
+insertion, so routed setup read -25.8 ps at SS against -40.7 ps, and the clock round balances the
+top's registers to the latency that the routed slice has. The clock round raised 160 leaves with 244 delay buffers (top registers
+433.4 to 544.2 ps at SS, skew 110.8 ps; with the slices, 420.1 to 544.2 ps and 124.1 ps, the top's
+mean 29.6 ps after the slices'), and the shift round put in 364 hold buffers against -46.6 ps.
+The functional round put 140 buffers on 106 nets for slew and repaired setup from -25.0 to +2.0
+ps on the routed parasitics (3 endpoints left inside its 5 ps margin), leaving 1,379 nets without
+wires over the three rounds.
+
+The route of those nets beside the kept wires did not converge. Its first pass stopped on
+DRT-1231 at 90% with 5,271 violations, at the same flop's SE pin as before; the handler found
+the pin's net and routed it again, and the second try stood at 9,471 violations at 70% of its
+first pass, so it was stopped. With the kept nets' guides cleared, the router still rips up kept
+nets inside its windows, and their pins then lack access points. From 08d531f the functional round
+routes every signal net again on the incremental global route's guides, as before 6ad6367:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - passes (violations at each end)
+     - time, twelve threads
+   * - route of the changed nets, first try
+     - stopped on DRT-1231 at 90% of pass 0 (5,271)
+     - 21 minutes
+   * - route of the changed nets, second try
+     - stopped at 70% of pass 0 (9,471)
+     - 21 minutes
+   * - whole route, 08d531f
+     - 37,457, 5,596, 3,549, 77, 10, 8, 8, 0
+     - 121 minutes (peak 36.5 GB)
+
+Routed, setup read -19.7 ps at SS and hold -1.0 ps. The threshold swaps then stopped in their
+apply session, because the swap sequence had sized three cells up (``u_crossbar/_142_`` from
+NAND2x1 to NAND2x2); from 0943789 such a cell keeps its size, and ten swaps were applied. The
+final stage took 3.5 minutes, the GDS 0.5 and each view about 1.6.
+
+Sign-off of the top at a04e5fc
+------------------------------
+
+The top's whole sign-off run on the final database of 0943789 (``make signoff-top
+SIGNOFF_FLAGS=--record``, ``-j 12``, 86 minutes) ended::
+
+    figures: ... synth_cells=57367 ... power_mw=342.99 period_ns=1.25 setup_slack_ns=-0.019735
+    hold_slack_ns=-0.014626 timed_endpoints=1.1932e+05 exceptions=17 excepted_endpoints=936
+    SIGNOFF OPEN kunzite_wb (not signed off): 27 passed; open: lvs, slack; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 0ac5730
+     - 0943789 (RTL of a04e5fc)
+   * - setup at SS, func
+     - -28.8 ps, 15 endpoints, TNS -138.9 ps
+     - -19.7 ps, 9 endpoints, TNS -88.4 ps
+   * - hold at FF, func and slices_off
+     - +2.8 ps (flow)
+     - -1.8 ps, 1 endpoint (worse)
+   * - hold at FF, shift
+     - -18.6 ps, 2 endpoints
+     - -1.8 ps, 1 endpoint
+   * - output hold at FF, shift
+     - -26.0 ps, 7 endpoints
+     - -14.6 ps, 8 endpoints, TNS -55.5 ps
+   * - static drop, VDD, VDD_SW, VSS
+     - 1.28%, 1.62%, 1.77% (01fb4c5)
+     - 1.47%, 1.62%, 1.77%
+   * - lvs, well count
+     - open (fault of the command)
+     - open (fault of the command)
+
+The setup miss is the same family as before: slice 1's ``req_ready`` (450.9 ps after its clock
+pin at SS by the routed view) through ``u_iso_handshake1`` and crossbar output 1 into
+``u_fabric_port0/head_slice_q[7]``, whose leaf ``clkbuf_leaf_3_ctl_clk_regs`` arrives at 434.5 ps,
+42 ps before the top's mean of 476.5 ps. The hold miss is a path within fabric port 3's write data
+buffer whose capturing leaf carries two of the clock round's delay buffers; the functional round
+left every hold path at +5.05 ps or more on the first route's wires, and the whole route that
+followed took up to 6.9 ps off this one. The output hold misses are all AHB read data outputs from
+the hclk tree. Their budget counts from the register that ``at_mean_arrival`` picks, which is not
+the same register in every session (296.7 ps at FF in the sign-off's, 288.4 ps in a session with
+the ECO's shift constraints and both corners, 283.8 ps with the shift constraints and FF alone),
+and the ECO's shift round gave these outputs their extra 35 ps as ``-min 35``, which relaxes an
+output's hold check. Read with the ECO's own shift constraints on the final database, the worst
+is -16.4 ps, so the round could not have repaired it to its margin; 19ca3b0 gives the margin as
+``-min -35``, and has not been run.
+
+The project's own checks on the final databases of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - SLVT share (``make scripts-slvt``)
+     - PASS, top 17,227 of 78,722 cells SLVT, 21.9%
+   * - well taps in the merged GDS (``make scripts-wells``)
+     - PASS, every n-well of ``wb_slice`` and ``kunzite_wb`` overlaps a tap cell
+   * - scan flush (``make scripts-scan``)
+     - PASS, 35 chains, longest 8,572 registers, 96 bits each
+   * - IR sum (``make scripts-ir``)
+     - PASS, VDD 1.835%, VDD_SW 2.196%, VSS 2.408% at 1.25 times the peak, against 3.0%
+   * - flat timing (``make scripts-timing``)
+     - FAIL: func SS setup -44.2 ps (``u_config_ctl/working_q[45]`` to
+       ``u_slice7/u_ingress/cfg[151]``), func and slices_off FF hold -1.8 ps, shift FF hold
+       -4.8 ps (``ahb_hrdata[30]``); shift SS and slices_off SS pass
+   * - clock insertion (``scripts/clock_insertion.tcl``)
+     - FAIL on skew: 460.5 to 586.2 ps at SS (125.7 ps), 304.0 to 410.7 ps at FF (106.8 ps), 63,907
+       registers, against 595 ps and 100 ps
+   * - power cycle (``make scripts-power``)
+     - FAIL: ``ahb_hrdata`` unknown in 12 reads of STATUS in cycles 20 to 41; every later step
+       of the cycle (isolation, rail off and on, self-refresh holds, ports ready again) passes
+
+The power cycle's failure is new with the RTL of a04e5fc. The STATUS word's hclk copy has no
+reset and is unknown until the toggle handshake first captures it, so the four-state netlist
+simulation reads it as unknown until then. It passed on 01fb4c5's netlist. Flat timing's setup miss is the configuration bus into slice 7, as on 378e55a (-43.6
+ps); the top's own run times the slices by their views and does not see it. The shift hold at
+-4.8 ps is the AHB output path that the sign-off reads at -14.6 ps, with the flat netlist's own
+mean register as its reference.
+
+``make handoff`` wrote every view of both levels from their final databases and read each back:
+the slice's netlist, SPEF, LEF, three Liberty views and GDS, its UPF and six SDCs; the cluster's
+netlist (78,730 instances), SPEF, LEF (811.780 x 296.730 um, supply pins VDD, VDD_SW and VSS),
+three Liberty views (6,394 arc sets each), GDS, its UPF (25 isolation strategies) and nine SDCs,
+the SDCs and UPFs in an empty folder without the checkout. ``make handoff-faults`` failed each of
+its three bad inputs.
+

@@ -318,6 +318,16 @@ cells and macros over the core.
      - 0
      - 0 router, after 8 passes
      - top register skew 129.9 ps routed, 109.2 ps after the clock round; latest late arrival 571.4 ps
+   * - top, ECO on the slice's final views
+     - ``kunzite_wb``
+     - a04e5fc (routed stages of 6ad6367; ECO, swaps and final of 0943789)
+     - sign-off run, SIGNOFF OPEN (27 checks passed; slack and lvs open)
+     - -25.8 routed, -19.7 at sign-off
+     - -88.4 at sign-off
+     - -1.8 at FF; shift output hold -14.6
+     - 0
+     - 0 router, after the ECO's whole route of 8 passes
+     - cluster skew 126.5 ps, port registers -27.0 ps at SS and -32.3 ps at FF
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL, except the slice's at 00ac472 and later, whose timers and entry index changed for
@@ -372,5 +382,6 @@ Records
   as slow, the slice rebuilt again to SIGNOFF PASS, the top's global route on the slice's early
   views, and the ECO's round that delays early clock leaves.
 * *Design defects, the slice's sign-off and the top's rebuild*: the eight defects and the tests
-  that fail on 95ed825, the slice's SIGNOFF PASS at the mended RTL, the top's route and ECO rounds,
-  and why the ECO had to route the whole top again.
+  that fail on 95ed825, the slice's SIGNOFF PASS at the mended RTL, the top's route, its ECO on
+  the slice's final views with the whole second route, and the top's sign-off run and own checks
+  on that final database.

@@ -11,40 +11,59 @@ the top `kunzite_wb`.
 <img src="runs/kunzite_wb_routed.png" alt="routed kunzite_wb" width="480">
 
 The routed cluster: fabric ports and crossbar in the spine at the top, the eight slices (grey,
-as their abstracts) in one row, and the clamp strips along the south edge (final stage of commit
-0ac5730, run "top, band clock tree, spine row and outline" of runs/runs.rst). runs/kunzite_wb_placed.png
-shows an earlier run placed (905eed4).
+as their abstracts) in one row, and the clamp strips along the south edge (final database of the
+flow at 0943789 on the RTL of a04e5fc, run "top, ECO on the slice's final views" of runs/runs.rst).
+runs/kunzite_wb_placed.png shows an earlier run placed (905eed4).
 
 **Status: not signed off.** Both levels are at full size. The RTL changed at a04e5fc to mend
-eight defects (see RTL freeze below), so both layouts were built again from synthesis. The slice is
-signed off at that RTL: its whole sign-off run gives SIGNOFF PASS with 28 checks, setup +11.4 ps
-at SS and hold +8.7 ps (runs/design_defects.rst), as every earlier rebuild of it did
-(runs/slice_signoff.rst, runs/top_close.rst). The top at that RTL has no sign-off run yet: this
-build routed it with 0 violations (setup -40.7 ps at SS and hold -15.8 ps before the ECO, against
-+0.7 ps at its clock tree and -76.0 ps at global route on slice 0's req_ready into fabric port 0),
-and ran the ECO's clock and shift rounds. Its functional round repaired setup to -17.5 ps and
-stopped in its route of the changed nets on a DRT-1231 pin that its handler could not find (mended
-since, not run again), so the top has no final database, views or sign-off run at this RTL. The top's figures below and in signoff/pending are therefore still those
-of 0ac5730, the last top with a whole sign-off run.
+eight defects (see RTL freeze below), and both layouts were built again from synthesis at that
+RTL to a final database, GDS and views. The slice is signed off: its whole sign-off run gives
+SIGNOFF PASS with 28 checks, setup +11.4 ps at SS and hold +8.7 ps (runs/design_defects.rst), as
+every earlier rebuild of it did. The top's final database comes from the flow at 0943789, whose
+ECO routes every net again after its repairs. Its whole sign-off run
+(`make signoff-top SIGNOFF_FLAGS=--record`, 86 minutes with `-j 12`)
+ends SIGNOFF OPEN with 27 checks passed and two open, slack and lvs. Routing, die area,
+electrical, clocks, static drop (VDD 1.47%, VDD_SW 1.62%, VSS 1.77%), DRC, equivalence and the
+gate-level simulation pass, and the run's figures are in runs/signoff.csv.
 
-On 0ac5730 the outline is held at its fixed 811.78 um width, the spine's bottom row is cut back to
-the channels, and a clock tree of its own along the band above the slices serves the sequencer,
-the isolation handshakes and the registers that the tree builder left late. Its final database
-misses setup by 28.8 ps at SS (TNS -138.9 ps) on fabric port 0's registers that slice 0's
-req_ready reaches through the crossbar, whose clock leaf is 63 ps before the mean, and holds at FF
-by +2.8 ps. Its sign-off run (`make signoff-top SIGNOFF_FLAGS=--record`, 90 minutes with `-j 12`)
-ended SIGNOFF FAIL with 23 checks passed; its only misses are setup -28.8 ps at SS in func, shift
-hold -18.6 ps and output hold -26.0 ps at FF, and the command's well count, which stays open as its
-own fault (runs/top_band_tree.rst). Routing, die area, electrical, clocks (port-register skew
-within 62.5 ps), static drop, DRC and gds/wires pass, and the run's figures are in runs/signoff.csv.
-Each miss stands in signoff/pending with its figure and cause.
+The top's misses, each in signoff/pending with its figure and cause:
+
+- Setup -19.7 ps at SS in func on 9 endpoints (TNS -88.4 ps), better than 0ac5730's -28.8 ps.
+  It is the same path family, slice 1's req_ready through the crossbar into fabric port 0's
+  head registers, whose clock leaf arrives 42 ps before the top's mean.
+- Hold -1.8 ps at FF on one endpoint in every mode, a register of fabric port 3's write data
+  buffer. This is worse than 0ac5730 in func and slices_off, where every hold path passed (+2.8
+  ps), because the ECO's whole route took up to 6.9 ps from paths that its hold repair had left
+  at +5 ps. In shift it is better: the configuration capture registers that missed by 18.6 ps
+  on 0ac5730 now pass.
+- Shift output hold -14.6 ps at FF on eight AHB read data outputs launched from the hclk tree,
+  better than 0ac5730's -26.0 ps. The ECO's shift round gave these outputs their extra margin as
+  a positive minimum output delay, which relaxes hold instead of tightening it. Commit 19ca3b0
+  gives the margin with the right sign, and has not been run.
+- The sign-off command's well count at the cluster, which misses the taps inside the slices'
+  layout and stays open as a fault of the command. The project's well-tap check passes.
+
+The project's own checks on the final databases of both levels (runs/design_defects.rst): the
+SLVT share (21.9% at the top), the well taps in the merged GDS, the scan flush (35 chains,
+longest 8,572 registers) and the IR sum of both levels (worst VSS 2.41% against 3.0%) pass. Flat
+timing over both levels fails: setup -44.2 ps at SS in func on the configuration bus into slice 7
+(u_config_ctl/working_q[45] to u_slice7/u_ingress/cfg[151]), which the top's own run does not see
+because the slice's view stands in for the slice, and hold -1.8 ps at FF in func and slices_off
+and -4.8 ps in shift. scripts/clock_insertion.tcl reads 460.5 to 586.2 ps at SS (skew 125.7 ps)
+and 304.0 to 410.7 ps at FF (skew 106.8 ps) over 63,907 registers, within 595 ps and over the
+100 ps skew limit. The power cycle fails on the new netlist: reads of STATUS in cycles 20 to 41
+after power-up return ahb_hrdata unknown, because the STATUS word's hclk copy, new at a04e5fc,
+has no reset and is unknown until its first capture; it passed on 01fb4c5's netlist, before that
+RTL. `make handoff` wrote every view of both levels from their final databases and read each
+back.
 
 The ECO starts with a clock round on the routed wires, which delays every leaf whose registers
 arrive over 25 ps before the top's mean, by no more than the setup slack of the paths that they
-launch, and its shift round works with wider hold margins (runs/top_clock_round.rst). Since
-6ad6367 each round takes its parasitics from a session of its own, because extraction rewrites the
-routed wires in place and the router then takes them for broken, and the functional round routes
-only the changed nets beside the kept wires instead of every net again (runs/design_defects.rst).
+launch, and its shift round works with wider hold margins (runs/top_clock_round.rst). Each round
+takes its parasitics from a session of its own, because extraction rewrites the routed wires in
+place and the router then takes them for broken. The functional round then routes every signal
+net again on the incremental global route's guides; a route of the changed nets alone beside the
+kept wires did not converge on the top (runs/design_defects.rst).
 
 ## Targets
 
@@ -55,23 +74,23 @@ only the changed nets beside the kept wires instead of every net again (runs/des
 | fabric port rate | one beat a cycle outside refresh | 1.000 beats a cycle on every port, each feeding two slices on the default registers | top bench `test=stream`, 9308593 |
 | page-hit read, fabric port to DFI command | at most 8 cycles | 7 cycles | top bench `test=latency`, 44c151d |
 | slice cells | 30,000 planned, 60,000 locked | 46,381 synthesised at `WQ_DEPTH` 32 | slice sign-off at a04e5fc |
-| top cells, own logic | 20,000 planned, 40,000 locked | 53,809 synthesised, 65,669 placed | "top, placement timing", 36686d8 |
+| top cells, own logic | 20,000 planned, 40,000 locked | 53,809 synthesised, 65,669 placed; 57,367 by the sign-off's count at a04e5fc | "top, placement timing", 36686d8; sign-off run, 0943789 |
 | `WQ_DEPTH` | 32 to 64 | 32 | first synthesis, cf26c53 |
 | slice utilisation | 53% at the outline | 58.3% routed | slice sign-off, 2nd whole run, 80da280 |
 | top utilisation | set by the slice row | 59% placed, slices counted | "top, route", 4cf4b41 |
 | top outline | about 690 x 290 um planned | 811.78 x 296.73 um | "top, first placement", 1a72bb0 |
 | slice placed WNS at SS | -62 ps or better | -0.3 ps placed, +0.7 ps after the clock tree | slice detailed placement and clock tree, 16667bf |
 | top placed WNS at SS | -62 ps or better | -3.3 ps, TNS -3.3 ps; +1.5 ps at global route, hold +10.0 ps at FF | "top, second global route", 33169a4 and 299d46f |
-| top routed setup at SS, hold at FF | 0 ps | setup -28.8 ps at SS in func on 15 endpoints, TNS -138.9 ps (open); func hold passes at every corner, +2.8 ps at FF by the flow; shift hold -18.6 ps and shift output hold -26.0 ps at FF (open) | sign-off run on the final database of 0ac5730 (SIGNOFF FAIL, 23 passed), runs/signoff.csv, signoff/pending |
+| top routed setup at SS, hold at FF | 0 ps | setup -19.7 ps at SS in func on 9 endpoints, TNS -88.4 ps (open); hold -1.8 ps at FF on one endpoint in every mode (open); shift output hold -14.6 ps at FF on 8 AHB outputs (open) | sign-off run on the final database of 0943789 (SIGNOFF OPEN, 27 passed), runs/signoff.csv, signoff/pending |
 | slice routed setup at SS, hold at FF | 0 ps | +11.4 ps and +8.7 ps at sign-off | slice sign-off at a04e5fc |
-| SLVT share | at most 35% a level | slice 17.4% (a015957, again at 84c3d02), top 21.1% (16,518 of 78,415 cells) on the final database of 0ac5730 | scripts/slvt_share.tcl, runs/top_band_tree.rst |
+| SLVT share | at most 35% a level | slice 17.4% (a015957, again at 84c3d02), top 21.9% (17,227 of 78,722 cells) on the final database of 0943789 | scripts/slvt_share.tcl, runs/design_defects.rst |
 | slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.134% (0.94 mV) on VDD, 0.159% on VSS | slice sign-off at a04e5fc |
 | slice power at the peak workload | estimate only | 60.5 mW at TT, with the macros at their Liberty's figures | slice sign-off at a04e5fc |
 | ctl_clk insertion and skew in the slice | 290 ps planned | 205.5 to 239.4 ps at SS, skew 33.9 ps | slice route stage report, a04e5fc |
-| ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 437.6 to 567.3 ps, skew 129.7 ps at SS (open), 63,565 registers; FF not run | scripts/clock_insertion.tcl on the sign-off's netlists and parasitics of the final database of 378e55a, runs/top_eco.rst |
-| DFI and fabric port registers from the mean arrival | within 30 ps | slice 17.7 ps at SS and 15.7 ps at FF; top -39.4 ps at SS and -41.4 ps at FF (open against 30 ps); the sign-off's clocks check (5% of the period, 62.5 ps) passes | slice final stage; top final stage and sign-off run, 0ac5730 |
-| flat timing, both levels, func | 0 ps | setup -43.6 ps at SS (configuration bus into slice 7), hold +2.2 ps at FF (open); shift hold -6.6 ps at FF, judged before the clock gates' SE was held at 0 | scripts/cluster_timing.py on the final database of 378e55a, runs/top_eco.rst |
-| top static IR drop | 2.0% at the peak | VDD 1.28%, VDD_SW 1.62%, VSS 1.77%, slices at 40.65 mW | sign-off run on the final database of 01fb4c5, runs/top_grid_and_gds.rst |
+| ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 460.5 to 586.2 ps, skew 125.7 ps at SS; 304.0 to 410.7 ps, skew 106.8 ps at FF (open on skew), 63,907 registers | scripts/clock_insertion.tcl on the sign-off's netlists and parasitics of the final database of 0943789, runs/design_defects.rst |
+| DFI and fabric port registers from the mean arrival | within 30 ps | slice 17.7 ps at SS and 15.7 ps at FF; top -27.0 ps at SS and -32.3 ps at FF (open at FF against 30 ps); the sign-off's clocks check (5% of the period, 62.5 ps) passes | slice route stage, a04e5fc; top final stage and sign-off run, 0943789 |
+| flat timing, both levels | 0 ps | func: setup -44.2 ps at SS (configuration bus into slice 7), hold -1.8 ps at FF; shift hold -4.8 ps at FF; slices_off hold -1.8 ps at FF (open) | scripts/cluster_timing.py on the final database of 0943789, runs/design_defects.rst |
+| top static IR drop | 2.0% at the peak | VDD 1.47%, VDD_SW 1.62%, VSS 1.77%; with the slice's share at 1.25 times the peak, 1.84%, 2.20% and 2.41% against 3.0% | sign-off run on the final database of 0943789, scripts/ir_sum.py |
 | slice coverage | 90% lines and branches | 100% and 100% | slice bench, 5e6cdd3 |
 | slice mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20, four survivors that change no output the specification allows | slice bench, 5e6cdd3 (runs/design_defects.rst gives the reasons) |
 | top coverage | 90% lines and branches | 99.28% and 98.44% | top bench, 9308593 |
@@ -106,41 +125,31 @@ the DDR5 command truth table found: the SRE and REFab encodings, auto-precharge 
 tRTP, a timing field below 2 after an auto-precharge, the configuration handshake after ctl_rst_n
 with hclk stopped, the fabric ready and credit at the assertion of ctl_rst_n, the watermark margin's
 default, and the STATUS crossing; the hand-off SDCs are mended in the flow. Each has a test that
-fails on 95ed825 (runs/design_defects.rst). The layout of both levels is rebuilt from it.
+fails on 95ed825 (runs/design_defects.rst). Both levels were rebuilt from it to a final
+database, GDS, views and a whole sign-off run: the slice to SIGNOFF PASS, the top to SIGNOFF OPEN.
 
 ## Open items
 
-- The top's shift hold on 0ac5730: -18.6 ps at FF on two configuration capture registers and
-  -26.0 ps on scan_out[34], both from AHB registers on the hclk tree. The ECO's shift round, with
-  15 ps of hold uncertainty between the two trees, held them on 01fb4c5. It now works with 45 ps
-  of extra uncertainty between the trees and 35 ps of minimum output delay on the chain ends and
-  AHB outputs, not yet judged.
-- The top's setup at SS: -28.8 ps on the final database of 0ac5730 (-37.2 ps routed before the
-  ECO, +14.8 ps at global route). The ECO's timing repair stopped on the worst path's drivers
-  (RSZ-0075). The capturing leaf came 63 ps before the mean once routed, and the ECO's new clock
-  round delays such leaves on the routed parasitics; it has not yet run on a whole ECO.
-- The top's clocks: on the final database of 0ac5730 the cluster's skew at SS is 105.5 ps by the
-  flow's report (74.0 ps at global route) against 100 ps, its latest late arrival 540.7 ps against
-  595 ps, and the port registers are within 39.4 ps of the mean, over the plan's 30 ps.
-  scripts/clock_insertion.tcl has not been run on it.
-- The IR sum of both levels (`make scripts-ir`) needs the top's report of a finished sign-off run
-  of the released database.
+- The top's setup, hold and shift output hold on the final database of 0943789, listed under
+  Status above and in signoff/pending, and the flat timing and power cycle misses given there. Closing them needs another ECO round and its whole route
+  (about two hours on twelve threads), which this build did not run.
+- The top's clocks: on that database the cluster's skew at SS is 126.5 ps by the flow's report
+  against 100 ps (the top's registers alone 107.3 ps), its latest late arrival 573.9 ps against
+  595 ps, and the port registers are within 27.0 ps of the mean at SS and 32.3 ps at FF, against
+  the plan's 30 ps.
+  scripts/clock_insertion.tcl, flat over both levels, reads a skew of 125.7 ps at SS and 106.8
+  ps at FF.
 - The sign-off command's well count at the cluster misses the taps inside the slices' layout and
   reports all 2,624 of their n-wells untapped; `make scripts-wells` reads the merged GDS instead and
-  finds every n-well overlapping a tap cell. The item stays open as a fault of the command.
-- The sign-off's DRC passes on 01fb4c5 in its 492 sampled windows, with the register files drawn as
-  their LEF pins in the GDS (db621f5), and no wire of the database is missing from the GDS.
+  finds every n-well overlapping a tap cell. The item stays open as a fault of the command, and
+  failed again in the sign-off run of this build.
 - `make signoff` from a clean checkout has not been timed whole. On the machine of the rebuild at
   a04e5fc (runs/design_defects.rst): the slice to GDS and views in 90 minutes on eight threads
   (detailed route 53.6), its sign-off run in 18.6 minutes with `-j 6`; the top placed on the
   slice's clock-tree views beside the slice's route in 13 minutes, its clock tree in 14, global
-  route in 60 on six threads and detailed route in 112 on twelve, the ECO's clock and shift rounds
-  in 9. The ECO no longer routes the whole top again, but its route of the changed nets has not
-  yet ended on the top. The top's final stage, GDS and views took about 10 minutes and its sign-off
-  run 90 minutes with `-j 12` on an earlier machine (0ac5730).
-- The power cycle starts the slices' registers unknown and passes on both levels' final
-  netlists (the top's of 01fb4c5); the cluster's scan flush passes on them too (35 chains, longest
-  8,486 registers). These were run by hand, not by a whole `make signoff`.
+  route in 60 on six threads and detailed route in 112 on twelve; the ECO's clock and shift
+  rounds in 7, its functional round with the whole route in 132; threshold swaps, final stage, GDS
+  and views in 12; the top's sign-off run 86 minutes with `-j 12`.
 - Both levels are larger than estimated (46,381 and 53,809 cells against 30,000 and 20,000),
   within the locked bars; runs/first_synthesis.rst says why.
 

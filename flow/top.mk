@@ -90,6 +90,21 @@ $(TOP_BUILD)/9_route.odb: private override TOP_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_global_route.odb $(TOP_COMMON) $(call stamp,flow/top/route.tcl) $(TOP_SLICE_VIEWS)
 	$(call top_stage,route)
 
+# STATUS RESET ON THE ROUTED DATABASE
+# Run by hand, outside the chain: it gives the routed database of the RTL before the STATUS reset
+# (the flow of 0943789 on the RTL of a04e5fc, kept as TOP_UNMENDED_DB) the reset, as
+# eco/status_reset.tcl describes, and writes 9_route.odb, from which the ECO rounds then run with
+# make -o $(TOP_BUILD)/9_route.odb. A run from synthesis needs no such stage.
+TOP_UNMENDED_DB ?= $(TOP_BUILD)/9_route_a04e5fc.odb
+.PHONY: top-status-reset
+top-status-reset:
+	test -f $(TOP_UNMENDED_DB)
+	mkdir -p $(TOP_BUILD)/logs
+	TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(SLICE_VIEWS) TOP_THREADS=$(TOP_THREADS) \
+		ECO_INPUT_DB=$(TOP_UNMENDED_DB) ECO_OUTPUT_DB=$(TOP_BUILD)/9_route.odb \
+		openroad -no_init -no_splash -exit eco/status_reset.tcl > $(TOP_BUILD)/logs/status_reset.log 2>&1 \
+		|| (tail -20 $(TOP_BUILD)/logs/status_reset.log; exit 1)
+
 # The last misses are repaired on the routed wires with their extracted parasitics: a round that
 # delays early clock leaves, and one for shift hold, both leaving their changed nets unrouted, then
 # one for the functional mode, which routes every net again on the new guides. Each round's

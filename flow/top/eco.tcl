@@ -394,7 +394,9 @@ if {$mode eq "clock"} {
     set_max_fanout 24 [current_design]
     set_max_transition 320 [current_design]
     # Two nets that repair_design left at exactly 320 ps read 323 to 331 ps once routed again, so
-    # it works to 288 ps here.
+    # it works to 288 ps here. The route of every net after the repair took up to 6.9 ps of hold
+    # from paths left at +5 ps (a chain link at -1.8 ps on the final database of 0943789), so hold
+    # is repaired to 10 ps.
     set repairs {
         set before_repair [instance_names]
         repair_design -slew_margin 10
@@ -402,7 +404,7 @@ if {$mode eq "clock"} {
         slow_net_repeaters 288 320 BUFx12f_ASAP7_75t_SL
         split_clock_leaves [clock_pins_over 60.0 SS] BUFx12f_ASAP7_75t_SL
         repair_timing -setup -skip_pin_swap -setup_margin 5
-        repair_hold 5
+        repair_hold 10
     }
 } else {
     read_sdc flow/top/shift.sdc

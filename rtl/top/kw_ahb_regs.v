@@ -77,25 +77,39 @@ module kw_ahb_regs #(
 
   // STATUS WORD
   // A new word is taken whole when the toggle changes, while the controller
-  // side holds it. The toggle is returned as the acknowledge.
+  // side holds it. The toggle is returned as the acknowledge. While hresetn is
+  // low the copy holds the reset value, the word that the sequencer holds in
+  // reset: RAIL_WAIT, isolation on, the rail not good, fabric not ready and
+  // every slice state 0. The returned toggle is then 0, so the controller side
+  // loads a new word, which crosses once hresetn is released.
+  localparam [21:0] STATUS_RESET = 22'h000010;
+
   reg         status_taken_q;
   reg  [21:0] status_q;
   wire        status_capture = status_toggle_sync ^ status_taken_q;
   wire        status_clk;
 
   always @(posedge hclk) begin
-    status_taken_q <= status_toggle_sync;
+    if (!hresetn) begin
+      status_taken_q <= 1'b0;
+    end else begin
+      status_taken_q <= status_toggle_sync;
+    end
   end
 
   kw_clock_gate u_status_clock_gate (
     .clk         (hclk),
-    .enable      (status_capture),
+    .enable      (status_capture | ~hresetn),
     .test_enable (scan_en),
     .gated_clk   (status_clk)
   );
 
   always @(posedge status_clk) begin
-    status_q <= status_word;
+    if (!hresetn) begin
+      status_q <= STATUS_RESET;
+    end else begin
+      status_q <= status_word;
+    end
   end
 
   assign status_taken = status_taken_q;

@@ -678,7 +678,7 @@ register to its reset value and leaves the ``ctl_clk`` working copy alone.
    * - 0x008
      - STATUS
      - [0] busy, [1] loaded, [4:2] sequencer state, [5] rail good, [6] isolated, [7] fabric ready, [23:8] slice K state in bits 2K+9 to 2K+8
-     - 0 in [1:0]
+     - 0x40
      - RO
      - [23:2] taken from the ``ctl_clk`` side as one word (see below)
    * - 0x010
@@ -769,9 +769,16 @@ STATUS[23:2] is taken on ``ctl_clk`` as one word and passed to ``hclk`` on a han
 read returns the sequencer state, the flags and the slice states as the sequencer held them
 together in one ``ctl_clk`` cycle. A new word is taken once the last has been taken over, a
 round trip of two to three cycles of each clock, so a read lags the state by up to two round
-trips. The word is held while the ``ctl_clk`` logic is in reset and for 15 ``ctl_clk`` cycles
-after. These bits have no reset value, and after power-up they are unknown until the first word
-has crossed.
+trips.
+
+The reset value 0x40 is the word that the sequencer holds in reset: RAIL_WAIT with isolation on,
+the rail not good, fabric not ready and every slice state 0. STATUS reads it while ``hresetn``
+is low and after its release until the first word crosses. The ``ctl_clk`` side takes that word
+15 ``ctl_clk`` cycles after ``ctl_rst_n`` is released, or during ``hresetn`` if that reset ends
+later, so after ``hresetn`` alone it crosses within a few ``hclk`` cycles of the release. After
+``ctl_rst_n`` alone, reads return the last word taken before the reset until a word taken 15
+``ctl_clk`` cycles after the release has crossed, because the word is held while the ``ctl_clk``
+logic is in reset.
 
 Power sequencer
 ---------------

@@ -771,11 +771,12 @@ together in one ``ctl_clk`` cycle. A new word is taken once the last has been ta
 round trip of two to three cycles of each clock, so a read lags the state by up to two round
 trips.
 
-The reset value 0x40 is the word that the sequencer holds in reset: RAIL_WAIT with isolation on,
-the rail not good, fabric not ready and every slice state 0. STATUS reads it while ``hresetn``
-is low and after its release until the first word crosses. The ``ctl_clk`` side takes that word
-15 ``ctl_clk`` cycles after ``ctl_rst_n`` is released, or during ``hresetn`` if that reset ends
-later, so after ``hresetn`` alone it crosses within a few ``hclk`` cycles of the release. After
+The reset value 0x40 is the word that the sequencer holds in reset with the rail not good:
+RAIL_WAIT with isolation on, fabric not ready and every slice state 0. STATUS reads it while
+``hresetn`` is low and after its release until the first word crosses, with rail good at 0
+whatever the rail does. The ``ctl_clk`` side takes that word 15 ``ctl_clk`` cycles after
+``ctl_rst_n`` is released, or during ``hresetn`` if that reset ends later, so after ``hresetn``
+alone it crosses within eight ``hclk`` cycles of the release. After
 ``ctl_rst_n`` alone, reads return the last word taken before the reset until a word taken 15
 ``ctl_clk`` cycles after the release has crossed, because the word is held while the ``ctl_clk``
 logic is in reset.

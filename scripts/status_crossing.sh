@@ -60,13 +60,14 @@ reads=0
 for seed in $seeds; do
     log="$work/seed_$seed.log"
     verdict=$(grep "^BENCH" "$log" | tail -1)
+    grep -m1 "^power-up:" "$log" | sed "s/^/seed $seed /"
     if [ "$verdict" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" "$log"; then
         count=$(sed -n "s/^seed $seed, [0-9]* us: \([0-9]*\) STATUS reads.*/\1/p" "$log")
         reads=$((reads + ${count:-0}))
         echo "seed $seed: PASS,$(grep -m1 "^seed " "$log" | cut -d: -f2-)"
     else
         failed="$failed $seed"
-        grep -m3 -E "^(NEVER HELD|STALE)" "$log"
+        grep -m3 -E "^(POWER-UP|NEVER HELD|STALE)" "$log"
         echo "seed $seed: ${verdict:-no verdict, see $log}"
     fi
 done

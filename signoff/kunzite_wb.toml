@@ -106,7 +106,7 @@ reason = "toggle handshake of the status word: the ctl_clk side flips its toggle
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_ctl.status_word_q"]
-reason = "the ctl_clk side loads a new status word only once the hclk side has returned the last toggle, and holds it while the hclk side captures it behind a clock gate enabled from the synchronised toggle, so every read returns one whole word"
+reason = "the ctl_clk side loads a new status word only once the hclk side has returned the last toggle, and holds it while the hclk side captures it behind a clock gate enabled from the synchronised toggle, so every read returns one whole word; the gate is also enabled while hresetn is low, when the hclk copy takes its reset value and not the word"
 
 [power]
 workload = "test=workload"

@@ -5,6 +5,7 @@ module kw_status_crossing_tb;
   localparam integer CTL_HALF_PS = 625;
   localparam integer AHB_PERIOD_PS = 2500;
   localparam real    AGE_LIMIT_PS = 40000.0;       // 16 hclk cycles
+  localparam real    RESET_VALUE_PS = 20000.0;     // 8 hclk cycles after hresetn with the reset value
   localparam integer SETTLE_CYCLES = 20;           // ctl_clk cycles the word may be held after ctl_rst_n
   localparam integer HISTORY = 262144;
 
@@ -15,6 +16,8 @@ module kw_status_crossing_tb;
   localparam [2:0] DRAIN = 3'd4;
   localparam [2:0] ISOLATE = 3'd5;
   localparam [2:0] OFF = 3'd6;
+
+  localparam [21:0] STATUS_RESET = 22'h000010;     // RAIL_WAIT, rail not good, isolated
 
   localparam [11:0] ADDR_ID = 12'h000;
   localparam [11:0] ADDR_STATUS = 12'h008;
@@ -110,6 +113,8 @@ module kw_status_crossing_tb;
   wire [21:0] status = {slice_states, fabric_ready, isolated, rail_good, seq_state};
 
   reg         source_frozen = 1'b0;
+  reg         power_up = 1'b1;             // reads of the power-up phase, no START yet
+  reg         rail_held = 1'b1;            // pwr_rail_good low until ctl_rst_n is released
   reg         rail_request;
   reg         rail_fault;
   integer     rail_wait;
@@ -139,7 +144,7 @@ module kw_status_crossing_tb;
 
   // Regulator, which ctl_rst_n does not reset
   always @(posedge ctl_clk) begin
-    if (!source_frozen && rail_request !== 1'bx) begin
+    if (!source_frozen && !rail_held && rail_request !== 1'bx) begin
       if (rail_good != (rail_request & ~rail_fault)) begin
         if (rail_wait == 0) begin
           rail_good <= rail_request & ~rail_fault;
@@ -246,7 +251,7 @@ module kw_status_crossing_tb;
         end
 
         HALTED: begin
-          if (state_wait == 0) begin
+          if (state_wait == 0 && !power_up) begin
             slices_run <= 1'b1;
             auto_start <= 1'b0;
             start_length <= pick(22, 400);
@@ -497,6 +502,28 @@ module kw_status_crossing_tb;
   );
 `endif
 
+  // POWER-UP VALUES
+  // Registers without a reset in either block start at values drawn from the seed. The
+  // synchroniser models draw their own. The reset synchroniser is cleared here as its
+  // asynchronous reset would, because ctl_rst_n is low from time 0 and has no edge.
+  integer power_up_seed;
+
+  initial begin
+    u_reset_sync.release_meta = 1'b0;
+    u_reset_sync.release_out = 1'b0;
+`ifndef STATUS_PER_BIT
+    power_up_seed = 1;
+    void'($value$plusargs("seed=%d", power_up_seed));
+    power_up_seed = power_up_seed * 7919 + 17;
+    u_ahb_regs.status_q = $random(power_up_seed);
+    u_ahb_regs.status_taken_q = $random(power_up_seed);
+    u_config_ctl.status_word_q = $random(power_up_seed);
+    crossing_skewed = u_config_ctl.status_word_q;
+    u_config_ctl.captured_command = $random(power_up_seed);
+    u_config_ctl.captured_config = {7{$random(power_up_seed)}};
+`endif
+  end
+
   // READ CHECK
   integer  status_reads = 0;
   integer  id_reads = 0;
@@ -505,6 +532,13 @@ module kw_status_crossing_tb;
   integer  stale = 0;
   integer  bad_responses = 0;
   integer  reads_after_hresetn = 0;
+  integer  power_up_in_reset = 0;
+  integer  power_up_after = 0;
+  integer  power_up_bad = 0;
+  reg      power_up_loaded = 1'b0;
+  integer  reset_value_reads = 0;
+  reg      reset_value_open = 1'b0;
+  realtime hreset_released_at = -1.0e12;
   realtime max_age = 0.0;
   realtime max_age_reset = 0.0;
   realtime ctl_reset_at = -1.0e12;
@@ -532,6 +566,33 @@ module kw_status_crossing_tb;
     end
   endtask
 
+  // While ctl_rst_n is low only RAIL_WAIT with the rail down can be read, and after its release
+  // nothing past HALTED, since START is not written.
+  task automatic check_power_up(input [31:0] data);
+    reg [21:0] word;
+    reg        bad;
+    begin
+      word = data[23:2];
+      if (!ctl_rst_n) begin
+        power_up_in_reset = power_up_in_reset + 1;
+        bad = word[2:0] !== RAIL_WAIT || word[3] !== 1'b0;
+      end else begin
+        power_up_after = power_up_after + 1;
+        bad = word[2:0] !== RAIL_WAIT && word[2:0] !== SLICE_RESET && word[2:0] !== HALTED;
+        if (data[1] === 1'b1) begin
+          power_up_loaded = 1'b1;
+        end
+      end
+      if (bad || $isunknown(data) || word[21:5] !== 17'd0) begin
+        power_up_bad = power_up_bad + 1;
+        if (power_up_bad <= shown_failures) begin
+          $display("POWER-UP read at %.3f ns with ctl_rst_n %0d: STATUS %08h (%0s)", $realtime / 1000.0, ctl_rst_n,
+                   data, decode(word));
+        end
+      end
+    end
+  endtask
+
   task automatic check_status(input [31:0] data);
     realtime now;
     realtime fresh_from;
@@ -542,6 +603,9 @@ module kw_status_crossing_tb;
       now = $realtime;
       word = data[23:2];
       status_reads = status_reads + 1;
+      if (power_up) begin
+        check_power_up(data);
+      end
       fresh_from = now - AGE_LIMIT_PS;
       if (now <= ctl_reset_hold_until && ctl_reset_at - AGE_LIMIT_PS < fresh_from) begin
         fresh_from = ctl_reset_at - AGE_LIMIT_PS;
@@ -554,6 +618,11 @@ module kw_status_crossing_tb;
         end
       end
 
+      // After hresetn the reset value is read until the first word crosses
+      if (word !== STATUS_RESET) begin
+        reset_value_open = 1'b0;
+      end
+
       if (found >= 0) begin
         if (now <= ctl_reset_hold_until) begin
           if (now - run_last[found] > max_age_reset) begin
@@ -562,6 +631,8 @@ module kw_status_crossing_tb;
         end else if (now - run_last[found] > max_age) begin
           max_age = now - run_last[found];
         end
+      end else if (reset_value_open && now - hreset_released_at <= RESET_VALUE_PS) begin
+        reset_value_reads = reset_value_reads + 1;
       end else begin
         for (index = runs - 1; index >= 0 && found < 0; index = index - 1) begin
           if (run_word[index] === word && run_first[index] <= now) begin
@@ -599,6 +670,7 @@ module kw_status_crossing_tb;
   // AHB-LITE MANAGER
   // STATUS is read back to back with a few idle cycles and ID reads between. hresetn is
   // asserted and released on an edge, and a read follows in the first cycle after release.
+  // The power-up reads are driven by the run below.
   reg        polling = 1'b0;
   reg        data_valid = 1'b0;
   reg [11:0] data_addr = 12'd0;
@@ -642,6 +714,8 @@ module kw_status_crossing_tb;
       hreset_left <= hreset_left - 1;
       if (hreset_left == 1) begin
         hresetn <= 1'b1;
+        hreset_released_at = $realtime;
+        reset_value_open = 1'b1;
         h_resets <= h_resets + 1;
         $display("hresetn released at %.3f ns", $realtime / 1000.0);
         ahb_hsel <= 1'b1;
@@ -655,7 +729,7 @@ module kw_status_crossing_tb;
       hreset_wanted <= 0;
       ahb_hsel <= 1'b0;
       ahb_htrans <= 2'b00;
-    end else if (ahb_hreadyout && hresetn) begin
+    end else if (ahb_hreadyout && hresetn && !power_up) begin
       choice = pick(0, 99);
       ahb_hsel <= polling & (choice < 90);
       ahb_htrans <= (polling & (choice < 85)) ? 2'b10 : 2'b00;
@@ -671,13 +745,53 @@ module kw_status_crossing_tb;
   string  moves_text;
   reg     exercised;
 
+  integer read;
+  integer wait_cycles;
+
   initial begin
-    #1;
-    #(20000 + pick(0, 1249));
-    ctl_rst_n = 1'b1;
-    repeat (8) @(posedge hclk);
+    // Power-up with both resets low. hresetn is released after ten ctl_clk cycles, and
+    // STATUS is read twelve times from the first hclk cycle after, 0 to 20 ctl_clk cycles
+    // apart, with ctl_rst_n still low.
+    ctl_reset_at = 0.0;
+    ctl_reset_hold_until = 1.0e15;
+    repeat (10) @(posedge ctl_clk);
+    @(posedge hclk);
     hresetn <= 1'b1;
-    #100000;
+    for (read = 0; read < 12; read = read + 1) begin
+      if (read > 0) begin
+        repeat (pick(0, 10)) @(posedge hclk);
+      end
+      ahb_hsel <= 1'b1;
+      ahb_htrans <= 2'b10;
+      ahb_haddr <= ADDR_STATUS;
+      @(posedge hclk);
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= 2'b00;
+    end
+    repeat (2) @(posedge hclk);
+
+    // ctl_rst_n released with the rail still down, then read back to back until the
+    // automatic LOAD sets loaded
+    #(pick(0, 2 * CTL_HALF_PS - 1));
+    ctl_rst_n = 1'b1;
+    ctl_reset_hold_until = $realtime + SETTLE_CYCLES * 2.0 * CTL_HALF_PS + AGE_LIMIT_PS;
+    rail_wait = dwell();
+    rail_held = 1'b0;
+    @(posedge hclk);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= ADDR_STATUS;
+    wait_cycles = 0;
+    while (!power_up_loaded && wait_cycles < 2000) begin
+      @(posedge hclk);
+      wait_cycles = wait_cycles + 1;
+    end
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    repeat (2) @(posedge hclk);
+    $display("power-up: %0d STATUS reads with ctl_rst_n low, %0d after its release until loaded, %0d bad",
+             power_up_in_reset, power_up_after, power_up_bad);
+    power_up = 1'b0;
     polling = 1'b1;
     run_end = $realtime + run_us * 1.0e6;
 
@@ -732,6 +846,7 @@ module kw_status_crossing_tb;
     $display("slice moves:%0s", moves_text);
     $display("synchronisers resolved %0d changes a cycle early and %0d a cycle late", sync_early, sync_late);
     $display("oldest word read %.3f ns, %.3f ns around ctl_rst_n", max_age / 1000.0, max_age_reset / 1000.0);
+    $display("reset value read %0d times after hresetn and before the first word", reset_value_reads);
     if (status_reads > 0 && last_read !== status) begin
       stale = stale + 1;
       $display("STALE last read %06h while the status input holds %06h", last_read, status);
@@ -748,7 +863,10 @@ module kw_status_crossing_tb;
                 && ctl_resets > 0 && h_resets > 0 && reads_after_hresetn == h_resets
                 && sync_early > 0 && sync_late > 0;
 
-    if (never_held + stale + bad_responses > 0) begin
+    if (power_up_bad > 0 || power_up_in_reset != 12 || !power_up_loaded) begin
+      $display("BENCH FAIL power-up: %0d bad STATUS reads, %0d of 12 with ctl_rst_n low, loaded %0d", power_up_bad,
+               power_up_in_reset, power_up_loaded);
+    end else if (never_held + stale + bad_responses > 0) begin
       $display("BENCH FAIL %0d reads never held, %0d stale, %0d bad ID reads or responses", never_held, stale, bad_responses);
     end else if (history_full) begin
       $display("BENCH FAIL history of %0d words is full", HISTORY);

@@ -21,7 +21,7 @@ module kw_sync (
   integer   index;
   string    name;
 
-  // SEED
+  // SEED AND POWER-UP VALUES
   initial begin
     changed_at = -1.0e9;
     sampled_at = -1.0e9;
@@ -31,6 +31,8 @@ module kw_sync (
     for (index = 0; index < name.len(); index = index + 1) begin
       seed = seed * 31 + name[index];
     end
+    stage_meta = $random(seed);
+    stage_out = $random(seed);
   end
 
   // CHANGE JUST AFTER AN EDGE

@@ -6,8 +6,13 @@ module kunzite_wb_reset_tb;
 
   localparam CTL_PERIOD = 1.25;
   localparam AHB_PERIOD = 2.5;
-  localparam RESET_CYCLES = 16;
+  localparam RESET_CYCLES = 10;
   localparam RUN_CYCLES = 200;
+  localparam LOAD_LIMIT = 400;                   // hclk cycles from ctl_rst_n release to STATUS.loaded
+
+  localparam [11:0]  ADDR_STATUS = 12'h008;
+  localparam [2:0]   HALTED = 3'd2;
+  localparam [21:0]  STATUS_RESET = 22'h000010;     // RAIL_WAIT, rail not good, isolated
 
   // CLOCKS AND RESETS
   reg          ctl_clk = 1'b0;
@@ -222,27 +227,142 @@ module kunzite_wb_reset_tb;
     end
   endtask
 
-  integer cycle;
+  // STATUS READS
+  // Each read is judged at the edge that ends its data phase. While ctl_rst_n is low no word
+  // crosses, so STATUS[23:2] must be exactly its reset value, even with the rail good.
+  reg     read_in_data = 1'b0;
+  reg     loaded_seen = 1'b0;
+  integer reads_in_reset = 0;
+  integer reads_after_reset = 0;
+  integer status_errors = 0;
 
-  // The rail is up throughout, so the sequencer resets the slices and lifts isolation
-  // within the run, and the slice outputs reach the pins.
+  task status_error(input [31:0] data, input [8*40-1:0] reason);
+    begin
+      if (status_errors < 20)
+        $display("reset check: STATUS read at %0t ps gave %08h, %0s", $time, data, reason);
+      status_errors = status_errors + 1;
+    end
+  endtask
+
+  task check_status(input [31:0] data);
+    begin
+      if (!ctl_rst_n)
+        reads_in_reset = reads_in_reset + 1;
+      else
+        reads_after_reset = reads_after_reset + 1;
+
+      if ($isunknown(data))
+        status_error(data, "unknown bits");
+      else if (data[31:24] != 8'd0)
+        status_error(data, "bits above 23 set");
+      else if (!ctl_rst_n && data[23:2] != STATUS_RESET)
+        status_error(data, "not the reset value");
+      else if (data[4:2] > HALTED || data[7] || data[23:8] != 16'd0)
+        status_error(data, "past HALTED before START");
+      else if (ctl_rst_n && data[1])
+        loaded_seen = 1'b1;
+    end
+  endtask
+
+  always @(posedge hclk) begin
+    if (read_in_data && ahb_hreadyout)
+      check_status(ahb_hrdata);
+    if (ahb_hreadyout)
+      read_in_data <= hresetn & ahb_hsel & ahb_hready & ahb_htrans[1] & ~ahb_hwrite;
+  end
+
+  task read_status;
+    begin
+      ahb_hsel <= 1'b1;
+      ahb_htrans <= 2'b10;
+      ahb_haddr <= ADDR_STATUS;
+      @(posedge hclk);
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= 2'b00;
+    end
+  endtask
+
+  // Idle hclk cycles between the reads in reset, 0 to 20 ctl_clk cycles
+  integer read_gap [0:10];
+
+  initial begin
+    read_gap[0] = 0;
+    read_gap[1] = 10;
+    read_gap[2] = 1;
+    read_gap[3] = 4;
+    read_gap[4] = 0;
+    read_gap[5] = 7;
+    read_gap[6] = 2;
+    read_gap[7] = 10;
+    read_gap[8] = 0;
+    read_gap[9] = 5;
+    read_gap[10] = 3;
+  end
+
+  // OUTPUT CHECKS
+  reg run_over = 1'b0;
+
   initial begin
     repeat (RESET_CYCLES) @(posedge ctl_clk);
-    #(CTL_PERIOD / 4);
-    check_outputs;
-    @(posedge hclk);
-    hresetn <= 1'b1;
-    @(negedge ctl_clk);
-    ctl_rst_n = 1'b1;
-    for (cycle = 0; cycle < RUN_CYCLES; cycle = cycle + 1) begin
-      @(posedge ctl_clk);
+    while (!run_over) begin
       #(CTL_PERIOD / 4);
       check_outputs;
+      @(posedge ctl_clk);
     end
-    if (errors == 0)
+  end
+
+  // POWER-UP
+  // The rail is up throughout, so the sequencer resets the slices and lifts isolation within the
+  // run, and the slice outputs reach the pins. START is never written.
+  integer read;
+  integer wait_cycles;
+
+  initial begin
+    repeat (RESET_CYCLES) @(posedge ctl_clk);
+    @(posedge hclk);
+    hresetn <= 1'b1;
+    for (read = 0; read < 12; read = read + 1) begin
+      if (read > 0)
+        repeat (read_gap[read - 1]) @(posedge hclk);
+      read_status;
+    end
+    @(posedge hclk);
+    @(posedge hclk);
+
+    // Release, then STATUS back to back until loaded
+    @(negedge ctl_clk);
+    ctl_rst_n = 1'b1;
+    fork
+      begin
+        repeat (RUN_CYCLES) @(posedge ctl_clk);
+      end
+      begin
+        @(posedge hclk);
+        ahb_hsel <= 1'b1;
+        ahb_htrans <= 2'b10;
+        ahb_haddr <= ADDR_STATUS;
+        wait_cycles = 0;
+        while (!loaded_seen && wait_cycles < LOAD_LIMIT) begin
+          @(posedge hclk);
+          wait_cycles = wait_cycles + 1;
+        end
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+        @(posedge hclk);
+      end
+    join
+    run_over = 1'b1;
+
+    if (reads_in_reset != 12)
+      status_error(32'd0, "twelve reads in reset not all served");
+    if (!loaded_seen)
+      status_error(32'd0, "loaded never set");
+    $display("reset check: %0d STATUS reads with ctl_rst_n low, %0d after its release until loaded",
+             reads_in_reset, reads_after_reset);
+    if (errors == 0 && status_errors == 0)
       $display("reset check: PASS, kunzite_wb, %0d cycles after reset", RUN_CYCLES);
     else
-      $display("reset check: FAIL, kunzite_wb, %0d unknown outputs", errors);
+      $display("reset check: FAIL, kunzite_wb, %0d unknown outputs, %0d bad STATUS reads", errors, status_errors);
     $finish;
   end
 

@@ -8,10 +8,10 @@ clamps. The chip places three clusters for 24 DDR5 subchannels. What each port d
 in *Interface of kunzite-wb*, and the sizes and budgets are derived in *Plan of kunzite-wb*.
 
 The cluster is not signed off. Each measured figure below names its run and commit, and figures
-from a global route or from placement parasitics are estimates. Both levels are built from the
-RTL of commit a04e5fc. The slice gives SIGNOFF PASS. The top's final database, from the flow at
-commit 0943789, routes with no violation and misses setup by 19.7 ps, hold by 1.8 ps and shift
-output hold by 14.6 ps (Sign-off status below).
+from a global route or from placement parasitics are estimates. The slice is built from the
+RTL of commit a04e5fc and gives SIGNOFF PASS. The top's final database is at the RTL of commit
+484302c, which gives STATUS its reset value. It routes with no violation, passes hold in every
+mode and misses setup by 16.4 ps (Sign-off status below).
 
 Placement
 ---------
@@ -125,19 +125,19 @@ insertion).
    * - run, commit, parasitics
      - SS
      - FF
-   * - final database of 0943789, extracted
-     - cluster skew 126.5 ps, latest late arrival 573.9 ps
-     - cluster skew 102.6 ps, latest late arrival 403.7 ps
-   * - project's script on the final database of 0943789, flat over both levels, 63,907
+   * - final database of 484302c, extracted
+     - cluster skew 125.6 ps, latest late arrival 572.6 ps
+     - cluster skew 100.9 ps, latest late arrival 401.7 ps
+   * - project's script on the final database of 484302c, flat over both levels, 63,907
        registers
-     - 460.5 to 586.2 ps, skew 125.7 ps (fails)
-     - 304.0 to 410.7 ps, skew 106.8 ps (fails)
+     - 460.1 to 584.8 ps, skew 124.7 ps (fails)
+     - 303.9 to 408.8 ps, skew 104.9 ps (fails)
 
 The first row is the flow's final report, which reads each slice's registers as its clock pin
 arrival plus the insertion that the slice's Liberty view carries on its clock pin. The second
-comes from *Design defects, the slice's sign-off and the top's rebuild* and is the figure the
-target is held to. The skew misses because the slices' registers arrive about 30 ps before the
-top's mean at SS, while the top's register tree spreads over 107.3 ps. The DFI and fabric port
+comes from *STATUS reset and the top at the mended RTL* and is the figure the target is held
+to. The skew misses because the slices' registers arrive about 31 ps before the top's mean at SS,
+while the top's register tree spreads over 106.2 ps. The DFI and fabric port
 registers stand within 27.0 ps of the mean at SS and 32.3 ps at FF, against the plan's 30 ps and
 within the 62.5 ps of the sign-off's clock check.
 
@@ -307,9 +307,10 @@ Sign-off status
 The slice gives SIGNOFF PASS at the RTL of a04e5fc, with 28 checks, setup +11.4 ps at SS and hold
 +8.7 ps at FF (*Design defects, the slice's sign-off and the top's rebuild*).
 
-The top's sign-off run on its final database (flow of 0943789, RTL of a04e5fc) ended SIGNOFF OPEN
-with 27 checks passed. Routing (no short), the die area, electrical, clocks, static drop, DRC,
-equivalence and the GDS wires pass. Each miss stands in the pending list with its figure:
+The top's sign-off run on its final database (RTL and flow of 484302c) ended SIGNOFF OPEN with
+27 checks passed. Hold in every mode, output hold, routing (no short), the die area, electrical,
+clocks, static drop (VDD 1.47%, VDD_SW 1.62%, VSS 1.77%), DRC, equivalence and the gate-level
+simulation pass. Each miss stands in the pending list with its figure:
 
 .. list-table::
    :header-rows: 1
@@ -317,23 +318,21 @@ equivalence and the GDS wires pass. Each miss stands in the pending list with it
    * - pending item
      - figure
    * - ``kunzite_wb:slack:setup/*``
-     - -19.7 ps at SS in ``func`` on 9 endpoints (TNS -88.4 ps), fabric port 0's head registers
+     - -16.4 ps at SS in ``func`` on 9 endpoints (TNS -58.7 ps), fabric port 0's head registers
        reached from slice 1's ``req_ready`` through the crossbar
-   * - ``kunzite_wb:slack:hold/*``
-     - -1.8 ps at FF in every mode on one endpoint inside fabric port 3's write data buffer
-   * - ``kunzite_wb:slack:output_hold/*``
-     - -14.6 ps at FF in ``shift`` on 8 AHB read data outputs, worst ``ahb_hrdata[30]``
    * - ``kunzite_wb:lvs:wells``
      - a fault of the sign-off command, which counts no tap inside the slices' layout and reports
        their 2,624 n-wells as untapped; the project's well-tap check finds every n-well of the
        merged GDS tapped
+   * - ``flat_timing``
+     - -45.3 ps of setup at SS in ``func`` on the configuration bus into slice 7, flat over both
+       levels; hold passes (+3.3 ps at FF)
+   * - ``clock_insertion``
+     - cluster skew 124.7 ps at SS and 104.9 ps at FF against 100 ps (Clock insertion above)
 
-On the same database the project's SLVT share (21.9%), scan flush (35 chains, longest 8,572
-registers), well-tap check and IR sum of both levels (worst VSS 2.41% against 3.0%) pass. Flat
-timing over both levels reads -44.2 ps of setup at SS on the configuration bus into slice 7 and
--1.8 ps of hold at FF. The power cycle fails on STATUS reads in the first 41 cycles after
-power-up, which return unknown data (*Design defects, the slice's sign-off and the top's
-rebuild*).
+On the same databases the project's four-state reset, SLVT share (21.8%), scan flush (35 chains,
+longest 8,572 registers), well-tap check, power cycle on both levels' netlists and IR sum of both
+levels (worst VSS 2.41% against 3.0%) pass (*STATUS reset and the top at the mended RTL*).
 
 These figures are estimates:
 

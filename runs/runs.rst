@@ -328,6 +328,16 @@ cells and macros over the core.
      - 0
      - 0 router, after the ECO's whole route of 8 passes
      - cluster skew 126.5 ps, port registers -27.0 ps at SS and -32.3 ps at FF
+   * - top, STATUS reset
+     - ``kunzite_wb``
+     - 484302c (routed stages of 6ad6367 on the RTL of a04e5fc, STATUS reset by eco/status_reset.tcl; ECO, swaps and final of 484302c)
+     - sign-off run, SIGNOFF OPEN (27 checks passed; slack and lvs open)
+     - +2.1 after the functional repair, -16.4 at sign-off
+     - -58.7 at sign-off
+     - +3.3 at FF in every mode; output hold +35.1
+     - 0
+     - 0 router, after the ECO's whole route of 7 passes
+     - cluster skew 125.6 ps, port registers -24.4 ps at SS and -31.2 ps at FF
 
 The RTL is frozen at commit e7acba4 (the slice's RTL is that of 074b98c). Every run after it
 is of that RTL, except the slice's at 00ac472 and later, whose timers and entry index changed for
@@ -335,7 +345,9 @@ the ``rtl`` check (*First whole sign-off run of the slice*, third whole run), an
 later, whose read queue resets its blocking entry (fourth whole run). The top's RTL changed at
 febc9b6, where each slice clock gate got its own enable register (*Top rebuild with the closure
 fixes*). Both levels' RTL changed at a04e5fc, which mends the defects of *Design defects, the
-slice's sign-off and the top's rebuild*.
+slice's sign-off and the top's rebuild*. The top's RTL changed again at 484302c, where the STATUS
+word's hclk copy and returned toggle got their reset (*STATUS reset and the top at the mended
+RTL*).
 
 Records
 -------
@@ -385,3 +397,7 @@ Records
   that fail on 95ed825, the slice's SIGNOFF PASS at the mended RTL, the top's route, its ECO on
   the slice's final views with the whole second route, and the top's sign-off run and own checks
   on that final database.
+* *STATUS reset and the top at the mended RTL*: the cause of the unknown STATUS reads after
+  power-up, the tests that fail on 48f89de, the mend laid into the routed top, the ECO rounds
+  with the shift round's margin of the right sign and hold repaired to 10 ps, and the top's
+  sign-off run and own checks on that final database.

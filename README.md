@@ -11,59 +11,51 @@ the top `kunzite_wb`.
 <img src="runs/kunzite_wb_routed.png" alt="routed kunzite_wb" width="480">
 
 The routed cluster: fabric ports and crossbar in the spine at the top, the eight slices (grey,
-as their abstracts) in one row, and the clamp strips along the south edge (final database of the
-flow at 0943789 on the RTL of a04e5fc, run "top, ECO on the slice's final views" of runs/runs.rst).
+as their abstracts) in one row, and the clamp strips along the south edge (final database of
+484302c, run "top, STATUS reset" of runs/runs.rst).
 runs/kunzite_wb_placed.png shows an earlier run placed (905eed4).
 
-**Status: not signed off.** Both levels are at full size. The RTL changed at a04e5fc to mend
-eight defects (see RTL freeze below), and both layouts were built again from synthesis at that
-RTL to a final database, GDS and views. The slice is signed off: its whole sign-off run gives
-SIGNOFF PASS with 28 checks, setup +11.4 ps at SS and hold +8.7 ps (runs/design_defects.rst), as
-every earlier rebuild of it did. The top's final database comes from the flow at 0943789, whose
-ECO routes every net again after its repairs. Its whole sign-off run
-(`make signoff-top SIGNOFF_FLAGS=--record`, 86 minutes with `-j 12`)
-ends SIGNOFF OPEN with 27 checks passed and two open, slack and lvs. Routing, die area,
-electrical, clocks, static drop (VDD 1.47%, VDD_SW 1.62%, VSS 1.77%), DRC, equivalence and the
-gate-level simulation pass, and the run's figures are in runs/signoff.csv.
+**Status: not signed off.** Both levels are at full size. The slice's RTL is that of a04e5fc,
+which mends eight defects (see RTL freeze below), and the top's RTL is that of 484302c, which
+also gives the STATUS word's hclk copy its reset. The slice is signed off: its whole sign-off run
+gives SIGNOFF PASS with 28 checks, setup +11.4 ps at SS and hold +8.7 ps (runs/design_defects.rst).
+The top's final database is the routed database of the flow at 0943789 on the RTL of a04e5fc,
+given the STATUS reset by `make top-status-reset` (eco/status_reset.tcl), and then the ECO rounds,
+threshold swaps and final stage of 484302c (runs/status_reset.rst). Its whole sign-off run
+(`signoff run signoff/kunzite_wb.toml -j 11 --record`, 101 minutes) ends SIGNOFF OPEN with
+27 checks passed and two open, slack and lvs. Hold in every mode, output hold, routing, die
+area, electrical, clocks, static drop (VDD 1.47%, VDD_SW 1.62%, VSS 1.77%), DRC, equivalence
+with the new synthesis, the crossings and the gate-level simulation pass, and the run's figures
+are in runs/signoff.csv.
 
 The top's misses, each in signoff/pending with its figure and cause:
 
-- Setup -19.7 ps at SS in func on 9 endpoints (TNS -88.4 ps), better than 0ac5730's -28.8 ps.
-  It is the same path family, slice 1's req_ready through the crossbar into fabric port 0's
-  head registers, whose clock leaf arrives 42 ps before the top's mean.
-- Hold -1.8 ps at FF on one endpoint in every mode, a register of fabric port 3's write data
-  buffer. This is worse than 0ac5730 in func and slices_off, where every hold path passed (+2.8
-  ps), because the ECO's whole route took up to 6.9 ps from paths that its hold repair had left
-  at +5 ps. In shift it is better: the configuration capture registers that missed by 18.6 ps
-  on 0ac5730 now pass.
-- Shift output hold -14.6 ps at FF on eight AHB read data outputs launched from the hclk tree,
-  better than 0ac5730's -26.0 ps. The ECO's shift round gave these outputs their extra margin as
-  a positive minimum output delay, which relaxes hold instead of tightening it. Commit 19ca3b0
-  gives the margin with the right sign, and has not been run.
+- Setup -16.4 ps at SS in func on 9 endpoints (TNS -58.7 ps). It is the same path family as
+  before, slice 1's req_ready through the crossbar into fabric port 0's head registers, whose
+  clock leaf arrives 40 ps before the top's mean. Three different attempts have missed it.
 - The sign-off command's well count at the cluster, which misses the taps inside the slices'
   layout and stays open as a fault of the command. The project's well-tap check passes.
+- Flat timing over both levels (`make scripts-timing`): setup -45.3 ps at SS in func on the
+  configuration bus into slice 7 (`u_config_ctl/working_q[98]` to `u_slice7/u_ingress/cfg[90]`),
+  1.1 ps worse than on 0943789 after this build's whole route. The top's own run times
+  each slice by its view and does not see the path. Hold, shift and slices_off pass.
+- The cluster's clock insertion (scripts/clock_insertion.tcl): skew 124.7 ps at SS (460.1 to
+  584.8 ps) and 104.9 ps at FF (303.9 to 408.8 ps) over 63,907 registers, against 100 ps. The
+  slices' registers arrive about 31 ps before the top's mean at SS.
 
-The project's own checks on the final databases of both levels (runs/design_defects.rst): the
-SLVT share (21.9% at the top), the well taps in the merged GDS, the scan flush (35 chains,
-longest 8,572 registers) and the IR sum of both levels (worst VSS 2.41% against 3.0%) pass. Flat
-timing over both levels fails: setup -44.2 ps at SS in func on the configuration bus into slice 7
-(u_config_ctl/working_q[45] to u_slice7/u_ingress/cfg[151]), which the top's own run does not see
-because the slice's view stands in for the slice, and hold -1.8 ps at FF in func and slices_off
-and -4.8 ps in shift. scripts/clock_insertion.tcl reads 460.5 to 586.2 ps at SS (skew 125.7 ps)
-and 304.0 to 410.7 ps at FF (skew 106.8 ps) over 63,907 registers, within 595 ps and over the
-100 ps skew limit. The power cycle fails on the new netlist: reads of STATUS in cycles 20 to 41
-after power-up return ahb_hrdata unknown, because the STATUS word's hclk copy, new at a04e5fc,
-has no reset and is unknown until its first capture; it passed on 01fb4c5's netlist, before that
-RTL. `make handoff` wrote every view of both levels from their final databases and read each
-back.
+The project's own checks on the final databases of both levels pass otherwise: the four-state
+reset at both levels, the SLVT share (21.8% at the top), the well taps in the merged GDS, the
+scan flush (35 chains, longest 8,572 registers), the power cycle on both levels' netlists, the IR
+sum of both levels (worst VSS 2.41% against 3.0%), the STATUS crossing and the slice clock check.
+`make handoff` wrote every view of both levels from their final databases and read each back.
 
 The ECO starts with a clock round on the routed wires, which delays every leaf whose registers
 arrive over 25 ps before the top's mean, by no more than the setup slack of the paths that they
 launch, and its shift round works with wider hold margins (runs/top_clock_round.rst). Each round
 takes its parasitics from a session of its own, because extraction rewrites the routed wires in
-place and the router then takes them for broken. The functional round then routes every signal
-net again on the incremental global route's guides; a route of the changed nets alone beside the
-kept wires did not converge on the top (runs/design_defects.rst).
+place and the router then takes them for broken. The functional round then repairs hold to 10 ps
+and routes every signal net again on the incremental global route's guides; a route of the
+changed nets alone beside the kept wires did not converge on the top (runs/design_defects.rst).
 
 ## Targets
 
@@ -74,23 +66,23 @@ kept wires did not converge on the top (runs/design_defects.rst).
 | fabric port rate | one beat a cycle outside refresh | 1.000 beats a cycle on every port, each feeding two slices on the default registers | top bench `test=stream`, 9308593 |
 | page-hit read, fabric port to DFI command | at most 8 cycles | 7 cycles | top bench `test=latency`, 44c151d |
 | slice cells | 30,000 planned, 60,000 locked | 46,381 synthesised at `WQ_DEPTH` 32 | slice sign-off at a04e5fc |
-| top cells, own logic | 20,000 planned, 40,000 locked | 53,809 synthesised, 65,669 placed; 57,367 by the sign-off's count at a04e5fc | "top, placement timing", 36686d8; sign-off run, 0943789 |
+| top cells, own logic | 20,000 planned, 40,000 locked | 53,809 synthesised, 65,669 placed; 57,320 by the sign-off's count at 484302c | "top, placement timing", 36686d8; sign-off run, 484302c |
 | `WQ_DEPTH` | 32 to 64 | 32 | first synthesis, cf26c53 |
 | slice utilisation | 53% at the outline | 58.3% routed | slice sign-off, 2nd whole run, 80da280 |
 | top utilisation | set by the slice row | 59% placed, slices counted | "top, route", 4cf4b41 |
 | top outline | about 690 x 290 um planned | 811.78 x 296.73 um | "top, first placement", 1a72bb0 |
 | slice placed WNS at SS | -62 ps or better | -0.3 ps placed, +0.7 ps after the clock tree | slice detailed placement and clock tree, 16667bf |
 | top placed WNS at SS | -62 ps or better | -3.3 ps, TNS -3.3 ps; +1.5 ps at global route, hold +10.0 ps at FF | "top, second global route", 33169a4 and 299d46f |
-| top routed setup at SS, hold at FF | 0 ps | setup -19.7 ps at SS in func on 9 endpoints, TNS -88.4 ps (open); hold -1.8 ps at FF on one endpoint in every mode (open); shift output hold -14.6 ps at FF on 8 AHB outputs (open) | sign-off run on the final database of 0943789 (SIGNOFF OPEN, 27 passed), runs/signoff.csv, signoff/pending |
+| top routed setup at SS, hold at FF | 0 ps | setup -16.4 ps at SS in func on 9 endpoints, TNS -58.7 ps (open); hold +3.3 ps at FF in every mode; output hold +35.1 ps at FF | sign-off run on the final database of 484302c (SIGNOFF OPEN, 27 passed), runs/signoff.csv, signoff/pending |
 | slice routed setup at SS, hold at FF | 0 ps | +11.4 ps and +8.7 ps at sign-off | slice sign-off at a04e5fc |
-| SLVT share | at most 35% a level | slice 17.4% (a015957, again at 84c3d02), top 21.9% (17,227 of 78,722 cells) on the final database of 0943789 | scripts/slvt_share.tcl, runs/design_defects.rst |
+| SLVT share | at most 35% a level | slice 17.4% (a015957, again at 84c3d02), top 21.8% (17,242 of 79,091 cells) on the final database of 484302c | scripts/slvt_share.tcl, runs/status_reset.rst |
 | slice static IR drop | 0.4% at the peak (share of 2.4%) | 0.134% (0.94 mV) on VDD, 0.159% on VSS | slice sign-off at a04e5fc |
 | slice power at the peak workload | estimate only | 60.5 mW at TT, with the macros at their Liberty's figures | slice sign-off at a04e5fc |
 | ctl_clk insertion and skew in the slice | 290 ps planned | 205.5 to 239.4 ps at SS, skew 33.9 ps | slice route stage report, a04e5fc |
-| ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 460.5 to 586.2 ps, skew 125.7 ps at SS; 304.0 to 410.7 ps, skew 106.8 ps at FF (open on skew), 63,907 registers | scripts/clock_insertion.tcl on the sign-off's netlists and parasitics of the final database of 0943789, runs/design_defects.rst |
-| DFI and fabric port registers from the mean arrival | within 30 ps | slice 17.7 ps at SS and 15.7 ps at FF; top -27.0 ps at SS and -32.3 ps at FF (open at FF against 30 ps); the sign-off's clocks check (5% of the period, 62.5 ps) passes | slice route stage, a04e5fc; top final stage and sign-off run, 0943789 |
-| flat timing, both levels | 0 ps | func: setup -44.2 ps at SS (configuration bus into slice 7), hold -1.8 ps at FF; shift hold -4.8 ps at FF; slices_off hold -1.8 ps at FF (open) | scripts/cluster_timing.py on the final database of 0943789, runs/design_defects.rst |
-| top static IR drop | 2.0% at the peak | VDD 1.47%, VDD_SW 1.62%, VSS 1.77%; with the slice's share at 1.25 times the peak, 1.84%, 2.20% and 2.41% against 3.0% | sign-off run on the final database of 0943789, scripts/ir_sum.py |
+| ctl_clk insertion and skew of the cluster | 595 ps, 100 ps | 460.1 to 584.8 ps, skew 124.7 ps at SS; 303.9 to 408.8 ps, skew 104.9 ps at FF (open on skew), 63,907 registers | scripts/clock_insertion.tcl on the sign-off's netlists and parasitics of the final database of 484302c, runs/status_reset.rst |
+| DFI and fabric port registers from the mean arrival | within 30 ps | slice 17.7 ps at SS and 15.7 ps at FF; top -24.4 ps at SS and -31.2 ps at FF (open at FF against 30 ps); the sign-off's clocks check (5% of the period, 62.5 ps) passes | slice route stage, a04e5fc; top final stage and sign-off run, 484302c |
+| flat timing, both levels | 0 ps | func: setup -45.3 ps at SS (configuration bus into slice 7, open), hold +3.3 ps at FF; shift and slices_off pass | scripts/cluster_timing.py on the final database of 484302c, runs/status_reset.rst |
+| top static IR drop | 2.0% at the peak | VDD 1.47%, VDD_SW 1.62%, VSS 1.77%; with the slice's share at 1.25 times the peak, 1.84%, 2.20% and 2.41% against 3.0% | sign-off run on the final database of 484302c, scripts/ir_sum.py |
 | slice coverage | 90% lines and branches | 100% and 100% | slice bench, 5e6cdd3 |
 | slice mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20, four survivors that change no output the specification allows | slice bench, 5e6cdd3 (runs/design_defects.rst gives the reasons) |
 | top coverage | 90% lines and branches | 99.28% and 98.44% | top bench, 9308593 |
@@ -128,17 +120,28 @@ default, and the STATUS crossing; the hand-off SDCs are mended in the flow. Each
 fails on 95ed825 (runs/design_defects.rst). Both levels were rebuilt from it to a final
 database, GDS, views and a whole sign-off run: the slice to SIGNOFF PASS, the top to SIGNOFF OPEN.
 
+A fourth, at 484302c, gives the STATUS word's hclk copy and its returned toggle a reset on
+hresetn. Before it, STATUS read a word that the sequencer never held after power-up, unknown in
+four-state simulation, until the first word after ctl_rst_n had crossed. The four-state reset
+bench and the STATUS crossing bench fail on 48f89de for it (runs/status_reset.rst). The slice's
+RTL did not change, so it keeps its sign-off, and the top was laid out again at that RTL.
+
 ## Open items
 
-- The top's setup, hold and shift output hold on the final database of 0943789, listed under
-  Status above and in signoff/pending, and the flat timing and power cycle misses given there. Closing them needs another ECO round and its whole route
-  (about two hours on twelve threads), which this build did not run.
-- The top's clocks: on that database the cluster's skew at SS is 126.5 ps by the flow's report
-  against 100 ps (the top's registers alone 107.3 ps), its latest late arrival 573.9 ps against
-  595 ps, and the port registers are within 27.0 ps of the mean at SS and 32.3 ps at FF, against
-  the plan's 30 ps.
-  scripts/clock_insertion.tcl, flat over both levels, reads a skew of 125.7 ps at SS and 106.8
-  ps at FF.
+- The misses listed under Status. Another ECO round cannot close them as the flow stands. The
+  setup family is held by slice 1's `req_ready` and a capture leaf that the clock round may not
+  delay, and three attempts have missed it. The flat setup path is outside the top's own timing,
+  and the cluster's skew needs the slices' clock pins delayed, which the clock round does not do.
+  Hold and output hold, the misses that an ECO round could close, pass on this database.
+- The top's clocks on that database: the cluster's skew at SS is 125.6 ps by the flow's report
+  (the top's registers alone 106.2 ps), its latest late arrival 572.6 ps against 595 ps, and the
+  port registers are within 24.4 ps of the mean at SS and 31.2 ps at FF, against the plan's 30 ps.
+- The top's final database was not built from synthesis at its RTL. It is the routed database of
+  the RTL of a04e5fc (flow of 0943789, the file `build/top/9_route_a04e5fc.odb`) with the STATUS
+  reset laid in by `make top-status-reset`, then `make -o build/top/9_route.odb top-eco top-swap
+  top-final top-gds top-views` at 484302c, with `-o` on the slice's final database, GDS and views
+  as well, so that their stamps start no rebuild. `make` from a clean checkout runs the whole flow from
+  the mended RTL instead, which has not been run; eco/status_reset.tcl is then not needed.
 - The sign-off command's well count at the cluster misses the taps inside the slices' layout and
   reports all 2,624 of their n-wells untapped; `make scripts-wells` reads the merged GDS instead and
   finds every n-well overlapping a tap cell. The item stays open as a fault of the command, and
@@ -149,7 +152,8 @@ database, GDS, views and a whole sign-off run: the slice to SIGNOFF PASS, the to
   slice's clock-tree views beside the slice's route in 13 minutes, its clock tree in 14, global
   route in 60 on six threads and detailed route in 112 on twelve; the ECO's clock and shift
   rounds in 7, its functional round with the whole route in 132; threshold swaps, final stage, GDS
-  and views in 12; the top's sign-off run 86 minutes with `-j 12`.
+  and views in 12; the top's sign-off run 86 minutes with `-j 12`. At 484302c the ECO's functional
+  round took 109 minutes and the top's sign-off run 101 minutes with `-j 11`.
 - Both levels are larger than estimated (46,381 and 53,809 cells against 30,000 and 20,000),
   within the locked bars; runs/first_synthesis.rst says why.
 

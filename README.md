@@ -178,8 +178,8 @@ database, and the top's synthesis with its early checks. CI builds no slice view
 early checks there do not judge paths into the slices. scripts/ci.sh runs the steps as five chains
 side by side, with their threads pinned. In a fresh clone with HOME unset at commit 898b747 all
 nine steps passed in 879 s, against 1,177 s one after another at 9db001f; the top's function run
-(mutants included) was the longest chain, so it has taken seven cores since. CI passed in 695 s on
-commit 1599d94, in a fresh clone with HOME unset. .ci/run installs pytest for the model tests.
+(mutants included) was the longest chain, so it has taken seven cores since. CI passed in 676 s on
+commit d0992f5, in a fresh clone with HOME unset. .ci/run installs pytest for the model tests.
 Other targets:
 
 | target | does |
